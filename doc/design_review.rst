@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+Thrasher-DPC's plan was reviewed before design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. Rows R1 to R11 come from that review, and
+rows R12 to R15 from a second reading of the plan. Every fix below is part of
+the Thrasher-DPC plan and the Thrasher-DPC interface specification. The last
+column names the bench run or flow run that covers the row. Its results are in
+the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Lanes 0 and 1 both fill partition 0 in one cycle, so lane 1's fill of
+       flow F waits in its skid. An invalidate of F, accepted the next cycle,
+       searches the tag array before that fill is written. The fill lands as
+       staged and a later poll returns it.
+     - high
+     - Every fill carries the invalidate epoch from the pins. An old-epoch
+       fill written after the search is compared with the held key and written
+       as draining. Rollback picking waits until the last old-epoch fill has
+       been written.
+     - ``+test=order``, and the pipeline model (``make model``)
+   * - R2
+     - Counting one register per listed step gave a poll path of 8 edges, and
+       9 with a lane conflict.
+     - high
+     - The stages are defined by edges, E1 to E5, and strip runs are wire
+       inside a cycle. A poll takes 5 cycles plus at most 2 of waiting, 7 in
+       all.
+     - ``poll_latency`` from every run that polls, with the bound asserted
+       on every poll, ``+test=contention``
+   * - R3
+     - Lane 0 polls a partition's ports every cycle while an invalidate has 3
+       entries draining there. The rollback never gets the read port, the
+       merge waits forever and ``inv_ready`` stays low.
+     - high
+     - A rollback read that has waited a cycle gets the next one, because the
+       router issues no poll to that partition then. Polls wait at most 2
+       cycles in all.
+     - ``+test=contention`` (drain bound asserted), ``rollback_rate`` from
+       ``+test=sustained``
+   * - R4
+     - In one cycle lane 0 carries sequence 11 and lane 1 sequence 10 of one
+       flow to one port. The older is written second and the rollback returns
+       11 before 10. A skid entry overtaken by a later lane-0 fill does the
+       same.
+     - medium
+     - An interface rule makes a flow's fills reach a port in sequence order,
+       lane 0 older within a cycle. The distributor serves the oldest fill first and
+       lane 0 before lane 1 (see R13 for the shared ready).
+     - ``+test=order``, and the scheduler-side rule check in every run
+   * - R5
+     - Credits were granted only at reset. A port enabled later never gets
+       one, a port disabled with 8 entries staged never gets its credits back,
+       and a watermark write does nothing.
+     - high
+     - Credits by level. An enabled port whose count of credits sent minus
+       entries left is below its watermark gets one credit a cycle.
+     - ``+test=credits``
+   * - R6
+     - A port is full in a ring list. An invalidate removes one middle entry,
+       its credit returns, and the next fill finds a free slot but no free ring
+       position, so it overwrites the head.
+     - high
+     - A compacting order list per port, with removal at any position, and
+       slots allocated from a free mask.
+     - ``+test=order``
+   * - R7
+     - A core reset alone reset the core's copy of enables and watermarks while
+       APB still read the old values. An APB write during a core reset
+       completed and was lost.
+     - high
+     - One copy of the registers, in ``core_clk`` flops behind the crossing.
+       An access waits while the core is in reset and is carried out after it.
+       The specification states what each reset alone does and each minimum
+       length.
+     - ``+test=reset``
+   * - R8
+     - BIST started with entries staged. Fills and polls went on during the
+       march, polls returned test patterns, and staged entries later left with
+       zero descriptors.
+     - medium
+     - A start is refused unless the block is idle (widened by R14). During a
+       run fills and invalidates are held off and polls are answered empty.
+     - ``+test=mbist``, and BIST in the bench on the final netlist
+   * - R9
+     - The macro's Liberty gives about 5 mW per SRAM at 900 MHz, and the power
+       check adds the 1.5 mW per macro to it. The IR shares would be judged at
+       the wrong current.
+     - medium
+     - A run-time copy of the macro's Liberty with timing unchanged and power
+       zero, so 1.5 mW is the macro's whole power.
+     - partition power check (macro power 2 x 1.5 mW)
+   * - R10
+     - The partition was judged with whole M6 pins as ideal sources and the
+       top only down to its stacks. With 50 um between stacks the drop along
+       M6 alone is about 0.67%, so both levels pass while the sum exceeds the
+       target.
+     - medium
+     - The partition's IR run is fed only at the top's stack landing points.
+       The M9 repeat of 10.8 um puts the stacks close enough that this drop
+       is about 0.03%.
+     - partition IR run with those sources, and the top's grid run record
+   * - R11
+     - Smaller points. The SRAM's 218 ps read is a typical figure only. The
+       east strip cannot run through the fuse-bank keep-out. The SRAM's 50 ps
+       hold at FF needs buffering on its inputs.
+     - low
+     - Figures resting on the SRAM are marked as estimates. The strips end at
+       the north band. Two hold buffers per SRAM input are planned.
+     - hold timing at FF, and the floorplan check in CI
+   * - R12
+     - A rollback read takes partition 0's port in cycle 2, so poll A
+       (accepted in cycle 0) is read in cycle 3 together with polls B and C to
+       partitions 1 and 2 (accepted in cycle 1). Three responses meet two lanes
+       in a merge that holds nothing and has no ready.
+     - high
+     - The router schedules the reads. It issues at most two polls a cycle,
+       each with a reserved response lane, and never delays a poll after
+       issue. Rollback reads use cycles that the router leaves free on request.
+     - ``+test=contention``
+   * - R13
+     - With separate fill readies, skid 0 is full and skid 1 empty, so only
+       lane 1 takes a fill. The scheduler presents the older fill on lane 0
+       and the newer on lane 1, the newer is accepted first and is staged ahead
+       of the older.
+     - high
+     - One registered ready for both lanes, high only when both skids are
+       empty, so the lanes accept or stall together.
+     - ``+test=order``, and the check that both readies are equal in every run
+   * - R14
+     - BIST is refused only while something is staged. An invalidate has
+       turned the last staged entries to draining while the scheduler withholds
+       rollback credits, so a start is accepted and the march overwrites their
+       descriptors. A fill accepted just before the start reaches the SRAM after
+       the BIST multiplexer has switched and is lost.
+     - high
+     - A start first holds fills and invalidates for 16 cycles, so that
+       accepted fills and issued reads finish. It then starts only if no entry
+       is staged or draining, no fill or rollback word is inside and no
+       invalidate is in flight, and is otherwise refused.
+     - ``+test=mbist``
+   * - R15
+     - The partition M6 pins and the top's M8 straps are both horizontal, and
+       the copies step by a pitch unrelated to the M8 repeat. In some copies a
+       VSS strap lies over a VDD pin and blocks its stacks, while the partition
+       IR run uses another copy's feed points and passes.
+     - medium
+     - The partition pitch (64.8 um) is a whole multiple of the M8 repeat
+       (5.4 um), with one M8 offset over every copy. The extracted stack
+       positions are compared across all eight copies before one list is used.
+     - floorplan check in CI, and the partition IR run

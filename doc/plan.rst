@@ -1,0 +1,889 @@
+=================
+Thrasher-DPC plan
+=================
+
+Thrasher-DPC is the dequeue prefetch cache of the queue manager. It stages
+128-bit descriptors for 64 consumer ports, so that a poll from the mesh stop
+finds its next descriptor waiting, and it returns every staged entry of a flow
+to the scheduler when an invalidate asks for it. The kit is ASAP7 and the core
+clock runs at 900 MHz.
+
+This plan is the specification of the block's structure, pipeline, floorplan
+and clocking. What is seen at the ports and registers is in the Thrasher-DPC
+interface specification, whose conventions (cycle 0, accepted transfers,
+``ENTRIES``) this plan uses.
+
+Design
+======
+
+The block is eight copies of one hardened partition under a top level that
+distributes fills and polls, merges responses and rollback words, and holds
+the APB registers.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - partition
+     - ``dpc_part``
+     - 8, ``u_part0`` to ``u_part7``
+     - 8 consumer ports (partition k owns ports 8k to 8k+7), 2
+       ``fakeregfile_64x64`` SRAMs
+   * - top
+     - ``thrasher_dpc``
+     - 1
+     - the 8 partitions and the top's own units
+
+A partition holds ``ENTRIES`` slots per port, 64 slots in all at 8 entries.
+Port p of the partition owns slots ``p*ENTRIES`` to ``p*ENTRIES+ENTRIES-1``.
+The low descriptor half lives in SRAM "lo" and the high half in SRAM "hi",
+both at the slot's address, so both SRAMs are always read and written together.
+
+.. list-table:: Partition units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - function
+   * - ``dpc_part``
+     - instances and boundary registers
+   * - ``dpc_fill``
+     - fill register, slot allocation from the free mask, credit counts
+   * - ``dpc_tag_array``
+     - flow, queue and sequence of every slot in flops, behind one clock gate
+       per slot, with its state (free, staged, draining) and the invalidate
+       search
+   * - ``dpc_order``
+     - per port a compacting list of slots in fill order. A removal at any
+       position shifts the later positions down, so a freed slot can be reused
+       at once. First staged and first draining lookups
+   * - ``dpc_rb_pick``
+     - the rollback pick, a pairwise sequence compare of the 8 ports' first
+       draining slots
+   * - ``dpc_read_port``
+     - the read port shared by polls and rollback reads, its pipeline and the
+       response outputs
+   * - ``dpc_rb_fifo``
+     - rollback FIFO of 4 words
+   * - ``dpc_mbist``
+     - March C- engine for both SRAMs
+   * - ``dpc_sram``
+     - SRAM wrapper with the BIST multiplexers, write mask held all ones
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - module
+     - place
+     - function
+   * - ``dpc_fill_dist``
+     - west strip
+     - fill pin registers, one skid per lane, epoch stamp, lane buses and a
+       tap beside each partition
+   * - ``dpc_inv_bcast``
+     - west strip
+     - invalidate pin register, ``inv_ready``, epoch and the minimum busy time
+   * - ``dpc_rb_merge``, ``dpc_rb_node``
+     - west strip
+     - two-input merge nodes beside the partitions, a final node at mid-height,
+       the rollback pin register and its credit counter
+   * - ``dpc_credit_col``
+     - west strip
+     - ``fill_credit`` pin registers
+   * - ``dpc_poll_router``
+     - east strip
+     - poll pin registers, hold registers, issue and lane choice, rollback
+       read windows
+   * - ``dpc_rsp_merge``
+     - east strip
+     - per-lane merge of the partitions' responses and the response pin
+       registers
+   * - ``dpc_apb_regs``, ``dpc_core_regs``
+     - south strip
+     - APB side and core side of the register file, with their crossing
+   * - ``dpc_bist_ctrl``
+     - south strip
+     - BIST start, hold, check, refusal and status
+   * - ``dpc_reset``
+     - south strip
+     - core reset pipeline
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``dpc_sram``,
+``dpc_clock_gate`` (around ``ICGx1_ASAP7_75t_L``) and ``dpc_sync``. No other
+kit cell is instantiated in the RTL.
+
+Pipeline
+========
+
+We count edges as the interface specification counts cycles. E1 is the edge
+that accepts a transfer at the top's pins, and En is the edge that ends cycle
+n-1. A register "at En" loads at that edge and holds its value in cycle n. A
+strip run is wire and repeaters inside one cycle, never a register stage.
+
+Poll
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - step
+   * - E1
+     - pin registers of both lanes (east strip, mid-height)
+   * - cycle 1
+     - the router issues the poll to its partition, or keeps it in the lane's
+       hold register
+   * - E2
+     - partition poll register {valid, port, lane}
+   * - cycle 2
+     - slot select, the first staged slot in the port's order list
+   * - E3
+     - SRAM samples address and read enable. The slot is freed and leaves the
+       order list. Pipeline register {valid, lane, port, empty}
+   * - E4
+     - read-data register (2 x 64 bits) at the SRAM pins, which drives the
+       partition's response outputs
+   * - cycle 4
+     - east strip run, per-lane merge, partition index added to the port
+   * - E5
+     - response pin registers, response in cycle 5
+
+The router issues at most one poll per partition and two in all per cycle, and
+gives each issued poll a response lane (the older of the cycle lane 0). An
+issued poll is never delayed, so the merge needs no storage and two responses
+never meet on one lane. A poll waits in the router at most 2 cycles, for a lane
+conflict or a rollback read window, so the latency is 5 + 2 = 7 cycles at most
+against the specification's 8.
+
+Invalidate
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - step
+   * - E1
+     - pin register (west strip). The epoch bit toggles, so fills accepted
+       at E1 or earlier carry the old epoch. ``inv_ready`` falls for cycle 1
+   * - E2
+     - partition invalidate register. It holds the key and the new epoch for
+       the whole drain
+   * - cycle 2
+     - search of all 64 slots for flow and queue
+   * - E3
+     - every matching staged slot becomes draining, except a slot that a poll
+       takes at the same edge. ``rb_done`` falls
+   * - E3 to E5
+     - an old-epoch fill that writes its tag at or after E3 is compared with
+       the held key and written as draining when it matches
+   * - E5 on
+     - rollback picking starts (the drain lag), because the last old-epoch
+       fill is written at E5
+   * - cycle 12 on
+     - the top believes the merge's finished flag and raises ``inv_ready``
+       after the last word
+
+A poll accepted in cycle d has its slot select in cycle d+2. For d of 1 or
+more that is cycle 3 or later, after the state change at E3. So the invalidate
+is effective for polls from cycle 1, against the specification's 4 cycles. The
+top waits 12 cycles before it reads the merge's finished flag. A partition's
+``rb_done`` falls at E3 and passes up to 5 node registers (partition 0 to the
+final node) by E8. Before then the flag could still be the previous
+invalidate's, and 12 cycles leave a margin of 4.
+
+Fill
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - step
+   * - E1
+     - pin registers of both lanes (west strip, at the merge height), each
+       stamped with the epoch
+   * - cycle 1
+     - distributor. Skid entries and E1 entries are served oldest first, lane
+       0 before lane 1 at equal age. A fill goes to its partition unless an
+       older one took that partition this cycle, and otherwise waits in its
+       own lane's skid
+   * - E2
+     - partition fill register (E3 from a skid, E4 at worst)
+   * - cycle 2
+     - slot allocate, the lowest free slot of the port
+   * - E3
+     - SRAM write, tag entry, order list append, state staged (or draining
+       for a matching old-epoch fill). E5 at worst
+
+Both fill readies are one register, high only when both skids are empty. When
+the readies are registered high, at most one skid can fill at the next edge,
+because the oldest candidate always gets its partition. The skids are empty
+again at most three edges after the first one fills. This bounds the conflict
+stall at 3 cycles and needs one skid entry per lane.
+
+The worst tag write is at E5, in cycle 4 after acceptance. A poll accepted 3
+cycles later selects in cycle 5, after it, so the visibility rule of the
+interface specification holds. A poll accepted in the fill's own cycle selects
+in cycle 2, before the earliest write at E3, so it never sees the fill.
+
+Rollback
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - contents
+   * - pick
+     - per port the first draining slot of its order list (in sequence order
+       within the port), an 8-way pairwise compare modulo 1024, the smallest
+       registered as the pick. The pick leaves out the slot being read
+   * - read
+     - in a cycle with no poll at the partition's poll register. The slot is
+       freed and leaves the order list, and its tag goes along
+   * - FIFO
+     - read data into the rollback FIFO (4 words). Reads issue only while FIFO
+       count plus reads in flight is below 4
+   * - partition output
+     - ``rb_valid`` and ``rb_data``, sent with one of 4 credits from the merge
+       node
+   * - merge
+     - a node beside each partition, chains 0 to 3 and 7 to 4 into a final
+       node at mid-height. A node forwards the smaller sequence when both
+       inputs have a head, or the only head when the other input is finished.
+       Equal sequences go lower chain first. Each node input is a 4-word FIFO
+       with credits
+   * - pins
+     - rollback pin register with the rollback credit counter
+
+The partition raises ``rb_req`` when it has a pick and FIFO room. If a poll was
+issued to the partition in the cycle before, the router leaves the next cycle
+free of polls to it, so under continuous polls a partition still reads every
+second cycle. The merge and the pin register pass one word a cycle.
+
+Credits, configuration and reset
+--------------------------------
+
+* A slot freed at E3 lowers the port's count for cycle 3. The credit decision
+  in cycle 3 loads the partition's credit register at E4 and the pin register
+  at E5, so the credit appears at the pins in the response's cycle at the
+  earliest.
+* Port enables and watermarks go from the core register file in the south
+  strip to each partition's boundary register. They arrive within a few cycles
+  of the write, long before the crossing can raise ``apb_pready`` (at least one
+  ``apb_clk`` period, 9 ``core_clk`` cycles, after the core performs it).
+* ``core_rst_n`` is registered at the pin, once in the south strip and once
+  inside each partition, and the top's own logic gets a reset delayed by the
+  same three stages. Every core flop therefore enters and leaves reset in one
+  cycle.
+
+Clocks, modes and resets
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.111 ns in ``func`` and ``bist``, 10 ns in ``shift``
+     - everything but the APB side
+   * - ``apb_clk``
+     - 10 ns in every mode, asynchronous to ``core_clk``
+     - APB interface and its side of the crossings
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Setup is
+timed at SS (0.63 V, 100 C), hold at SS and FF, with 5% on-chip variation
+early and late on cells and nets. The SRAM has a typical view only, so its
+timing gets a further 10% derate.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - mode
+     - ``scan_en``
+     - ``bist_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0 (case analysis)
+     - operation
+   * - ``bist``
+     - 0
+     - 1 (case analysis)
+     - memory BIST at speed on ``core_clk``
+   * - ``shift``
+     - 1
+     - not set
+     - scan shift, both clocks at 10 ns
+
+Crossings:
+
+* APB accesses use a four-phase request and acknowledge. The APB side holds
+  the request, address, write data and direction in ``apb_clk`` flops. The
+  request reaches ``core_clk`` through ``dpc_sync`` (2 stages), the core
+  performs the access in one cycle, holds read data and error, and raises the
+  acknowledge, which reaches ``apb_clk`` through ``dpc_sync``.
+* The held words cross with a maximum delay of one ``core_clk`` period, data
+  path only. The reason is that each side samples them only after a flag that
+  crossed two synchronizer stages, so one period leaves at least a full
+  period of margin. No path between the clocks is declared false.
+* The core reset (after its pipeline) is synchronized into ``apb_clk``, and
+  the APB reset into ``core_clk``, each by ``dpc_sync``. The APB side of the
+  crossing is reset by either its own reset or the synchronized core reset,
+  and the core side by either the core reset or the synchronized APB reset.
+  The registers are reset by the core reset only.
+
+The interface specification (section Resets) gives what each reset alone
+does and both minimum lengths with their derivation. Resets are synchronous,
+every control flop is reset, and wide data registers (descriptors and tag
+payloads) are not.
+
+Size
+====
+
+The requirements give about 190,000 placed cells for the block, 22,000 for
+each partition and 16,000 of the top's own. These counts, and ours below, are
+estimates until synthesis. Our own first estimate comes from counting the
+registers that the pipeline above needs, at 8 entries.
+
+.. list-table:: Partition registers at 8 entries
+   :header-rows: 1
+   :widths: 60 20
+
+   * - group
+     - flops
+   * - boundary inputs (configuration 40, fill 160, invalidate 22, poll 5,
+       others 3)
+     - 230
+   * - tag array, 64 x 27 payload bits and 64 x 2 state bits
+     - 1,856
+   * - order lists, 8 x 8 x 3 bits and 8 counts
+     - 224
+   * - credit counts and credit outputs
+     - 40
+   * - rollback pick, tag stages, FIFO (4 x 158) and output register
+     - 880
+   * - read port pipeline and read-data register
+     - 141
+   * - BIST engine, drain state, idle
+     - 25
+   * - total
+     - about 3,400
+
+.. list-table:: Top registers
+   :header-rows: 1
+   :widths: 60 20
+
+   * - group
+     - flops
+   * - fill pin registers and skids, 4 x 163
+     - 650
+   * - rollback merge, 16 node FIFOs of 4 x 158, 9 node outputs, pin
+       register and credit counters
+     - 11,770
+   * - response pin registers
+     - 272
+   * - APB side and core register file (64 enables, 64 x 4 watermark bits)
+     - 445
+   * - ``fill_credit`` pin registers, invalidate, router, BIST control, reset
+       and synchronizers
+     - 175
+   * - total
+     - about 13,300
+
+.. list-table:: Cell estimate
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level
+     - flops
+     - cells
+     - macros
+   * - ``dpc_part``
+     - 3,400
+     - 22,000
+     - 2
+   * - ``thrasher_dpc`` own
+     - 13,300
+     - 30,000
+     - none
+   * - block
+     - 40,500
+     - 206,000
+     - 16
+
+The partition count agrees with the requirements. The top's own count does not,
+because the 4-word FIFOs of the rollback merge hold about 10,000 flops. One
+entry per port changes a partition by about 270 flops and 1,500 cells, or
+12,000 cells over the block. On these estimates 7 entries would come nearest to
+190,000. The choice is made from the synthesized counts below.
+
+Entries per port
+----------------
+
+Entries per port is planned at 8, within 6 to 10, and is set once from the
+first synthesis of both levels, to bring the block nearest 190,000 placed
+cells. From 6 to 8 entries the SRAM stays ``fakeregfile_64x64``. At 9 or 10 it
+becomes ``fakeregfile_128x64`` (8.36 x 33.6 um), and the partition outline is
+derived again.
+
+.. list-table:: First synthesis (to be filled in from the first synthesis run)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``ENTRIES``
+     - ``dpc_part`` cells
+     - ``thrasher_dpc`` own cells
+     - block cells
+     - run
+   * - 8
+     - pending
+     - pending
+     - pending
+     - pending
+
+Chosen value and reason: pending the first synthesis run.
+
+Floorplan
+=========
+
+All sizes here are first estimates from the cell estimate above. They are
+derived again from the synthesized area before the floorplan is frozen.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - item
+     - value
+     - derivation
+   * - registers
+     - 1,239 um2
+     - 3,400 ``SDFHx1`` scan flops of 1.35 x 0.27 um
+   * - clock gates
+     - 17 um2
+     - 64 ``ICGx1`` of 0.972 x 0.27 um
+   * - other cells
+     - 1,483 um2
+     - 18,536 cells at 0.08 um2 on average (about 5.5 placement sites)
+   * - SRAMs
+     - 468 um2
+     - 2 x 8.36 x 28 um
+   * - core area at 53%
+     - 6,051 um2
+     - (2,739 + 468) / 0.53, counting macros as the placer does
+   * - outline
+     - 110.16 x 55.08 um
+     - 2:1, rounded up to 2,040 sites of 0.054 um and 204 rows of 0.27 um.
+       Utilization 52.9%
+
+The SRAMs have every signal pin on one edge, on M4 (the west edge in R0), and
+supply pins across their width on M4. We place them side by side, the left one
+mirrored (MY) and the right one in R0, so that both pin edges face a shared
+channel of about 6 um. The channel holds the address and write-data drivers
+with their BIST multiplexers and hold buffers, and the read-data register. The
+pair is about 22.7 x 28 um, centred in height (13.5 um from the south edge) and
+about 25 um from the east edge, with a 2 um halo.
+
+* West of the SRAMs are the fill register, tag array and search, order lists,
+  credit logic, rollback pick, FIFO and output register, next to the west pins.
+* East of them are the poll register, the read port control and the response
+  output path.
+* M5 and M6 pass over the SRAMs, which block M1 to M4 only.
+
+Pins by side follow the port table in the interface specification (section
+Integration notes). The west edge carries 395 pins over 55.08 um on M4 and M6,
+about 20% of their tracks. The east edge carries 140, the south edge 15 with
+the clock.
+
+Top
+---
+
+The partitions stand in one column, all in R0, so each has its west edge on the
+scheduler side and its east edge on the mesh-stop side. M8 is power over the
+partitions, so fill, invalidate, credit and rollback traffic runs vertically in
+a west strip and poll and response traffic in an east strip, with M7 over the
+partitions for overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - item
+     - value
+     - derivation
+   * - partition pitch
+     - 64.8 um
+     - 12 x the 5.4 um repeat of the M8 straps (see Power), the smallest
+       whole multiple that leaves a channel of at most 10 um
+   * - channel
+     - 9.72 um
+     - 64.8 - 55.08
+   * - west and east strips
+     - 20 um each
+     - see the track count below
+   * - south strip
+     - 20 um
+     - APB, register file, BIST control, reset pipeline, scan ports
+   * - north band
+     - 50 um
+     - the 50 x 50 um fuse-bank keep-out at the northeast corner (no cells, no
+       M1 to M7 routing, no bumps), top logic and repeaters west of it. A
+       9.72 um channel separates it from partition 7
+   * - die
+     - 150.16 x 588.40 um
+     - width 20 + 110.16 + 20, height 20 + 8 x 55.08 + 8 x 9.72 + 50
+
+Partition k sits at x = 20 um and y = 20 + 64.8k um. The strips end at the
+north band, so the east strip never enters the keep-out.
+
+The west strip is the top's densest region.
+
+* Its cells are mostly the rollback merge, about 5,500 um2 with the
+  distributor, which is 53% of the strip's 10,370 um2. The channels beside the
+  partitions take repeaters and the merge nodes' overflow.
+* Its densest horizontal cut, just above partition 0, crosses about 840
+  wires: both fill lanes (326), the rollback chain (161), the configuration of
+  partitions 1 to 7 (280), and invalidate, credit, reset and BIST wires. A
+  20 um strip has about 1,280 vertical tracks on M3, M5 and M7.
+* The east strip carries about 330 wires at its densest cut (2 lanes of 136
+  response bits, polls and ``rb_req``) and few cells.
+
+Top pins sit on their interface's edge, centred at the height of the merge
+point, so the longest strip run is from the middle of the column to partition 0
+or 7, about 250 um. The west edge has 578 pins, the east edge 288 and the south
+edge about 155.
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+The top's port budgets are the specification's and are not derived here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - external delay, max
+     - min
+   * - ``fill*``, ``inv*``, ``rb_*``, ``core_rst_n``
+     - 445 ps in and out
+     - 0
+   * - ``poll*``, ``rsp*``
+     - 555 ps in and out
+     - 0
+   * - ``apb_*``
+     - 4.5 ns in and out
+     - 0
+   * - every port in ``shift``
+     - 40% of the 10 ns period
+     - 0
+
+Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, and the
+delays are relative to the mean clock arrival at the port registers.
+
+Partition ports
+---------------
+
+Every partition input and output is one end of a register-to-register path that
+crosses a strip, so each path has 1,111 - 35 = 1,076 ps. We split it between
+the partition and the top. The partition's budget at its pins is the top's
+share, set as the input or output delay. For the top's share we plan with
+about 70 ps clock to output, 30 ps setup and 60 ps per 100 um of repeated wire
+on M5 to M7 at SS, all to be confirmed by placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - ports
+     - partition
+     - top (delay at the pin)
+     - top's use at first estimate
+   * - ``cfg_*``, ``fill_*``, ``inv_*``, ``rb_credit`` (registered at the
+       west boundary), ``rst_n``, ``bist_start``
+     - 200 ps
+     - 876 ps
+     - Fills use the register, the distributor (250), 250 um of strip (150)
+       and the tap (40), about 510 ps. Configuration and reset run up to
+       500 um from the south strip, about 370 ps
+   * - ``fill_credit``, ``rb_valid``, ``rb_data``, ``rb_done``, ``idle``,
+       ``bist_done``, ``bist_fail`` (from registers)
+     - 200 ps
+     - 876 ps
+     - credits to the pin registers, about 180 ps. ``idle`` to the BIST
+       control, about 380 ps. Rollback to the node beside the partition,
+       about 100 ps
+   * - ``poll_valid``, ``poll_port``, ``poll_lane``
+     - 200 ps
+     - 876 ps
+     - see ``rb_req``
+   * - ``rb_req``
+     - 150 ps
+     - 926 ps
+     - ``rb_req`` to the router (150), issue (250), back to the partition
+       (150) with its tap (40). With the poll input's 200 ps and this 150 ps
+       the loop has 136 ps to spare, the least of any path
+   * - ``rsp_*`` (from the read-data register at the SRAM pins)
+     - 300 ps
+     - 776 ps
+     - 250 um of strip (150), lane merge and port field (120), setup, about
+       300 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+     - 60%
+     - 40% of 10 ns
+     - as at the top
+
+The partition's own share covers about 35 um from the SRAM channel to the east
+edge for ``rsp_*`` and about 10 um from a boundary register to its pin
+elsewhere. ``bist_mode`` is static in each mode and has no budget. Every min
+delay is 0. The top's clock tree delivers ``core_clk`` to each partition pin
+early by the partition's insertion delay, so that the port registers of both
+levels share one mean arrival.
+
+Paths inside the partition
+--------------------------
+
+* SRAM read. The macro gives 218 ps clock to data, typical only. With the 10%
+  derate this is about 240 ps, and with 20 ps of wire and 30 ps of setup the
+  read-data register has about 786 ps of slack. This figure, and every other
+  that rests on the SRAM's timing, is an estimate.
+* SRAM inputs. Address, enables and write data must arrive 50 ps before the
+  SRAM clock, 55 ps with the derate. The worst is the poll slot select (order
+  list lookup, first staged slot, poll and rollback multiplexer, BIST
+  multiplexer), about 600 ps before hold buffers.
+* Invalidate search. The key fans out to 64 entries and each compares 17 bits,
+  then the state changes, about 400 ps.
+* Rollback pick. The first draining slot of each port, 28 sequence compares
+  modulo 1024 and the selection, about 500 ps.
+
+Hold at the SRAM pins
+---------------------
+
+The SRAM's hold time is 50 ps at every corner, because its only view is used
+for all of them, and 55 ps with the derate. At FF, with 8 ps of hold
+uncertainty, 20 ps of clock skew between the launching register and the SRAM
+clock pin (bounded by the tree) and 5% early derate on the data, every SRAM
+input needs at least (55 + 8 + 20) / 0.95 = 87 ps of data delay. The natural
+path (``SDFHx1`` clock to output about 30 ps, BIST multiplexer about 12 ps) has
+about 45 ps. We therefore plan two ``HB4xp67`` hold buffers (about 30 ps each
+at FF) on each of the 78 timed inputs of each SRAM (write data 64, write and
+read address 12, two enables), about 312 cells per partition. At SS they add
+about 105 ps, which every SRAM input path absorbs. The longest, the select
+path, then takes about 705 ps. The write mask is tied to ones and is not
+timed.
+
+Power
+=====
+
+Grid
+----
+
+* Partition. M1 and M2 rails, M5 vertical straps and M6 horizontal straps,
+  each as VDD and VSS pairs repeating every 5.4 um (20 rows). The M6 straps are
+  the partition's supply pins. An M5 grid over each SRAM joins its M4 supply
+  pins. Routing uses M1 to M6.
+* Top. M8 horizontal straps repeating every 5.4 um, each lying over a
+  partition M6 pin of the same net, and M9 vertical straps repeating every
+  10.8 um. Via stacks from M9 through M8 and M7 land on the M6 pins where the
+  straps cross. The strips and channels get M1 and M2 rails and M5 and M6
+  straps joined to M8 and M9 in the same way. Routing uses M1 to M7.
+* VDD and VSS bumps at 50 um pitch for each rail, the two rails offset by
+  25 um, none over the keep-out. The supply is 0.7 V.
+
+The partition pitch of 64.8 um is a whole multiple (12) of the M8 repeat, and
+the M8 pattern has one offset over every copy. So every partition sees its M8
+straps, and its via stacks, at the same positions. The floorplan check compares
+the extracted stack positions of all eight copies before one list of them is
+used.
+
+IR split
+--------
+
+The target is 3% static drop on each rail at 1.25 times the virus power. Static
+drop is linear in current, so this is 3% / 1.25 = 2.4% (16.8 mV) at the virus
+power that the power check simulates. The drops of the two levels add, and we
+share them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - limit at virus power
+     - path
+   * - partition
+     - 1.0% (7.0 mV)
+     - from the via-stack landing points on its M6 pins to every cell and SRAM
+   * - top
+     - 1.4% (9.8 mV)
+     - from the bumps through M9, M8 and the stacks to the landing points, and
+       the top's own cells
+
+The partition's IR run is fed only at the landing points of the top's stacks,
+not over whole M6 pins, so the drop along M6 between stacks is counted in the
+partition's share. That drop grows with the square of the stack spacing. At
+50 um spacing it is about 0.67% (Design review, R10). At the 10.8 um M9 repeat
+it falls to about 0.67% x (10.8 / 50)^2 = 0.03%.
+
+The power check runs the ``+test=virus`` bench run for activity. The virus IR
+run is repeated after local straps and vias are added over the tag arrays, the
+SRAM edges and the fuse-bank corner, and after the clock buffers are spread
+wider, with timing run again on the new grid.
+
+SRAM power and cell flavours
+----------------------------
+
+* Each SRAM counts 1.5 mW for IR, with both ports active, 24 mW for the
+  block. The kit's Liberty for the macro gives 1.345 pJ on each edge of both
+  clocks, about 5 mW at 900 MHz, which the power check would add to the
+  1.5 mW. The flow therefore builds a run-time copy of the macro's Liberty
+  with timing unchanged and internal and leakage power set to zero, so that
+  1.5 mW is the macro's whole power.
+* LVT is the main flavour. SLVT is allowed for timing repair up to 25% of the
+  cells at each level, and the floorplan check reports the share.
+
+Test
+====
+
+Scan
+----
+
+* Full scan with ``SDFHx1``, whose output is inverting, so every chain inverts
+  once per flop and the shift simulation expects that parity.
+* Resets are synchronous, so no reset needs test control.
+* Each partition has 4 chains of about 850 flops. The top connects them to
+  ``scan_in`` and ``scan_out`` and adds its own ``core_clk`` chain (about
+  13,200 flops at first estimate) and ``apb_clk`` chain (about 90 flops).
+  The top's core chain sets the shift time, about 132 us per load at
+  100 MHz.
+* Scan flops are swapped in after the floorplan and chains are stitched by
+  location after a first global placement. No chain crosses a clock domain or
+  ends on a synchronizer's first stage.
+* ``scan_en`` gets a buffer tree, and every clock gate takes its test enable
+  from ``scan_en``.
+
+Memory BIST
+-----------
+
+Each partition runs March C- on both SRAMs at once: up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 is all zeros and 1 all
+ones, one operation per cycle over all 64 addresses. That is 10 x 64 = 640
+cycles per run. The BIST multiplexers in ``dpc_sram`` select the engine while
+``bist_mode`` is 1. The top starts, holds, checks and reports as the interface
+specification (section Memory BIST) states, with a settle time of 16 cycles.
+
+Verification
+============
+
+The interface specification and a reference model come before the RTL. The
+testbench is written from the specification, by an engineer other than the
+RTL's author, and uses the reference model as its scoreboard. It checks every
+response, rollback word and credit against the model, the interface rules on
+the scheduler's side, the latency bounds on every transfer, and that the two
+fill readies and the two poll readies are always equal.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - covers
+   * - ``+test=sustained``
+     - both fill lanes and both poll lanes to different partitions every
+       cycle, then a drain of 32 or more entries over several partitions with
+       polls going on to other partitions. Prints the throughput figures
+   * - ``+test=virus``
+     - the power virus, with both poll lanes busy every cycle over all 64 ports,
+       both fill lanes full of alternating data, invalidates against staged
+       flows as fast as they are accepted. Its activity drives the power and
+       IR checks
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random traffic of every kind against the reference model
+   * - ``+test=order``
+     - directed order cases (R1, R4, R6, R13 of the Design review)
+   * - ``+test=contention``
+     - read-port and lane contention, a drain under continuous polls with
+       its bound asserted (R2, R3, R12)
+   * - ``+test=credits``
+     - enable after reset, disable with entries staged, re-enable, raised and
+       lowered watermarks (R5)
+   * - ``+test=reset``
+     - each reset alone in mid-traffic, both together, each at its minimum
+       length, from a random start state, in each cycle of an APB crossing,
+       and an access in the first cycle after each reset (R7)
+   * - ``+test=mbist``
+     - a full run, refused starts with entries staged, draining with rollback
+       credits withheld, and with a fill in flight (R8, R14)
+   * - ``+test=apb``
+     - register map, reset values, refused writes and unmapped addresses
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All
+runs together take less than 40 s.
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - figure
+     - run
+     - goal
+   * - ``sustained_fill_rate``
+     - ``+test=sustained``
+     - at least 2.0
+   * - ``sustained_response_rate``
+     - ``+test=sustained``
+     - at least 2.0
+   * - ``rollback_rate``
+     - ``+test=sustained``
+     - at least 1.0
+   * - ``poll_latency``
+     - every run that polls
+     - at most 8
+   * - ``inv_latency``
+     - every run that invalidates
+     - at most 4
+
+The figures are defined in the interface specification (section Figures
+measured at the ports). Their measured values go into the run records.
+
+Further checks:
+
+* Two protocol models, run by ``make model`` outside CI. One covers the
+  messages (fill, poll, invalidate, rollback, credits) at 2 partitions, 2
+  ports, 2 entries and 2 flows, and one covers the partition pipeline cycle by
+  cycle with the skid, epoch, read-port arbiter and search. They check
+  ownership, data, order and deadlock, and each counterexample becomes a test.
+* The bench on the synthesized and final netlists, which also runs memory
+  BIST on the final netlist.
+* A scan shift simulation through every chain of the final netlists, and a
+  four-state simulation in which no control output is unknown after reset.
+* Equivalence of each netlist with the RTL.
+* Timing across the hierarchy, flat, at SS and FF in every mode.
+* The virus's power against the sustained run's, and the virus IR at both
+  levels before and after the grid changes.
+* A floorplan check in CI: utilization, keep-out, pin sides, macro
+  orientation, chains, routing layers, channel width, SLVT share, partition
+  pitch against the M8 repeat and equal stack positions in all eight copies.
+* Coverage of at least 90% of lines and branches, and mutants, which the bench
+  must catch.
