@@ -1,0 +1,63 @@
+include = "signoff/dpc_part.limits.toml"
+design = "designs/dpc_part.json"
+
+[files]
+synth = "build/synth/dpc_part/dpc_part.v"
+def = "build/dpc_part/final.def"
+gds = "build/dpc_part/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/dpc_part.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dpc_part.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/dpc_part.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+# PORT BUDGETS
+# Every partition port is register to register through a strip run at the top. The top keeps 876 ps of
+# the 1076 ps left after uncertainty and the partition 200 ps, except rb_req (150 ps inside) and the
+# response outputs (300 ps inside, from the read-data register at the SRAM).
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["rb_req"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.926]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.776]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.876]
+output_ns = [0.0, 0.876]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
