@@ -1,0 +1,110 @@
+# Paths come from the environment when make sets them, else the project's defaults.
+proc flow_path {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [flow_path PLATFORM_DIR [flow_path FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set macro_lib [flow_path FLOW_MACRO_LIB build/kit/fakeregfile_64x64.lib]
+set flow_threads [flow_path FLOW_THREADS 8]
+
+# KIT VIEWS
+proc read_kit_lefs {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+}
+
+# Setup is signed off at SS, so every stage times there.
+proc read_kit_libs {} {
+  global platform_dir macro_lib
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour].lib.gz
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+  }
+  if {![file exists $macro_lib]} {
+    error "SRAM timing view $macro_lib is missing"
+  }
+  read_liberty $macro_lib
+}
+
+# LVT is the main flavour and SLVT the fast one, so repairs never choose RVT. Fractional-drive
+# cells crowd the pins, and DFFHQx4 has no scan twin.
+proc set_flow_dont_use {} {
+  set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+}
+
+# A query in the constraints that finds nothing stops the flow, unless it says -quiet.
+proc read_constraints {} {
+  global sdc_file platform_dir
+  if {![file exists $sdc_file]} {
+    error "constraints $sdc_file are missing"
+  }
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_loose_$query
+    proc ::$query {args} [format {
+      set found [::flow_loose_%1$s {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: %1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+  source $platform_dir/setRC.tcl
+}
+
+# CHECKS
+proc check_constrained {report} {
+  check_setup -unconstrained_endpoints -no_clock -verbose > $report
+  if {[file size $report] > 0} {
+    error "unconstrained or unclocked endpoints, see $report"
+  }
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# STAGE DATABASES
+proc load_stage {odb} {
+  global flow_threads
+  set_thread_count $flow_threads
+  read_kit_libs
+  read_db $odb
+  read_constraints
+  set_flow_dont_use
+}
+
+proc save_stage {name} {
+  global results
+  file mkdir $results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}

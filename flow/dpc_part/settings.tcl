@@ -1,0 +1,58 @@
+# DESIGN
+set design dpc_part
+set netlist [flow_path FLOW_NETLIST build/synth/dpc_part/dpc_part.v]
+set sdc_file [flow_path FLOW_SDC sdc/dpc_part.sdc]
+set results [flow_path FLOW_RESULTS build/dpc_part]
+set reports $results/reports
+
+# CONSTRAINTS
+# Scan enable stays free in the functional constraints, so shift paths are timed and repaired too.
+set ::env(SCAN_ENABLE_FREE) 1
+
+# FLOORPLAN
+set core_utilization 53            ;# percent: synthesized cells and both SRAMs over the core
+set core_aspect 0.5                ;# core height over width
+set core_margin 1.08               ;# die edge to core on every side, um
+set outline_step_x 0.432           ;# core width on the site, M3 and M5 grid
+set outline_step_y 1.08            ;# core height in whole steps of four rows
+set sram_master fakeregfile_64x64
+set sram_west_orient MY            ;# pins turned east, toward the channel
+set sram_east_orient R0            ;# pins on the west edge, toward the channel
+set sram_channel 14.04             ;# between the two SRAMs' pin edges, um
+set sram_pair_center 0.62          ;# middle of the pair as a share of the core width
+set sram_halo_x 2.16
+set sram_halo_y 1.08
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25                ;# every cell within 30 um of a tap along both wells
+
+# PINS
+set pins_west {cfg_port_en* cfg_wmark* fill_* inv_* rb_valid rb_data* rb_done rb_credit idle}
+set pins_east {poll_* rb_req rsp_*}
+set pins_south {core_clk rst_n bist_* scan_*}
+set pin_layer_side M4              ;# west and east edges
+set pin_layer_south M5
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set sram_strap_width 0.12
+set sram_strap_pitch 2.16
+
+# ROUTING
+set signal_layers M2-M6
+set top_routing_layer M6
+
+# SCAN
+set scan_cell SDFHx1_ASAP7_75t_L
+set scan_chains {core_clk {0 1 2 3}}   ;# clock port and the chains on its registers
+set scan_enable scan_en
+set scan_inverter INVx1_ASAP7_75t_L     ;# behind a flop that drove Q
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,48 @@
+source flow/common/setup.tcl
+source flow/thrasher_dpc/settings.tcl
+source flow/common/scan.tcl
+
+load_top_stage $results/2_power.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source flow/thrasher_dpc/scan_stitch.tcl
+global_connect
+
+# REPAIR AND LEGALIZATION
+# Scan enable is constant in functional timing. It is released for the electrical repair alone, so that its net gets
+# a buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_before_repair.rpt
+report_tns -digits 1 >> $reports/place_before_repair.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $reports/place_before_repair.rpt
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement
+check_supplies
+check_constrained $reports/place_unconstrained.rpt
+
+# PLACED TIMING AT SS
+# Clocks stay ideal until the tree is built; wires are estimated from the placement.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance input_pins fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_design_rules.rpt
+report_worst_slack -max -digits 1 > $reports/place_summary.rpt
+report_tns -digits 1 >> $reports/place_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+
+save_stage 3_place
+write_verilog $results/3_place.v
