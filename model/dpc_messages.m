@@ -1,0 +1,641 @@
+-- Message level: scheduler, partitions, rollback merge and mesh stop as agents
+
+const
+  PARTS: 2;              -- one port per partition, port p lives in partition p
+  ENTRIES: 2;
+  FLOWS: 2;
+  SEQ_MOD: 8;            -- 1024 scaled down
+  SEQ_WINDOW: 3;         -- 511 scaled down
+  PRIOS: 2;
+  FILL_DEPTH: 2;         -- fills on their way to one partition
+  REQ_DEPTH: 2;          -- polls and invalidates on their way to one partition
+  PART_RB_DEPTH: 1;      -- merge input FIFO per partition
+  RB_CREDITS: 1;
+
+type
+  part_t: 0..PARTS-1;
+  slot_t: 0..ENTRIES-1;
+  count_t: 0..ENTRIES;
+  flow_t: 0..FLOWS-1;
+  seq_t: 0..SEQ_MOD-1;
+  prio_t: 0..PRIOS-1;
+  data_t: 0..FLOWS*SEQ_MOD-1;
+  state_t: enum { FREE, STAGED, DRAINING };
+  kind_t: enum { POLL, INV };
+
+  tag_t: record
+    state: state_t;
+    flow: flow_t;
+    seq: seq_t;
+    rank: slot_t;        -- fill age within the port, kept apart from the order list
+  end;
+
+  fill_t: record
+    flow: flow_t;
+    seq: seq_t;
+    data: data_t;
+    epoch: boolean;
+  end;
+
+  req_t: record
+    kind: kind_t;
+    flow: flow_t;        -- invalidate key
+    prio: prio_t;
+    epoch: boolean;      -- epoch at acceptance, both kinds
+  end;
+
+  word_t: record
+    flow: flow_t;
+    seq: seq_t;
+    prio: prio_t;
+    data: data_t;
+  end;
+
+  part_rec: record
+    tag: array [slot_t] of tag_t;
+    sram: array [slot_t] of data_t;
+    order: array [slot_t] of slot_t;
+    used: count_t;
+    credits: count_t;
+    enabled: boolean;
+    wmark: 1..ENTRIES;
+    credit_msgs: count_t;
+    fills: array [0..FILL_DEPTH-1] of fill_t;
+    nfills: 0..FILL_DEPTH;
+    reqs: array [0..REQ_DEPTH-1] of req_t;
+    nreqs: 0..REQ_DEPTH;
+    held: boolean;
+    hflow: flow_t;
+    hprio: prio_t;
+    hepoch: boolean;
+    last_epoch: boolean;   -- epoch of the last invalidate taken
+    past_lag: boolean;
+    done: boolean;
+    rb: array [0..PART_RB_DEPTH-1] of word_t;
+    nrb: 0..PART_RB_DEPTH;
+  end;
+
+var
+  part: array [part_t] of part_rec;
+
+  -- scheduler
+  held_credits: array [part_t] of count_t;
+  inv_busy: boolean;
+  inv_flow: flow_t;
+  inv_prio: prio_t;
+  rb_last_valid: boolean;
+  rb_last_seq: seq_t;
+  rb_credit_msgs: 0..RB_CREDITS;
+
+  -- top
+  epoch: boolean;
+  node_out_valid: boolean;
+  node_out: word_t;
+  rb_credits: 0..RB_CREDITS;
+
+  -- ghost bookkeeping
+  live: array [flow_t] of array [seq_t] of boolean;
+  owed: array [flow_t] of array [seq_t] of boolean;
+
+-- HELPERS
+
+function seq_before(a: seq_t; b: seq_t): boolean;
+var d: 0..SEQ_MOD;
+begin
+  d := (b + SEQ_MOD - a) % SEQ_MOD;
+  return d >= 1 & d <= SEQ_WINDOW;
+end;
+
+function data_of(f: flow_t; s: seq_t): data_t;
+begin
+  return f * SEQ_MOD + s;
+end;
+
+function free_slot(p: part_t): 0..ENTRIES;
+begin
+  for s: slot_t do
+    if part[p].tag[s].state = FREE then
+      return s;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+procedure list_remove(p: part_t; pos: slot_t);
+var r: slot_t;
+begin
+  r := part[p].tag[part[p].order[pos]].rank;
+  for s: slot_t do
+    if part[p].tag[s].state != FREE & part[p].tag[s].rank > r then
+      part[p].tag[s].rank := part[p].tag[s].rank - 1;
+    end;
+  end;
+  for i: slot_t do
+    if i >= pos & i < part[p].used - 1 then
+      part[p].order[i] := part[p].order[i + 1];
+    end;
+  end;
+  undefine part[p].order[part[p].used - 1];
+  part[p].used := part[p].used - 1;
+end;
+
+procedure free_entry(p: part_t; pos: slot_t);
+var s: slot_t;
+begin
+  s := part[p].order[pos];
+  list_remove(p, pos);
+  undefine part[p].tag[s];
+  part[p].tag[s].state := FREE;
+  undefine part[p].sram[s];
+  part[p].credits := part[p].credits - 1;
+end;
+
+procedure pop_fill(p: part_t);
+begin
+  for i: 0..FILL_DEPTH-1 do
+    if i + 1 < part[p].nfills then
+      part[p].fills[i] := part[p].fills[i + 1];
+    end;
+  end;
+  undefine part[p].fills[part[p].nfills - 1];
+  part[p].nfills := part[p].nfills - 1;
+end;
+
+procedure pop_req(p: part_t);
+begin
+  for i: 0..REQ_DEPTH-1 do
+    if i + 1 < part[p].nreqs then
+      part[p].reqs[i] := part[p].reqs[i + 1];
+    end;
+  end;
+  undefine part[p].reqs[part[p].nreqs - 1];
+  part[p].nreqs := part[p].nreqs - 1;
+end;
+
+procedure pop_rb(p: part_t);
+begin
+  for i: 0..PART_RB_DEPTH-1 do
+    if i + 1 < part[p].nrb then
+      part[p].rb[i] := part[p].rb[i + 1];
+    end;
+  end;
+  undefine part[p].rb[part[p].nrb - 1];
+  part[p].nrb := part[p].nrb - 1;
+end;
+
+function occupied(p: part_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if part[p].tag[s].state != FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function finished(p: part_t): boolean;
+begin
+  return part[p].done & part[p].nrb = 0;
+end;
+
+-- every live entry sits in exactly one place and nothing else is held
+function single_copies(): boolean;
+var n: array [flow_t] of array [seq_t] of 0..16;
+begin
+  for f: flow_t do
+    for s: seq_t do
+      n[f][s] := 0;
+    end;
+  end;
+  for p: part_t do
+    for i: 0..FILL_DEPTH-1 do
+      if i < part[p].nfills then
+        n[part[p].fills[i].flow][part[p].fills[i].seq] := n[part[p].fills[i].flow][part[p].fills[i].seq] + 1;
+      end;
+    end;
+    for t: slot_t do
+      if part[p].tag[t].state != FREE then
+        n[part[p].tag[t].flow][part[p].tag[t].seq] := n[part[p].tag[t].flow][part[p].tag[t].seq] + 1;
+      end;
+    end;
+    for i: 0..PART_RB_DEPTH-1 do
+      if i < part[p].nrb then
+        n[part[p].rb[i].flow][part[p].rb[i].seq] := n[part[p].rb[i].flow][part[p].rb[i].seq] + 1;
+      end;
+    end;
+  end;
+  if node_out_valid then
+    n[node_out.flow][node_out.seq] := n[node_out.flow][node_out.seq] + 1;
+  end;
+  for f: flow_t do
+    for s: seq_t do
+      if n[f][s] != (live[f][s] ? 1 : 0) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- START
+
+startstate "reset"
+begin
+  for p: part_t do
+    undefine part[p];
+    for s: slot_t do
+      part[p].tag[s].state := FREE;
+    end;
+    part[p].used := 0;
+    part[p].credits := 0;
+    part[p].enabled := false;
+    part[p].wmark := ENTRIES;
+    part[p].credit_msgs := 0;
+    part[p].nfills := 0;
+    part[p].nreqs := 0;
+    part[p].held := false;
+    part[p].last_epoch := false;
+    part[p].past_lag := false;
+    part[p].done := true;
+    part[p].nrb := 0;
+    held_credits[p] := 0;
+  end;
+  inv_busy := false;
+  undefine inv_flow;
+  undefine inv_prio;
+  rb_last_valid := false;
+  undefine rb_last_seq;
+  rb_credit_msgs := 0;
+  epoch := false;
+  node_out_valid := false;
+  undefine node_out;
+  rb_credits := RB_CREDITS;
+  for f: flow_t do
+    for s: seq_t do
+      live[f][s] := false;
+      owed[f][s] := false;
+    end;
+  end;
+end;
+
+-- CONFIGURATION
+
+ruleset p: part_t do
+  rule "port enable toggles"
+  begin
+    part[p].enabled := !part[p].enabled;
+  end;
+
+  ruleset w: 1..ENTRIES do
+    rule "watermark write"
+      part[p].wmark != w
+    ==>
+    begin
+      part[p].wmark := w;
+    end;
+  end;
+end;
+
+-- CREDITS
+
+ruleset p: part_t do
+  rule "partition sends a credit"
+    part[p].enabled & part[p].credits < part[p].wmark
+  ==>
+  begin
+    part[p].credits := part[p].credits + 1;
+    assert part[p].credit_msgs < ENTRIES "credit count past entries";
+    part[p].credit_msgs := part[p].credit_msgs + 1;
+  end;
+
+  rule "scheduler takes a credit"
+    part[p].credit_msgs > 0
+  ==>
+  begin
+    part[p].credit_msgs := part[p].credit_msgs - 1;
+    if held_credits[p] = ENTRIES then
+      error "credit beyond entries at the scheduler";
+    end;
+    held_credits[p] := held_credits[p] + 1;
+  end;
+end;
+
+-- FILL
+
+ruleset p: part_t; f: flow_t; s: seq_t do
+  rule "scheduler fills"
+    held_credits[p] > 0 & part[p].nfills < FILL_DEPTH & !live[f][s]
+    & forall t: seq_t do live[f][t] -> seq_before(t, s) end
+  ==>
+  begin
+    held_credits[p] := held_credits[p] - 1;
+    part[p].fills[part[p].nfills].flow := f;
+    part[p].fills[part[p].nfills].seq := s;
+    part[p].fills[part[p].nfills].data := data_of(f, s);
+    part[p].fills[part[p].nfills].epoch := epoch;
+    part[p].nfills := part[p].nfills + 1;
+    live[f][s] := true;
+  end;
+end;
+
+ruleset p: part_t do
+  -- a fill from after an invalidate reaches the tag array only after the state change
+  rule "partition writes a fill"
+    part[p].nfills > 0 & (part[p].held | part[p].fills[0].epoch = part[p].last_epoch)
+  ==>
+  var fill: fill_t;
+      slot: 0..ENTRIES;
+      older: boolean;
+  begin
+    fill := part[p].fills[0];
+    pop_fill(p);
+    older := part[p].held & fill.epoch != part[p].hepoch;
+    if older & part[p].past_lag then
+      error "older fill after the drain started";
+    end;
+    slot := free_slot(p);
+    if slot = ENTRIES then
+      error "fill finds its port full";
+    end;
+    part[p].tag[slot].flow := fill.flow;
+    part[p].tag[slot].seq := fill.seq;
+    part[p].tag[slot].rank := part[p].used;
+    if older & fill.flow = part[p].hflow then
+      part[p].tag[slot].state := DRAINING;
+    else
+      part[p].tag[slot].state := STAGED;
+    end;
+    part[p].sram[slot] := fill.data;
+    part[p].order[part[p].used] := slot;
+    part[p].used := part[p].used + 1;
+  end;
+end;
+
+-- POLL
+
+ruleset p: part_t do
+  rule "mesh stop polls"
+    part[p].nreqs < REQ_DEPTH
+  ==>
+  begin
+    undefine part[p].reqs[part[p].nreqs];
+    part[p].reqs[part[p].nreqs].kind := POLL;
+    part[p].reqs[part[p].nreqs].epoch := epoch;
+    part[p].nreqs := part[p].nreqs + 1;
+  end;
+end;
+
+ruleset p: part_t do
+  rule "partition takes a poll"
+    part[p].nreqs > 0 & part[p].reqs[0].kind = POLL
+  ==>
+  var req: req_t;
+      found: boolean;
+      pos: slot_t;
+      slot: slot_t;
+      f: flow_t;
+      s: seq_t;
+  begin
+    req := part[p].reqs[0];
+    pop_req(p);
+    found := false;
+    for i: slot_t do
+      if !found & i < part[p].used then
+        if part[p].tag[part[p].order[i]].state = STAGED then
+          found := true;
+          pos := i;
+        end;
+      end;
+    end;
+    if found then
+      slot := part[p].order[pos];
+      f := part[p].tag[slot].flow;
+      s := part[p].tag[slot].seq;
+      for t: slot_t do
+        if part[p].tag[t].state = STAGED then
+          assert part[p].tag[t].rank >= part[p].tag[slot].rank "poll skips an older entry";
+        end;
+      end;
+      assert part[p].sram[slot] = data_of(f, s) "poll returns other data";
+      assert live[f][s] "poll returns an entry twice";
+      if owed[f][s] & inv_busy & req.epoch = epoch then
+        error "poll after the invalidate returns a matched entry";
+      end;
+      live[f][s] := false;
+      owed[f][s] := false;
+      free_entry(p, pos);
+    end;
+  end;
+end;
+
+-- INVALIDATE
+
+ruleset f: flow_t; pr: prio_t do
+  rule "scheduler invalidates"
+    !inv_busy & forall p: part_t do part[p].nreqs < REQ_DEPTH end
+  ==>
+  begin
+    inv_busy := true;
+    inv_flow := f;
+    inv_prio := pr;
+    epoch := !epoch;
+    for s: seq_t do
+      owed[f][s] := live[f][s];
+    end;
+    for p: part_t do
+      part[p].reqs[part[p].nreqs].kind := INV;
+      part[p].reqs[part[p].nreqs].flow := f;
+      part[p].reqs[part[p].nreqs].prio := pr;
+      part[p].reqs[part[p].nreqs].epoch := epoch;
+      part[p].nreqs := part[p].nreqs + 1;
+      -- rb_done falls before any word of this invalidate reaches the merge
+      part[p].done := false;
+    end;
+  end;
+end;
+
+ruleset p: part_t do
+  rule "partition takes an invalidate"
+    part[p].nreqs > 0 & part[p].reqs[0].kind = INV
+  ==>
+  var req: req_t;
+  begin
+    req := part[p].reqs[0];
+    pop_req(p);
+    if part[p].held then
+      error "invalidate while one is held";
+    end;
+    part[p].held := true;
+    part[p].hflow := req.flow;
+    part[p].hprio := req.prio;
+    part[p].hepoch := req.epoch;
+    part[p].last_epoch := req.epoch;
+    for s: slot_t do
+      if part[p].tag[s].state = STAGED then
+        if part[p].tag[s].flow = req.flow then
+          part[p].tag[s].state := DRAINING;
+        end;
+      end;
+    end;
+  end;
+
+  -- the pipeline model shows that no older fill is upstream by then
+  rule "partition passes the drain lag"
+    part[p].held & !part[p].past_lag
+    & forall i: 0..FILL_DEPTH-1 do
+        i < part[p].nfills -> part[p].fills[i].epoch = part[p].hepoch
+      end
+  ==>
+  begin
+    part[p].past_lag := true;
+  end;
+
+  rule "partition reads a rollback entry"
+    part[p].past_lag & part[p].nrb < PART_RB_DEPTH
+    & exists s: slot_t do part[p].tag[s].state = DRAINING end
+  ==>
+  var pos: slot_t;
+      found: boolean;
+      slot: slot_t;
+  begin
+    found := false;
+    for i: slot_t do
+      if !found & i < part[p].used then
+        if part[p].tag[part[p].order[i]].state = DRAINING then
+          found := true;
+          pos := i;
+        end;
+      end;
+    end;
+    slot := part[p].order[pos];
+    for t: slot_t do
+      if part[p].tag[t].state = DRAINING then
+        assert !seq_before(part[p].tag[t].seq, part[p].tag[slot].seq) "pick is not the oldest";
+      end;
+    end;
+    part[p].rb[part[p].nrb].flow := part[p].tag[slot].flow;
+    part[p].rb[part[p].nrb].seq := part[p].tag[slot].seq;
+    part[p].rb[part[p].nrb].prio := part[p].hprio;
+    part[p].rb[part[p].nrb].data := part[p].sram[slot];
+    part[p].nrb := part[p].nrb + 1;
+    free_entry(p, pos);
+  end;
+
+  rule "partition drain complete"
+    part[p].past_lag & !part[p].done
+    & forall s: slot_t do part[p].tag[s].state != DRAINING end
+  ==>
+  begin
+    part[p].done := true;
+    part[p].held := false;
+    part[p].past_lag := false;
+    undefine part[p].hflow;
+    undefine part[p].hprio;
+    undefine part[p].hepoch;
+  end;
+end;
+
+-- ROLLBACK MERGE
+
+ruleset p: part_t do
+  rule "merge node forwards"
+    !node_out_valid & part[p].nrb > 0
+    & forall q: part_t do
+        q != p ->
+          ((part[q].nrb > 0
+            & (seq_before(part[p].rb[0].seq, part[q].rb[0].seq) | (part[p].rb[0].seq = part[q].rb[0].seq & p < q)))
+           | finished(q))
+      end
+  ==>
+  begin
+    node_out := part[p].rb[0];
+    node_out_valid := true;
+    pop_rb(p);
+  end;
+end;
+
+rule "rollback word leaves"
+  node_out_valid & rb_credits > 0
+==>
+var f: flow_t;
+    s: seq_t;
+begin
+  f := node_out.flow;
+  s := node_out.seq;
+  if !inv_busy then
+    error "rollback word with no invalidate";
+  end;
+  assert f = inv_flow "rollback word of another flow";
+  assert node_out.prio = inv_prio "priority not replaced";
+  assert node_out.data = data_of(f, s) "rollback returns other data";
+  assert owed[f][s] & live[f][s] "rollback word not matched or returned twice";
+  if rb_last_valid then
+    assert seq_before(rb_last_seq, s) "rollback out of sequence order";
+  end;
+  rb_last_valid := true;
+  rb_last_seq := s;
+  live[f][s] := false;
+  owed[f][s] := false;
+  node_out_valid := false;
+  undefine node_out;
+  rb_credits := rb_credits - 1;
+  rb_credit_msgs := rb_credit_msgs + 1;
+end;
+
+rule "scheduler returns a rollback credit"
+  rb_credit_msgs > 0
+==>
+begin
+  rb_credit_msgs := rb_credit_msgs - 1;
+  if rb_credits = RB_CREDITS then
+    error "rollback credit beyond the reset count";
+  end;
+  rb_credits := rb_credits + 1;
+end;
+
+rule "invalidate complete"
+  inv_busy & !node_out_valid & forall p: part_t do finished(p) end
+==>
+begin
+  for f: flow_t do
+    for s: seq_t do
+      assert !owed[f][s] "matched entry neither polled nor rolled back";
+    end;
+  end;
+  inv_busy := false;
+  undefine inv_flow;
+  undefine inv_prio;
+  rb_last_valid := false;
+  undefine rb_last_seq;
+end;
+
+-- PROPERTIES
+
+invariant "credits account for every entry"
+  forall p: part_t do
+    held_credits[p] + part[p].credit_msgs + part[p].nfills + occupied(p) = part[p].credits
+  end;
+
+invariant "order list holds exactly the occupied slots in fill order"
+  forall p: part_t do
+    part[p].used = occupied(p)
+    & forall i: slot_t do
+        i < part[p].used -> (part[p].tag[part[p].order[i]].state != FREE & part[p].tag[part[p].order[i]].rank = i)
+      end
+  end;
+
+invariant "every live entry is held in exactly one place"
+  single_copies();
+
+invariant "matched entries are never staged once the invalidate is held"
+  forall p: part_t do
+    part[p].held ->
+      forall s: slot_t do
+        part[p].tag[s].state = STAGED -> !owed[part[p].tag[s].flow][part[p].tag[s].seq]
+      end
+  end;
+
+liveness "inv_ready returns"
+  !inv_busy;
