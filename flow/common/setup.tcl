@@ -20,19 +20,24 @@ proc read_kit_lefs {} {
   read_lef $platform_dir/lef/fakeregfile_64x64.lef
 }
 
-# Setup is signed off at SS, so every stage times there.
-proc read_kit_libs {} {
+# Setup is signed off at SS, so every stage times there. From the clock tree on, hold is repaired at FF
+# as well, and the timing views need TT too: grade picks the kit's corner, corner names the session's.
+proc read_kit_libs {{grade SS} {corner ""}} {
   global platform_dir macro_lib
+  set scope {}
+  if {$corner ne ""} {
+    set scope [list -corner $corner]
+  }
   foreach flavour {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour].lib.gz
+    foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+      read_liberty {*}$scope $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour $grade].lib.gz
     }
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    read_liberty {*}$scope $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${grade}_nldm_220123.lib
   }
   if {![file exists $macro_lib]} {
     error "SRAM timing view $macro_lib is missing"
   }
-  read_liberty $macro_lib
+  read_liberty {*}$scope $macro_lib
 }
 
 # LVT is the main flavour and SLVT the fast one, so repairs never choose RVT. Fractional-drive
@@ -41,7 +46,9 @@ proc set_flow_dont_use {} {
   set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 }
 
-# A query in the constraints that finds nothing stops the flow, unless it says -quiet.
+# A query in the constraints that finds nothing stops the flow, unless it says -quiet. Ports named in
+# ::case_free_ports are static selects: they lose their case analysis, so that the paths of every mode are
+# repaired at once, and only their hold is timed, since their setup counts in the shift mode alone (10 ns).
 proc read_constraints {} {
   global sdc_file platform_dir
   if {![file exists $sdc_file]} {
@@ -65,6 +72,10 @@ proc read_constraints {} {
   }
   if {$failed} {
     error $message
+  }
+  if {[info exists ::case_free_ports]} {
+    unset_case_analysis [get_ports $::case_free_ports]
+    set_false_path -setup -from [get_ports $::case_free_ports]
   }
   source $platform_dir/setRC.tcl
 }
@@ -93,13 +104,34 @@ proc check_supplies {} {
 }
 
 # STAGE DATABASES
-proc load_stage {odb} {
+proc load_stage {odb {grade SS}} {
   global flow_threads
   set_thread_count $flow_threads
-  read_kit_libs
+  read_kit_libs $grade
   read_db $odb
   read_constraints
   set_flow_dont_use
+  propagate_built_clocks
+}
+
+# The slow corner for setup and hold, the fast one for hold.
+proc load_stage_corners {odb} {
+  global flow_threads
+  set_thread_count $flow_threads
+  define_corners slow fast
+  read_kit_libs SS slow
+  read_kit_libs FF fast
+  read_db $odb
+  read_constraints
+  set_flow_dont_use
+  propagate_built_clocks
+}
+
+# Once the tree is built (::clock_tree_built set before the constraints are read), clocks are timed through it.
+proc propagate_built_clocks {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {
@@ -107,4 +139,29 @@ proc save_stage {name} {
   file mkdir $results
   write_db $results/$name.odb
   write_def $results/$name.def
+}
+
+# REPORTS
+# Worst slack and total negative slack of setup and hold at each corner of the session, in ps.
+proc report_corner_slack {report} {
+  set out [open $report a]
+  foreach scene [sta::scenes] {
+    foreach {side name} {max setup min hold} {
+      puts $out [format "%-5s %-5s worst %8.1f  tns %10.1f" [$scene name] $name \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  close $out
+}
+
+# The macros' cells for the timer.
+proc macro_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend cells [get_cells [$inst getName]]
+    }
+  }
+  return $cells
 }

@@ -6,6 +6,8 @@ set_routing_layers -signal $signal_layers
 file mkdir $reports
 
 # REPAIR AND LEGALIZE
+# Every port gets a buffer of its own, so that the parent's wire drives one known pin and the timing views hold.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -6,8 +6,11 @@ set results [flow_path FLOW_RESULTS build/dpc_part]
 set reports $results/reports
 
 # CONSTRAINTS
-# Scan enable stays free in the functional constraints, so shift paths are timed and repaired too.
+# Scan enable stays free in the functional constraints, so shift paths are timed and repaired too. BIST select
+# is freed after the constraints are read, so that the BIST engine's paths into the SRAMs and the select itself
+# are repaired as the bist and shift modes time them.
 set ::env(SCAN_ENABLE_FREE) 1
+set case_free_ports {bist_mode}
 
 # FLOORPLAN
 set core_utilization 53            ;# percent: synthesized cells and both SRAMs over the core
@@ -42,10 +45,14 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set sram_strap_width 0.12
 set sram_strap_pitch 2.16
+set supply_pin_layer M6
+set supply_pin_clearance 0.1       ;# round each supply pin in the abstract, where the top's via stacks land
 
 # ROUTING
 set signal_layers M2-M6
+set clock_layers M4-M6             ;# trunks; leaves reach the register pins from M2
 set top_routing_layer M6
+set global_route_adjustments {}    ;# layer and share of its capacity held back from the global router
 
 # SCAN
 set scan_cell SDFHx1_ASAP7_75t_L
@@ -56,3 +63,15 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_wire_layer M5            ;# estimates of clock wires before routing
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30              ;# ps
+set macro_clock_buffer BUFx12f_ASAP7_75t_L  ;# drives the two 25 fF clock pins of one SRAM
+set setup_margin 10                ;# ps, kept in hand by repairs after the tree
+set hold_margin 10                 ;# ps, for flat timing at the top, which reads hold a few ps worse
+
+# FILL
+# Plain fillers only: decap cells carry M1 that can break spacing to wires laid before them.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every flavour, to match the taps and cells beside them

@@ -1,0 +1,163 @@
+source flow/common/setup.tcl
+source flow/dpc_part/settings.tcl
+
+load_stage_corners $results/5_place.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers that feed
+# them, which costs hold buffers on every SRAM input. Their clock pins come off the clock here and join the
+# register tree after it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+if {[llength $macro_clock_pins] == 0} {
+  error "no macro clock pin found"
+}
+
+# CLOCK TREE
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# SRAMS ON THE REGISTER TREE
+# An SRAM clock pin loads 25 fF, as much as 60 register clock pins, so each SRAM gets a leaf buffer of its own.
+# It hangs on the net that drives the leaf buffers nearest the SRAM, in the ungated tree (buffers and inverters
+# from the clock port, no clock gate on the way), so the SRAM is clocked with the registers around it.
+set leaf_drivers {}
+set to_visit {}
+foreach {iterm net} [join $macro_clock_pins] {
+  if {$net ni $to_visit} {
+    lappend to_visit $net
+  }
+}
+while {[llength $to_visit] > 0} {
+  set net [lindex $to_visit 0]
+  set to_visit [lrange $to_visit 1 end]
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^ICG} [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      incr clocks_registers
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend to_visit [$output getNet]
+        }
+      }
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$clocks_registers > 0 && $driver ne "NULL"} {
+    lappend leaf_drivers [$driver getInst]
+  }
+}
+if {[llength $leaf_drivers] == 0} {
+  error "the clock tree has no ungated leaf that clocks registers"
+}
+
+set macro_pins {}
+foreach {iterm net} [join $macro_clock_pins] {
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set macro_leaves {}
+dict for {name iterms} $macro_pins {
+  set macro [$block findInst $name]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaf_drivers {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set trunk [[$nearest findITerm A] getNet]
+
+  # The buffer stands just outside the SRAM's pin edge.
+  set macro_box [$macro getBBox]
+  set step [expr {1.5 * $dbu}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {([$macro_box xMin] - $step) / double($dbu)}]
+  } else {
+    set buffer_x [expr {([$macro_box xMax] + $step) / double($dbu)}]
+  }
+  set pin_names {}
+  foreach iterm $iterms {
+    $iterm connect $trunk
+    lappend pin_names "$name/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_names] \
+    -location [list $buffer_x [expr {$pin_y / double($dbu)}]] -buffer_name clkbuf_macro -net_name clknet_macro
+  lappend macro_leaves "[join $pin_names { }] behind a $macro_clock_buffer on [$trunk getName], beside [$nearest getName]"
+}
+detailed_placement
+puts [join $macro_leaves "\n"]
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+propagate_built_clocks
+estimate_parasitics -placement
+
+set clock_report $reports/6_cts_clock.rpt
+set report [open $clock_report w]
+puts $report [join $macro_leaves "\n"]
+close $report
+report_clock_skew -digits 1 >> $clock_report
+report_clock_latency -digits 1 >> $clock_report
+file delete $reports/6_cts_before_repair.rpt
+report_corner_slack $reports/6_cts_before_repair.rpt
+
+# REPAIR AT SS AND FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_constrained $reports/6_cts_unconstrained.rpt
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $clock_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_hold.rpt
+report_checks -path_delay min -to [macro_cells] -group_path_count 5 -digits 1 >> $reports/6_cts_hold.rpt
+
+set summary $reports/6_cts_summary.rpt
+file delete $summary
+report_corner_slack $summary
+report_design_area >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+
+save_stage 6_cts

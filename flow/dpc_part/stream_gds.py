@@ -1,0 +1,74 @@
+import os
+import re
+import sys
+
+import pya
+
+
+def fail(message):
+    print(f"stream_gds: {message}")
+    sys.exit(1)
+
+
+# READ THE DEF
+# def_file, out, tech, lefs, cells and empty arrive as globals from KLayout's -rd options.
+# The technology's layer map and reader settings apply. The LEFs are given by absolute paths: a relative one is
+# looked for in the DEF's own folder, and any LEF that is missed leaves the layout without its vias, with warnings
+# only.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
+for path in lefs.split():
+    if not os.path.isfile(path):
+        fail(f"missing LEF {path}")
+
+# Cells come in as empty placeholders, to be filled from the kit's GDS.
+lefdef.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top_cells = layout.top_cells()
+if len(top_cells) != 1:
+    fail(f"expected one top cell in {def_file}, found {len(top_cells)}")
+top = top_cells[0]
+top_name = top.name
+
+# CELL LAYOUTS
+for path in cells.split():
+    layout.read(path)
+
+for cell in list(layout.top_cells()):
+    if cell.name != top_name:
+        layout.prune_cell(cell.cell_index(), -1)
+
+empty_pattern = re.compile(empty)
+missing = []
+left_empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if not cell.bbox().empty():
+        continue
+    if empty_pattern.fullmatch(cell.name):
+        left_empty.append(cell.name)
+    else:
+        missing.append(cell.name)
+if missing:
+    fail(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
+
+# CHECK THE VIAS
+# V2 to V5 belong to the routing and the power grid alone, never to a cell's own layout.
+vias = 0
+for layer_index in layout.layer_indexes():
+    if layout.get_info(layer_index).layer in (25, 35, 45, 55):
+        shapes = top.begin_shapes_rec(layer_index)
+        while not shapes.at_end():
+            vias += 1
+            shapes.next()
+if vias == 0:
+    fail("the layout has no vias above V1: the DEF's vias were not resolved")
+
+layout.write(out)
+print(f"stream_gds: {out} with top cell {top_name}, {len(list(top.each_child_cell()))} cell masters, {vias} via shapes")
+print(f"stream_gds: left empty: {' '.join(sorted(left_empty)) or 'none'}")
