@@ -3,7 +3,6 @@ package dpc_model_pkg;
 
   // BOUNDS
   localparam int POLL_BOUND    = 8;
-  localparam int INV_BOUND     = 4;
   localparam int INV_MIN_BUSY  = 12;
   localparam int CONFIG_SETTLE = 12;          // core cycles from an APB completion to the credit logic
   localparam int SEE_SURE      = 3;           // a fill is seen by every poll accepted this many cycles later
@@ -144,6 +143,7 @@ package dpc_model_pkg;
     bit          en_allow  [PORTS];
     int          wm_allow  [PORTS];
     int          settle_at [PORTS];
+    bit          over_mark [PORTS];         // watermark lowered below the credits already out
     bit          core_in_reset;
     bit          pending;
     apb_req_t    pending_req;
@@ -153,6 +153,9 @@ package dpc_model_pkg;
     logic [2:0]  bist_status;
     logic [7:0]  bist_fail;
     bit          bist_window;
+    int          bist_certain_until;
+    int          suspect_cycles [$];
+    string       suspect_texts [$];
 
     // STATISTICS
     int          fills_accepted;
@@ -162,8 +165,13 @@ package dpc_model_pkg;
     int          polls_accepted;
     int          invs_accepted;
     int          max_poll_latency;
+    int          longest_poll_port;
+    int          longest_poll_cycle;
     int          max_inv_effect;
     int          matched_polls;
+    int          latest_matched_delay;
+    int          late_sightings [2];
+    string       late_example [2];
 
     function new(int unsigned seed);
       rng = new(seed);
@@ -181,8 +189,15 @@ package dpc_model_pkg;
       polls_accepted = 0;
       invs_accepted = 0;
       max_poll_latency = 0;
+      longest_poll_port = -1;
+      longest_poll_cycle = -1;
       max_inv_effect = 0;
       matched_polls = 0;
+      latest_matched_delay = -1000;
+      late_sightings[0] = 0;
+      late_sightings[1] = 0;
+      late_example[0] = "";
+      late_example[1] = "";
       pending = 0;
       unknown = 0;
       bist_window = 0;
@@ -279,17 +294,23 @@ package dpc_model_pkg;
         en_allow[p] = 0;
         wm_allow[p] = ENTRIES;
         settle_at[p] = 0;
+        over_mark[p] = 0;
       end
       unknown = 0;
       bist_known = 1;
       bist_status = 0;
       bist_fail = 0;
       bist_window = 0;
+      bist_certain_until = -1;
+      suspect_cycles.delete();
+      suspect_texts.delete();
     endfunction
 
     function void core_reset_assert();
       core_in_reset = 1;
       bist_window = 0;
+      suspect_cycles.delete();
+      suspect_texts.delete();
       drop_contents();
     endfunction
 
@@ -413,8 +434,11 @@ package dpc_model_pkg;
       end
       accept = polls[port].pop_front();
       latency = cycle - accept;
-      if (latency > max_poll_latency)
+      if (latency > max_poll_latency) begin
         max_poll_latency = latency;
+        longest_poll_port = port;
+        longest_poll_cycle = accept;
+      end
       if (latency > POLL_BOUND && late_poll[port] != accept)
         fail($sformatf("poll of port %0d accepted in cycle %0d answered after %0d cycles", port, accept, latency));
 
@@ -449,6 +473,12 @@ package dpc_model_pkg;
       if (entry.fill_cycle > accept + SEE_LATE)
         fail($sformatf("poll of port %0d accepted in cycle %0d returned entry %0d filled in cycle %0d",
                        port, accept, entry.serial, entry.fill_cycle));
+      if (entry.fill_cycle >= accept && entry.fill_cycle <= accept + 1) begin
+        if (late_sightings[entry.fill_cycle - accept] == 0)
+          late_example[entry.fill_cycle - accept] = $sformatf("port %0d, poll accepted in cycle %0d, answered in cycle %0d",
+                                                               port, accept, cycle);
+        late_sightings[entry.fill_cycle - accept]++;
+      end
       if (entry.rollback_only)
         fail($sformatf("poll of port %0d returned entry %0d, which an earlier poll found draining", port, entry.serial));
       if (entry.inv >= 0) begin
@@ -459,6 +489,8 @@ package dpc_model_pkg;
                          port, delay, entry.inv, entry.serial));
         if (delay + 1 > max_inv_effect)
           max_inv_effect = delay + 1;
+        if (delay > latest_matched_delay)
+          latest_matched_delay = delay;
         invs[entry.inv].polled++;
         matched_polls++;
       end
@@ -589,12 +621,47 @@ package dpc_model_pkg;
       return cycle - invs[open_inv].accept_cycle;
     endfunction
 
+    // BIST RUN
+    // BIST certainly runs until shortly before the March can end, and up to the setup phase of any
+    // status read that returns busy; an event after that is held until a later read settles it.
+    function void bist_open(int certain_cycles);
+      bist_window = 1;
+      bist_certain_until = cycle + certain_cycles;
+      suspect_cycles.delete();
+      suspect_texts.delete();
+    endfunction
+
+    function void bist_suspect(string message);
+      if (cycle <= bist_certain_until)
+        fail(message);
+      else begin
+        suspect_cycles.push_back(cycle);
+        suspect_texts.push_back(message);
+      end
+    endfunction
+
+    function void bist_confirm(int before_cycle);
+      while (suspect_cycles.size() != 0 && suspect_cycles[0] < before_cycle) begin
+        errors++;
+        if (errors <= 40 && !silent)
+          $display("ERROR cycle %0d: %s", suspect_cycles[0], suspect_texts[0]);
+        void'(suspect_cycles.pop_front());
+        void'(suspect_texts.pop_front());
+      end
+    endfunction
+
+    function void bist_close();
+      bist_window = 0;
+      suspect_cycles.delete();
+      suspect_texts.delete();
+    endfunction
+
     // CREDITS
     function void credit(int port);
       int lower;
       credits[port]++;
       if (bist_window)
-        fail($sformatf("credit for port %0d while BIST runs", port));
+        bist_suspect($sformatf("credit for port %0d while BIST runs", port));
       if (!en_allow[port])
         fail($sformatf("credit for disabled port %0d", port));
       lower = credits[port] + lists[port].size() - polls[port].size() - matched_count(port);
@@ -602,11 +669,18 @@ package dpc_model_pkg;
         fail($sformatf("credit for port %0d makes at least %0d outstanding, watermark %0d", port, lower, wm_allow[port]));
     endfunction
 
+    // Credits already sent stay valid when the watermark is lowered, so the count may stay above it
+    // until entries leave.
     function void check_credit_balance(string where);
-      for (int p = 0; p < PORTS; p++)
-        if (en[p] && settle_at[p] <= cycle && credits[p] + lists[p].size() != wm[p])
+      for (int p = 0; p < PORTS; p++) begin
+        int held;
+        held = credits[p] + lists[p].size();
+        if (over_mark[p] && held <= wm[p])
+          over_mark[p] = 0;
+        if (en[p] && settle_at[p] <= cycle && held != wm[p] && !(over_mark[p] && held > wm[p] && held <= ENTRIES))
           fail($sformatf("%s: port %0d holds %0d credits and %0d entries, watermark %0d",
                          where, p, credits[p], lists[p].size(), wm[p]));
+      end
     endfunction
 
     // REGISTER MODEL
@@ -655,8 +729,11 @@ package dpc_model_pkg;
       for (int p = first; p < first + count; p++) begin
         if (count == 32)
           en[p] = req.wdata[p - first];
-        else
+        else begin
+          if (int'(req.wdata) < wm[p])
+            over_mark[p] = 1;
           wm[p] = int'(req.wdata);
+        end
         settle_at[p] = cycle + CONFIG_SETTLE;
       end
     endfunction
@@ -726,7 +803,7 @@ package dpc_model_pkg;
       pending = 0;
       expect_err = (req.expect_err < 0) ? map_error(req) : req.expect_err[0];
       if (req.expect_err != 2 && err != expect_err)
-        fail($sformatf("APB %s of %h (data %h) ended with PSLVERR %0d, expected %0d",
+        fail($sformatf("APB %0s of %h (data %h) ended with PSLVERR %0d, expected %0d",
                        req.write ? "write" : "read", req.addr, req.wdata, err, expect_err));
       if (!req.write) begin
         bit resolved;

@@ -2,7 +2,7 @@
 module dpc_rb_node
   import dpc_pkg::*;
 #(
-  parameter int CREDITS = 4   // input FIFO depth of the next stage
+  parameter int CREDITS = LINK_CREDITS   // input FIFO depth of the next stage
 ) (
   input  logic            core_clk,
   input  logic            rst_n,
@@ -22,7 +22,7 @@ module dpc_rb_node
   output logic            idle
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = LINK_CREDITS;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int FILL_W = $clog2(DEPTH + 1);
   localparam int CREDIT_W = $clog2(CREDITS + 1);
@@ -117,8 +117,11 @@ module dpc_rb_node
     end
   end
 
+  // The word is held between sends, so the pin reads the last word sent.
   always_ff @(posedge core_clk) begin
-    out_data <= take[1] ? head_data[1] : head_data[0];
+    if (send) begin
+      out_data <= take[1] ? head_data[1] : head_data[0];
+    end
   end
 
   assign idle = ~|head & ~out_valid;
