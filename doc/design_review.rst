@@ -4,8 +4,10 @@ Design review
 
 Thrasher-DPC's plan was reviewed before design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. Rows R1 to R11 come from that review, and
-rows R12 to R15 from a second reading of the plan. Every fix below is part of
+reported faults that they could show. Rows R1 to R11 come from that review,
+rows R12 to R15 from a second reading of the plan, and row R16 from the
+protocol pipeline model. Where a model counterexample falls under an earlier
+row, the row names it and its directed case. Every fix below is part of
 the Thrasher-DPC plan and the Thrasher-DPC interface specification. The last
 column names the bench run or flow run that covers the row. Its results are in
 the run records.
@@ -28,15 +30,22 @@ the run records.
      - Every fill carries the invalidate epoch from the pins. An old-epoch
        fill written after the search is compared with the held key and written
        as draining. Rollback picking waits until the last old-epoch fill has
-       been written.
-     - ``+test=order``, and the pipeline model (``make model``)
+       been written, so the pick is computed from the tag state after E5.
+       The protocol pipeline model reproduced both faults. Without the epoch
+       compare, an older fill in a skid is written after the search and stays
+       staged (``inv_older_fill_in_skid.txt``). With the pick loaded at E5,
+       the lane 1 fill of the invalidate's cycle is written as draining at
+       E5 after picking has begun (``inv_late_fill_drain_lag.txt``).
+     - ``+test=order`` (skid cases with the invalidate from one cycle before
+       to three after the fills), and the pipeline model (``make model``).
+       The E5 trace is not yet a bench stimulus
    * - R2
      - Counting one register per listed step gave a poll path of 8 edges, and
        9 with a lane conflict.
      - high
      - The stages are defined by edges, E1 to E5, and strip runs are wire
-       inside a cycle. A poll takes 5 cycles plus at most 2 of waiting, 7 in
-       all.
+       inside a cycle. A poll takes 5 cycles plus at most 3 of waiting, 8 in
+       all, which meets the limit with no margin.
      - ``poll_latency`` from every run that polls, with the bound asserted
        on every poll, ``+test=contention``
    * - R3
@@ -45,8 +54,8 @@ the run records.
        merge waits forever and ``inv_ready`` stays low.
      - high
      - A rollback read that has waited a cycle gets the next one, because the
-       router issues no poll to that partition then. Polls wait at most 2
-       cycles in all.
+       router issues no poll to that partition then. A poll waits at most 3
+       cycles in all, within the latency limit (R2).
      - ``+test=contention`` (drain bound asserted), ``rollback_rate`` from
        ``+test=sustained``
    * - R4
@@ -61,8 +70,8 @@ the run records.
      - ``+test=order``, and the scheduler-side rule check in every run
    * - R5
      - Credits were granted only at reset. A port enabled later never gets
-       one, a port disabled with 8 entries staged never gets its credits back,
-       and a watermark write does nothing.
+       one, a port disabled with all its entries staged never gets its
+       credits back, and a watermark write does nothing.
      - high
      - Credits by level. An enabled port whose count of credits sent minus
        entries left is below its watermark gets one credit a cycle.
@@ -128,6 +137,8 @@ the run records.
      - The router schedules the reads. It issues at most two polls a cycle,
        each with a reserved response lane, and never delays a poll after
        issue. Rollback reads use cycles that the router leaves free on request.
+       The joint poll ready only guarantees that the polls of the previous
+       cycle issue at once, so a poll can still wait up to 3 cycles (R2).
      - ``+test=contention``
    * - R13
      - With separate fill readies, skid 0 is full and skid 1 empty, so only
@@ -156,7 +167,22 @@ the run records.
        VSS strap lies over a VDD pin and blocks its stacks, while the partition
        IR run uses another copy's feed points and passes.
      - medium
-     - The partition pitch (64.8 um) is a whole multiple of the M8 repeat
-       (5.4 um), with one M8 offset over every copy. The extracted stack
-       positions are compared across all eight copies before one list is used.
+     - The partition pitch (64.8 um at 8 entries, redone with the outline for
+       the chosen ``ENTRIES``) is a whole multiple of the M8 repeat (5.4 um),
+       with one M8 offset over every copy. The extracted stack positions are
+       compared across all eight copies before one list is used.
      - floorplan check in CI, and the partition IR run
+   * - R16
+     - An invalidate that matches nothing is followed at once by one that
+       matches entries in two partitions. If the top trusts the merge's
+       finished flag one cycle after acceptance, the flag is still high from
+       the first invalidate, ``inv_ready`` returns at once and the second
+       invalidate reaches a partition that still holds the first. Found by
+       the protocol pipeline model (``inv_back_to_back_stale_done.txt``).
+     - high
+     - The partition clears its held invalidate when its drain is complete
+       and raises ``rb_done`` at the same edge. The top reads the finished
+       flag only from cycle 12 after acceptance, 5 cycles after the last
+       partition's ``rb_done`` has fallen through the merge tree.
+     - ``+test=virus`` (invalidates back to back), and the minimum low time
+       of ``inv_ready`` checked in every run

@@ -33,9 +33,10 @@ register, and no output depends combinationally on an input.
 * ``fill_credit`` and ``rb_credit`` count cycles, not edges. Each cycle in
   which a bit is high is one credit, so a bit high for three cycles in a row
   carries three credits.
-* ``ENTRIES`` is the number of entries per port (8, set in the Thrasher-DPC
-  plan, section Entries per port). Consumer port ``p`` belongs to partition
-  ``p[5:3]`` and is port ``p[2:0]`` of that partition.
+* ``ENTRIES`` is the number of entries per port, set in the Thrasher-DPC
+  plan (section Entries per port). The watermark reset value and limit and
+  the length of a BIST run depend on it. Consumer port ``p`` belongs to
+  partition ``p[5:3]`` and is port ``p[2:0]`` of that partition.
 
 Fields
 ------
@@ -275,6 +276,35 @@ Ports
      - 1
      - error, valid while ``apb_pready`` is high
 
+Output values between transfers
+-------------------------------
+
+Outputs that come with a valid, or matter only in one cycle, have the
+following values in the other cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - value
+   * - ``rsp*_data``, ``rsp*_empty``
+     - 0 in every cycle in which the lane's ``rsp*_valid`` is 0. The one
+       exception is ``rsp*_data`` in the first cycle of a core reset (cycle
+       r+4 in Ports during a reset), which may still carry the port and
+       descriptor of a response that the reset dropped
+   * - ``rb_data``
+     - the last word sent, held while ``rb_valid`` is 0. Before the first
+       word after a core reset its value is undefined
+   * - ``fill_credit``
+     - each bit is 0 except in a cycle that carries a credit for its port
+   * - ``apb_prdata``, ``apb_pslverr``
+     - outside the cycle in which ``apb_pready`` is high they keep the
+       values of the last completed access. A write returns in
+       ``apb_prdata`` what a read of its address would have returned just
+       before it. Both are 0 after an APB reset, and after a core reset once
+       it is seen in ``apb_clk``, until the next access completes
+
 Normal operation
 ================
 
@@ -295,10 +325,11 @@ one credit. Because of this rule a fill never finds its port full.
 * Fills of one port are staged in the order of acceptance, lane 0 before
   lane 1 within a cycle.
 * A fill accepted in cycle c is seen by every poll accepted in cycle c+3 or
-  later. A poll accepted in cycle c+1 or c+2 may or may not see it. A poll
-  accepted in cycle c or earlier never sees it. Because fills of one port are
-  staged in acceptance order, a poll never sees a fill before an older fill of
-  the same port.
+  later, and never by a poll accepted in cycle c-3 or earlier. A poll
+  accepted in cycles c-2 to c+2 may or may not see it. The window reaches
+  back before c because a poll can wait inside the block (see Latency and
+  throughput). Because fills of one port are staged in acceptance order, a
+  poll never sees a fill before an older fill of the same port.
 
 The block counts, for each port p, C(p) = credits sent for p minus entries of
 p that have left. An entry leaves when a poll takes it or when the block reads
@@ -366,19 +397,19 @@ accepted in cycle 0 or earlier, whose tag has that flow and queue, and which
 no poll has returned. This holds wherever the fill is inside the block,
 including a fill still waiting for its partition.
 
-* A poll accepted in cycle 1 or later never returns a matched entry.
-* A poll accepted in cycle 0 or earlier may return a matched entry, and the
-  order between the two is free. An entry that a poll returns is not rolled
-  back.
+* A poll counts as after the invalidate only when it is accepted in a later
+  cycle. A poll accepted in cycle 1 or later never returns a matched entry.
+* A poll accepted in cycle 0 or earlier, including one still waiting inside
+  the block, may return a matched entry, and the order between the two is
+  free. An entry that a poll returns is not rolled back.
 * Every other matched entry appears exactly once on ``rb_data``, with its
   priority field replaced by ``inv_prio``. The words of one invalidate appear
   in sequence order (see Interface rules) over all ports and partitions.
 * Fills accepted in cycle 1 or later are not matched, even with the same flow
   and queue. They are staged as usual.
-* ``inv_ready`` is low from cycle 1. It stays low at least through cycle 12
-  and until the last word of the invalidate has appeared on ``rb_data``, so
-  one invalidate is in flight at a time. When nothing is rolled back it rises
-  after the minimum. Bounds are in Latency and throughput.
+* ``inv_ready`` is low from cycle 1 until the invalidate has finished, so
+  one invalidate is in flight at a time. The exact cycles are in Latency and
+  throughput.
 
 Each ``rb_valid`` cycle carries one word and spends one rollback credit. The
 block holds ``RB_CREDITS`` = 8 rollback credits after a core reset, and each
@@ -446,9 +477,9 @@ Access rules:
   ``apb_pwdata`` stable until ``apb_pready``, as APB requires. An access
   whose setup phase fell inside the APB reset is therefore still carried out
   once the reset ends, from its access phase.
-* A write to ``WMARK[p]`` with a value above ``ENTRIES`` is refused with
-  ``apb_pslverr`` = 1 and changes nothing. The value is the whole 32-bit
-  ``apb_pwdata``, so a write with any of bits [31:4] set is refused.
+* A write to ``WMARK[p]`` whose bits [31:4] are not all zero is refused
+  with ``apb_pslverr`` = 1 and changes nothing, as is a write whose bits
+  [3:0] hold a value above ``ENTRIES``.
 * A write to ``BIST_STATUS`` or ``BIST_FAIL`` is refused and changes nothing.
 * An access to any other address gets ``apb_pslverr`` = 1 and read data 0,
   and writes nothing.
@@ -526,17 +557,19 @@ Latency and throughput
    * - quantity
      - bound, counted from the cycle of acceptance (cycle 0)
    * - poll to response
-     - response in cycle 5, 6 or 7 (the specification's limit is 8)
+     - response in cycle 5 to 8. A poll waits up to 3 cycles inside before
+       its read, so the specification's limit of 8 is met with no margin
    * - fill visibility
-     - seen by polls accepted in cycle 3 or later, never by polls accepted in
-       cycle 0 or earlier
+     - the window of Fills and credits
    * - invalidate effective
      - no poll accepted in cycle 1 or later returns a matched entry (the
        specification's limit is 4)
    * - ``inv_ready`` after acceptance
-     - low in cycles 1 to 12 at least. High again no later than 8 cycles
-       after the last rollback word, or by cycle 20 when nothing is rolled
-       back
+     - When no word is rolled back, low in cycles 1 to 12 inclusive and high
+       in cycle 13. Otherwise low from cycle 1 through the cycle after the
+       last rollback word and high in the cycle after that (cycle L+2 for a
+       last word in cycle L, which always falls after cycle 12). A BIST hold
+       or run that has begun keeps it low
    * - rollback drain
      - with each rollback credit returned within 2 cycles of its word, the
        last of N words appears by cycle 48 + 2N
@@ -555,7 +588,8 @@ Latency and throughput
        neither reset intervenes
    * - BIST hold and run
      - fill and invalidate readies back within 700 ``core_clk`` cycles of
-       the start of the hold
+       the start of the hold, at 8 entries. The run is 10 cycles per SRAM
+       address, and the SRAM depth depends on ``ENTRIES``
 
 Requests that meet
 ==================
@@ -582,17 +616,17 @@ Requests that meet
        waits. Polls follow the visibility rule. For one port, lane 0's fill is
        staged ahead of lane 1's
    * - two poll lanes on one partition
-     - Both polls are accepted. Lane 0's poll goes first and lane 1's waits a
-       cycle, within the latency bound. For one port, lane 0's poll gets the
-       older entry and its response comes first
+     - Both polls are accepted. Lane 0's poll goes first and lane 1's waits
+       at least a cycle, within the latency bound. For one port, lane 0's
+       poll gets the older entry and its response comes first
    * - poll and fill on one port
      - The fill visibility rule decides. A poll that does not see the fill
        returns an older entry or an empty response
    * - rollback read and poll on one read port
      - Polls have the port first. A rollback read that waited a cycle takes
-       the next cycle, and the router delays polls to that partition by at
-       most 2 cycles in all, within the latency bound. Under continuous polls a
-       partition still reads for rollback at least every second cycle
+       the next cycle, and a poll to that partition waits up to 3 cycles in
+       all, within the latency bound. Under continuous polls a partition
+       still reads for rollback at least every second cycle
    * - credits when a port is enabled
      - Credits follow in consecutive cycles until C(p) reaches ``WMARK[p]``
    * - credits when a port is disabled

@@ -31,8 +31,8 @@ the APB registers.
    * - partition
      - ``dpc_part``
      - 8, ``u_part0`` to ``u_part7``
-     - 8 consumer ports (partition k owns ports 8k to 8k+7), 2
-       ``fakeregfile_64x64`` SRAMs
+     - 8 consumer ports (partition k owns ports 8k to 8k+7), 2 SRAMs
+       (``fakeregfile_64x64`` at 8 entries, see Entries per port)
    * - top
      - ``thrasher_dpc``
      - 1
@@ -62,8 +62,8 @@ both at the slot's address, so both SRAMs are always read and written together.
        position shifts the later positions down, so a freed slot can be reused
        at once. First staged and first draining lookups
    * - ``dpc_rb_pick``
-     - the rollback pick, a pairwise sequence compare of the 8 ports' first
-       draining slots
+     - the rollback pick in two register stages, the 8 ports' first draining
+       slots and then a pairwise sequence compare of them
    * - ``dpc_read_port``
      - the read port shared by polls and rollback reads, its pipeline and the
        response outputs
@@ -138,7 +138,8 @@ Poll
      - pin registers of both lanes (east strip, mid-height)
    * - cycle 1
      - the router issues the poll to its partition, or keeps it in the lane's
-       hold register
+       hold register. A poll that waits w cycles issues in cycle 1+w, and
+       every later step moves by w
    * - E2
      - partition poll register {valid, port, lane}
    * - cycle 2
@@ -157,9 +158,26 @@ Poll
 The router issues at most one poll per partition and two in all per cycle, and
 gives each issued poll a response lane (the older of the cycle lane 0). An
 issued poll is never delayed, so the merge needs no storage and two responses
-never meet on one lane. A poll waits in the router at most 2 cycles, for a lane
-conflict or a rollback read window, so the latency is 5 + 2 = 7 cycles at most
-against the specification's 8.
+never meet on one lane.
+
+A poll waits in the router for a lane conflict or a rollback read window. The
+poll ready is one register, computed at the edge that loads the pin registers.
+It only guarantees that the polls accepted in the previous cycle issue at once,
+so polls accepted while it is high can still wait. The worst case has both lanes
+polling partition k in cycle 0 while k's rollback read has already waited
+(``rb_waited``):
+
+* cycle 1: lane 0 is blocked by ``rb_waited``, and lane 1 waits behind it.
+* cycle 2: lane 0 issues. Lane 1 is blocked by lane 0, and because k still
+  requests the port, ``rb_waited`` is set again.
+* cycle 3: lane 1 is blocked by ``rb_waited``.
+* cycle 4: lane 1 issues.
+
+No poll is accepted while the hold registers are occupied, so nothing can
+delay lane 1 further, and a poll waits at most 3 cycles. The latency is
+5 + 3 = 8 cycles, which meets the specification's limit of 8 with no margin.
+The testbench printed ``poll_latency`` 8 in ``+test=apb``. A longer path
+anywhere in the poll pipeline breaks the limit.
 
 Invalidate
 ----------
@@ -177,27 +195,61 @@ Invalidate
      - partition invalidate register. It holds the key and the new epoch for
        the whole drain
    * - cycle 2
-     - search of all 64 slots for flow and queue
+     - search of every slot (8 x ``ENTRIES``) for flow and queue
    * - E3
      - every matching staged slot becomes draining, except a slot that a poll
        takes at the same edge. ``rb_done`` falls
    * - E3 to E5
      - an old-epoch fill that writes its tag at or after E3 is compared with
        the held key and written as draining when it matches
-   * - E5 on
-     - rollback picking starts (the drain lag), because the last old-epoch
-       fill is written at E5
+   * - E4 on
+     - fills accepted in cycle 1 or later write their tags, staged
+   * - E5
+     - the drain lag (``DRAIN_LAG``, 3 edges after E2) ends, and the last
+       old-epoch fill has been written
+   * - E6
+     - pick head registers, the first and second draining slots of each
+       port, from the tag state after E5
+   * - E7
+     - pick register, the first pick. The first rollback read takes the
+       read port in cycle 7 or later, and the SRAM samples it at E8 or later
+   * - drain complete
+     - the partition clears its held invalidate and raises ``rb_done`` at
+       the same edge
    * - cycle 12 on
-     - the top believes the merge's finished flag and raises ``inv_ready``
-       after the last word
+     - the top reads the merge's finished flag and raises ``inv_ready``
+       once it is set
 
-A poll accepted in cycle d has its slot select in cycle d+2. For d of 1 or
-more that is cycle 3 or later, after the state change at E3. So the invalidate
-is effective for polls from cycle 1, against the specification's 4 cycles. The
-top waits 12 cycles before it reads the merge's finished flag. A partition's
-``rb_done`` falls at E3 and passes up to 5 node registers (partition 0 to the
-final node) by E8. Before then the flag could still be the previous
-invalidate's, and 12 cycles leave a margin of 4.
+A poll accepted in cycle d has its slot select in cycle d+2 or later. For d
+of 1 or more that is cycle 3 or later, after the state change at E3. So the
+invalidate is effective for polls from cycle 1, against the specification's 4
+cycles. A poll accepted in cycle 0 counts as older, even when it waits in the
+router past E3.
+
+A fill accepted in cycle 1 or later carries the new epoch and writes its tag at
+E4 at the earliest, after the state change. The search compares only flow and
+queue, so it is this order that keeps newer fills out of the rollback. The
+epoch decides whether a fill written during the drain is compared with the
+held key at all, and a new-epoch fill never is.
+
+The pick is computed from the tag state after E5, the edge at which the last
+older fill can write its tag. The pipeline model found the case that a shorter
+lag misses. The lane 1 fill of the invalidate's cycle waits in a skid behind
+two older fills for the same partition and is written as draining at E5. A pick
+loaded at E5 uses the tags from before that edge, so it can send a younger
+entry of another port first, because the interface rule orders a flow's fills
+only per port. The pick registers in two stages, so the first pick loads at E7.
+
+The top first reads the merge's finished flag in cycle 12 (``MIN_BUSY`` in
+``dpc_inv_bcast``) and raises ``inv_ready`` at the edge after the flag is seen.
+A partition's ``rb_done`` falls at E3 and passes up to 4 node registers (from
+partitions 0, 1, 6 and 7 to the final node, whose register drives the pins) by
+E7. Before then the flag could still be the previous invalidate's, and reading
+it from cycle 12 leaves a margin of 5 cycles. The pipeline model showed the
+fault that this prevents. With the flag trusted one cycle after acceptance, a
+second invalidate reached a partition that still held the first. When nothing
+matches, every partition raises ``rb_done`` at E6 and the flag is set again by
+cycle 10, so ``inv_ready`` returns in cycle 13.
 
 Fill
 ----
@@ -230,10 +282,14 @@ because the oldest candidate always gets its partition. The skids are empty
 again at most three edges after the first one fills. This bounds the conflict
 stall at 3 cycles and needs one skid entry per lane.
 
-The worst tag write is at E5, in cycle 4 after acceptance. A poll accepted 3
-cycles later selects in cycle 5, after it, so the visibility rule of the
-interface specification holds. A poll accepted in the fill's own cycle selects
-in cycle 2, before the earliest write at E3, so it never sees the fill.
+A poll accepted in cycle c' that waits w cycles in the router selects its slot
+in cycle c'+2+w, and a fill accepted in cycle c writes its tag at E3, or at E5
+at worst from the skids. A poll accepted in cycle c+3 selects in cycle c+5 or
+later, after the worst write, so it always sees the fill. With the longest wait
+of 3 cycles, a poll accepted in cycle c-2 selects in cycle c+3, just after the
+earliest write, and a poll accepted in cycle c-3 or earlier selects by cycle
+c+2, before it. This gives the visibility window of the interface
+specification.
 
 Rollback
 --------
@@ -245,9 +301,10 @@ Rollback
    * - step
      - contents
    * - pick
-     - per port the first draining slot of its order list (in sequence order
-       within the port), an 8-way pairwise compare modulo 1024, the smallest
-       registered as the pick. The pick leaves out the slot being read
+     - per port the first and second draining slots of its order list (in
+       sequence order within the port) in head registers, then an 8-way
+       pairwise compare modulo 1024, the smallest registered as the pick. The
+       compare takes a port's second slot when its first is being read
    * - read
      - in a cycle with no poll at the partition's poll register. The slot is
        freed and leaves the order list, and its tag goes along
@@ -358,7 +415,9 @@ Size
 The requirements give about 190,000 placed cells for the block, 22,000 for
 each partition and 16,000 of the top's own. These counts, and ours below, are
 estimates until synthesis. Our own first estimate comes from counting the
-registers that the pipeline above needs, at 8 entries.
+registers that the pipeline above needs, at 8 entries. The partition figures
+and every partition size derived from them depend on ``ENTRIES`` and are
+redone for the chosen value.
 
 .. list-table:: Partition registers at 8 entries
    :header-rows: 1
@@ -461,8 +520,11 @@ Chosen value and reason: pending the first synthesis run.
 Floorplan
 =========
 
-All sizes here are first estimates from the cell estimate above. They are
-derived again from the synthesized area before the floorplan is frozen.
+All sizes here are first estimates from the cell estimate above, at 8
+entries. The partition outline depends on ``ENTRIES`` through the flop count
+and the SRAM, and the partition pitch, the die and the pin densities follow
+from the outline. They are derived again from the synthesized area before the
+floorplan is frozen.
 
 Partition
 ---------
@@ -479,13 +541,13 @@ Partition
      - 3,400 ``SDFHx1`` scan flops of 1.35 x 0.27 um
    * - clock gates
      - 17 um2
-     - 64 ``ICGx1`` of 0.972 x 0.27 um
+     - 64 ``ICGx1`` of 0.972 x 0.27 um, one per slot (8 x ``ENTRIES``)
    * - other cells
      - 1,483 um2
      - 18,536 cells at 0.08 um2 on average (about 5.5 placement sites)
    * - SRAMs
      - 468 um2
-     - 2 x 8.36 x 28 um
+     - 2 x 8.36 x 28 um (``fakeregfile_64x64``, see Entries per port)
    * - core area at 53%
      - 6,051 um2
      - (2,739 + 468) / 0.53, counting macros as the placer does
@@ -672,8 +734,9 @@ Paths inside the partition
   SRAM clock, 55 ps with the derate. The worst is the poll slot select (order
   list lookup, first staged slot, poll and rollback multiplexer, BIST
   multiplexer), about 600 ps before hold buffers.
-* Invalidate search. The key fans out to 64 entries and each compares 17 bits,
-  then the state changes, about 400 ps.
+* Invalidate search. The key fans out to every slot (8 x ``ENTRIES``, 64 at
+  8 entries) and each compares 17 bits, then the state changes, about
+  400 ps.
 * Rollback pick. The first draining slot of each port, 28 sequence compares
   modulo 1024 and the selection, about 500 ps.
 
@@ -688,7 +751,9 @@ input needs at least (55 + 8 + 20) / 0.95 = 87 ps of data delay. The natural
 path (``SDFHx1`` clock to output about 30 ps, BIST multiplexer about 12 ps) has
 about 45 ps. We therefore plan two ``HB4xp67`` hold buffers (about 30 ps each
 at FF) on each of the 78 timed inputs of each SRAM (write data 64, write and
-read address 12, two enables), about 312 cells per partition. At SS they add
+read address 12, two enables), about 312 cells per partition. The address
+width, and with it both counts, depends on ``ENTRIES`` through the SRAM
+depth. At SS they add
 about 105 ps, which every SRAM input path absorbs. The longest, the select
 path, then takes about 705 ps. The write mask is tied to ones and is not
 timed.
@@ -772,7 +837,8 @@ Scan
 * Full scan with ``SDFHx1``, whose output is inverting, so every chain inverts
   once per flop and the shift simulation expects that parity.
 * Resets are synchronous, so no reset needs test control.
-* Each partition has 4 chains of about 850 flops. The top connects them to
+* Each partition has 4 chains of about 850 flops at 8 entries. The top
+  connects them to
   ``scan_in`` and ``scan_out`` and adds its own ``core_clk`` chain (about
   13,200 flops at first estimate) and ``apb_clk`` chain (about 90 flops).
   The top's core chain sets the shift time, about 132 us per load at
@@ -788,10 +854,12 @@ Memory BIST
 
 Each partition runs March C- on both SRAMs at once: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 is all zeros and 1 all
-ones, one operation per cycle over all 64 addresses. That is 10 x 64 = 640
-cycles per run. The BIST multiplexers in ``dpc_sram`` select the engine while
-``bist_mode`` is 1. The top starts, holds, checks and reports as the interface
-specification (section Memory BIST) states, with a settle time of 16 cycles.
+ones, one operation per cycle over every SRAM address. That is 10 x 64 = 640
+cycles per run with the 64-word SRAM. The depth, and so the run length, depends
+on ``ENTRIES`` (see Entries per port). The BIST multiplexers in ``dpc_sram``
+select the engine while ``bist_mode`` is 1. The top starts, holds, checks and
+reports as the interface specification (section Memory BIST) states, with a
+settle time of 16 cycles.
 
 Verification
 ============
