@@ -4,6 +4,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/dpc_part.mk
 -include flow/thrasher_dpc.mk
+include tests/tests.mk
 
 .PHONY: all ci model bench mutants early clean-signoff
 

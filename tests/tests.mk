@@ -1,0 +1,144 @@
+# NETLIST TESTS
+# The latest netlist of each level is tested: the routed one once it exists, else the placed one. Netlists and chain
+# reports are inputs here, never targets, so that a test does not start the layout flow.
+include tools/sim.mk
+
+DFT_DIR ?= $(BUILD)/dft
+PART_TEST_NETLIST ?= $(firstword $(wildcard $(BUILD)/dpc_part/final.v) $(BUILD)/dpc_part/5_place.v)
+TOP_TEST_NETLIST ?= $(firstword $(wildcard $(BUILD)/thrasher_dpc/final.v) $(BUILD)/thrasher_dpc/3_place.v)
+PART_CHAIN_REPORT ?= $(BUILD)/dpc_part/reports/scan_chains.txt
+TOP_CHAIN_REPORT ?= $(BUILD)/thrasher_dpc/reports/scan_chains.txt
+
+# $(call need_files,FILES): stops when one of them is missing
+need_files = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing)))
+
+.PHONY: netlist-tests scan-check scan-check-dpc_part scan-check-thrasher_dpc scan-check-self-test \
+	reset-check reset-check-dpc_part reset-check-thrasher_dpc reset-check-self-test
+
+netlist-tests: scan-check scan-check-self-test reset-check reset-check-self-test
+
+# CELL MODELS
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT models are run-time copies with the cell names
+# changed.
+KIT_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_*.v)) \
+	$(wildcard $(KIT_MODEL_DIR)/empty.v)
+CELL_MODELS = $(DFT_DIR)/cells/models.f
+
+$(CELL_MODELS): rtl/models/fakeregfile_64x64.sv
+	$(if $(word 6,$(KIT_MODELS)),,$(error the kit's cell models are missing from $(KIT_MODEL_DIR)))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for flavour in L SL R; do \
+	    for model in $(KIT_MODELS); do \
+	        copy=$(@D)/$${flavour}_$$(basename $$model); \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy; \
+	        echo $$copy >> $@; \
+	    done; \
+	done
+	@printf '%s\n' $^ >> $@
+
+# RUNS
+# $(call netlist_run,RUN,BENCH,SOURCES,PLUSARGS,WORD): runs the bench and needs its "WORD PASS" line.
+define netlist_run
+	@mkdir -p $(DFT_DIR)
+	@printf '%s\n' $(3) > $(DFT_DIR)/$(1).f
+	@start=$$(date +%s); \
+	$(call simulate,$(CELL_MODELS) $(DFT_DIR)/$(1).f $(4),$(2),$(DFT_DIR)/$(1).log); status=$$?; \
+	grep -v "bits checked, 0 wrong" $(DFT_DIR)/$(1).log | tail -15; \
+	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(DFT_DIR)/$(1).log"; \
+	test $$status -eq 0 && grep -q "^$(5) PASS" $(DFT_DIR)/$(1).log
+endef
+
+# $(call netlist_run_bad,RUN,BENCH,SOURCES,PLUSARGS,WORD): runs the bench on a bad input and needs it to fail with
+# its own "WORD FAIL" line, so that a run that breaks for another reason does not count.
+define netlist_run_bad
+	@mkdir -p $(DFT_DIR)
+	@printf '%s\n' $(3) > $(DFT_DIR)/$(1).f
+	@start=$$(date +%s); \
+	$(call simulate,$(CELL_MODELS) $(DFT_DIR)/$(1).f $(4),$(2),$(DFT_DIR)/$(1).log); status=$$?; \
+	grep -v "bits checked, 0 wrong" $(DFT_DIR)/$(1).log | tail -8; \
+	echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(DFT_DIR)/$(1).log"; \
+	if test $$status -eq 0; then echo "$(1): the check passed on a bad input"; exit 1; fi; \
+	grep -q "$(5) FAIL" $(DFT_DIR)/$(1).log || { echo "$(1): the run failed before the check"; exit 1; }
+endef
+
+# SCAN SHIFT
+# Every chain is flushed at the 10 ns shift clock with scan_en high. Each chain's length and inversion come from the
+# stitcher's report; the top's chains 0 to 31 are the partition's chains, 4k+c for chain c of u_part<k>.
+SCAN_BENCH = tests/scan/scan_flush.sv
+SCAN_SCRIPT = scripts/scan_plusargs.py
+
+scan-check: scan-check-dpc_part scan-check-thrasher_dpc
+
+scan-check-dpc_part: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST) $(PART_CHAIN_REPORT))
+	$(PYTHON) $(SCAN_SCRIPT) --part-report $(PART_CHAIN_REPORT) -o $(DFT_DIR)/scan_dpc_part.plusargs
+	$(call netlist_run,scan_dpc_part,dpc_part_scan_tb,$(PART_TEST_NETLIST) $(SCAN_BENCH) \
+	    tests/scan/dpc_part_scan_tb.sv,$(DFT_DIR)/scan_dpc_part.plusargs,SCAN)
+
+scan-check-thrasher_dpc: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST) $(PART_CHAIN_REPORT) $(TOP_CHAIN_REPORT))
+	$(PYTHON) $(SCAN_SCRIPT) --part-report $(PART_CHAIN_REPORT) --top-report $(TOP_CHAIN_REPORT) \
+	    -o $(DFT_DIR)/scan_thrasher_dpc.plusargs
+	$(call netlist_run,scan_thrasher_dpc,thrasher_dpc_scan_tb,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST) $(SCAN_BENCH) \
+	    tests/scan/thrasher_dpc_scan_tb.sv,$(DFT_DIR)/scan_thrasher_dpc.plusargs,SCAN)
+
+# Bad inputs: a partition chain and the top's core_clk chain each with one register left out, and a partition chain
+# expected one register longer than it is.
+SCAN_BROKEN_PART_CHAIN ?= 2
+SCAN_BROKEN_TOP_CHAIN ?= 32
+SCAN_LONGER_CHAIN ?= 1
+
+scan-check-self-test: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST) $(PART_CHAIN_REPORT) $(TOP_CHAIN_REPORT))
+	@mkdir -p $(DFT_DIR)/bad
+	$(PYTHON) $(SCAN_SCRIPT) --part-report $(PART_CHAIN_REPORT) -o $(DFT_DIR)/scan_dpc_part.plusargs
+	$(PYTHON) scripts/scan_break_chain.py --netlist $(PART_TEST_NETLIST) --report $(PART_CHAIN_REPORT) \
+	    --chain $(SCAN_BROKEN_PART_CHAIN) -o $(DFT_DIR)/bad/dpc_part_broken_chain.v
+	$(call netlist_run_bad,scan_dpc_part_broken_chain,dpc_part_scan_tb,$(DFT_DIR)/bad/dpc_part_broken_chain.v \
+	    $(SCAN_BENCH) tests/scan/dpc_part_scan_tb.sv,$(DFT_DIR)/scan_dpc_part.plusargs,SCAN)
+	$(PYTHON) $(SCAN_SCRIPT) --part-report $(PART_CHAIN_REPORT) --offset $(SCAN_LONGER_CHAIN)=1 \
+	    -o $(DFT_DIR)/bad/scan_dpc_part_wrong_length.plusargs
+	$(call netlist_run_bad,scan_dpc_part_wrong_length,dpc_part_scan_tb,$(PART_TEST_NETLIST) $(SCAN_BENCH) \
+	    tests/scan/dpc_part_scan_tb.sv,$(DFT_DIR)/bad/scan_dpc_part_wrong_length.plusargs,SCAN)
+	$(PYTHON) $(SCAN_SCRIPT) --part-report $(PART_CHAIN_REPORT) --top-report $(TOP_CHAIN_REPORT) \
+	    -o $(DFT_DIR)/scan_thrasher_dpc.plusargs
+	$(PYTHON) scripts/scan_break_chain.py --netlist $(TOP_TEST_NETLIST) --report $(TOP_CHAIN_REPORT) \
+	    --chain $(SCAN_BROKEN_TOP_CHAIN) -o $(DFT_DIR)/bad/thrasher_dpc_broken_chain.v
+	$(call netlist_run_bad,scan_thrasher_dpc_broken_chain,thrasher_dpc_scan_tb,$(PART_TEST_NETLIST) \
+	    $(DFT_DIR)/bad/thrasher_dpc_broken_chain.v $(SCAN_BENCH) tests/scan/thrasher_dpc_scan_tb.sv, \
+	    $(DFT_DIR)/scan_thrasher_dpc.plusargs,SCAN)
+
+# RESET
+# From unknown values, both levels get their reset for the specification's minimum length with clocks running and
+# inputs idle. The benches list the outputs that must then be known.
+reset-check: reset-check-dpc_part reset-check-thrasher_dpc
+
+reset-check-dpc_part: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST))
+	$(call netlist_run,reset_dpc_part,dpc_part_reset_tb,$(PART_TEST_NETLIST) tests/reset/dpc_part_reset_tb.sv,,RESET)
+
+reset-check-thrasher_dpc: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST))
+	$(call netlist_run,reset_thrasher_dpc,thrasher_dpc_reset_tb,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST) \
+	    tests/reset/thrasher_dpc_reset_tb.sv,,RESET)
+
+# Bad inputs: one control register at each level loses its reset. In the partition it is a bit of the rollback FIFO
+# count (idle and rb_valid follow it), at the top the invalidate busy flag (inv_ready follows it).
+RESET_PART_REGISTER ?= u_rb_fifo.count[0]
+RESET_PART_RESET_REGISTER ?= rst_q
+RESET_TOP_REGISTER ?= u_inv_bcast.busy
+RESET_TOP_RESET_REGISTER ?= u_reset.local_rst_n
+
+reset-check-self-test: $(CELL_MODELS)
+	$(call need_files,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST))
+	@mkdir -p $(DFT_DIR)/bad
+	$(PYTHON) scripts/reset_remove.py --netlist $(PART_TEST_NETLIST) --register '$(RESET_PART_REGISTER)' \
+	    --reset-register $(RESET_PART_RESET_REGISTER) -o $(DFT_DIR)/bad/dpc_part_no_reset.v
+	$(call netlist_run_bad,reset_dpc_part_no_reset,dpc_part_reset_tb,$(DFT_DIR)/bad/dpc_part_no_reset.v \
+	    tests/reset/dpc_part_reset_tb.sv,,RESET)
+	$(PYTHON) scripts/reset_remove.py --netlist $(TOP_TEST_NETLIST) --register '$(RESET_TOP_REGISTER)' \
+	    --reset-register $(RESET_TOP_RESET_REGISTER) -o $(DFT_DIR)/bad/thrasher_dpc_no_reset.v
+	$(call netlist_run_bad,reset_thrasher_dpc_no_reset,thrasher_dpc_reset_tb,$(PART_TEST_NETLIST) \
+	    $(DFT_DIR)/bad/thrasher_dpc_no_reset.v tests/reset/thrasher_dpc_reset_tb.sv,,RESET)
