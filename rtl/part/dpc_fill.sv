@@ -107,8 +107,10 @@ module dpc_fill
   logic [COUNT_W-1:0]     held_q  [PART_PORTS];
   logic [PART_PORTS-1:0]  send;
 
+  // The count is compared at the watermark's width, which is wider than
+  // the count when ENTRIES is below 8.
   for (genvar p = 0; p < PART_PORTS; p++) begin : g_credit
-    assign send[p] = port_en_q[p] && !bist_mode && held_q[p] < COUNT_W'(wmark_q[p]);
+    assign send[p] = port_en_q[p] && !bist_mode && WMARK_W'(held_q[p]) < wmark_q[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

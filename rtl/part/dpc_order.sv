@@ -23,12 +23,17 @@ module dpc_order
   output logic [PART_PORTS*ENTRY_W-1:0] draining_next_entry
 );
 
+  // State vectors are padded to a power of two so that a read indexed by a
+  // list position is defined at every ENTRIES.
+  localparam int SPAN = 2 ** ENTRY_W;
+
   for (genvar p = 0; p < PART_PORTS; p++) begin : g_port
     logic [ENTRY_W-1:0] list [ENTRIES];
     logic [COUNT_W-1:0] count;
 
-    logic [ENTRIES-1:0] port_staged;
-    logic [ENTRIES-1:0] port_draining;
+    logic [ENTRIES-1:0] port_to_drain;
+    logic [SPAN-1:0]    port_staged;
+    logic [SPAN-1:0]    port_draining;
     logic [ENTRIES-1:0] in_use;
     logic [ENTRIES-1:0] staged_at;
     logic [ENTRIES-1:0] draining_at;
@@ -43,8 +48,9 @@ module dpc_order
     logic [COUNT_W-1:0] count_after;
     logic [ENTRY_W-1:0] list_next [ENTRIES];
 
-    assign port_staged   = slot_staged[p*ENTRIES +: ENTRIES];
-    assign port_draining = slot_draining[p*ENTRIES +: ENTRIES] & ~draining_exclude[p*ENTRIES +: ENTRIES];
+    assign port_to_drain = slot_draining[p*ENTRIES +: ENTRIES] & ~draining_exclude[p*ENTRIES +: ENTRIES];
+    assign port_staged   = SPAN'(slot_staged[p*ENTRIES +: ENTRIES]);
+    assign port_draining = SPAN'(port_to_drain);
 
     // LOOKUP
     // Every slot of the port that is not free sits exactly once below the

@@ -229,17 +229,17 @@ module dpc_part
   );
 
   // READ PORT
-  logic                          read_enable;
-  logic [SRAM_ADDR_W-1:0]        read_addr;
-  logic [HALF_W-1:0]             rdata_lo;
-  logic [HALF_W-1:0]             rdata_hi;
-  logic [FIFO_LEVEL_W-1:0]       fifo_count;
-  logic                          fifo_pop;
-  logic                          push_valid;
-  logic [SEQ_W-1:0]              push_seq;
-  logic [DESC_W-1:0]             push_data;
-  logic                          rb_reads_pending;
-  logic                          reads_pending;
+  logic                    read_enable;
+  logic [SRAM_ADDR_W-1:0]  read_addr;
+  logic [HALF_W-1:0]       rdata_lo;
+  logic [HALF_W-1:0]       rdata_hi;
+  logic [FIFO_LEVEL_W-1:0] fifo_count;
+  logic                    fifo_pop;
+  logic                    push_valid;
+  logic [SEQ_W-1:0]        push_seq;
+  logic [DESC_W-1:0]       push_data;
+  logic                    rb_reads_pending;
+  logic                    reads_pending;
 
   dpc_read_port #(
     .FIFO_DEPTH (RB_FIFO_DEPTH)

@@ -37,13 +37,6 @@ module dpc_rb_fifo
     end
   end
 
-  // POINTERS
-  logic [PTR_W-1:0] write_next;
-  logic [PTR_W-1:0] read_next;
-
-  assign write_next = (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-  assign read_next  = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-
   // CREDITS
   logic                credit_q;
   logic [CREDIT_W-1:0] credits;
@@ -61,12 +54,8 @@ module dpc_rb_fifo
       credit_q  <= rb_credit;
       credits   <= credits - CREDIT_W'(pop) + CREDIT_W'(credit_q);
       count     <= count + LEVEL_W'(push_valid) - LEVEL_W'(pop);
-      if (push_valid) begin
-        write_ptr <= write_next;
-      end
-      if (pop) begin
-        read_ptr <= read_next;
-      end
+      write_ptr <= write_ptr + PTR_W'(push_valid);
+      read_ptr  <= read_ptr + PTR_W'(pop);
     end
   end
 
