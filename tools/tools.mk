@@ -26,7 +26,8 @@ SYNTH_VT ?= LVT
 SYNTH_CELL_LIBS = $(call slow_libs,$(SYNTH_VT))
 
 # The register file's run-time Liberty (power set to zero); the project's Makefile builds it.
-REGISTER_FILE_LIB ?= $(BUILD)/kit/fakeregfile_64x64.lib
+REGISTER_FILE ?= fakeregfile_128x64
+REGISTER_FILE_LIB ?= $(BUILD)/kit/$(REGISTER_FILE).lib
 
 # The partition's slow view, once its layout has written one; until then it is a black box without timing.
 PART_SLOW_LIB ?= $(BUILD)/dpc_part/views/dpc_part_SS.lib
