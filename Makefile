@@ -11,9 +11,9 @@ include tests/tests.mk
 all: dpc_part-place
 
 # RUN-TIME KIT VIEWS
-$(BUILD)/kit/fakeregfile_64x64.lib: scripts/lib_zero_power.py
+$(BUILD)/kit/fakeregfile_%.lib: scripts/lib_zero_power.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/lib_zero_power.py $(KIT_LIB_DIR)/fakeregfile_64x64.lib $@
+	$(PYTHON) scripts/lib_zero_power.py $(KIT_LIB_DIR)/fakeregfile_$*.lib $@
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -65,7 +65,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/dpc_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

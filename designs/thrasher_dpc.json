@@ -77,7 +77,7 @@
   "model": "tb/dpc_model.sv",
   "macros": [
     "dpc_part",
-    "fakeregfile_64x64"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -2,7 +2,7 @@
 package dpc_pkg;
 
   // SIZING
-  localparam int ENTRIES      = 8;                  // staged entries per port, 6 to 10
+  localparam int ENTRIES      = 10;                 // staged entries per port, 6 to 10
   localparam int PARTS        = 8;
   localparam int PART_PORTS   = 8;
   localparam int PORTS        = PARTS * PART_PORTS;

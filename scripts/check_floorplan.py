@@ -560,7 +560,7 @@ def move_west_pin(text):
 
 
 def turn_macro(text):
-    return re.sub(r"(fakeregfile_64x64 \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) )FN", r"\1N", text, count=1)
+    return re.sub(r"(fakeregfile_\w+ \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \) )FN", r"\1N", text, count=1)
 
 
 def break_chain(text):
@@ -621,7 +621,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[
         os.path.join(platform, name) for name in (
             "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef")])
+            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef")])
     parser.add_argument("--self-test", action="store_true", help="also check that bad copies of the layout fail")
     args = parser.parse_args()
     for path in [args.floorplan, args.placed, args.settings, args.limits] + args.lef:

@@ -23,7 +23,7 @@ set_timing_derate -late -net_delay 1.05
 
 # The register file has a typical view only, so at every corner its delays get 10% either way and its setup and hold checks
 # grow by 10% (an early derate above 1 lengthens a hold check).
-set register_file [get_lib_cells -quiet */fakeregfile_64x64]
+set register_file [get_lib_cells -quiet */fakeregfile_*]
 if {[llength $register_file]} {
     set_timing_derate -early -cell_delay 0.90 $register_file
     set_timing_derate -late -cell_delay 1.10 $register_file

@@ -7,9 +7,9 @@ def = "build/dpc_part/final.def"
 gds = "build/dpc_part/final.gds"
 
 [[macro]]
-name = "fakeregfile_64x64"
-lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
-model = ["rtl/models/fakeregfile_64x64.sv"]
+name = "fakeregfile_128x64"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"

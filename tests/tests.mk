@@ -25,7 +25,7 @@ KIT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_MODEL_DIR)
 	$(wildcard $(KIT_MODEL_DIR)/empty.v)
 CELL_MODELS = $(DFT_DIR)/cells/models.f
 
-$(CELL_MODELS): rtl/models/fakeregfile_64x64.sv
+$(CELL_MODELS): rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
 	$(if $(word 6,$(KIT_MODELS)),,$(error the kit's cell models are missing from $(KIT_MODEL_DIR)))
 	@mkdir -p $(@D)
 	@rm -f $@

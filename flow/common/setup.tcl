@@ -7,7 +7,7 @@ proc flow_path {name default} {
 }
 
 set platform_dir [flow_path PLATFORM_DIR [flow_path FLOW_HOME /opt/orfs/flow]/platforms/asap7]
-set macro_lib [flow_path FLOW_MACRO_LIB build/kit/fakeregfile_64x64.lib]
+set macro_lib [flow_path FLOW_MACRO_LIB build/kit/fakeregfile_128x64.lib]
 set flow_threads [flow_path FLOW_THREADS 8]
 
 # KIT VIEWS
@@ -17,7 +17,9 @@ proc read_kit_lefs {} {
   foreach flavour {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+  foreach register_file [glob $platform_dir/lef/fakeregfile_*.lef] {
+    read_lef $register_file
+  }
 }
 
 # Setup is signed off at SS, so every stage times there. From the clock tree on, hold is repaired at FF

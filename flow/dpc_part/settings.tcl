@@ -18,7 +18,7 @@ set core_aspect 0.5                ;# core height over width
 set core_margin 1.08               ;# die edge to core on every side, um
 set outline_step_x 0.432           ;# core width on the site, M3 and M5 grid
 set outline_step_y 1.08            ;# core height in whole steps of four rows
-set sram_master fakeregfile_64x64
+set sram_master fakeregfile_128x64
 set sram_west_orient MY            ;# pins turned east, toward the channel
 set sram_east_orient R0            ;# pins on the west edge, toward the channel
 set sram_channel 14.04             ;# between the two SRAMs' pin edges, um
