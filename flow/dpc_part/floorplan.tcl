@@ -41,6 +41,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The pair sits east of the middle: the tag array and order lists west of it are the bulk of the
 # logic, and only the poll path lies east. Both are centred in height and kept on the 0.432 x 2.16 um
 # grid, which holds their M4 pins on M4 tracks and their edges on the site grid.
+# The east SRAM is then shifted by sram_east_shift. Unmirrored on the grid, its pins lie right under M5
+# tracks, so the router drops a via onto each pin, and the via's M4 pad and area patch reach into the
+# spacing of the macro's wide M4 supply straps, which start 0.024 um behind the pins. Shifted, its pins
+# stand 0.016 um off the tracks, as the mirrored west SRAM's do, and M4 stays on the channel side.
 set srams {}
 foreach name [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -60,7 +64,7 @@ proc snap {value step} {
 set pair_middle [expr {$core_margin + $sram_pair_center * $core_width}]
 set sram_y [snap [expr {$core_margin + ($core_height - $sram_height) / 2}] 2.16]
 set west_x [snap [expr {$pair_middle - $sram_channel / 2 - $sram_width}] 0.432]
-set east_x [snap [expr {$pair_middle + $sram_channel / 2}] 0.432]
+set east_x [expr {[snap [expr {$pair_middle + $sram_channel / 2}] 0.432] + $sram_east_shift}]
 
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_x $sram_y] -orientation $sram_west_orient -exact
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $east_x $sram_y] -orientation $sram_east_orient -exact

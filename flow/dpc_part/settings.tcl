@@ -21,7 +21,8 @@ set outline_step_y 1.08            ;# core height in whole steps of four rows
 set sram_master fakeregfile_128x64
 set sram_west_orient MY            ;# pins turned east, toward the channel
 set sram_east_orient R0            ;# pins on the west edge, toward the channel
-set sram_channel 14.04             ;# between the two SRAMs' pin edges, um
+set sram_channel 14.904            ;# between the two SRAMs' pin edges, um
+set sram_east_shift 0.016          ;# um off the grid, so the east SRAM's pins miss the M5 tracks as the west one's do
 set sram_pair_center 0.62          ;# middle of the pair as a share of the core width
 set sram_halo_x 2.16
 set sram_halo_y 1.08

@@ -1,0 +1,191 @@
+Runs
+====
+
+One row per run of a flow stage that decided something. Slacks are in ps at SS for setup and at FF
+for hold (SS where no FF run exists), from the flow's own reports unless the row names a sign-off
+run. Cells exclude taps, fill and macros. A record of each deciding run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - entries
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - router markers
+     - cells / area
+     - record
+   * - 1
+     - dpc_part
+     - 8
+     - synthesis
+     - +3.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,841 / 2,684 um2
+     - `entries`_
+   * - 2
+     - dpc_part
+     - 8
+     - placement (ideal clocks)
+     - +68.3
+     - 0
+     - -9 (scan, no tree)
+     - n/a
+     - n/a
+     - 16,049 / 61%
+     - `partition first pass`_
+   * - 3
+     - dpc_part
+     - 8
+     - routed, filled, GDS, views
+     - +12.4 (sign-off +13.9)
+     - 0
+     - +9.4 (sign-off +9.1)
+     - 0
+     - 0
+     - 18,434 / 66%
+     - `partition first pass`_
+   * - 4
+     - thrasher_dpc
+     - 8
+     - placement (ideal clocks)
+     - +132.5
+     - 0
+     - -8.0 (no tree)
+     - 1 (trial route)
+     - n/a
+     - 30,777 / 66% of strips
+     - `top placement`_
+   * - 5
+     - both
+     - 8, 9, 10
+     - trial synthesis
+     - +1.8, -1.0, +11.8
+     - 0, -3.2, 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,751, 16,090, 17,793 cells
+     - `entries`_
+   * - 6
+     - dpc_part
+     - 10
+     - detailed route (failed)
+     - +14.6
+     - 0
+     - +7.1
+     - 0
+     - 425
+     - 3,955 um2 / 65%
+     - `partition at ten entries`_
+   * - 7
+     - dpc_part
+     - 10
+     - routed, filled, GDS, views
+     - +14.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 22,073 / 65%
+     - `partition at ten entries`_
+
+.. _entries:
+
+Entries per port
+----------------
+
+The first synthesis at 8 entries gave a partition of 14,841 cells against the plan's estimate of
+about 22,000, and a top of 23,744 cells of its own against about 16,000. The top is larger because
+each rollback merge node keeps two credited input FIFOs of four 158-bit words, about 10,000 flops in
+all. We then synthesized the partition at 8, 9 and 10 entries from one RTL revision:
+
+========  ================  ======  ======================  =================
+entries   partition cells   flops   synthesis slack (ps)    top's own cells
+========  ================  ======  ======================  =================
+8         14,751            3,496   +1.8                    24,947
+9         16,090            3,842   -1.0                    24,852
+10        17,793            4,106   +11.8                   24,873
+========  ================  ======  ======================  =================
+
+Placement at 8 entries (runs 2 and 4) grew the partition by 8% and the top by 30%, mostly port
+buffers and repeaters along the strips. On those ratios the placed totals are about 159,000,
+170,000 and 186,000 cells, so 10 entries is nearest the 190,000 of the requirements. The register
+files become ``fakeregfile_128x64``, because 80 slots no longer fit 64 words. The top's estimate in
+the plan was corrected, and nothing was added or cut to reach a size.
+
+.. _partition first pass:
+
+Partition first pass at 8 entries
+---------------------------------
+
+The first placement met setup at SS with +68.3 ps. The worst path ran from ``inv_valid`` to the drain
+lag counter, an input with its 200 ps share of the period. The next was the rollback pick,
+``u_rb_fifo.count[0]`` to ``u_pick.pick_entry[0]`` at +86.9 ps, with about 26 levels of logic.
+
+The first sign-off timing run on the routed database failed two items:
+
+- ``electrical`` found 41 ports feeding logic without a buffer, for example ``bist_start`` and
+  ``cfg_port_en[*]``. Placement now buffers every port, which cost 16 ps of placed slack.
+- ``slack`` found hold misses of -26 ps in shift and bist, from ``bist_mode`` to the SRAM write data.
+  The flow had repaired only the func mode, where ``bist_mode`` is held at 0. The flow now frees
+  ``bist_mode`` after reading the SDC, so hold is repaired on its paths too.
+
+After both fixes the sign-off timing groups passed (run ``signoff --only slack,electrical,clocks``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 119 s
+   PASS  slack        54 of 54 items passed, 120 s
+   PASS  clocks       15 of 15 items passed, 264 s
+   figures: period_ns=1.111 setup_slack_ns=0.013877 hold_slack_ns=0.009108
+
+Clock skew was 22 ps and the insertion delay 158 ps at SS. The tree added about 2,000 hold buffers,
+mostly on scan-in hops and the SRAM inputs. Hold at FF (+9.1 ps) is under the 10 ps margin we want
+to keep for flat timing at the top.
+
+.. _top placement:
+
+Top placement at 8 entries
+--------------------------
+
+With the strips at the plan's 20 um each, a trial global route overflowed on 84,480 tracks and the
+worst slack was -119 ps. The west strip holds nearly every top cell (the rollback merge alone is
+about 10,000), and the east strip only about 300. Widening the west strip to 25.92 um and narrowing
+the east one to 15.12 um cut the first-pass overflow to 48,981 tracks and converged to 1, with the
+worst slack at +87.6 ps after that trial route.
+
+Before timing repair the worst paths were the APB read mux into ``u_core_regs.ack_rdata`` (-200 ps
+against the 1000 ps crossing bound, because the watermark registers sit beside the partitions they
+feed) and the partitions' scan outputs to the south pins (-118.7 ps against the 40% budget). After
+repair the worst slack was +132.5 ps. The partition pitch is one M8 repeat (58.32 um) and the
+via-stack check found the same 190 landing points on every copy.
+
+.. _partition at ten entries:
+
+Partition at ten entries
+------------------------
+
+With ``fakeregfile_128x64`` the partition placed and built its tree as before (placement +48.6 ps,
+tree +1.4 ps before routing), but detailed routing ended with 425 markers: Metal Spacing on M4
+(171), Short on M4 (77), end-of-line keep-out on M4 and M5 (89). All of them lie along the pin edge
+of the east SRAM, which is placed R0 with its pins facing west into the channel. The mirrored west
+SRAM routes clean. Moving the pair by 0.432 um left 366 markers in the same place, so the cause is
+the pin access on that edge rather than the track phase.
+
+The cause is in the new macro's view. Its M4 supply straps start at x = 0.048 um, only 0.024 um
+behind the signal pins, where the 64-word macro left 0.072 um. The east SRAM's origin lay on the
+0.432 um placement grid, a whole number of M5 pitches, so every pin centre sat on an M5 track and
+the router dropped a via straight onto each pin. The via's M4 pad and area patch then came within
+0.013 um of the strap ends. The west SRAM's pins fall 0.016 um off the tracks and are reached along
+M4 from the channel. The floorplan now shifts the east SRAM by 0.016 um (``sram_east_shift``), which
+mirrors the west one, and detailed routing ends with no marker (run 7). Setup at SS is +14.6 ps and
+hold at FF +9.4 ps. Hold stays under the 10 ps margin that flat timing at the top should keep.
+
