@@ -7,19 +7,29 @@ const
   SEQ_MOD: 8;            -- 1024 scaled down
   SEQ_WINDOW: 3;         -- 511 scaled down
   PRIOS: 2;
-  FILL_DEPTH: 2;         -- fills on their way to one partition
+  FILL_BUDGET: 3;        -- fills per run
+  INV_BUDGET: 2;         -- invalidates per run
+  CONFIG_BUDGET: 2;      -- enable or watermark writes per run
+  FILL_DEPTH: 1;         -- fills on their way to one partition
   REQ_DEPTH: 2;          -- polls and invalidates on their way to one partition
   PART_RB_DEPTH: 1;      -- merge input FIFO per partition
   RB_CREDITS: 1;
+  EPOCH_CHECK: true;     -- older fills compared with the held key
+  DONE_AT_ACCEPT: true;  -- rb_done falls when the top accepts the invalidate
+  LAG_WAITS: true;       -- the drain starts only when no older fill is on its way
+  NEWER_WAITS: true;     -- a newer fill is written only after the state change
 
 type
-  part_t: 0..PARTS-1;
+  part_t: scalarset(PARTS);
   slot_t: 0..ENTRIES-1;
   count_t: 0..ENTRIES;
-  flow_t: 0..FLOWS-1;
+  flow_t: scalarset(FLOWS);
   seq_t: 0..SEQ_MOD-1;
-  prio_t: 0..PRIOS-1;
-  data_t: 0..FLOWS*SEQ_MOD-1;
+  prio_t: scalarset(PRIOS);
+  data_t: record         -- the descriptor names its own flow and sequence
+    flow: flow_t;
+    seq: seq_t;
+  end;
   state_t: enum { FREE, STAGED, DRAINING };
   kind_t: enum { POLL, INV };
 
@@ -59,7 +69,6 @@ type
     credits: count_t;
     enabled: boolean;
     wmark: 1..ENTRIES;
-    credit_msgs: count_t;
     fills: array [0..FILL_DEPTH-1] of fill_t;
     nfills: 0..FILL_DEPTH;
     reqs: array [0..REQ_DEPTH-1] of req_t;
@@ -77,6 +86,9 @@ type
 
 var
   part: array [part_t] of part_rec;
+  fills_left: 0..FILL_BUDGET;
+  invs_left: 0..INV_BUDGET;
+  configs_left: 0..CONFIG_BUDGET;
 
   -- scheduler
   held_credits: array [part_t] of count_t;
@@ -107,8 +119,11 @@ begin
 end;
 
 function data_of(f: flow_t; s: seq_t): data_t;
+var d: data_t;
 begin
-  return f * SEQ_MOD + s;
+  d.flow := f;
+  d.seq := s;
+  return d;
 end;
 
 function free_slot(p: part_t): 0..ENTRIES;
@@ -119,6 +134,97 @@ begin
     end;
   end;
   return ENTRIES;
+end;
+
+
+-- next sequence of flow f, SEQ_MOD when the window is full
+-- (after normalize the oldest live sequence of a flow is 0)
+function next_seq(f: flow_t): 0..SEQ_MOD;
+var newest: 0..SEQ_MOD;
+begin
+  newest := SEQ_MOD;
+  for s: seq_t do
+    if live[f][s] then
+      newest := s;
+    end;
+  end;
+  if newest = SEQ_MOD then
+    return 0;
+  end;
+  if newest >= SEQ_WINDOW then
+    return SEQ_MOD;
+  end;
+  return newest + 1;
+end;
+
+procedure shift(var s: seq_t; o: seq_t);
+begin
+  s := (s + SEQ_MOD - o) % SEQ_MOD;
+end;
+
+-- sequence numbers only matter relative to each other, so the oldest live one of each flow is kept at 0
+procedure normalize();
+var o: 0..SEQ_MOD;
+    l2: array [seq_t] of boolean;
+    o2: array [seq_t] of boolean;
+begin
+  for f: flow_t do
+    o := SEQ_MOD;
+    for s: seq_t do
+      if live[f][s] & o = SEQ_MOD then
+        if !(exists t: seq_t do live[f][t] & seq_before(t, s) end) then
+          o := s;
+        end;
+      end;
+    end;
+    if o != SEQ_MOD & o != 0 then
+      for p: part_t do
+        for i: 0..FILL_DEPTH-1 do
+          if i < part[p].nfills then
+            if part[p].fills[i].flow = f then
+              shift(part[p].fills[i].seq, o);
+              shift(part[p].fills[i].data.seq, o);
+            end;
+          end;
+        end;
+        for t: slot_t do
+          if part[p].tag[t].state != FREE then
+            if part[p].tag[t].flow = f then
+              shift(part[p].tag[t].seq, o);
+              shift(part[p].sram[t].seq, o);
+            end;
+          end;
+        end;
+        for i: 0..PART_RB_DEPTH-1 do
+          if i < part[p].nrb then
+            if part[p].rb[i].flow = f then
+              shift(part[p].rb[i].seq, o);
+              shift(part[p].rb[i].data.seq, o);
+            end;
+          end;
+        end;
+      end;
+      if node_out_valid then
+        if node_out.flow = f then
+          shift(node_out.seq, o);
+          shift(node_out.data.seq, o);
+        end;
+      end;
+      if inv_busy & rb_last_valid then
+        if inv_flow = f then
+          shift(rb_last_seq, o);
+        end;
+      end;
+      for s: seq_t do
+        l2[(s + SEQ_MOD - o) % SEQ_MOD] := live[f][s];
+        o2[(s + SEQ_MOD - o) % SEQ_MOD] := owed[f][s];
+      end;
+      for s: seq_t do
+        live[f][s] := l2[s];
+        owed[f][s] := o2[s];
+      end;
+    end;
+  end;
 end;
 
 procedure list_remove(p: part_t; pos: slot_t);
@@ -250,9 +356,8 @@ begin
     end;
     part[p].used := 0;
     part[p].credits := 0;
-    part[p].enabled := false;
+    part[p].enabled := true;
     part[p].wmark := ENTRIES;
-    part[p].credit_msgs := 0;
     part[p].nfills := 0;
     part[p].nreqs := 0;
     part[p].held := false;
@@ -269,6 +374,9 @@ begin
   undefine rb_last_seq;
   rb_credit_msgs := 0;
   epoch := false;
+  fills_left := FILL_BUDGET;
+  invs_left := INV_BUDGET;
+  configs_left := CONFIG_BUDGET;
   node_out_valid := false;
   undefine node_out;
   rb_credits := RB_CREDITS;
@@ -284,15 +392,19 @@ end;
 
 ruleset p: part_t do
   rule "port enable toggles"
+    configs_left > 0
+  ==>
   begin
+    configs_left := configs_left - 1;
     part[p].enabled := !part[p].enabled;
   end;
 
   ruleset w: 1..ENTRIES do
     rule "watermark write"
-      part[p].wmark != w
+      configs_left > 0 & part[p].wmark != w
     ==>
     begin
+      configs_left := configs_left - 1;
       part[p].wmark := w;
     end;
   end;
@@ -301,20 +413,12 @@ end;
 -- CREDITS
 
 ruleset p: part_t do
+  -- the credit reaches the scheduler in the same step (the pipeline model has its registers)
   rule "partition sends a credit"
     part[p].enabled & part[p].credits < part[p].wmark
   ==>
   begin
     part[p].credits := part[p].credits + 1;
-    assert part[p].credit_msgs < ENTRIES "credit count past entries";
-    part[p].credit_msgs := part[p].credit_msgs + 1;
-  end;
-
-  rule "scheduler takes a credit"
-    part[p].credit_msgs > 0
-  ==>
-  begin
-    part[p].credit_msgs := part[p].credit_msgs - 1;
     if held_credits[p] = ENTRIES then
       error "credit beyond entries at the scheduler";
     end;
@@ -324,12 +428,15 @@ end;
 
 -- FILL
 
-ruleset p: part_t; f: flow_t; s: seq_t do
+-- a fill takes the next sequence of its flow (gaps change no order), 0 when none is live
+ruleset p: part_t; f: flow_t do
   rule "scheduler fills"
-    held_credits[p] > 0 & part[p].nfills < FILL_DEPTH & !live[f][s]
-    & forall t: seq_t do live[f][t] -> seq_before(t, s) end
+    fills_left > 0 & held_credits[p] > 0 & part[p].nfills < FILL_DEPTH & next_seq(f) != SEQ_MOD
   ==>
+  var s: seq_t;
   begin
+    s := next_seq(f);
+    fills_left := fills_left - 1;
     held_credits[p] := held_credits[p] - 1;
     part[p].fills[part[p].nfills].flow := f;
     part[p].fills[part[p].nfills].seq := s;
@@ -343,7 +450,7 @@ end;
 ruleset p: part_t do
   -- a fill from after an invalidate reaches the tag array only after the state change
   rule "partition writes a fill"
-    part[p].nfills > 0 & (part[p].held | part[p].fills[0].epoch = part[p].last_epoch)
+    part[p].nfills > 0 & (part[p].held | part[p].fills[0].epoch = part[p].last_epoch | !NEWER_WAITS)
   ==>
   var fill: fill_t;
       slot: 0..ENTRIES;
@@ -362,7 +469,7 @@ ruleset p: part_t do
     part[p].tag[slot].flow := fill.flow;
     part[p].tag[slot].seq := fill.seq;
     part[p].tag[slot].rank := part[p].used;
-    if older & fill.flow = part[p].hflow then
+    if EPOCH_CHECK & older & fill.flow = part[p].hflow then
       part[p].tag[slot].state := DRAINING;
     else
       part[p].tag[slot].state := STAGED;
@@ -376,8 +483,9 @@ end;
 -- POLL
 
 ruleset p: part_t do
+  -- one poll in flight per partition, which may still be ahead of an invalidate
   rule "mesh stop polls"
-    part[p].nreqs < REQ_DEPTH
+    part[p].nreqs < REQ_DEPTH & forall i: 0..REQ_DEPTH-1 do i < part[p].nreqs -> part[p].reqs[i].kind = INV end
   ==>
   begin
     undefine part[p].reqs[part[p].nreqs];
@@ -426,6 +534,7 @@ ruleset p: part_t do
       live[f][s] := false;
       owed[f][s] := false;
       free_entry(p, pos);
+      normalize();
     end;
   end;
 end;
@@ -434,9 +543,10 @@ end;
 
 ruleset f: flow_t; pr: prio_t do
   rule "scheduler invalidates"
-    !inv_busy & forall p: part_t do part[p].nreqs < REQ_DEPTH end
+    invs_left > 0 & !inv_busy & forall p: part_t do part[p].nreqs < REQ_DEPTH end
   ==>
   begin
+    invs_left := invs_left - 1;
     inv_busy := true;
     inv_flow := f;
     inv_prio := pr;
@@ -451,7 +561,9 @@ ruleset f: flow_t; pr: prio_t do
       part[p].reqs[part[p].nreqs].epoch := epoch;
       part[p].nreqs := part[p].nreqs + 1;
       -- rb_done falls before any word of this invalidate reaches the merge
-      part[p].done := false;
+      if DONE_AT_ACCEPT then
+        part[p].done := false;
+      end;
     end;
   end;
 end;
@@ -468,6 +580,7 @@ ruleset p: part_t do
       error "invalidate while one is held";
     end;
     part[p].held := true;
+    part[p].done := false;
     part[p].hflow := req.flow;
     part[p].hprio := req.prio;
     part[p].hepoch := req.epoch;
@@ -484,9 +597,10 @@ ruleset p: part_t do
   -- the pipeline model shows that no older fill is upstream by then
   rule "partition passes the drain lag"
     part[p].held & !part[p].past_lag
-    & forall i: 0..FILL_DEPTH-1 do
-        i < part[p].nfills -> part[p].fills[i].epoch = part[p].hepoch
-      end
+    & (!LAG_WAITS
+       | forall i: 0..FILL_DEPTH-1 do
+           i < part[p].nfills -> part[p].fills[i].epoch = part[p].hepoch
+         end)
   ==>
   begin
     part[p].past_lag := true;
@@ -545,7 +659,7 @@ ruleset p: part_t do
     & forall q: part_t do
         q != p ->
           ((part[q].nrb > 0
-            & (seq_before(part[p].rb[0].seq, part[q].rb[0].seq) | (part[p].rb[0].seq = part[q].rb[0].seq & p < q)))
+            & seq_before(part[p].rb[0].seq, part[q].rb[0].seq))
            | finished(q))
       end
   ==>
@@ -582,6 +696,7 @@ begin
   undefine node_out;
   rb_credits := rb_credits - 1;
   rb_credit_msgs := rb_credit_msgs + 1;
+  normalize();
 end;
 
 rule "scheduler returns a rollback credit"
@@ -615,7 +730,7 @@ end;
 
 invariant "credits account for every entry"
   forall p: part_t do
-    held_credits[p] + part[p].credit_msgs + part[p].nfills + occupied(p) = part[p].credits
+    held_credits[p] + part[p].nfills + occupied(p) = part[p].credits
   end;
 
 invariant "order list holds exactly the occupied slots in fill order"

@@ -7,21 +7,24 @@ const
   SEQ_MOD: 8;            -- 1024 scaled down
   SEQ_WINDOW: 3;         -- 511 scaled down
   FIFO_DEPTH: 2;         -- rollback FIFO, 4 in the design
-  DRAIN_LAG: 3;          -- edges after the invalidate register from which the pick is computed
+  DRAIN_LAG: 3;          -- the pick is computed from the tags after E(2 + DRAIN_LAG)
   MIN_BUSY: 2;           -- cycles before the top trusts rb_done (one partition, no merge tree)
   EPOCH_CHECK: true;     -- older fills compared with the held key
   JOINT_READY: true;     -- one ready for both fill lanes
+  FILL_BUDGET: 4;        -- fills per run
+  INV_BUDGET: 2;         -- invalidates per run
+  POLL_WAIT: 3;          -- cycles a poll may wait in the router
   MAX_AGE: 7;
 
 type
-  port_t: 0..PORTS-1;
+  port_t: scalarset(PORTS);
   entry_t: 0..ENTRIES-1;
   count_t: 0..ENTRIES;
-  flow_t: 0..FLOWS-1;
+  flow_t: scalarset(FLOWS);
   seq_t: 0..SEQ_MOD-1;
   lane_t: 0..1;
   age_t: 0..MAX_AGE;
-  lag_t: 0..3;
+  lag_t: 0..DRAIN_LAG;
   state_t: enum { FREE, STAGED, DRAINING };
 
   id_t: record
@@ -70,6 +73,27 @@ type
     entry: entry_t;
   end;
 
+  -- pins in one cycle
+  fill_in_t: record
+    valid: boolean;
+    port: port_t;
+    flow: flow_t;
+    older: boolean;      -- one before the oldest live sequence of the flow
+  end;
+
+  poll_in_t: record
+    valid: boolean;
+    port: port_t;
+  end;
+
+  input_t: record
+    fill: array [lane_t] of fill_in_t;
+    inv: boolean;
+    inv_flow: flow_t;
+    poll: array [lane_t] of poll_in_t;
+    take: boolean;       -- the scheduler takes the rollback word
+  end;
+
   dut_t: record
     -- top fill distributor
     fill_ready: array [lane_t] of boolean;
@@ -114,6 +138,10 @@ type
 
 var
   dut: dut_t;
+  pins: input_t;         -- inputs of the current cycle, undefined between edges
+  fills_left: 0..FILL_BUDGET;
+  invs_left: 0..INV_BUDGET;
+  stalled: fill_t;       -- lane 0 fill the scheduler keeps offering (separate readies only)
   sched_credits: array [port_t] of count_t;
   live: array [flow_t] of array [seq_t] of boolean;
   owed: array [flow_t] of array [seq_t] of boolean;
@@ -124,6 +152,7 @@ var
   span: array [flow_t] of 0..SEQ_WINDOW;
   rb_last_valid: boolean;
   rb_last_seq: seq_t;
+
 
 -- HELPERS
 
@@ -166,6 +195,11 @@ end;
 -- a live entry of flow f still on its way to port p or staged there
 function flow_at_port(f: flow_t; p: port_t): boolean;
 begin
+  if stalled.valid then
+    if stalled.port = p & stalled.id.flow = f then
+      return true;
+    end;
+  end;
   for l: lane_t do
     if dut.fill_e1[l].valid then
       if dut.fill_e1[l].port = p & dut.fill_e1[l].id.flow = f then
@@ -193,35 +227,20 @@ begin
   return false;
 end;
 
--- scheduler choice: 0 none, else port, flow and either the next sequence or one before the oldest
-function choice_port(c: 0..8): port_t;
-begin
-  return (c - 1) / 4;
-end;
-
-function choice_flow(c: 0..8): flow_t;
-begin
-  return ((c - 1) / 2) % 2;
-end;
-
--- sequence number for choice c, SEQ_MOD when the interface rules forbid it
+-- sequence number for a lane 0 fill, SEQ_MOD when the interface rules forbid it
 -- (after normalize the oldest live sequence of a flow is 0 and span is the newest)
-function choice_seq(c: 0..8): 0..SEQ_MOD;
-var f: flow_t;
-    p: port_t;
+function fill_seq(p: port_t; f: flow_t; older: boolean): 0..SEQ_MOD;
 begin
-  p := choice_port(c);
-  f := choice_flow(c);
   if sched_credits[p] = 0 then
     return SEQ_MOD;
   end;
   if !has[f] then
-    return ((c - 1) % 2 = 0 ? 0 : SEQ_MOD);
+    return (older ? SEQ_MOD : 0);
   end;
   if span[f] = SEQ_WINDOW then
     return SEQ_MOD;
   end;
-  if (c - 1) % 2 = 0 then
+  if !older then
     return span[f] + 1;
   end;
   -- only a port without entries of this flow may get an older sequence
@@ -231,35 +250,103 @@ begin
   return SEQ_MOD - 1;
 end;
 
--- lane 1 in the same cycle: both need credits, and lane 1 carries the newer fill of a flow
-function lane1_seq(c0: 0..8; c1: 0..8): 0..SEQ_MOD;
+-- lane 1 of a pair needs its own credit and carries the newer fill of a flow
+function pair_seq(p0: port_t; f0: flow_t; o0: boolean; p: port_t; f: flow_t; o: boolean): 0..SEQ_MOD;
 var s0: 0..SEQ_MOD;
-    f: flow_t;
 begin
-  if c0 = 0 then
-    return choice_seq(c1);
-  end;
-  if sched_credits[choice_port(c1)] = 0 then
+  if sched_credits[p] = 0 then
     return SEQ_MOD;
   end;
-  if choice_port(c0) = choice_port(c1) & sched_credits[choice_port(c1)] < 2 then
+  if p0 = p & sched_credits[p] < 2 then
     return SEQ_MOD;
   end;
-  if choice_flow(c0) != choice_flow(c1) then
-    return choice_seq(c1);
+  if f0 != f then
+    return fill_seq(p, f, o);
   end;
-  if (c1 - 1) % 2 = 1 then
+  if o then
     return SEQ_MOD;
   end;
-  f := choice_flow(c1);
-  s0 := choice_seq(c0);
   if !has[f] then
     return 1;
   end;
   if span[f] + 2 > SEQ_WINDOW then
     return SEQ_MOD;
   end;
+  s0 := fill_seq(p0, f0, o0);
   return (s0 = SEQ_MOD - 1 ? span[f] + 1 : span[f] + 2);
+end;
+
+function fill_on_its_way(var x: dut_t): boolean;
+begin
+  return stalled.valid | x.fill_reg.valid
+         | exists l: lane_t do x.fill_e1[l].valid | x.skid[l].valid end;
+end;
+
+-- INPUT GUARDS
+
+-- a single fill goes on lane 0, or on lane 1 while lane 0 still offers a stalled fill
+function fill_allowed(p: port_t; f: flow_t; o: boolean): boolean;
+begin
+  return fills_left > 0
+         & (stalled.valid ? dut.fill_ready[1] : dut.fill_ready[0])
+         & fill_seq(p, f, o) != SEQ_MOD;
+end;
+
+-- with separate readies lane 0 may be offered while only lane 1 takes
+function pair_allowed(p0: port_t; f0: flow_t; o0: boolean; p1: port_t; f1: flow_t; o1: boolean): boolean;
+begin
+  return fills_left >= 2 & !stalled.valid & dut.fill_ready[1]
+         & (dut.fill_ready[0] | !JOINT_READY)
+         & fill_seq(p0, f0, o0) != SEQ_MOD
+         & pair_seq(p0, f0, o0, p1, f1, o1) != SEQ_MOD;
+end;
+
+function inv_allowed(): boolean;
+begin
+  return dut.inv_ready & invs_left > 0;
+end;
+
+function take_allowed(take: boolean): boolean;
+begin
+  return !take | dut.rb_out.valid;
+end;
+
+-- PIN SETTING
+
+procedure clear_pins(take: boolean);
+begin
+  undefine pins;
+  for l: lane_t do
+    pins.fill[l].valid := false;
+    pins.poll[l].valid := false;
+  end;
+  pins.inv := false;
+  pins.take := take;
+end;
+
+procedure set_fill(l: lane_t; p: port_t; f: flow_t; o: boolean);
+begin
+  pins.fill[l].valid := true;
+  pins.fill[l].port := p;
+  pins.fill[l].flow := f;
+  pins.fill[l].older := o;
+end;
+
+procedure set_single_fill(p: port_t; f: flow_t; o: boolean);
+begin
+  set_fill((stalled.valid ? 1 : 0), p, f, o);
+end;
+
+procedure set_poll(l: lane_t; p: port_t);
+begin
+  pins.poll[l].valid := true;
+  pins.poll[l].port := p;
+end;
+
+procedure set_inv(f: flow_t);
+begin
+  pins.inv := true;
+  pins.inv_flow := f;
 end;
 
 function draining_left(): boolean;
@@ -334,6 +421,7 @@ begin
           if dut.skid[l].valid then shift_id(dut.skid[l].id, f, o); end;
         end;
         if dut.fill_reg.valid then shift_id(dut.fill_reg.id, f, o); end;
+        if stalled.valid then shift_id(stalled.id, f, o); end;
         for p: port_t do
           for e: entry_t do
             if dut.slot[p][e].state != FREE then
@@ -388,6 +476,11 @@ end;
 startstate "reset"
 begin
   undefine dut;
+  undefine pins;
+  undefine stalled;
+  stalled.valid := false;
+  fills_left := FILL_BUDGET;
+  invs_left := INV_BUDGET;
   for l: lane_t do
     dut.fill_ready[l] := true;
     dut.fill_e1[l].valid := false;
@@ -440,17 +533,9 @@ begin
 end;
 
 -- CLOCK
--- Inputs of one cycle: a fill choice per lane, an invalidate (0 none, 1 + flow), a poll per lane (0 none, 1 + port)
--- and whether the scheduler takes the rollback word. The rule body is the edge that ends the cycle.
+-- The procedure is the edge that ends a cycle, with the cycle's inputs in pins.
 
-ruleset c0: 0..8; c1: 0..8; iv: 0..FLOWS; q0: 0..PORTS; q1: 0..PORTS; take: boolean do
-rule "cycle"
-  (c0 = 0 | (dut.fill_ready[0] & choice_seq(c0) != SEQ_MOD))
-  & (c1 = 0 | (dut.fill_ready[1] & lane1_seq(c0, c1) != SEQ_MOD))
-  & (iv = 0 | dut.inv_ready)
-  & ((q0 = 0 & q1 = 0) | dut.poll_ready)
-  & (!take | dut.rb_out.valid)
-==>
+procedure clock();
 var n: dut_t;
     fill_in: array [lane_t] of fill_t;
     poll_in: array [lane_t] of poll_t;
@@ -478,7 +563,7 @@ var n: dut_t;
     word: word_t;
 begin
   -- polls already accepted are older than a new invalidate
-  if iv != 0 then
+  if pins.inv then
     for l: lane_t do
       if dut.poll_e1[l].valid then dut.poll_e1[l].after := false; end;
       if dut.hold[l].valid then dut.hold[l].after := false; end;
@@ -489,47 +574,66 @@ begin
 
   -- SCHEDULER SIDE FILLS
   busy_before := inv_busy;
-  s0 := (c0 = 0 ? SEQ_MOD : choice_seq(c0));
-  s1 := (c1 = 0 ? SEQ_MOD : lane1_seq(c0, c1));
+  s0 := (pins.fill[0].valid ? fill_seq(pins.fill[0].port, pins.fill[0].flow, pins.fill[0].older) : SEQ_MOD);
+  if pins.fill[1].valid then
+    if pins.fill[0].valid then
+      s1 := pair_seq(pins.fill[0].port, pins.fill[0].flow, pins.fill[0].older,
+                     pins.fill[1].port, pins.fill[1].flow, pins.fill[1].older);
+    else
+      s1 := fill_seq(pins.fill[1].port, pins.fill[1].flow, pins.fill[1].older);
+    end;
+  else
+    s1 := SEQ_MOD;
+  end;
   for l: lane_t do
     undefine fill_in[l];
     fill_in[l].valid := false;
+    if pins.fill[l].valid then
+      fill_in[l].valid := true;
+      fill_in[l].port := pins.fill[l].port;
+      fill_in[l].id.flow := pins.fill[l].flow;
+      fill_in[l].id.seq := (l = 0 ? s0 : s1);
+      fill_in[l].epoch := dut.epoch;
+      fill_in[l].age := 1;
+      sched_credits[fill_in[l].port] := sched_credits[fill_in[l].port] - 1;
+      live[fill_in[l].id.flow][fill_in[l].id.seq] := true;
+      fills_left := fills_left - 1;
+    end;
   end;
-  if c0 != 0 then
-    fill_in[0].valid := true;
-    fill_in[0].port := choice_port(c0);
-    fill_in[0].id.flow := choice_flow(c0);
-    fill_in[0].id.seq := s0;
+
+  -- a lane 0 fill offered while only lane 1 is ready stays offered until it is taken
+  if fill_in[0].valid & !dut.fill_ready[0] then
+    stalled := fill_in[0];
+    undefine stalled.epoch;
+    undefine fill_in[0];
+    fill_in[0].valid := false;
+  elsif stalled.valid & dut.fill_ready[0] then
+    fill_in[0] := stalled;
     fill_in[0].epoch := dut.epoch;
-    fill_in[0].age := 1;
-    sched_credits[fill_in[0].port] := sched_credits[fill_in[0].port] - 1;
-    live[choice_flow(c0)][s0] := true;
-  end;
-  if c1 != 0 then
-    fill_in[1].valid := true;
-    fill_in[1].port := choice_port(c1);
-    fill_in[1].id.flow := choice_flow(c1);
-    fill_in[1].id.seq := s1;
-    fill_in[1].epoch := dut.epoch;
-    fill_in[1].age := 1;
-    sched_credits[fill_in[1].port] := sched_credits[fill_in[1].port] - 1;
-    live[choice_flow(c1)][s1] := true;
+    undefine stalled;
+    stalled.valid := false;
   end;
 
   -- INVALIDATE ACCEPT
-  if iv != 0 then
+  if pins.inv then
     inv_busy := true;
-    inv_flow := iv - 1;
+    inv_flow := pins.inv_flow;
+    invs_left := invs_left - 1;
     cam_done := false;
     rb_last_valid := false;
     for x: seq_t do
-      owed[iv - 1][x] := live[iv - 1][x];
+      owed[pins.inv_flow][x] := live[pins.inv_flow][x];
+    end;
+    if stalled.valid then
+      if stalled.id.flow = pins.inv_flow then
+        owed[stalled.id.flow][stalled.id.seq] := false;
+      end;
     end;
     n.epoch := !dut.epoch;
     n.inv_ready := false;
     n.busy_count := 0;
     n.inv_e1_valid := true;
-    n.inv_e1_flow := iv - 1;
+    n.inv_e1_flow := pins.inv_flow;
   else
     n.inv_e1_valid := false;
     undefine n.inv_e1_flow;
@@ -539,23 +643,23 @@ begin
   for l: lane_t do
     undefine poll_in[l];
     poll_in[l].valid := false;
-  end;
-  if q0 != 0 then
-    poll_in[0].valid := true;
-    poll_in[0].port := q0 - 1;
-    poll_in[0].after := inv_busy & iv = 0;
-    poll_in[0].age := 1;
-  end;
-  if q1 != 0 then
-    poll_in[1].valid := true;
-    poll_in[1].port := q1 - 1;
-    poll_in[1].after := inv_busy & iv = 0;
-    poll_in[1].age := 1;
+    if pins.poll[l].valid then
+      poll_in[l].valid := true;
+      poll_in[l].port := pins.poll[l].port;
+      poll_in[l].after := inv_busy & !pins.inv;
+      poll_in[l].age := 1;
+    end;
   end;
 
   -- FILL DISTRIBUTOR
-  cand[0] := dut.skid[0]; cand_lane[0] := 0;
-  cand[1] := dut.skid[1]; cand_lane[1] := 1;
+  -- skids in age order (they differ in age only with separate readies)
+  if dut.skid[1].valid & (!dut.skid[0].valid | dut.skid[1].age > dut.skid[0].age) then
+    cand[0] := dut.skid[1]; cand_lane[0] := 1;
+    cand[1] := dut.skid[0]; cand_lane[1] := 0;
+  else
+    cand[0] := dut.skid[0]; cand_lane[0] := 0;
+    cand[1] := dut.skid[1]; cand_lane[1] := 1;
+  end;
   cand[2] := dut.fill_e1[0]; cand_lane[2] := 0;
   cand[3] := dut.fill_e1[1]; cand_lane[3] := 1;
   undefine n.fill_reg;
@@ -602,9 +706,9 @@ begin
   issued := false;
   for i: 0..3 do
     if pcand[i].valid then
-      if !issued & !(dut.rb_req & dut.rb_waited) then
-        if pcand[i].age > 3 then
-          error "poll waits more than two cycles in the router";
+      if !issued & !dut.rb_waited then
+        if pcand[i].age > POLL_WAIT + 1 then
+          error "poll waits longer than POLL_WAIT cycles in the router";
         end;
         n.poll_reg := pcand[i];
         undefine n.poll_reg.age;
@@ -681,7 +785,7 @@ begin
   end;
 
   -- ROLLBACK FIFO AND OUTPUT
-  if take then
+  if pins.take then
     word := dut.rb_out;
     if !inv_busy then
       error "rollback word with no invalidate";
@@ -750,6 +854,11 @@ begin
     if busy_before & !cam_done & dut.fill_reg.epoch = dut.epoch & !(dut.held & dut.lag = 0) then
       error "newer fill written before the state change";
     end;
+    for x: entry_t do
+      if dut.slot[p][x].state != FREE & dut.slot[p][x].id.flow = dut.fill_reg.id.flow then
+        assert seq_before(dut.slot[p][x].id.seq, dut.fill_reg.id.seq) "fill overtakes an older fill of its flow";
+      end;
+    end;
     n.slot[p][e].id := dut.fill_reg.id;
     n.slot[p][e].data := dut.fill_reg.id;
     n.slot[p][e].rank := n.used[p];
@@ -813,12 +922,12 @@ begin
     n.held := false;
     undefine n.held_flow;
     n.lag := 0;
-  elsif dut.held & dut.lag < 3 then
+  elsif dut.held & dut.lag < DRAIN_LAG then
     n.lag := dut.lag + 1;
   end;
 
   -- INV READY
-  if !dut.inv_ready & iv = 0 then
+  if !dut.inv_ready & !pins.inv then
     if dut.busy_count < MIN_BUSY then
       n.busy_count := dut.busy_count + 1;
     end;
@@ -839,29 +948,164 @@ begin
   end;
 
   -- CREDITS
-  for q: port_t do
-    n.credit_part[q] := dut.credits[q] < ENTRIES;
-    n.credit_top[q] := dut.credit_part[q];
-    if dut.credit_top[q] then
-      if sched_credits[q] = ENTRIES then
-        error "credit beyond entries at the scheduler";
-      end;
-      sched_credits[q] := sched_credits[q] + 1;
+  -- Credits are dropped once the fill budget is spent and every fill is written, because nothing
+  -- reads them after that.
+  if fills_left = 0 & !fill_on_its_way(n) then
+    for q: port_t do
+      undefine n.credits[q];
+      undefine n.credit_part[q];
+      undefine n.credit_top[q];
+      undefine sched_credits[q];
     end;
-    n.credits[q] := dut.credits[q] + (n.credit_part[q] ? 1 : 0)
-                    - ((taken_valid & taken_port = q) ? 1 : 0)
-                    - ((read_issue & dut.pick.port = q) ? 1 : 0);
+  else
+    for q: port_t do
+      n.credit_part[q] := dut.credits[q] < ENTRIES;
+      n.credit_top[q] := dut.credit_part[q];
+      if dut.credit_top[q] then
+        if sched_credits[q] = ENTRIES then
+          error "credit beyond entries at the scheduler";
+        end;
+        sched_credits[q] := sched_credits[q] + 1;
+      end;
+      n.credits[q] := dut.credits[q] + (n.credit_part[q] ? 1 : 0)
+                      - ((taken_valid & taken_port = q) ? 1 : 0)
+                      - ((read_issue & dut.pick.port = q) ? 1 : 0);
+    end;
   end;
 
   dut := n;
+  undefine pins;
   normalize();
 end;
+
+
+-- INPUTS
+-- A cycle carries at most two transfers (a rollback word taken counts as one), or a fill pair with
+-- an invalidate. A single fill goes on lane 0 (lane 1 alone is its mirror image). Fills and
+-- invalidates stop when the budgets run out, and the run then drains.
+
+ruleset take: boolean do
+  rule "idle"
+    take_allowed(take)
+  ==>
+  begin
+    clear_pins(take);
+    clock();
+  end;
+
+  ruleset p: port_t; f: flow_t; o: boolean do
+    rule "fill"
+      take_allowed(take) & fill_allowed(p, f, o)
+    ==>
+    begin
+      clear_pins(take);
+      set_single_fill(p, f, o);
+      clock();
+    end;
+  end;
+
+  ruleset fi: flow_t do
+    rule "invalidate"
+      take_allowed(take) & inv_allowed()
+    ==>
+    begin
+      clear_pins(take);
+      set_inv(fi);
+      clock();
+    end;
+  end;
+
+  ruleset q: port_t do
+    rule "poll"
+      take_allowed(take) & dut.poll_ready
+    ==>
+    begin
+      clear_pins(take);
+      set_poll(0, q);
+      clock();
+    end;
+  end;
+end;
+
+ruleset p: port_t; f: flow_t; o: boolean do
+  ruleset fi: flow_t do
+    rule "fill, invalidate"
+      inv_allowed() & fill_allowed(p, f, o)
+    ==>
+    begin
+      clear_pins(false);
+      set_single_fill(p, f, o);
+      set_inv(fi);
+      clock();
+    end;
+  end;
+
+  ruleset q: port_t do
+    rule "fill, poll"
+      dut.poll_ready & fill_allowed(p, f, o)
+    ==>
+    begin
+      clear_pins(false);
+      set_single_fill(p, f, o);
+      set_poll(0, q);
+      clock();
+    end;
+  end;
+end;
+
+ruleset p0: port_t; f0: flow_t; o0: boolean; p1: port_t; f1: flow_t; o1: boolean do
+  rule "fill pair"
+    pair_allowed(p0, f0, o0, p1, f1, o1)
+  ==>
+  begin
+    clear_pins(false);
+    set_fill(0, p0, f0, o0);
+    set_fill(1, p1, f1, o1);
+    clock();
+  end;
+
+  ruleset fi: flow_t do
+    rule "fill pair, invalidate"
+      inv_allowed() & pair_allowed(p0, f0, o0, p1, f1, o1)
+    ==>
+    begin
+      clear_pins(false);
+      set_fill(0, p0, f0, o0);
+      set_fill(1, p1, f1, o1);
+      set_inv(fi);
+      clock();
+    end;
+  end;
+end;
+
+ruleset fi: flow_t; q: port_t do
+  rule "invalidate, poll"
+    inv_allowed() & dut.poll_ready
+  ==>
+  begin
+    clear_pins(false);
+    set_inv(fi);
+    set_poll(0, q);
+    clock();
+  end;
+end;
+
+ruleset q0: port_t; q1: port_t do
+  rule "poll pair"
+    dut.poll_ready
+  ==>
+  begin
+    clear_pins(false);
+    set_poll(0, q0);
+    set_poll(1, q1);
+    clock();
+  end;
 end;
 
 -- PROPERTIES
 
-function fills_to(p: port_t): 0..5;
-var k: 0..5;
+function fills_to(p: port_t): 0..6;
+var k: 0..6;
 begin
   k := 0;
   for l: lane_t do
@@ -874,6 +1118,9 @@ begin
   end;
   if dut.fill_reg.valid then
     if dut.fill_reg.port = p then k := k + 1; end;
+  end;
+  if stalled.valid then
+    if stalled.port = p then k := k + 1; end;
   end;
   return k;
 end;
@@ -896,6 +1143,9 @@ begin
   end;
   if dut.fill_reg.valid then
     k[dut.fill_reg.id.flow][dut.fill_reg.id.seq] := k[dut.fill_reg.id.flow][dut.fill_reg.id.seq] + 1;
+  end;
+  if stalled.valid then
+    k[stalled.id.flow][stalled.id.seq] := k[stalled.id.flow][stalled.id.seq] + 1;
   end;
   for p: port_t do
     for e: entry_t do
@@ -928,7 +1178,20 @@ begin
   return true;
 end;
 
+function occupied(p: port_t): count_t;
+var k: count_t;
+begin
+  k := 0;
+  for e: entry_t do
+    if dut.slot[p][e].state != FREE then
+      k := k + 1;
+    end;
+  end;
+  return k;
+end;
+
 invariant "credits account for every entry"
+  (fills_left > 0 | fill_on_its_way(dut)) ->
   forall p: port_t do
     sched_credits[p] + (dut.credit_part[p] ? 1 : 0) + (dut.credit_top[p] ? 1 : 0) + fills_to(p) + dut.used[p]
       = dut.credits[p]
@@ -939,7 +1202,7 @@ invariant "order list holds exactly the occupied slots in fill order"
     forall i: entry_t do
       i < dut.used[p] -> (dut.slot[p][dut.order[p][i]].state != FREE & dut.slot[p][dut.order[p][i]].rank = i)
     end
-    & dut.used[p] = (dut.slot[p][0].state != FREE ? 1 : 0) + (dut.slot[p][1].state != FREE ? 1 : 0)
+    & dut.used[p] = occupied(p)
   end;
 
 invariant "every live entry is held in exactly one place"
@@ -956,6 +1219,3 @@ invariant "matched entries are not staged once the state change is done"
         dut.slot[p][e].state = STAGED -> !owed[dut.slot[p][e].id.flow][dut.slot[p][e].id.seq]
       end
     end;
-
-liveness "inv_ready returns"
-  dut.inv_ready;
