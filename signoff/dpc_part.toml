@@ -61,3 +61,16 @@ output_ns = [0.0, 0.876]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# TEST INSERTION
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after a first placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fill_tag[10]", "fill_tag[11]", "fill_tag[12]"]
+reason = "the staged priority has no reader: a rollback word takes the invalidate's priority, so the fill's priority bits are not stored"

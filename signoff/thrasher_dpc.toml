@@ -39,3 +39,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# TEST INSERTION
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after a first placement"
