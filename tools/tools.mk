@@ -75,8 +75,8 @@ EQ_CELL_LIBS = $(call slow_libs,LVT SLVT RVT)
 EQ_RUN ?= dpc_part
 EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_RUN)
 
-.PHONY: eqcheck-dpc_part
-eqcheck-dpc_part: $(EQ_NETLIST) $(REGISTER_FILE_LIB) tools/eqcheck_job.yaml.in
+.PHONY: equiv-dpc_part
+equiv-dpc_part: $(EQ_NETLIST) $(REGISTER_FILE_LIB) tools/eqcheck_job.yaml.in
 	@rm -rf $(BUILD)/eqcheck/$(EQ_RUN)
 	@mkdir -p $(BUILD)/eqcheck/$(EQ_RUN)/in
 	$(GATESYN) ref --top dpc_part $(addprefix --lib ,$(EQ_CELL_LIBS) $(realpath $(REGISTER_FILE_LIB))) \
