@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/dpc_part.mk
 -include flow/thrasher_dpc.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: all ci model bench mutants early clean-signoff
 

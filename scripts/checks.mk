@@ -1,0 +1,125 @@
+# OWN CHECKS ACROSS THE LEVELS
+# Flat timing, virus power, partition IR and the top floorplan: what the sign-off command does not measure. Each check
+# has a self-test that feeds it a bad input and needs it to fail.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_CPUS ?=
+CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+
+.PHONY: own-checks flat-timing flat-timing-self-test power-compare ir-partition top-floorplan-check
+
+own-checks: flat-timing flat-timing-self-test power-compare ir-partition top-floorplan-check
+
+# FLAT TIMING
+# Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
+# mode and corner: setup and hold at SS, hold at FF.
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF bist_SS bist_FF
+FLAT_PART_REPORT ?= $(BUILD)/signoff/dpc_part/report.json
+FLAT_TOP_SUMMARY ?= $(BUILD)/thrasher_dpc/reports/6_final_summary.rpt
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(BUILD)/thrasher_dpc/final.v \
+	FLAT_PART_NETLIST=$(BUILD)/dpc_part/final.v FLAT_TOP_SPEF=$(BUILD)/thrasher_dpc/final.spef \
+	FLAT_PART_SPEF=$(BUILD)/dpc_part/final.spef FLAT_MACRO_LIB=$(REGISTER_FILE_LIB) FLAT_SDC=$(TOP_SDC) \
+	FLAT_PART_INSTANCES="$(PART_INSTANCES)"
+
+# $(call flat_session,MODE_CORNER,OUT,EXTRA_ENVIRONMENT)
+flat_session = { session=$(1); $(FLAT_ENV) SIGNOFF_MODE=$${session%_*} FLAT_CORNER=$${session\#*_} FLAT_OUT=$(2) $(3) \
+	$(CHECKS_TASKSET) $(PNR) scripts/flat_timing.tcl > $(2)/$${session}.log 2>&1; }
+
+flat-timing: $(REGISTER_FILE_LIB)
+	@mkdir -p $(FLAT_DIR)
+	@for session in $(FLAT_SESSIONS); do \
+	    $(call flat_session,$$session,$(FLAT_DIR)) || { tail -5 $(FLAT_DIR)/$$session.log; exit 1; }; \
+	    grep -q "^FLAT TIMING DONE $$session" $(FLAT_DIR)/$$session.log || { echo "$$session did not finish"; exit 1; }; \
+	done
+	$(PYTHON) scripts/flat_timing_table.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) \
+	    --part-report $(FLAT_PART_REPORT) --top-summary $(FLAT_TOP_SUMMARY) | tee $(FLAT_DIR)/table.txt
+
+# Bad inputs: a missing SPEF, a partition netlist whose module has another name, and a partition SPEF without the
+# parasitics of one loaded net. Each session must stop with its own message.
+FLAT_BAD = $(FLAT_DIR)/bad
+
+flat-timing-self-test: $(REGISTER_FILE_LIB)
+	@mkdir -p $(FLAT_BAD)
+	@! $(call flat_session,func_SS,$(FLAT_BAD),FLAT_PART_SPEF=$(FLAT_BAD)/absent.spef)
+	grep -q "FLAT_PART_SPEF: .* is missing" $(FLAT_BAD)/func_SS.log
+	sed 's/^module dpc_part /module dpc_part_renamed /' $(BUILD)/dpc_part/final.v > $(FLAT_BAD)/renamed.v
+	@! $(call flat_session,func_SS,$(FLAT_BAD),FLAT_PART_NETLIST=$(FLAT_BAD)/renamed.v)
+	grep -q "is not linked to a dpc_part netlist" $(FLAT_BAD)/func_SS.log
+	$(PYTHON) scripts/spef_drop_net.py $(BUILD)/dpc_part/final.spef $(FLAT_BAD)/dropped.spef
+	@! $(call flat_session,func_SS,$(FLAT_BAD),FLAT_PART_SPEF=$(FLAT_BAD)/dropped.spef)
+	grep -q "loaded drivers without parasitics" $(FLAT_BAD)/func_SS.log
+	@echo "flat timing self-test: all three bad inputs failed"
+
+# VIRUS AGAINST SUSTAINED POWER
+# The bench's two runs in the simulator on the RTL, recorded as SAIF by a harness of its own. Register names survive
+# synthesis, so each register and register file output of the flat netlist takes its RTL signal's activity, and the
+# typical-corner report_power propagates it through the logic. The register files' timing view has no power: each
+# counts at the specification's 1.5 mW.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_RUNS = virus sustained
+POWER_MACRO_MW ?= 1.5
+POWER_MIN_MATCHED ?= 0.95
+VERILATOR ?= verilator
+BENCH_FILES = $(TOP_RTL) $(sort $(wildcard rtl/models/*.sv)) tb/dpc_model.sv tb/dpc_tb.sv
+POWER_BENCH = $(POWER_DIR)/obj/trace_bench
+
+$(POWER_BENCH): $(BENCH_FILES) scripts/power_trace.sv
+	@mkdir -p $(POWER_DIR)
+	$(CHECKS_TASKSET) $(VERILATOR) --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j 4 --Mdir $(POWER_DIR)/obj --top-module power_trace -o trace_bench \
+	    $(BENCH_FILES) scripts/power_trace.sv > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
+
+$(POWER_DIR)/%.activity: $(POWER_BENCH) scripts/power_compare.py
+	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 +activity=$(POWER_DIR)/$*.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$*.sim.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_DIR)/$*.sim.log
+	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@
+
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) POWER_OUT=$(POWER_DIR) POWER_RUNS="$(POWER_RUNS)" \
+	POWER_PART_INSTANCES="$(PART_INSTANCES)" POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_MIN_MATCHED=$(POWER_MIN_MATCHED) \
+	POWER_TOP_NETLIST=$(BUILD)/thrasher_dpc/final.v POWER_PART_NETLIST=$(BUILD)/dpc_part/final.v \
+	POWER_TOP_SPEF=$(BUILD)/thrasher_dpc/final.spef POWER_PART_SPEF=$(BUILD)/dpc_part/final.spef \
+	POWER_MACRO_LIB=$(REGISTER_FILE_LIB) POWER_SDC=$(TOP_SDC) \
+	POWER_ACTIVITY_VIRUS=$(POWER_DIR)/virus.activity POWER_ACTIVITY_SUSTAINED=$(POWER_DIR)/sustained.activity
+
+power-compare: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_RUNS))) $(REGISTER_FILE_LIB)
+	$(POWER_ENV) $(CHECKS_TASKSET) $(PNR) scripts/power_compare.tcl > $(POWER_DIR)/power.log 2>&1 \
+	    || { tail -10 $(POWER_DIR)/power.log; exit 1; }
+	grep -q "^POWER DONE" $(POWER_DIR)/power.log
+	$(PYTHON) scripts/power_compare.py compare --virus $(POWER_DIR)/virus.summary \
+	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) | tee $(POWER_DIR)/table.txt
+
+# PARTITION IR DROP
+# The partition's final layout with the virus activity of its copy of highest power, the register files at 1.5 mW each,
+# fed only at the top's via stacks on its M6 supply pins. The drop is checked at 1.25 times the virus power against the
+# partition's own share of the limit.
+IR_DIR = $(CHECKS_DIR)/ir_partition
+IR_SUPPLY_V ?= 0.7
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/dpc_part.limits.toml)
+IR_SOURCES ?= $(TOP_DIR)/dpc_part_power_sources.toml
+
+ir-partition: power-compare
+	@mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/ir_partition.py --out $(IR_DIR) --supply $(IR_SUPPLY_V) sources --sources $(IR_SOURCES)
+	instance=$$(awk '$$1 == "power" && $$2 ~ /^u_part/ { if ($$4 > best) { best = $$4; name = $$2 } } END { print name }' \
+	    $(POWER_DIR)/virus.summary); test -n "$$instance"; \
+	PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(IR_DIR) IR_PART_INSTANCE=$$instance IR_MACRO_MW=$(POWER_MACRO_MW) \
+	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_MIN_MATCHED=$(POWER_MIN_MATCHED) IR_DEF=$(DPC_PART_DIR)/final.def \
+	IR_SPEF=$(DPC_PART_DIR)/final.spef IR_SDC=$(DPC_PART_SDC) IR_MACRO_LIB=$(REGISTER_FILE_LIB) \
+	IR_ACTIVITY=$(POWER_DIR)/virus.activity IR_VSRC_VDD=$(IR_DIR)/VDD.vsrc IR_VSRC_VSS=$(IR_DIR)/VSS.vsrc \
+	$(CHECKS_TASKSET) $(PNR) scripts/ir_partition.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -10 $(IR_DIR)/ir.log; exit 1; }
+	grep -q "^IR DONE" $(IR_DIR)/ir.log
+	$(PYTHON) scripts/ir_partition.py --out $(IR_DIR) --supply $(IR_SUPPLY_V) report --scale $(IR_SCALE) \
+	    --limit-pct $(IR_LIMIT_PCT)
+
+# TOP FLOORPLAN
+# The placed and the routed top, and the partition's SLVT share; a bad copy of the placed top must fail first.
+TOP_FLOORPLAN_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(TOP_PART_LEF)
+
+top-floorplan-check: scripts/check_top_floorplan.py
+	$(PYTHON) scripts/check_top_floorplan.py --self-test --top-def $(TOP_DIR)/3_place.def $(TOP_DIR)/final.def \
+	    --part-def $(DPC_PART_DIR)/final.def --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_DIR)/reports/bumps.txt
