@@ -1,18 +1,52 @@
 # TOP FLOW
-# Stages of thrasher_dpc through placement. PNR is the router's command for a Tcl script that ends with the script
-# (tools/tools.mk). The partition's abstract and slow view are written from its latest layout unless given.
+# Stages of thrasher_dpc from the netlist to the routed database and its GDS. PNR is the router's command for a Tcl
+# script that ends with the script (tools/tools.mk). The partition comes in as the hand-off views and GDS of its own
+# flow. A stage runs again when the content of one of its inputs changes: each stage's inputs are hashed into a stamp
+# that is rewritten only when the hashes differ. TOP_CPUS, a CPU list for taskset, pins the runs.
 TOP_DIR ?= $(BUILD)/thrasher_dpc
 TOP_NETLIST ?= $(BUILD)/synth/thrasher_dpc/thrasher_dpc.v
 TOP_SDC ?= sdc/thrasher_dpc.sdc
-TOP_PART_ODB ?= $(BUILD)/dpc_part/5_place.odb
-TOP_PART_LEF ?= $(TOP_DIR)/views/dpc_part.lef
-TOP_PART_LIB ?= $(TOP_DIR)/views/dpc_part_SS.lib
+TOP_PART_LEF ?= $(DPC_PART_VIEWS)/dpc_part.lef
+TOP_PART_LIB ?= $(DPC_PART_VIEWS)/dpc_part_SS.lib
+TOP_PART_FAST_LIB ?= $(DPC_PART_VIEWS)/dpc_part_FF.lib
+TOP_PART_GDS ?= $(DPC_PART_DIR)/final.gds
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
-	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_ODB=$(TOP_PART_ODB) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB)
-TOP_COMMON = flow/common/setup.tcl flow/thrasher_dpc/settings.tcl
+	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
+	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB)
+TOP_COMMON = flow/common/setup.tcl flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
+	$(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
+
+TOP_FLOORPLAN_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/floorplan.tcl $(TOP_NETLIST)
+TOP_POWER_IN = $(TOP_COMMON) flow/thrasher_dpc/power.tcl $(TOP_DIR)/1_floorplan.odb
+TOP_PLACE_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/place.tcl flow/thrasher_dpc/scan_stitch.tcl \
+	$(TOP_DIR)/2_power.odb
+TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/thrasher_dpc/scan_reorder.tcl \
+	$(TOP_DIR)/3_place.odb
+TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
+TOP_FINAL_IN = $(TOP_COMMON) flow/thrasher_dpc/final.tcl $(TOP_DIR)/5_route.odb
+TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
+
+.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-final top-gds top-picture \
+	top-inputs-changed
+top-inputs-changed:
+
+# $(call top_stamp,STAGE,INPUTS)
+define top_stamp
+$(TOP_DIR)/stamps/$(1).sha256: $(2) top-inputs-changed
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_IN)))
+$(eval $(call top_stamp,power,$(TOP_POWER_IN)))
+$(eval $(call top_stamp,place,$(TOP_PLACE_IN)))
+$(eval $(call top_stamp,cts,$(TOP_CTS_IN)))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_IN)))
+$(eval $(call top_stamp,final,$(TOP_FINAL_IN)))
+$(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
 
 # $(call top_run,SCRIPT,LOG)
 define top_run
@@ -22,22 +56,13 @@ define top_run
 	    || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: top-views top-floorplan top-power top-stacks top-place top-picture
-top-views: $(TOP_PART_LEF) $(TOP_PART_LIB)
-top-floorplan: $(TOP_DIR)/1_floorplan.odb
-top-power: $(TOP_DIR)/2_power.odb top-stacks
-top-place: $(TOP_DIR)/3_place.odb
-top-picture: $(TOP_DIR)/3_place.png
+# The partition's abstract and timing views are the hand-off views of its routed layout.
+top-views: dpc_part-views
 
-$(TOP_DIR)/views/dpc_part.lef $(TOP_DIR)/views/dpc_part_SS.lib &: $(TOP_PART_ODB) $(TOP_COMMON) sdc/dpc_part.sdc \
-		flow/thrasher_dpc/part_views.tcl
-	$(call top_run,part_views,0_part_views)
-
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_COMMON) flow/common/scan.tcl \
-		flow/thrasher_dpc/floorplan.tcl
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha256
 	$(call top_run,floorplan,1_floorplan)
 
-$(TOP_DIR)/2_power.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_COMMON) flow/thrasher_dpc/power.tcl
+$(TOP_DIR)/2_power.odb: $(TOP_DIR)/stamps/power.sha256
 	$(call top_run,power,2_power)
 
 # Every copy of the partition must see the same via stacks on its M6 pins; they become its power sources.
@@ -45,11 +70,64 @@ top-stacks: $(TOP_DIR)/2_power.odb
 	$(PYTHON) scripts/check_stacks.py --def $(TOP_DIR)/2_power.def --lef $(TOP_PART_LEF) \
 	    --sources $(TOP_DIR)/dpc_part_power_sources.toml
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_power.odb $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/place.tcl \
-		flow/thrasher_dpc/scan_stitch.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sha256
 	$(call top_run,place,3_place)
 	@cat $(TOP_DIR)/reports/place_summary.rpt
 
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sha256
+	$(call top_run,cts,4_cts)
+	@cat $(TOP_DIR)/reports/4_cts_summary.rpt
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha256
+	$(call top_run,route,5_route)
+	@cat $(TOP_DIR)/reports/5_route_summary.rpt
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/stamps/final.sha256
+	$(call top_run,final,6_final)
+	@cat $(TOP_DIR)/reports/6_final_summary.rpt
+
+# GDS
+# Streamed by KLayout from the final DEF with the platform's layer map: standard cells from the kit's GDS, each
+# partition from the partition's own GDS. The register files inside the partition have no layout and stay empty.
+TOP_GDS_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+TOP_GDS_EMPTY ?= fakeregfile_.*
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
+	$(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) klayout -zz -r flow/thrasher_dpc/stream_gds.py \
+	    -rd def_file=$(TOP_DIR)/final.def -rd out=$@ -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_PART_LEF)" \
+	    -rd cells="$(TOP_GDS_CELLS)" -rd blocks="$(TOP_PART_GDS)" -rd empty='$(TOP_GDS_EMPTY)' \
+	    > $(TOP_DIR)/logs/7_gds.log 2>&1 || { tail -30 $(TOP_DIR)/logs/7_gds.log; exit 1; }
+	@tail -3 $(TOP_DIR)/logs/7_gds.log
+
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-power: $(TOP_DIR)/2_power.odb top-stacks
+top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/final.def
+top-gds: $(TOP_DIR)/final.gds
+
+# PICTURES
+TOP_PICTURE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(TOP_DIR) ADDITIONAL_LEFS=$(TOP_PART_LEF) \
+	QT_QPA_PLATFORM=offscreen
+
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/thrasher_dpc/picture.tcl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(TOP_DIR) ADDITIONAL_LEFS=$(TOP_PART_LEF) PICTURE_STAGE=3_place \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/thrasher_dpc/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	$(TOP_PICTURE_ENV) PICTURE_STAGE=3_place $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) openroad -no_init -exit flow/thrasher_dpc/picture.tcl \
+	    > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+	@test -s $@
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_STAGE=final PICTURE_LAYERS=routed $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) openroad -no_init -exit flow/thrasher_dpc/picture.tcl \
+	    > $(TOP_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $@
+
+# Congestion of the placement with its clock tree, from a global route of the picture's own.
+$(TOP_DIR)/4_cts_congestion.png: $(TOP_DIR)/4_cts.odb flow/thrasher_dpc/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_STAGE=4_cts PICTURE_LAYERS=congestion $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+	    openroad -no_init -exit flow/thrasher_dpc/picture.tcl > $(TOP_DIR)/logs/picture_congestion.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/picture_congestion.log; exit 1; }
+	@test -s $@
+
+top-picture: $(TOP_DIR)/3_place.png $(TOP_DIR)/4_cts_congestion.png $(TOP_DIR)/final.png

@@ -14,12 +14,11 @@ source flow/thrasher_dpc/scan_stitch.tcl
 global_connect
 
 # REPAIR AND LEGALIZATION
-# Scan enable is constant in functional timing. It is released for the electrical repair alone, so that its net gets
-# a buffer tree.
+# Every switching port gets a buffer of its own. Scan enable is free in the layout's constraints, so its net gets a
+# buffer tree here.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_before_repair.rpt
 report_tns -digits 1 >> $reports/place_before_repair.rpt

@@ -5,13 +5,20 @@ set sdc_file [flow_path FLOW_SDC sdc/thrasher_dpc.sdc]
 set results [flow_path FLOW_RESULTS build/thrasher_dpc]
 set reports $results/reports
 
+# CONSTRAINTS
+# Scan enable and the BIST select register lose their case analysis once the constraints are read, so that the
+# shift paths and the bist mode's paths are repaired along with the functional ones. Only their hold is timed:
+# both are static in every mode, and scan enable's input delay on apb_clk would otherwise count as a crossing into
+# every core_clk register.
+set case_free_ports {scan_en}
+set case_free_registers {u_bist_ctrl.bist_mode$*}
+
 # PARTITION VIEWS
-# The abstract and slow timing view of dpc_part, as written from the partition's latest layout.
+# The hand-off views of dpc_part, written from its routed layout: the abstract, and one timing view a corner.
 set part_master dpc_part
-set part_odb [flow_path FLOW_PART_ODB build/dpc_part/5_place.odb]
-set part_sdc [flow_path FLOW_PART_SDC sdc/dpc_part.sdc]
-set part_lef [flow_path FLOW_PART_LEF $results/views/dpc_part.lef]
-set part_lib [flow_path FLOW_PART_LIB $results/views/dpc_part_SS.lib]
+set part_lef [flow_path FLOW_PART_LEF build/dpc_part/views/dpc_part.lef]
+set part_lib [flow_path FLOW_PART_LIB build/dpc_part/views/dpc_part_SS.lib]
+set part_fast_lib [flow_path FLOW_PART_FAST_LIB build/dpc_part/views/dpc_part_FF.lib]
 set part_count 8
 
 # FLOORPLAN
@@ -73,6 +80,21 @@ set scan_step 2.0                  ;# along the path round the die, um
 # PLACEMENT
 set place_density 0.55
 
+# CLOCK TREE
+set clock_wire_layer M5            ;# estimates of clock wires before routing
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30              ;# ps, among the top's own registers
+set part_clock_offset_max 40       ;# ps, partition registers from the mean of the top's
+# Sign-off read the scan input paths up to the partitions 24 ps worse than the flow: its extraction gave the
+# repeated wire 17 ps more, and its mean clock arrival, which the port delays count from, lay 27 ps later.
+set setup_margin 25                ;# ps, kept in hand by repairs after the tree
+set hold_margin 10                 ;# ps
+
+# ROUTING AND FILL
+set top_routing_layer M7
+set global_route_adjustments {}    ;# layer and share of its capacity held back from the global router
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # STAGE DATABASES
 proc load_top_stage {odb} {
   global flow_threads part_lib
@@ -81,5 +103,93 @@ proc load_top_stage {odb} {
   read_liberty $part_lib
   read_db $odb
   read_constraints
+  free_static_registers
   set_flow_dont_use
+}
+
+# The slow corner for setup and hold, the fast one for hold, each with the partition's view of that corner.
+proc load_top_stage_corners {odb} {
+  global flow_threads part_lib part_fast_lib
+  set_thread_count $flow_threads
+  define_corners slow fast
+  read_kit_libs SS slow
+  read_liberty -corner slow $part_lib
+  read_kit_libs FF fast
+  read_liberty -corner fast $part_fast_lib
+  read_db $odb
+  read_constraints
+  free_static_registers
+  set_flow_dont_use
+  propagate_built_clocks
+}
+
+proc free_static_registers {} {
+  set registers [get_cells $::case_free_registers]
+  unset_case_analysis [get_pins -of_objects $registers -filter "direction == output"]
+  set_false_path -setup -from $registers
+}
+
+# CLOCK BALANCE
+# A partition's registers are clocked at its pin's arrival plus its own insertion delay, which its timing view gives
+# as min and max clock tree paths. Returns the middle of the two, in ps, for a pin slew in ps.
+proc part_insertion_delay {lib_file slew} {
+  set source [open $lib_file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [lsearch -regexp $lines "timing_type : $kind;"]
+    set rise [lsearch -start $at -regexp $lines {cell_rise\(\w+\)}]
+    if {$at < 0 || $rise < 0} {
+      error "$lib_file has no $kind"
+    }
+    regexp {cell_rise\((\w+)\)} [lindex $lines $rise] -> template
+    regexp {values\("([^"]+)"} [lindex $lines [expr {$rise + 1}]] -> values
+    set header [lsearch -regexp $lines "lu_table_template\\($template\\)"]
+    set index_line [lsearch -start $header -regexp $lines {index_1\(}]
+    regexp {index_1\("([^"]+)"} [lindex $lines $index_line] -> index
+    set slews [split $index ,]
+    set values [split $values ,]
+    set delay [lindex $values end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set delay [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Per corner and partition: the pin's arrival, the registers inside and their offset from the mean arrival at the
+# top's own registers, in ps. Returns the largest offset.
+proc report_part_clock_balance {report} {
+  global part_master part_lib part_fast_lib
+  set libs [dict create slow $part_lib fast $part_fast_lib]
+  set out [open $report w]
+  puts $out [format "%-6s %-10s %8s %8s %8s %8s %8s" corner partition pin_ps slew_ps inside_ps top_ps offset_ps]
+  set worst 0.0
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set top_mean [mean_clock_arrival core_clk $corner]
+    foreach inst [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $part_master" *] {get_full_name $cell}]] {
+      set pin [get_pins $inst/core_clk]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival of core_clk at $inst/core_clk: $text"
+      }
+      set arrival [expr {($early + $late) / 2.0}]
+      set slew [get_property $pin slew_max]
+      set inside [expr {$arrival + [part_insertion_delay [dict get $libs $corner] $slew]}]
+      set offset [expr {$inside - $top_mean}]
+      set worst [expr {max($worst, abs($offset))}]
+      puts $out [format "%-6s %-10s %8.1f %8.1f %8.1f %8.1f %8.1f" $corner $inst $arrival $slew $inside $top_mean $offset]
+    }
+  }
+  close $out
+  return $worst
 }
