@@ -7,7 +7,7 @@ include flow/dpc_part.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci model bench mutants early clean-signoff
+.PHONY: all ci model bench doc-picture
 
 all: dpc_part-place
 
@@ -15,6 +15,13 @@ all: dpc_part-place
 $(BUILD)/kit/fakeregfile_%.lib: scripts/lib_zero_power.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/lib_zero_power.py $(KIT_LIB_DIR)/fakeregfile_$*.lib $@
+
+# README PICTURE
+# The committed picture is drawn from the routed top at 1 um a pixel.
+doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_STAGE=final PICTURE_LAYERS=routed PICTURE_RESOLUTION=1.0 PICTURE_FILE=doc/layout.png \
+	    openroad -no_init -exit flow/thrasher_dpc/picture.tcl > $(BUILD)/doc_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/doc_picture.log; exit 1; }
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -30,4 +30,8 @@ if {$kind eq "routed"} {
     -display_option {Nets/Signal false} -display_option {Nets/Clock false}
   set image $results/${stage}_congestion.png
 }
-save_image -resolution 0.2 {*}$options $image
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+if {[info exists ::env(PICTURE_FILE)]} {
+  set image $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution {*}$options $image
