@@ -3,17 +3,23 @@ package dpc_model_pkg;
 
   // BOUNDS
   localparam int POLL_BOUND    = 8;
-  localparam int INV_MIN_BUSY  = 12;
+  localparam int POLL_FIRST    = 5;           // earliest response cycle
+  localparam int INV_MIN_BUSY  = 12;          // inv_ready low in cycles 1 to 12 at least
   localparam int CONFIG_SETTLE = 12;          // core cycles from an APB completion to the credit logic
   localparam int SEE_SURE      = 3;           // a fill is seen by every poll accepted this many cycles later
-  // A poll that waits two cycles in the router selects its slot two cycles late, so it can see a fill
-  // accepted one cycle after the poll itself.
-  localparam int SEE_LATE      = 1;
+  // A poll that waits inside selects its slot late, so it can see a fill accepted up to two cycles
+  // after the poll itself.
+  localparam int SEE_LATE      = 2;
   localparam int SEQ_SPAN      = 480;         // kept below the 511 window of staged sequence numbers
 
   // FLOWS
-  localparam int FLOWS         = 160;
+  localparam int GENERAL_FLOWS = 160;
   localparam int HOME_FLOWS    = 2 * PORTS;   // two per port, the rest roam
+  // Four more flow slots with fixed, pairwise complementary keys, never chosen by the generators
+  localparam int DEEP_FLOW     = GENERAL_FLOWS;
+  localparam int FLOWS         = GENERAL_FLOWS + 4;
+  localparam logic [FLOW_W-1:0]  DEEP_FLOW_ID  = 11'h5A6;
+  localparam logic [QUEUE_W-1:0] DEEP_QUEUE_ID = 6'h29;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_PORT_EN0    = 12'h000;
@@ -170,8 +176,9 @@ package dpc_model_pkg;
     int          max_inv_effect;
     int          matched_polls;
     int          latest_matched_delay;
-    int          late_sightings [2];
-    string       late_example [2];
+    int          late_sightings [SEE_LATE + 1];
+    string       late_example [SEE_LATE + 1];
+    int          min_poll_latency;
 
     function new(int unsigned seed);
       rng = new(seed);
@@ -194,10 +201,11 @@ package dpc_model_pkg;
       max_inv_effect = 0;
       matched_polls = 0;
       latest_matched_delay = -1000;
-      late_sightings[0] = 0;
-      late_sightings[1] = 0;
-      late_example[0] = "";
-      late_example[1] = "";
+      for (int k = 0; k <= SEE_LATE; k++) begin
+        late_sightings[k] = 0;
+        late_example[k] = "";
+      end
+      min_poll_latency = 1000;
       pending = 0;
       unknown = 0;
       bist_window = 0;
@@ -217,7 +225,7 @@ package dpc_model_pkg;
     // Flow slots are unique in {flow, queue}; every eighth slot shares its flow with the next one and
     // every sixteenth shares its queue, so that invalidates must compare both fields.
     function void init_flows();
-      for (int f = 0; f < FLOWS; f++) begin
+      for (int f = 0; f < GENERAL_FLOWS; f++) begin
         bit unique_key;
         do begin
           flow_id[f] = FLOW_W'(rng.next());
@@ -239,6 +247,29 @@ package dpc_model_pkg;
           seq_live[f][s] = 0;
         for (int p = 0; p < PORTS; p++)
           port_seq_set[f][p] = 0;
+      end
+
+      // deep flows: X0, Y0 = ~X0, X1, Y1 = ~X1, with X1 one flow bit away from X0
+      for (int f = DEEP_FLOW; f < FLOWS; f++) begin
+        int pair;
+        pair = (f - DEEP_FLOW) / 2;
+        flow_id[f] = DEEP_FLOW_ID ^ FLOW_W'(pair);
+        flow_queue[f] = DEEP_QUEUE_ID;
+        if ((f - DEEP_FLOW) % 2 == 1) begin
+          flow_id[f] = ~flow_id[f];
+          flow_queue[f] = ~flow_queue[f];
+        end
+        flow_next[f] = 0;
+        flow_oldest[f] = 0;
+        flow_home[f] = -1;
+        flow_live[f] = 0;
+        for (int s = 0; s < (1 << SEQ_W); s++)
+          seq_live[f][s] = 0;
+        for (int p = 0; p < PORTS; p++)
+          port_seq_set[f][p] = 0;
+        for (int g = 0; g < f; g++)
+          if (flow_id[g] == flow_id[f] && flow_queue[g] == flow_queue[f])
+            fail($sformatf("flow slots %0d and %0d share a key", g, f));
       end
     endfunction
 
@@ -434,6 +465,10 @@ package dpc_model_pkg;
       end
       accept = polls[port].pop_front();
       latency = cycle - accept;
+      if (latency < min_poll_latency)
+        min_poll_latency = latency;
+      if (latency < POLL_FIRST)
+        fail($sformatf("poll of port %0d accepted in cycle %0d answered after %0d cycles", port, accept, latency));
       if (latency > max_poll_latency) begin
         max_poll_latency = latency;
         longest_poll_port = port;
@@ -473,7 +508,7 @@ package dpc_model_pkg;
       if (entry.fill_cycle > accept + SEE_LATE)
         fail($sformatf("poll of port %0d accepted in cycle %0d returned entry %0d filled in cycle %0d",
                        port, accept, entry.serial, entry.fill_cycle));
-      if (entry.fill_cycle >= accept && entry.fill_cycle <= accept + 1) begin
+      if (entry.fill_cycle >= accept && entry.fill_cycle <= accept + SEE_LATE) begin
         if (late_sightings[entry.fill_cycle - accept] == 0)
           late_example[entry.fill_cycle - accept] = $sformatf("port %0d, poll accepted in cycle %0d, answered in cycle %0d",
                                                                port, accept, cycle);

@@ -17,6 +17,8 @@ module dpc_tb;
   localparam int APB_RESET_MIN  = 4;
   // core cycles for the core reset to pass its pipeline and the synchronizer into the APB clock
   localparam int CORE_TO_APB_RESET = 32;
+  // core cycles after which the APB side has certainly seen the core reset (3 core stages, 3 apb_clk edges)
+  localparam int CORE_TO_APB_CLEAR = 36;
 
   localparam logic [PORTS-1:0] ALL_PORTS = '1;
 
@@ -128,6 +130,7 @@ module dpc_tb;
     int port;
     int flow_slot;
     int not_before;
+    int seq;                                  // -1 for the flow's next number
   } fill_request_t;
 
   typedef struct {
@@ -194,6 +197,19 @@ module dpc_tb;
   bit            bench_live;
   int            core_reset_start;
   int            core_reset_end;
+
+  // values held between transfers
+  logic [RB_W-1:0] last_rb_data;
+  bit            last_rb_known;
+  logic [31:0]   apb_hold_data;
+  bit            apb_hold_err;
+  bit            apb_hold_known;
+  bit            apb_clear_due;
+  bit            inv_late_reported;
+  bit            inv_idle_reported;
+
+  // deep occupancy rounds
+  int            deep_rank [FLOWS - DEEP_FLOW][PORTS];
 
   // sampled at the negedge, constant through the cycle
   bit            sample_fill_ready [2];
@@ -409,6 +425,8 @@ module dpc_tb;
       request = fill_plan[lane][0];
       if (request.not_before <= cycle && model.available(request.port) > 0) begin
         void'(fill_plan[lane].pop_front());
+        if (request.seq >= 0)
+          model.flow_next[request.flow_slot] = SEQ_W'(request.seq);
         return model.new_fill(request.port, request.flow_slot, lane);
       end
       return no_fill();
@@ -530,13 +548,13 @@ module dpc_tb;
     int start;
     if (inv_mode == RANDOM && !model.rng.chance(inv_percent))
       return no_inv();
-    start = model.rng.below(FLOWS);
+    start = model.rng.below(GENERAL_FLOWS);
     if (inv_mode == FAST) begin
       int best;
       best = -1;
       for (int n = 0; n < 24; n++) begin
         int f;
-        f = (start + 7 * n) % FLOWS;
+        f = (start + 7 * n) % GENERAL_FLOWS;
         if (model.flow_live[f] > 0 && (best < 0 || model.flow_live[f] > model.flow_live[best]))
           best = f;
       end
@@ -544,9 +562,9 @@ module dpc_tb;
         return make_inv(best, model.rng.below(1 << PRIO_W));
     end
     if (inv_mode == FAST || model.rng.chance(85))
-      for (int n = 0; n < FLOWS; n++) begin
+      for (int n = 0; n < GENERAL_FLOWS; n++) begin
         int f;
-        f = (start + n) % FLOWS;
+        f = (start + n) % GENERAL_FLOWS;
         if (model.flow_live[f] > 0)
           return make_inv(f, model.rng.below(1 << PRIO_W));
       end
@@ -569,11 +587,82 @@ module dpc_tb;
     return inv_generate();
   endfunction
 
+  // A BIST start on its way or running holds inv_ready low.
+  function automatic bit bist_active();
+    bit writing;
+    writing = apb_state != APB_IDLE && apb_cur.write
+              && apb_cur.addr[11:2] == ADDR_BIST_CTRL[11:2] && apb_cur.wdata[0];
+    return writing || model.bist_window;
+  endfunction
+
+  // OUTPUT VALUES BETWEEN TRANSFERS
+  // rsp data may still show a dropped response in the first cycle of a core reset.
+  task automatic check_idle_values();
+    bit data_may_hold;
+    data_may_hold = core_reset_start >= 0 && cycle == core_reset_start + 4;
+    if (!rsp0_valid && (rsp0_empty !== 1'b0 || (rsp0_data !== '0 && !data_may_hold)))
+      model.fail($sformatf("rsp0_empty %b, rsp0_data %h while rsp0_valid is low", rsp0_empty, rsp0_data));
+    if (!rsp1_valid && (rsp1_empty !== 1'b0 || (rsp1_data !== '0 && !data_may_hold)))
+      model.fail($sformatf("rsp1_empty %b, rsp1_data %h while rsp1_valid is low", rsp1_empty, rsp1_data));
+    if (core_rst_n == 0 || cycle <= core_reset_end + 3)
+      last_rb_known = 0;
+    else if (rb_valid === 1'b1) begin
+      last_rb_data = rb_data;
+      last_rb_known = 1;
+    end
+    else if (last_rb_known && rb_data !== last_rb_data)
+      model.fail("rb_data changed while rb_valid is low");
+  endtask
+
+  // inv_ready is low exactly in cycles 1 to 12 when nothing is rolled back, else through the cycle
+  // after the last word; it is high whenever no invalidate is in flight.
+  task automatic check_inv_ready();
+    int age;
+    int due;
+    int left;
+    if (model.open_inv < 0) begin
+      inv_late_reported = 0;
+      if (!inv_ready && !bist_active() && cycle > core_reset_end + 3 && !inv_idle_reported) begin
+        inv_idle_reported = 1;
+        model.fail("inv_ready low with no invalidate in flight");
+      end
+      if (inv_ready)
+        inv_idle_reported = 0;
+      return;
+    end
+    age = model.open_age();
+    if (inv_ready) begin
+      if (age <= INV_MIN_BUSY)
+        model.fail($sformatf("inv_ready high %0d cycles after the invalidate was accepted", age));
+      else if (model.invs[model.open_inv].rolled > 0 && cycle <= model.invs[model.open_inv].last_word + 1)
+        model.fail($sformatf("inv_ready high in cycle %0d, last rollback word in cycle %0d", cycle,
+                             model.invs[model.open_inv].last_word));
+      else
+        model.inv_ready_rise();
+      return;
+    end
+    if (bist_active() || inv_late_reported)
+      return;
+    left = 0;
+    for (int p = 0; p < PORTS; p++)
+      left += model.matched_count(p);
+    due = model.invs[model.open_inv].accept_cycle + INV_MIN_BUSY + 1;
+    if (model.invs[model.open_inv].rolled > 0 && model.invs[model.open_inv].last_word + 2 > due)
+      due = model.invs[model.open_inv].last_word + 2;
+    if (left == 0 && cycle >= due) begin
+      inv_late_reported = 1;
+      model.fail($sformatf("inv_ready still low in cycle %0d after invalidate %0d (accepted in cycle %0d, %0d words)",
+                           cycle, model.open_inv, model.invs[model.open_inv].accept_cycle,
+                           model.invs[model.open_inv].rolled));
+    end
+  endtask
+
   // CYCLE STEP
   // Outputs are sampled and inputs driven at the falling edge, half a cycle away from every register.
   task automatic monitor();
     bit quiet;
-    quiet = (core_rst_n == 0 && cycle >= core_reset_start + 6)
+    // From a random power-on state the bench allows two more cycles before judging.
+    quiet = (core_rst_n == 0 && cycle >= core_reset_start + (bench_live ? 4 : 6))
             || (core_rst_n == 1 && core_reset_end >= 0 && cycle <= core_reset_end + 3);
     sample_fill_ready[0] = fill0_ready;
     sample_fill_ready[1] = fill1_ready;
@@ -588,6 +677,8 @@ module dpc_tb;
       if (rb_valid !== 1'b0 || rsp0_valid !== 1'b0 || rsp1_valid !== 1'b0)
         model.fail("rb_valid or rsp_valid high while the core is in reset");
     end
+    if (bench_live)
+      check_idle_values();
     if (!bench_live || core_rst_n == 0)
       return;
 
@@ -621,12 +712,7 @@ module dpc_tb;
       model.rb_word(rb_data);
 
     // invalidate port
-    if (model.open_inv >= 0 && inv_ready) begin
-      if (model.open_age() < INV_MIN_BUSY)
-        model.fail($sformatf("inv_ready high %0d cycles after the invalidate was accepted", model.open_age()));
-      else
-        model.inv_ready_rise();
-    end
+    check_inv_ready();
 
     // BIST run
     if (model.bist_window && (fill0_ready || fill1_ready || inv_ready))
@@ -787,6 +873,9 @@ module dpc_tb;
         apb_rst_n = 1;
     end
     if (apb_rst_n == 0) begin
+      apb_hold_data = 0;
+      apb_hold_err = 0;
+      apb_hold_known = 0;
       if (apb_pready && apb_cycle > apb_quiet_until)
         model.fail("apb_pready high while the APB domain is in reset");
       if (apb_state != APB_IDLE) begin
@@ -801,6 +890,25 @@ module dpc_tb;
     end
 
     ready = apb_pready;
+
+    // prdata and pslverr hold between accesses and clear with either reset
+    if (apb_clear_due && cycle >= core_reset_start + CORE_TO_APB_CLEAR) begin
+      apb_hold_data = 0;
+      apb_hold_err = 0;
+      apb_hold_known = 1;
+      apb_clear_due = 0;
+    end
+    if (!apb_hold_known && !apb_clear_due) begin
+      apb_hold_known = 1;
+    end
+    if (ready) begin
+      apb_hold_data = apb_prdata;
+      apb_hold_err = apb_pslverr;
+    end
+    else if (apb_hold_known && bench_live && !apb_clear_due && (apb_prdata !== apb_hold_data || apb_pslverr !== apb_hold_err))
+      model.fail($sformatf("apb_prdata %h, apb_pslverr %b between accesses, expected %h, %b", apb_prdata, apb_pslverr,
+                           apb_hold_data, apb_hold_err));
+
     if (apb_state == APB_ENDING) begin
       if (ready && apb_cycle > apb_quiet_until)
         model.fail("apb_pready high for more than one cycle");
@@ -923,6 +1031,8 @@ module dpc_tb;
     core_rst_n = 0;
     core_reset_start = cycle;
     core_reset_end = -1;
+    last_rb_known = 0;
+    apb_clear_due = 1;
     model.core_reset_assert();
     fill_cur[0].valid = 0;
     fill_cur[1].valid = 0;
@@ -978,6 +1088,12 @@ module dpc_tb;
       guard++;
       if (guard > limit) begin
         model.fail("directed transfers not accepted in time");
+        for (int lane = 0; lane < 2; lane++)
+          if (fill_plan[lane].size() != 0)
+            $display("fill lane %0d waits for port %0d: %0d credits, %0d reserved, watermark %0d, enable %0d", lane,
+                     fill_plan[lane][0].port, model.credits[fill_plan[lane][0].port],
+                     model.reserved[fill_plan[lane][0].port], model.wm[fill_plan[lane][0].port],
+                     model.en[fill_plan[lane][0].port]);
         return;
       end
     end
@@ -1017,11 +1133,12 @@ module dpc_tb;
     cycles(CONFIG_SETTLE + 12);
   endtask
 
-  task automatic fill_now(int lane, int port, int f, int not_before = 0);
+  task automatic fill_now(int lane, int port, int f, int not_before = 0, int seq = -1);
     fill_request_t request;
     request.port = port;
     request.flow_slot = f;
     request.not_before = not_before;
+    request.seq = seq;
     fill_plan[lane].push_back(request);
   endtask
 
@@ -1101,10 +1218,12 @@ module dpc_tb;
     if (model.invs_accepted > 0)
       $display("polls that returned an invalidated entry: %0d, latest accepted %0d cycles after its invalidate",
                model.matched_polls, model.latest_matched_delay);
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k <= SEE_LATE; k++)
       if (model.late_sightings[k] > 0)
         $display("polls that returned a fill accepted %0d cycles after them: %0d, first at %s",
                  k, model.late_sightings[k], model.late_example[k]);
+    if (model.polls_accepted > 0)
+      $display("shortest poll: %0d cycles", model.min_poll_latency);
     print_latency_figures();
     finished = 1;
     model.silent = 1;
@@ -1121,6 +1240,116 @@ module dpc_tb;
     drain();
     model.check_credit_balance("end of run");
     expect_true(model.staged_total() == 0, "entries left at the end of the run");
+  endtask
+
+
+  // DEEP OCCUPANCY
+  // Ports 0 to 31 use the flow pair X0/Y0 and ports 32 to 63 the pair X1/Y1, each Y the bitwise
+  // complement of its X. Sequence numbers are {rank, port index}, where rank counts the fills of the
+  // flow at the port in the round, so that a round's numbers cross the modulo wrap and the port index
+  // half is complemented in every other pair of rounds.
+  localparam int DEEP_BASES [4] = '{28, 12, 3, 19};
+
+  function automatic int deep_flow_of(int port, bit second);
+    return DEEP_FLOW + 2 * (port / (PORTS / 2)) + int'(second);
+  endfunction
+
+  task automatic deep_fill(int round, int lane, int port, bit second);
+    int f;
+    int rank;
+    logic [4:0] index;
+    logic [4:0] high;
+    f = deep_flow_of(port, second);
+    rank = deep_rank[f - DEEP_FLOW][port];
+    deep_rank[f - DEEP_FLOW][port]++;
+    index = 5'(port % (PORTS / 2)) ^ (((round / 2) % 2 == 1) ? 5'h1F : 5'h00);
+    high = 5'(DEEP_BASES[round % 4] + rank);
+    fill_now(lane, port, f, 0, int'({high, index}));
+  endtask
+
+  task automatic deep_expect_full(string where);
+    for (int p = 0; p < PORTS; p++)
+      expect_true(model.lists[p].size() == ENTRIES,
+                  $sformatf("%s: port %0d holds %0d entries, not %0d", where, p, model.lists[p].size(), ENTRIES));
+  endtask
+
+  // Invalidate one flow of a half while the rollback runs slowly, and poll the other flow's entries
+  // behind the draining ones.
+  task automatic deep_invalidate_half(int half, bit second, int polls, int prio);
+    rb_mode = RANDOM;
+    rb_percent = 45;
+    inv_now(DEEP_FLOW + 2 * half + int'(second), prio);
+    wait_directed();
+    for (int k = 0; k < polls; k++)
+      for (int n = 0; n < PORTS; n++) begin
+        int port;
+        port = rotation_port(n);
+        if (port / (PORTS / 2) == half)
+          poll_now(n % 2, port);
+      end
+    wait_directed(3000);
+    rb_mode = IMMEDIATE;
+    wait_open_inv_closed(4000);
+    wait_quiet();
+  endtask
+
+  // Odd rounds start with the second flow in slot 0; rounds 2 and 3 swap the roles of X and Y.
+  task automatic deep_round(int round);
+    bit odd;
+    bit swap;
+    int early;
+    odd = round % 2;
+    swap = (round / 2) % 2;
+    early = (ENTRIES + 3) / 4;
+    phase($sformatf("deep round %0d: every entry of every port, two flows interleaved", round));
+    rb_mode = IMMEDIATE;
+    for (int f = DEEP_FLOW; f < FLOWS; f++) begin
+      expect_true(model.flow_live[f] == 0, $sformatf("deep flow %0d still holds entries", f));
+      for (int p = 0; p < PORTS; p++) begin
+        model.port_seq_set[f][p] = 0;
+        deep_rank[f - DEEP_FLOW][p] = 0;
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < PORTS; n++)
+        deep_fill(round, n % 2, rotation_port(n), ((e + odd) % 2 == 1) ^ swap);
+    wait_directed(4000);
+    cycles(4);
+    deep_expect_full("after the first fill");
+
+    phase("holes: the second flow rolls back from every other slot while the first is polled behind it");
+    for (int half = 0; half < 2; half++)
+      deep_invalidate_half(half, !swap, early, round);
+
+    phase("refill into the holes, out of slot order");
+    for (int n = 0; n < PORTS; n++) begin
+      int port;
+      port = rotation_port(n);
+      for (int k = model.lists[port].size(); k < ENTRIES; k++)
+        deep_fill(round, n % 2, port, swap);
+    end
+    wait_directed(4000);
+    cycles(4);
+    deep_expect_full("after the refill");
+
+    phase("poll the front half, refill with the second flow");
+    for (int k = 0; k < ENTRIES / 2; k++)
+      for (int n = 0; n < PORTS; n++)
+        poll_now(n % 2, rotation_port(n));
+    wait_directed(3000);
+    wait_quiet();
+    for (int n = 0; n < PORTS; n++)
+      for (int k = 0; k < ENTRIES / 2; k++)
+        deep_fill(round, n % 2, rotation_port(n), !swap);
+    wait_directed(4000);
+    cycles(4);
+    deep_expect_full("after the second refill");
+
+    phase("the first flow rolls back from the front while the second is polled behind it");
+    for (int half = 0; half < 2; half++)
+      deep_invalidate_half(half, swap, ENTRIES - ENTRIES / 2, 7 - round % 8);
+    drain();
+    model.check_credit_balance($sformatf("deep round %0d", round));
   endtask
 
   // TEST: SUSTAINED THROUGHPUT AND ROLLBACK RATE
@@ -1218,8 +1447,10 @@ module dpc_tb;
       void'(apb_post(ADDR_PORT_EN0 + 12'(4 * model.rng.below(2)), 1, 32'hFFFF_FFFF, -1));
     else if (choice < 80)
       void'(apb_post(wmark_addr(port), 1, 32'(model.rng.below(ENTRIES + 1)), -1));
-    else if (choice < 88)
+    else if (choice < 84)
       void'(apb_post(wmark_addr(port), 1, 32'(ENTRIES + 1 + model.rng.below(15 - ENTRIES)), -1));
+    else if (choice < 88)
+      void'(apb_post(wmark_addr(port), 1, (32'h10 << model.rng.below(28)) | 32'(model.rng.below(ENTRIES + 1)), -1));
     else
       void'(apb_post(wmark_addr(port), 0, 0, -1));
   endtask
@@ -1231,7 +1462,7 @@ module dpc_tb;
       step();
       if (model.rng.chance(1)) begin
         int f;
-        f = model.rng.below(FLOWS);
+        f = model.rng.below(GENERAL_FLOWS);
         model.flow_home[f] = model.rng.below(PORTS);
       end
       if (apb_queue.size() == 0 && apb_state == APB_IDLE && model.rng.chance(2))
@@ -1460,6 +1691,10 @@ module dpc_tb;
       wait_quiet();
       expect_true(model.lists[12].size() == 1, "fill after the invalidate was not kept");
     end
+    drain();
+
+    deep_round(0);
+    deep_round(1);
     final_checks();
   endtask
 
@@ -1662,6 +1897,9 @@ module dpc_tb;
     rb_mode = IMMEDIATE;
     wait_open_inv_closed();
 
+    deep_round(2);
+    deep_round(3);
+
     phase("random traffic at changing watermarks and enables");
     random_traffic();
     for (int i = 0; i < 600 && !finished; i++) begin
@@ -1678,11 +1916,18 @@ module dpc_tb;
 
   // TEST: RESETS
   task automatic stage_draining_flow(int f, int home, int ports);
+    for (int i = 0; i < ports; i++)
+      if (model.wm[home + i] != ENTRIES)
+        apb_write(wmark_addr(home + i), ENTRIES);
     claim_flow(f, home, model.rng.below(1024));
     for (int i = 0; i < ports * ENTRIES; i++)
       fill_now(i % 2, home + i % ports, f);
     wait_directed();
     cycles(4);
+    inv_mode = OFF;
+    rb_mode = IMMEDIATE;
+    while ((inv_cur.valid || model.open_inv >= 0) && !finished)
+      step();
     rb_mode = HOLD;
     inv_now(f, 1);
     wait_directed();
@@ -1740,6 +1985,37 @@ module dpc_tb;
     apb_write(ADDR_PORT_EN1, 32'hFFFF_FFFF);
   endtask
 
+  // Every port full, one deep flow draining, then a core reset some cycles into the drain and full
+  // traffic checks after it.
+  task automatic reset_during_deep_drain(int delay);
+    for (int f = DEEP_FLOW; f < FLOWS; f++)
+      for (int p = 0; p < PORTS; p++) begin
+        model.port_seq_set[f][p] = 0;
+        deep_rank[f - DEEP_FLOW][p] = 0;
+      end
+    for (int e = 0; e < ENTRIES; e++)
+      for (int n = 0; n < PORTS; n++)
+        deep_fill(delay % 4, n % 2, rotation_port(n), (e % 3) == 1);
+    wait_directed(4000);
+    cycles(4);
+    deep_expect_full("before the reset");
+    rb_mode = IMMEDIATE;
+    inv_now(DEEP_FLOW, 5);
+    poll_mask[0] = ALL_PORTS;
+    poll_mask[1] = ALL_PORTS;
+    poll_mode = DRAIN;
+    wait_directed();
+    cycles(delay);
+    expect_true(model.open_inv >= 0, "deep drain finished before the reset");
+    core_reset(CORE_RESET_MIN);
+    traffic_off();
+    enable_all();
+    random_traffic();
+    cycles(250);
+    drain();
+    model.check_credit_balance("traffic after a reset in a deep drain");
+  endtask
+
   task automatic test_reset();
     int id;
     int length;
@@ -1760,7 +2036,7 @@ module dpc_tb;
     phase("first cycle after it: a poll, an invalidate and an APB write");
     poll_now(0, model.rng.below(PORTS));
     poll_now(1, model.rng.below(PORTS));
-    inv_now(model.rng.below(FLOWS), 3);
+    inv_now(model.rng.below(GENERAL_FLOWS), 3);
     id = apb_post(wmark_addr(9), 1, 5, -1);
     wait_directed();
     wait_quiet();
@@ -1851,6 +2127,64 @@ module dpc_tb;
       drain();
       model.check_credit_balance($sformatf("reset round %0d", round));
     end
+
+    phase("core reset while every port is full and a rollback drains");
+    traffic_off();
+    while (apb_queue.size() != 0 || apb_state != APB_IDLE)
+      step();
+    core_reset(CORE_RESET_MIN);
+    enable_all();
+    reset_during_deep_drain(30);
+    reset_during_deep_drain(95);
+    enable_all();
+    deep_round(model.rng.below(4));
+
+    phase("both resets together while a rollback drains");
+    enable_all();
+    begin
+      int f;
+      f = HOME_FLOWS + 26;
+      claim_flow(f, 8, 1000);
+      for (int i = 0; i < 4 * ENTRIES; i++)
+        fill_now(i % 2, 8 * (i % 4) + 3, f);
+      wait_directed();
+      cycles(4);
+      rb_mode = IMMEDIATE;
+      inv_now(f, 2);
+      wait_directed();
+      cycles(20);
+      apb_reset_request = APB_RESET_MIN;
+      core_reset(CORE_RESET_MIN);
+    end
+    enable_all();
+    random_traffic();
+    cycles(200);
+    drain();
+    model.check_credit_balance("after both resets during a drain");
+
+    phase("APB reset, then a BIST start in the first APB cycle after it");
+    traffic_off();
+    drain();
+    apb_reset_request = APB_RESET_MIN;
+    id = apb_post(ADDR_BIST_CTRL, 1, 32'h1, 0);
+    model.bist_known = 0;
+    apb_wait_done(id);
+    expect_true(!apb_cut[id % APB_SLOTS], "BIST start after the APB reset was cut");
+    model.bist_open(560);
+    begin
+      logic [31:0] status;
+      bist_wait_done(status);
+      expect_true(status[2:0] == 3'b010, $sformatf("BIST status %b after a run, expected done without fail", status[2:0]));
+      model.bist_known = 1;
+      model.bist_status = 3'b010;
+      model.bist_fail = 0;
+    end
+    apb_reset_request = APB_RESET_MIN;
+    id = apb_post(wmark_addr(12), 1, 32'h0000_0013, 1);
+    apb_wait_done(id);
+    apb_check_read(wmark_addr(12));
+    drain();
+    model.check_credit_balance("after the BIST start behind an APB reset");
 
     phase("each cycle of the crossing");
     core_reset(CORE_RESET_MIN);
@@ -2027,11 +2361,15 @@ module dpc_tb;
     for (int p = 0; p < PORTS; p++)
       apb_check_read(wmark_addr(p));
 
-    phase("watermarks above ENTRIES are refused");
+    phase("watermarks above ENTRIES, or with any of bits 31 to 4 set, are refused");
     apb_write(wmark_addr(5), ENTRIES + 1);
     apb_write(wmark_addr(6), 15);
     for (int p = 5; p <= 6; p++)
       apb_check_read(wmark_addr(p));
+    for (int b = 4; b < 32; b++) begin
+      apb_write(wmark_addr(7 + b % 4), (32'h1 << b) | 32'(b % (ENTRIES + 1)));
+      apb_check_read(wmark_addr(7 + b % 4));
+    end
 
     phase("the low address bits are ignored");
     apb_write(wmark_addr(2) | 12'h3, 7);
@@ -2170,6 +2508,13 @@ module dpc_tb;
     bench_live = 0;
     core_reset_start = 0;
     core_reset_end = -1;
+    last_rb_known = 0;
+    apb_hold_data = 0;
+    apb_hold_err = 0;
+    apb_hold_known = 0;
+    apb_clear_due = 0;
+    inv_late_reported = 0;
+    inv_idle_reported = 0;
 
     // power-on reset of both domains; nothing is judged before it has acted
     cycles(CORE_RESET_MIN + 8);
