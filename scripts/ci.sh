@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Each check runs even when an earlier one fails; the summary line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+mkdir -p "$BUILD/ci"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$BUILD/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 15 "$BUILD/ci/$name.log"
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 40 "$BUILD/ci/$name.log"
+        echo "--- $name: FAIL"
+    fi
+}
+
+# verdict of a signoff run: PASS or PARTIAL with exit 0 counts
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" && ! grep -q "^FAIL" "$0"' "$BUILD/ci/$name.log" "$@"
+}
+
+# FUNCTION
+signoff_step part_function signoff/dpc_part.toml --only lock,design,bench,mutants --out "$BUILD/ci/part_function"
+signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mutants --out "$BUILD/ci/top_function"
+
+# PARTITION THROUGH PLACEMENT
+step part_place make dpc_part-place
+step part_equivalence make equiv-dpc_part EQ_RUN=ci_place EQ_NETLIST="$BUILD/dpc_part/5_place.v"
+step part_floorplan_check make dpc_part-check
+signoff_step part_early signoff/dpc_part.toml --early "$BUILD/dpc_part/5_place.def" --out "$BUILD/ci/part_early"
+
+# TOP
+step top_place make top-place
+signoff_step top_early signoff/thrasher_dpc.toml --early "$BUILD/thrasher_dpc/3_place.def" --out "$BUILD/ci/top_early"
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
