@@ -44,6 +44,8 @@ signoff_step part_early signoff/dpc_part.toml --early "$BUILD/dpc_part/5_place.d
 
 # TOP
 step top_place make top-place
+step top_floorplan_check make top-floorplan-check TOP_FLOORPLAN_DEFS="$BUILD/thrasher_dpc/3_place.def" \
+    PART_FLOORPLAN_DEF="$BUILD/dpc_part/5_place.def"
 signoff_step top_early signoff/thrasher_dpc.toml --early "$BUILD/thrasher_dpc/3_place.def" --out "$BUILD/ci/top_early"
 
 if [ ${#failures[@]} -gt 0 ]; then
