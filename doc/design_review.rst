@@ -9,8 +9,10 @@ rows R12 to R15 from a second reading of the plan, and row R16 from the
 protocol pipeline model. Where a model counterexample falls under an earlier
 row, the row names it and its directed case. Every fix below is part of
 the Thrasher-DPC plan and the Thrasher-DPC interface specification. The last
-column names the bench run or flow run that covers the row. Its results are in
-the run records.
+column names what covers the row now: bench runs by their plusargs, the
+protocol models by ``make model``, our own checks by their make target, and
+flow runs by their number in the run table (Runs). A row whose test is missing
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +39,8 @@ the run records.
        the lane 1 fill of the invalidate's cycle is written as draining at
        E5 after picking has begun (``inv_late_fill_drain_lag.txt``).
      - ``+test=order`` (skid cases with the invalidate from one cycle before
-       to three after the fills), and the pipeline model (``make model``).
-       The E5 trace is not yet a bench stimulus
+       to three after the fills) and ``make model``, which finds both faults
+       in its variants. Missing: the E5 trace is not a bench stimulus
    * - R2
      - Counting one register per listed step gave a poll path of 8 edges, and
        9 with a lane conflict.
@@ -46,8 +48,9 @@ the run records.
      - The stages are defined by edges, E1 to E5, and strip runs are wire
        inside a cycle. A poll takes 5 cycles plus at most 3 of waiting, 8 in
        all, which meets the limit with no margin.
-     - ``poll_latency`` from every run that polls, with the bound asserted
-       on every poll, ``+test=contention``
+     - ``+test=contention``, and ``poll_latency`` with the bound asserted on
+       every poll in every run that polls. ``make model`` bounds the router
+       wait at 3 cycles
    * - R3
      - Lane 0 polls a partition's ports every cycle while an invalidate has 3
        entries draining there. The rollback never gets the read port, the
@@ -57,7 +60,7 @@ the run records.
        router issues no poll to that partition then. A poll waits at most 3
        cycles in all, within the latency limit (R2).
      - ``+test=contention`` (drain bound asserted), ``rollback_rate`` from
-       ``+test=sustained``
+       ``+test=sustained``, and ``make model``
    * - R4
      - In one cycle lane 0 carries sequence 11 and lane 1 sequence 10 of one
        flow to one port. The older is written second and the rollback returns
@@ -83,7 +86,12 @@ the run records.
      - high
      - A compacting order list per port, with removal at any position, and
        slots allocated from a free mask.
-     - ``+test=order``
+     - ``+test=order`` (a middle entry of a full port invalidated and
+       refilled, and the deep rounds over every slot) and ``make model``.
+       Missing: a port with 8 or 9 draining entries ahead of a staged one,
+       which the staged-slot lookup at list positions 8 and 9 and the list
+       index bits of ``draining_at``, ``staged_slot`` and ``rb_match`` need.
+       The test is planned and not written
    * - R7
      - A core reset alone reset the core's copy of enables and watermarks while
        APB still read the old values. An APB write during a core reset
@@ -101,7 +109,9 @@ the run records.
      - medium
      - A start is refused unless the block is idle (widened by R14). During a
        run fills and invalidates are held off and polls are answered empty.
-     - ``+test=mbist``, and BIST in the bench on the final netlist
+     - ``+test=mbist``. Missing: the bench on the final netlist has not been
+       run, and no run reaches the BIST fail path, because the bench cannot
+       inject a fault at the ports
    * - R9
      - The macro's Liberty gives about 5 mW per SRAM at 900 MHz, and the power
        check adds the 1.5 mW per macro to it. The IR shares would be judged at
@@ -109,7 +119,9 @@ the run records.
      - medium
      - A run-time copy of the macro's Liberty with timing unchanged and power
        zero, so 1.5 mW is the macro's whole power.
-     - partition power check (macro power 2 x 1.5 mW)
+     - ``make power-compare`` on runs 7 and 8, with each SRAM at 1.5 mW.
+       Missing: the sign-off's power check cannot run on the partition and
+       is listed as an open item of the sign-off
    * - R10
      - The partition was judged with whole M6 pins as ideal sources and the
        top only down to its stacks. With 50 um between stacks the drop along
@@ -117,9 +129,11 @@ the run records.
        target.
      - medium
      - The partition's IR run is fed only at the top's stack landing points.
-       The M9 repeat of 10.8 um puts the stacks close enough that this drop
-       is about 0.03%.
-     - partition IR run with those sources, and the top's grid run record
+       M9 straps of each net every 10 um put the stacks close enough that
+       this drop is about 0.03%.
+     - ``make ir-partition`` on run 7, fed at the stack points of run 8.
+       Missing: the top's own IR run, and the sign-off's IR check, which
+       stops as its power check does
    * - R11
      - Smaller points. The SRAM's 218 ps read is a typical figure only. The
        east strip cannot run through the fuse-bank keep-out. The SRAM's 50 ps
@@ -127,7 +141,9 @@ the run records.
      - low
      - Figures resting on the SRAM are marked as estimates. The strips end at
        the north band. Two hold buffers per SRAM input are planned.
-     - hold timing at FF, and the floorplan check in CI
+     - hold at FF in the sign-off timing of runs 7 and 8 and in
+       ``make flat-timing``, and the keep-out in ``make top-floorplan-check``
+       on run 8
    * - R12
      - A rollback read takes partition 0's port in cycle 2, so poll A
        (accepted in cycle 0) is read in cycle 3 together with polls B and C to
@@ -139,7 +155,8 @@ the run records.
        issue. Rollback reads use cycles that the router leaves free on request.
        The joint poll ready only guarantees that the polls of the previous
        cycle issue at once, so a poll can still wait up to 3 cycles (R2).
-     - ``+test=contention``
+     - ``+test=contention``, and ``make model`` (the pipeline model's router
+       and ``poll_router_wait_three.txt``)
    * - R13
      - With separate fill readies, skid 0 is full and skid 1 empty, so only
        lane 1 takes a fill. The scheduler presents the older fill on lane 0
@@ -148,7 +165,9 @@ the run records.
      - high
      - One registered ready for both lanes, high only when both skids are
        empty, so the lanes accept or stall together.
-     - ``+test=order``, and the check that both readies are equal in every run
+     - ``+test=order`` (both lanes to one port every cycle), and the check
+       that both readies are equal in every run. ``make model`` cannot reach
+       the case at its size
    * - R14
      - BIST is refused only while something is staged. An invalidate has
        turned the last staged entries to draining while the scheduler withholds
@@ -160,18 +179,21 @@ the run records.
        accepted fills and issued reads finish. It then starts only if no entry
        is staged or draining, no fill or rollback word is inside and no
        invalidate is in flight, and is otherwise refused.
-     - ``+test=mbist``
+     - ``+test=mbist`` (refused starts with entries staged, with entries
+       draining and rollback credits withheld, and with a fill in flight)
    * - R15
      - The partition M6 pins and the top's M8 straps are both horizontal, and
        the copies step by a pitch unrelated to the M8 repeat. In some copies a
        VSS strap lies over a VDD pin and blocks its stacks, while the partition
        IR run uses another copy's feed points and passes.
      - medium
-     - The partition pitch (64.8 um at 8 entries, redone with the outline for
-       the chosen ``ENTRIES``) is a whole multiple of the M8 repeat (5.4 um),
-       with one M8 offset over every copy. The extracted stack positions are
-       compared across all eight copies before one list is used.
-     - floorplan check in CI, and the partition IR run
+     - The M8 straps are laid out from each partition's origin, so their
+       pattern repeats once per partition pitch (62.64 um) and every copy
+       sees one M8 offset. The extracted stack positions are compared across
+       all eight copies before one list is used.
+     - the stack check of the top flow (``make top-stacks``), which found the
+       same 190 landing points on every copy in run 8, and
+       ``make ir-partition``
    * - R16
      - An invalidate that matches nothing is followed at once by one that
        matches entries in two partitions. If the top trusts the merge's
@@ -184,5 +206,6 @@ the run records.
        and raises ``rb_done`` at the same edge. The top reads the finished
        flag only from cycle 12 after acceptance, 5 cycles after the last
        partition's ``rb_done`` has fallen through the merge tree.
-     - ``+test=virus`` (invalidates back to back), and the minimum low time
-       of ``inv_ready`` checked in every run
+     - ``+test=virus`` (invalidates back to back), the minimum low time of
+       ``inv_ready`` checked in every run, and ``make model``, whose variant
+       with the flag trusted after one cycle is caught

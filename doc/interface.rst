@@ -33,9 +33,8 @@ register, and no output depends combinationally on an input.
 * ``fill_credit`` and ``rb_credit`` count cycles, not edges. Each cycle in
   which a bit is high is one credit, so a bit high for three cycles in a row
   carries three credits.
-* ``ENTRIES`` is the number of entries per port, set in the Thrasher-DPC
-  plan (section Entries per port). The watermark reset value and limit and
-  the length of a BIST run depend on it. Consumer port ``p`` belongs to
+* ``ENTRIES`` is the number of entries per port, 10 (Thrasher-DPC plan,
+  section Entries per port). It sets the watermark reset value and limit. Consumer port ``p`` belongs to
   partition ``p[5:3]`` and is port ``p[2:0]`` of that partition.
 
 Fields
@@ -464,7 +463,7 @@ Every register is 32 bits wide at a word address. Bits not listed read 0.
    * - 0x100 + 4p
      - ``WMARK[p]``
      - RW
-     - ``ENTRIES``
+     - 10 (``ENTRIES``)
      - bits [3:0] hold the watermark of port p, for p from 0 to 63
 
 Access rules:
@@ -479,7 +478,7 @@ Access rules:
   once the reset ends, from its access phase.
 * A write to ``WMARK[p]`` whose bits [31:4] are not all zero is refused
   with ``apb_pslverr`` = 1 and changes nothing, as is a write whose bits
-  [3:0] hold a value above ``ENTRIES``.
+  [3:0] hold a value above ``ENTRIES`` (11 to 15).
 * A write to ``BIST_STATUS`` or ``BIST_FAIL`` is refused and changes nothing.
 * An access to any other address gets ``apb_pslverr`` = 1 and read data 0,
   and writes nothing.
@@ -587,9 +586,9 @@ Latency and throughput
      - ``apb_pready`` within 16 ``apb_clk`` cycles of the setup phase, when
        neither reset intervenes
    * - BIST hold and run
-     - fill and invalidate readies back within 700 ``core_clk`` cycles of
-       the start of the hold, at 8 entries. The run is 10 cycles per SRAM
-       address, and the SRAM depth depends on ``ENTRIES``
+     - fill and invalidate readies back within 1,340 ``core_clk`` cycles of
+       the start of the hold. The run is 10 cycles on each of the 128 SRAM
+       addresses, 1,280 cycles, after the 16-cycle hold and the check
 
 Requests that meet
 ==================
@@ -687,7 +686,7 @@ What each reset does
      - Every staged, draining or in-flight entry is dropped, along with
        outstanding polls and rollback words. C(p) goes to 0 for every port.
        ``PORT_EN0`` and ``PORT_EN1`` go to 0 (all ports disabled), every
-       ``WMARK[p]`` to ``ENTRIES``, BIST to idle with ``BIST_STATUS`` and
+       ``WMARK[p]`` to ``ENTRIES`` (10), BIST to idle with ``BIST_STATUS`` and
        ``BIST_FAIL`` cleared, the rollback credits to 8 and the invalidate
        epoch to its reset value. The APB side keeps running, and its accesses
        wait as described below
@@ -785,6 +784,12 @@ The top holds eight copies of the partition ``dpc_part``, ``u_part0`` to
 boundary except ``rst_n`` (registered once inside, then fanned out), the scan
 ports and ``bist_mode``, which is static in each mode. Every output comes from
 a register.
+
+The partition is hardened once, with a die of 113.184 x 57.24 um, two
+``fakeregfile_128x64`` SRAMs and its supply pins on M6, and placed eight times
+in R0 at a pitch of 62.64 um (Thrasher-DPC plan, section Floorplan). Its four
+chains hold 1,026 or 1,027 flops each (run 7 in the run table). The top's chain
+32 holds 11,565 flops and chain 33 holds 86 (run 8).
 
 .. list-table:: Ports of ``dpc_part``
    :header-rows: 1

@@ -32,13 +32,13 @@ the APB registers.
      - ``dpc_part``
      - 8, ``u_part0`` to ``u_part7``
      - 8 consumer ports (partition k owns ports 8k to 8k+7), 2 SRAMs
-       (``fakeregfile_64x64`` at 8 entries, see Entries per port)
+       (``fakeregfile_128x64``, see Entries per port)
    * - top
      - ``thrasher_dpc``
      - 1
      - the 8 partitions and the top's own units
 
-A partition holds ``ENTRIES`` slots per port, 64 slots in all at 8 entries.
+A partition holds ``ENTRIES`` = 10 slots per port, 80 slots in all.
 Port p of the partition owns slots ``p*ENTRIES`` to ``p*ENTRIES+ENTRIES-1``.
 The low descriptor half lives in SRAM "lo" and the high half in SRAM "hi",
 both at the slot's address, so both SRAMs are always read and written together.
@@ -195,7 +195,7 @@ Invalidate
      - partition invalidate register. It holds the key and the new epoch for
        the whole drain
    * - cycle 2
-     - search of every slot (8 x ``ENTRIES``) for flow and queue
+     - search of all 80 slots for flow and queue
    * - E3
      - every matching staged slot becomes draining, except a slot that a poll
        takes at the same edge. ``rb_done`` falls
@@ -413,13 +413,14 @@ Size
 ====
 
 The requirements give about 190,000 placed cells for the block, 22,000 for
-each partition and 16,000 of the top's own. These counts, and ours below, are
-estimates until synthesis. Our own first estimate comes from counting the
-registers that the pipeline above needs, at 8 entries. The partition figures
-and every partition size derived from them depend on ``ENTRIES`` and are
-redone for the chosen value.
+each partition and 16,000 of the top's own. Our first estimate, from the
+registers that the pipeline needs, agreed with them for the partition. For the
+top's own logic it gave about 30,000 cells, because the 4-word FIFOs of the
+rollback merge hold about 10,000 flops. The first synthesis at 8 entries
+gave a partition of 14,841 cells, well under our estimate, and a top of 23,744
+cells of its own (run 1 in the run table and its record).
 
-.. list-table:: Partition registers at 8 entries
+.. list-table:: Partition registers at 10 entries
    :header-rows: 1
    :widths: 60 20
 
@@ -428,20 +429,23 @@ redone for the chosen value.
    * - boundary inputs (configuration 40, fill 160, invalidate 22, poll 5,
        others 3)
      - 230
-   * - tag array, 64 x 27 payload bits and 64 x 2 state bits
-     - 1,856
-   * - order lists, 8 x 8 x 3 bits and 8 counts
-     - 224
+   * - tag array, 80 x 27 payload bits and 80 x 2 state bits
+     - 2,320
+   * - order lists, 8 x 10 x 4 bits and 8 counts of 4 bits
+     - 352
    * - credit counts and credit outputs
      - 40
    * - rollback pick, tag stages, FIFO (4 x 158) and output register
-     - 880
+     - about 900
    * - read port pipeline and read-data register
-     - 141
+     - about 140
    * - BIST engine, drain state, idle
-     - 25
+     - about 25
    * - total
-     - about 3,400
+     - about 4,000
+
+Synthesis at 10 entries gave 4,106 flops (run 5), and the routed partition
+has 4,108 on its scan chains (run 7).
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -461,70 +465,97 @@ redone for the chosen value.
    * - ``fill_credit`` pin registers, invalidate, router, BIST control, reset
        and synchronizers
      - 175
-   * - total
+   * - total, first estimate
      - about 13,300
+   * - built (run 8), ``core_clk`` chain and ``apb_clk`` chain
+     - 11,565 and 86
 
-.. list-table:: Cell estimate
+The top's registers do not depend on ``ENTRIES``.
+
+.. list-table:: Cells as built at 10 entries
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 22 14 16 16 16 16
 
    * - level
      - flops
-     - cells
+     - synthesized (run 5)
+     - placed
+     - routed
      - macros
    * - ``dpc_part``
-     - 3,400
-     - 22,000
+     - 4,108
+     - 17,793
+     - 19,371 (run 7)
+     - 22,073 (run 7)
      - 2
    * - ``thrasher_dpc`` own
-     - 13,300
-     - 30,000
+     - 11,651
+     - 24,873
+     - 31,938 (run 8)
+     - 47,910 (run 8)
      - none
    * - block
-     - 40,500
-     - 206,000
+     - 44,515
+     - 167,217
+     - 186,906
+     - 224,494
      - 16
 
-The partition count agrees with the requirements. The top's own count does not,
-because the 4-word FIFOs of the rollback merge hold about 10,000 flops. One
-entry per port changes a partition by about 270 flops and 1,500 cells, or
-12,000 cells over the block. On these estimates 7 entries would come nearest to
-190,000. The choice is made from the synthesized counts below.
+Cells exclude taps, fill and macros. After routing the partition is about
+22,000 cells, as the requirements give. The top's own logic is about 25,000
+cells at synthesis and grows in layout, to 31,938 placed and 47,910 routed.
+Of the routed top, about 9,200 cells are buffers that the router adds against
+crosstalk on the nets that run over the partitions, which no limit asks for,
+and 6,197 are hold buffers. The placed block, 186,906 cells, is the nearest of
+the trial sizes to the requirements' 190,000. After routing it is 224,494.
+Nothing was added or cut to reach a size.
 
 Entries per port
 ----------------
 
-Entries per port is planned at 8, within 6 to 10, and is set once from the
-first synthesis of both levels, to bring the block nearest 190,000 placed
-cells. From 6 to 8 entries the SRAM stays ``fakeregfile_64x64``. At 9 or 10 it
-becomes ``fakeregfile_128x64`` (8.36 x 33.6 um), and the partition outline is
-derived again.
+Entries per port is 10. We set it from trial synthesis of the partition at 8,
+9 and 10 entries from one RTL revision (run 5), to bring the placed block
+nearest 190,000 cells. Placement at 8 entries (runs 2 and 4) had grown the
+partition by 8% and the top by 30%, and the placed totals below apply those
+ratios to the synthesized counts.
 
-.. list-table:: First synthesis (to be filled in from the first synthesis run)
+.. list-table:: Trial synthesis (run 5)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - ``ENTRIES``
      - ``dpc_part`` cells
      - ``thrasher_dpc`` own cells
-     - block cells
+     - block cells, placed estimate
      - run
    * - 8
-     - pending
-     - pending
-     - pending
-     - pending
+     - 14,751
+     - 24,947
+     - about 159,000
+     - 5
+   * - 9
+     - 16,090
+     - 24,852
+     - about 170,000
+     - 5
+   * - 10
+     - 17,793
+     - 24,873
+     - about 186,000
+     - 5
 
-Chosen value and reason: pending the first synthesis run.
+At 10 entries a partition has 80 slots, which no longer fit 64 words, so the
+SRAM is ``fakeregfile_128x64`` (8.36 x 33.6 um, 7 address bits), of which 80
+words are used. The partition outline was derived again for it (see
+Floorplan). The measured placed total at 10 entries is 186,906 cells (runs 7
+and 8).
 
 Floorplan
 =========
 
-All sizes here are first estimates from the cell estimate above, at 8
-entries. The partition outline depends on ``ENTRIES`` through the flop count
-and the SRAM, and the partition pitch, the die and the pin densities follow
-from the outline. They are derived again from the synthesized area before the
-floorplan is frozen.
+The sizes here are as built at 10 entries. The partition outline is derived
+from the synthesized area in the partition's floorplan stage (run 7), and the
+top's from the outline and the strips (run 8).
 
 Partition
 ---------
@@ -536,33 +567,38 @@ Partition
    * - item
      - value
      - derivation
-   * - registers
-     - 1,239 um2
-     - 3,400 ``SDFHx1`` scan flops of 1.35 x 0.27 um
-   * - clock gates
-     - 17 um2
-     - 64 ``ICGx1`` of 0.972 x 0.27 um, one per slot (8 x ``ENTRIES``)
-   * - other cells
-     - 1,483 um2
-     - 18,536 cells at 0.08 um2 on average (about 5.5 placement sites)
+   * - cells
+     - 2,673.3 um2
+     - the synthesized netlist, including 80 ``ICGx1`` clock gates (one per
+       slot)
    * - SRAMs
-     - 468 um2
-     - 2 x 8.36 x 28 um (``fakeregfile_64x64``, see Entries per port)
-   * - core area at 53%
-     - 6,051 um2
-     - (2,739 + 468) / 0.53, counting macros as the placer does
-   * - outline
-     - 110.16 x 55.08 um
-     - 2:1, rounded up to 2,040 sites of 0.054 um and 204 rows of 0.27 um.
-       Utilization 52.9%
+     - 561.8 um2
+     - 2 x 8.36 x 33.6 um (``fakeregfile_128x64``)
+   * - core
+     - 111.024 x 55.08 um
+     - (2,673.3 + 561.8) / 0.53 at about 2:1, counting macros as the placer
+       does, rounded to 2,056 sites of 0.054 um and 204 rows of 0.27 um.
+       Starting utilization 52.9%
+   * - die
+     - 113.184 x 57.24 um
+     - core and a 1.08 um margin on each side
 
 The SRAMs have every signal pin on one edge, on M4 (the west edge in R0), and
-supply pins across their width on M4. We place them side by side, the left one
-mirrored (MY) and the right one in R0, so that both pin edges face a shared
-channel of about 6 um. The channel holds the address and write-data drivers
-with their BIST multiplexers and hold buffers, and the read-data register. The
-pair is about 22.7 x 28 um, centred in height (13.5 um from the south edge) and
-about 25 um from the east edge, with a 2 um halo.
+supply straps across their width on M4. We place them side by side so that
+both pin edges face a shared channel: ``u_sram_hi`` mirrored (MY) with its
+lower left corner at (54.0, 10.8) um and ``u_sram_lo`` in R0 at
+(77.344, 10.8) um. The channel is set at 14.904 um between the pin edges and
+is 14.984 um as placed, after both SRAMs are snapped to the 0.432 um grid. The
+pair is centred in height and its middle lies at 62% of the core width, with a
+halo of 2.16 um at the sides and 1.08 um above and below. The channel holds
+the address and write-data drivers with their BIST multiplexers and hold
+buffers, and the read-data register.
+
+The east SRAM lies 0.016 um off the 0.432 um grid, so that its pins stand off
+the M5 tracks as the mirrored west one's do. On the grid the router dropped a
+via onto every pin and broke M4 spacing to the SRAM's supply straps (run 6).
+The cause and the fix are in the run records (Runs, section Partition at ten
+entries).
 
 * West of the SRAMs are the fill register, tag array and search, order lists,
   credit logic, rollback pick, FIFO and output register, next to the west pins.
@@ -571,9 +607,9 @@ about 25 um from the east edge, with a 2 um halo.
 * M5 and M6 pass over the SRAMs, which block M1 to M4 only.
 
 Pins by side follow the port table in the interface specification (section
-Integration notes). The west edge carries 395 pins over 55.08 um on M4 and M6,
-about 20% of their tracks. The east edge carries 140, the south edge 15 with
-the clock.
+Integration notes). The west edge carries 395 pins on M4, about 20% of its
+tracks. The east edge carries 140 on M4, and the south edge 15 on M5 with the
+clock.
 
 Top
 ---
@@ -592,46 +628,56 @@ partitions for overflow.
      - value
      - derivation
    * - partition pitch
-     - 64.8 um
-     - 12 x the 5.4 um repeat of the M8 straps (see Power), the smallest
-       whole multiple that leaves a channel of at most 10 um
+     - 62.64 um
+     - partition height 57.24 um and one channel. The M8 straps are laid out
+       from each partition's origin, so their pattern repeats once per pitch
+       (see Power)
    * - channel
-     - 9.72 um
-     - 64.8 - 55.08
-   * - west and east strips
-     - 20 um each
-     - see the track count below
+     - 5.4 um
+     - 62.64 - 57.24, within the specification's 10 um
+   * - west strip
+     - 25.92 um
+     - fill, invalidate, rollback and credit logic, widened after the trial
+       route of run 4
+   * - east strip
+     - 16.416 um
+     - poll and response logic
    * - south strip
-     - 20 um
+     - 21.6 um
      - APB, register file, BIST control, reset pipeline, scan ports
    * - north band
-     - 50 um
-     - the 50 x 50 um fuse-bank keep-out at the northeast corner (no cells, no
-       M1 to M7 routing, no bumps), top logic and repeaters west of it. A
-       9.72 um channel separates it from partition 7
+     - 52.92 um
+     - the 50 x 50 um fuse-bank keep-out from (105.52, 520.24) to
+       (155.52, 570.24) um at the northeast corner (no cells, no M1 to M7
+       routing, no bumps), top logic and repeaters west of it. The keep-out
+       starts 2.92 um above partition 7
    * - die
-     - 150.16 x 588.40 um
-     - width 20 + 110.16 + 20, height 20 + 8 x 55.08 + 8 x 9.72 + 50
+     - 155.52 x 570.24 um
+     - width 25.92 + 113.184 + 16.416, height 21.6 + 7 x 62.64 + 57.24 +
+       52.92
 
-Partition k sits at x = 20 um and y = 20 + 64.8k um. The strips end at the
-north band, so the east strip never enters the keep-out.
+Partition k (``u_partK``) sits in R0 at x = 25.92 um and
+y = 21.6 + 62.64k um. The merge height, the middle of the column, is
+269.46 um. The strips end at the north band, so the east strip never enters
+the keep-out.
 
 The west strip is the top's densest region.
 
-* Its cells are mostly the rollback merge, about 5,500 um2 with the
-  distributor, which is 53% of the strip's 10,370 um2. The channels beside the
-  partitions take repeaters and the merge nodes' overflow.
+* It holds nearly all of the top's cells, the rollback merge alone about
+  10,000 flops, and the east strip little more than the response buses. A trial
+  route with the first estimate's 20 um strips overflowed, so the west strip
+  was widened and the east one narrowed (Runs, section Top placement at 8
+  entries). The routed top has no overflow (run 8).
 * Its densest horizontal cut, just above partition 0, crosses about 840
   wires: both fill lanes (326), the rollback chain (161), the configuration of
-  partitions 1 to 7 (280), and invalidate, credit, reset and BIST wires. A
-  20 um strip has about 1,280 vertical tracks on M3, M5 and M7.
+  partitions 1 to 7 (280), and invalidate, credit, reset and BIST wires.
 * The east strip carries about 330 wires at its densest cut (2 lanes of 136
   response bits, polls and ``rb_req``) and few cells.
 
-Top pins sit on their interface's edge, centred at the height of the merge
-point, so the longest strip run is from the middle of the column to partition 0
-or 7, about 250 um. The west edge has 578 pins, the east edge 288 and the south
-edge about 155.
+Top pins sit on their interface's edge, centred at the merge height, so the
+longest strip run is from the middle of the column to partition 0 or 7, about
+250 um. The west edge has 578 pins, the east edge 288 and the south edge about
+155.
 
 Timing budgets
 ==============
@@ -734,9 +780,8 @@ Paths inside the partition
   SRAM clock, 55 ps with the derate. The worst is the poll slot select (order
   list lookup, first staged slot, poll and rollback multiplexer, BIST
   multiplexer), about 600 ps before hold buffers.
-* Invalidate search. The key fans out to every slot (8 x ``ENTRIES``, 64 at
-  8 entries) and each compares 17 bits, then the state changes, about
-  400 ps.
+* Invalidate search. The key fans out to all 80 slots and each compares 17
+  bits, then the state changes, about 400 ps.
 * Rollback pick. The first draining slot of each port, 28 sequence compares
   modulo 1024 and the selection, about 500 ps.
 
@@ -750,13 +795,60 @@ clock pin (bounded by the tree) and 5% early derate on the data, every SRAM
 input needs at least (55 + 8 + 20) / 0.95 = 87 ps of data delay. The natural
 path (``SDFHx1`` clock to output about 30 ps, BIST multiplexer about 12 ps) has
 about 45 ps. We therefore plan two ``HB4xp67`` hold buffers (about 30 ps each
-at FF) on each of the 78 timed inputs of each SRAM (write data 64, write and
-read address 12, two enables), about 312 cells per partition. The address
-width, and with it both counts, depends on ``ENTRIES`` through the SRAM
-depth. At SS they add
-about 105 ps, which every SRAM input path absorbs. The longest, the select
+at FF) on each of the 80 timed inputs of each SRAM (write data 64, write and
+read address 14 with the 128-word SRAM's 7 address bits, two enables), about
+320 cells per partition. At SS they add about 105 ps, which every SRAM input
+path absorbs. The longest, the select
 path, then takes about 705 ps. The write mask is tied to ones and is not
 timed.
+
+Timing as built
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - run
+   * - partition, the flow's own reports
+     - +14.6 ps
+     - +9.4 ps
+     - run 7
+   * - partition sign-off, groups slack, electrical, clocks, corners,
+       parasitics, sdc, constrained and exceptions, all passing
+     - +15.6 ps
+     - +9.1 ps
+     - run 7
+   * - top, the flow's own reports
+     - +34.2 ps
+     - +12.1 ps
+     - run 8
+   * - top sign-off, groups slack, clocks and electrical, all passing on the
+       partition's timing views
+     - +24.0 ps
+     - +11.4 ps
+     - run 8
+   * - flat timing over both levels (``make flat-timing``)
+     - +9.4 ps
+     - +7.6 ps
+     - runs 7 and 8
+
+The partition's clock skew is 22 ps at sign-off (run 7). The flat check links
+both levels' final netlists, each copy of the partition with its own
+parasitics, in every mode at SS and FF. Its worst setup path is the held APB
+words into the core's read-data register in ``func`` and ``bist``, against the
+crossing's 1000 ps bound, and its worst hold is at FF in ``bist``. The top's
+tree starts each partition's clock pin early by the insertion delay in its
+timing view, and the flat check finds every partition register within 55.6 ps
+of the top's registers at SS across both levels.
+
+Hold at FF stays under 10 ps in the flat check and the partition's sign-off,
+which is less margin than we wanted to keep, and no limit is missed. Every
+slack on a path to or from an SRAM rests on its typical-only view with the 10%
+derate, so those figures are estimates.
 
 Power
 =====
@@ -768,19 +860,22 @@ Grid
   each as VDD and VSS pairs repeating every 5.4 um (20 rows). The M6 straps are
   the partition's supply pins. An M5 grid over each SRAM joins its M4 supply
   pins. Routing uses M1 to M6.
-* Top. M8 horizontal straps repeating every 5.4 um, each lying over a
-  partition M6 pin of the same net, and M9 vertical straps repeating every
-  10.8 um. Via stacks from M9 through M8 and M7 land on the M6 pins where the
-  straps cross. The strips and channels get M1 and M2 rails and M5 and M6
+* Top. M8 horizontal straps 0.96 um wide, each lying over a partition M6
+  pin of the same net, so each net repeats every 5.4 um over a partition. M8
+  straps of 1 um or wider need 1 um of spacing in this kit, more than the
+  gaps between the pins leave. M9 vertical straps 1.6 um wide, every 10 um for
+  each net and alternating, so one every 5 um. Via stacks from M9 through M8
+  and M7 land on the M6 pins where the straps cross. The strips and channels get M1 and M2 rails and M5 and M6
   straps joined to M8 and M9 in the same way. Routing uses M1 to M7.
 * VDD and VSS bumps at 50 um pitch for each rail, the two rails offset by
-  25 um, none over the keep-out. The supply is 0.7 V.
+  25 um, none over the keep-out, 64 in all (run 8). The supply is 0.7 V.
 
-The partition pitch of 64.8 um is a whole multiple (12) of the M8 repeat, and
-the M8 pattern has one offset over every copy. So every partition sees its M8
-straps, and its via stacks, at the same positions. The floorplan check compares
-the extracted stack positions of all eight copies before one list of them is
-used.
+The M8 straps are laid out from each partition's origin, so their pattern
+repeats once per partition pitch of 62.64 um and every copy sees its M8
+straps, and its via stacks, at the same positions. The stack check of the top
+flow (``make top-stacks``) compares the extracted stack positions of all eight
+copies before one list of them is used. It found the same 190 landing points
+on every copy (run 8).
 
 IR split
 --------
@@ -808,20 +903,79 @@ share them as follows.
 The partition's IR run is fed only at the landing points of the top's stacks,
 not over whole M6 pins, so the drop along M6 between stacks is counted in the
 partition's share. That drop grows with the square of the stack spacing. At
-50 um spacing it is about 0.67% (Design review, R10). At the 10.8 um M9 repeat
-it falls to about 0.67% x (10.8 / 50)^2 = 0.03%.
+50 um spacing it is about 0.67% (Design review, R10). With M9 straps of each
+net every 10 um it falls to about 0.67% x (10 / 50)^2 = 0.03%.
 
-The power check runs the ``+test=virus`` bench run for activity. The virus IR
-run is repeated after local straps and vias are added over the tag arrays, the
-SRAM edges and the fuse-bank corner, and after the clock buffers are spread
-wider, with timing run again on the new grid.
+Power and IR as built
+---------------------
+
+Our own power check (``make power-compare``) runs the ``+test=virus`` and
+``+test=sustained`` bench runs on the RTL for activity and reports power at the
+typical corner on the final netlists and parasitics of runs 7 and 8. Each SRAM
+counts at 1.5 mW. Every figure in this section rests on that figure and on the
+typical-only SRAM model, so all of them are estimates.
+
+.. list-table:: Power at the typical corner (``make power-compare``, runs 7 and 8)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - virus
+     - sustained
+     - virus over sustained
+   * - top's own cells
+     - 17.97 mW
+     - 11.06 mW
+     - 1.63
+   * - each partition, SRAMs included
+     - 7.82 to 7.91 mW
+     - 7.55 to 7.78 mW
+     - 1.01 to 1.04
+   * - whole design
+     - 80.87 mW
+     - 72.00 mW
+     - 1.12
+
+The partition IR check (``make ir-partition``) solves the static drop of run
+7's partition at the virus power of ``u_part0``, fed only at the via-stack
+landing points that the top's stack check extracted from run 8.
+
+.. list-table:: Partition static drop (``make ir-partition``), estimates
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - rail
+     - at virus power
+     - at 1.25 times
+     - partition share at virus power
+   * - VDD
+     - 0.665% (4.66 mV)
+     - 0.83%
+     - 1.0%
+   * - VSS
+     - 0.562% (3.94 mV)
+     - 0.70%
+     - 1.0%
+
+The worst drop on both rails is at the SRAMs' clock buffers, not along M6
+between the stacks. The top's own IR run has not been made, so the sum of the
+two levels against the 3% target is not shown yet. The planned repeat of the
+virus IR run after local straps and vias over the tag arrays, the SRAM edges
+and the fuse-bank corner has not been made either.
+
+The sign-off's power and IR checks could not run on the partition. The
+specification's limits name both register files (``fakeregfile_64x64`` and
+``fakeregfile_128x64``), and the check requires each of them to be a macro of
+the layout, while the partition at 10 entries uses only the 128-word one. This
+is listed as an open item of the sign-off, as a fault of the sign-off command,
+and the two checks above stand in for it until then.
 
 SRAM power and cell flavours
 ----------------------------
 
 * Each SRAM counts 1.5 mW for IR, with both ports active, 24 mW for the
-  block. The kit's Liberty for the macro gives 1.345 pJ on each edge of both
-  clocks, about 5 mW at 900 MHz, which the power check would add to the
+  block. The kit's Liberty for the 64-word macro gives 1.345 pJ on each edge
+  of both clocks, about 5 mW at 900 MHz, which the power check would add to the
   1.5 mW. The flow therefore builds a run-time copy of the macro's Liberty
   with timing unchanged and internal and leakage power set to zero, so that
   1.5 mW is the macro's whole power.
@@ -837,15 +991,17 @@ Scan
 * Full scan with ``SDFHx1``, whose output is inverting, so every chain inverts
   once per flop and the shift simulation expects that parity.
 * Resets are synchronous, so no reset needs test control.
-* Each partition has 4 chains of about 850 flops at 8 entries. The top
-  connects them to
-  ``scan_in`` and ``scan_out`` and adds its own ``core_clk`` chain (about
-  13,200 flops at first estimate) and ``apb_clk`` chain (about 90 flops).
-  The top's core chain sets the shift time, about 132 us per load at
+* Each partition has 4 chains of 1,026 or 1,027 flops, 4,108 in all (run 7).
+  The top connects them to ``scan_in`` and ``scan_out`` and adds its own
+  ``core_clk`` chain of 11,565 flops and ``apb_clk`` chain of 86 (run 8).
+  The top's core chain sets the shift time, about 116 us per load at
   100 MHz.
 * Scan flops are swapped in after the floorplan and chains are stitched by
   location after a first global placement. No chain crosses a clock domain or
   ends on a synchronizer's first stage.
+* At the top, chains 32 and 33 are stitched again after the clock tree, in
+  groups by clock leaf. This cut the top's hold buffers from 7,900 to 2,461
+  (Runs, section Top at ten entries).
 * ``scan_en`` gets a buffer tree, and every clock gate takes its test enable
   from ``scan_en``.
 
@@ -854,9 +1010,9 @@ Memory BIST
 
 Each partition runs March C- on both SRAMs at once: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 is all zeros and 1 all
-ones, one operation per cycle over every SRAM address. That is 10 x 64 = 640
-cycles per run with the 64-word SRAM. The depth, and so the run length, depends
-on ``ENTRIES`` (see Entries per port). The BIST multiplexers in ``dpc_sram``
+ones, one operation per cycle over every SRAM address. That is 10 x 128 =
+1,280 cycles per run with the 128-word SRAM, whose 48 words above slot 79 are
+tested too. The BIST multiplexers in ``dpc_sram``
 select the engine while ``bist_mode`` is 1. The top starts, holds, checks and
 reports as the interface specification (section Memory BIST) states, with a
 settle time of 16 cycles.
@@ -950,8 +1106,61 @@ Further checks:
 * Timing across the hierarchy, flat, at SS and FF in every mode.
 * The virus's power against the sustained run's, and the virus IR at both
   levels before and after the grid changes.
-* A floorplan check in CI: utilization, keep-out, pin sides, macro
-  orientation, chains, routing layers, channel width, SLVT share, partition
-  pitch against the M8 repeat and equal stack positions in all eight copies.
+* Floorplan checks. The partition's runs in CI (utilization, pin sides, macro
+  orientation, chains, routing layers, SLVT share). The top's
+  (``make top-floorplan-check``) holds the channels, keep-out, pin sides, the
+  partition column, layers and SLVT share, and the stack check of the top flow
+  compares the stack positions of all eight copies.
 * Coverage of at least 90% of lines and branches, and mutants, which the bench
   must catch.
+
+Status of verification
+----------------------
+
+RTL freeze has not been declared, because coverage has not been run to 90%.
+The checks above stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - status
+   * - bench, ten runs (``make bench``)
+     - every run passes at both levels
+   * - mutants
+     - the bench catches 26 of 30 and 14 of 20 at the top, 27 of 30 and 15
+       of 20 in the partition
+   * - protocol models (``make model``)
+     - both pass. The message model explores 3.0 M states in 134 s and the
+       pipeline model 3.26 M in 194 s, and each of seven deliberate variants
+       is caught (Protocol models, section Bug variants)
+   * - coverage
+     - not run
+   * - flat timing, power and partition IR
+     - run, see Timing as built and Power and IR as built. The top's IR has
+       not been run
+
+We judge that the surviving mutants change nothing at the ports. This rests on
+reasoning about each one, not on a proof:
+
+* the order list's append held at 1 above the count
+* the order list not cleared in reset
+* lost resets of the rollback pick's valid flags, whose inputs are reset
+  within two cycles
+* the APB request capture condition inverted, which a compliant master never
+  exposes
+* the fill data register's enable held at 1, which only loads write data while
+  the write enable is low
+* BIST running held at 1 after the march
+* the reset value of the core reset's synchronizer into ``apb_clk``, because a
+  repeated access is idempotent
+
+Two gaps are open at the ports.
+
+* The staged-slot lookup at order-list positions 8 and 9, and the list index
+  bits in ``draining_at``, ``staged_slot`` and ``rb_match``. They need a port
+  with 8 or 9 draining entries ahead of a staged one. A test is planned and
+  not written.
+* The BIST fail path. The bench cannot inject a fault at the ports, so a
+  failing run is never reached.

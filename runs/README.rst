@@ -89,13 +89,24 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - dpc_part
      - 10
      - routed, filled, GDS, views
-     - +14.6
+     - +14.6 (sign-off +15.6)
      - 0
-     - +9.4
+     - +9.4 (sign-off +9.1)
      - 0
      - 0
      - 22,073 / 65%
      - `partition at ten entries`_
+   * - 8
+     - thrasher_dpc
+     - 10
+     - routed, filled, merged GDS
+     - +34.2 (sign-off +24.0)
+     - 0
+     - +12.1 (sign-off +11.4)
+     - 0
+     - 0
+     - 47,910 / 69% of strips
+     - `top at ten entries`_
 
 .. _entries:
 
@@ -189,3 +200,50 @@ M4 from the channel. The floorplan now shifts the east SRAM by 0.016 um (``sram_
 mirrors the west one, and detailed routing ends with no marker (run 7). Setup at SS is +14.6 ps and
 hold at FF +9.4 ps. Hold stays under the 10 ps margin that flat timing at the top should keep.
 
+The partition's sign-off run on this database passes the groups slack, electrical, clocks,
+corners, parasitics, sdc, constrained and exceptions, with setup +15.6 ps at SS, hold
++9.1 ps at FF and 22 ps of clock skew. Its power and IR checks stop before measuring, a fault of
+the sign-off command that is listed among its open items. Placed, the partition has 19,371 cells.
+
+.. _top at ten entries:
+
+Top at ten entries
+------------------
+
+The top was floorplanned again around the 113.184 x 57.24 um partition (pitch 62.64 um, channels
+5.4 um, west strip 25.92 um, east strip 16.416 um) and placed on the partition's views with 31,938
+cells. The stack check found the same 190 landing points on every copy. The clock tree starts each
+partition's clock pin early by the insertion delay in its timing view, so the partitions' registers
+land within 27 ps of the top's mean arrival at SS.
+
+With chains 32 and 33 stitched by location after placement, the tree left a chain whose next flop
+usually hangs on another clock leaf, and hold repair needed about 7,900 buffers. We now stitch both chains again after the tree, grouped by clock leaf:
+
+==============================  ===============  ================
+chain 32 after the tree         by location      by clock leaf
+==============================  ===============  ================
+hops to another clock leaf      8,664            446
+hold buffers after the tree     about 7,900      2,461
+==============================  ===============  ================
+
+Routing ended with no overflow and no marker, at setup +34.2 ps (SS) and hold +12.1 ps (FF):
+
+.. code-block:: text
+
+   slow  setup worst     34.2  tns        0.0
+   fast  hold  worst     12.1  tns        0.0
+   router markers 0
+   cells 47910
+
+The routed top holds about 9,200 buffers that the router adds on nets running over the partitions
+(9,188 in 8,250 nets), for crosstalk and edge rates, which no limit asks for, and 6,197 hold buffers
+in all.
+
+A first sign-off timing run read the scan-in paths to the partitions, worst to partition 6, 24 ps
+worse than the flow: its extraction gave the repeated wire 17 ps more, and its mean clock
+arrival, which the port delays count from, lay 27 ps later. Every port of the top is now buffered,
+and repairs after the tree keep 25 ps of setup slack in hand. The sign-off groups slack, clocks and
+electrical then pass on the partition's views, at setup +24.0 ps (SS) and hold +11.4 ps (FF).
+
+This record covers no other sign-off group, and the top's own IR has not been run. Flat timing
+over both levels (``make flat-timing``) gives setup +9.4 ps at SS and hold +7.6 ps at FF in bist.

@@ -43,6 +43,8 @@ step part_floorplan_check make dpc_part-check
 signoff_step part_early signoff/dpc_part.toml --early "$BUILD/dpc_part/5_place.def" --out "$BUILD/ci/part_early"
 
 # TOP
+# The top is placed on the partition's views, which come from its routed database.
+step part_views make dpc_part-views
 step top_place make top-place
 step top_floorplan_check make top-floorplan-check TOP_FLOORPLAN_DEFS="$BUILD/thrasher_dpc/3_place.def" \
     PART_FLOORPLAN_DEF="$BUILD/dpc_part/5_place.def"
