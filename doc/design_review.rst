@@ -192,7 +192,7 @@ says so.
        sees one M8 offset. The extracted stack positions are compared across
        all eight copies before one list is used.
      - the stack check of the top flow (``make top-stacks``), which found the
-       same 190 landing points on every copy in run 8, and
+       same 231 landing points on every copy at ten entries (110 VDD, 121 VSS), and
        ``make ir-partition``
    * - R16
      - An invalidate that matches nothing is followed at once by one that

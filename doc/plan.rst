@@ -874,7 +874,7 @@ The M8 straps are laid out from each partition's origin, so their pattern
 repeats once per partition pitch of 62.64 um and every copy sees its M8
 straps, and its via stacks, at the same positions. The stack check of the top
 flow (``make top-stacks``) compares the extracted stack positions of all eight
-copies before one list of them is used. It found the same 190 landing points
+copies before one list of them is used. It found the same 231 landing points
 on every copy (run 8).
 
 IR split

@@ -212,7 +212,7 @@ Top at ten entries
 
 The top was floorplanned again around the 113.184 x 57.24 um partition (pitch 62.64 um, channels
 5.4 um, west strip 25.92 um, east strip 16.416 um) and placed on the partition's views with 31,938
-cells. The stack check found the same 190 landing points on every copy. The clock tree starts each
+cells. The stack check found the same 231 landing points (110 VDD, 121 VSS) on every copy. The clock tree starts each
 partition's clock pin early by the insertion delay in its timing view, so the partitions' registers
 land within 27 ps of the top's mean arrival at SS.
 

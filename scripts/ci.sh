@@ -33,8 +33,8 @@ signoff_step() {
 }
 
 # FUNCTION
-signoff_step part_function signoff/dpc_part.toml --only lock,design,bench,mutants --out "$BUILD/ci/part_function"
-signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mutants --out "$BUILD/ci/top_function"
+signoff_step part_function signoff/dpc_part.toml --only lock,design,bench,mutants,coverage --out "$BUILD/ci/part_function"
+signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mutants,coverage --out "$BUILD/ci/top_function"
 
 # PARTITION THROUGH PLACEMENT
 step part_place make dpc_part-place

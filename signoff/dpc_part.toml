@@ -1,4 +1,4 @@
-include = "signoff/dpc_part.limits.toml"
+include = ["signoff/dpc_part.limits.toml", "signoff/dpc_part.sources.toml"]
 design = "designs/dpc_part.json"
 
 [files]

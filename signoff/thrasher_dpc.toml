@@ -1,4 +1,4 @@
-include = "signoff/thrasher_dpc.limits.toml"
+include = ["signoff/thrasher_dpc.limits.toml", "signoff/thrasher_dpc.sources.toml"]
 design = "designs/thrasher_dpc.json"
 
 [files]
@@ -46,3 +46,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after a first placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits select nothing"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_core_regs.ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.local_rst_n", "u_reset.local_rst_n"]
+reason = "each domain's reset is synchronized into the other to clear that side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_addr", "u_apb_regs.req_wdata", "u_apb_regs.req_write"]
+reason = "held in apb_clk flops from before the request rises until the acknowledge is seen; the core reads them only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata", "u_core_regs.ack_err"]
+reason = "held in core_clk flops from before the acknowledge rises until the request falls; the APB side takes them only with the synchronized acknowledge"

@@ -1,0 +1,35 @@
+name,figure,value
+dpc_part,bench_inv_latency,1
+dpc_part,bench_poll_latency,6
+dpc_part,bench_rollback_rate,1
+dpc_part,bench_sustained_fill_rate,2
+dpc_part,bench_sustained_response_rate,2
+dpc_part,cell_area_um2,3403.83
+dpc_part,core_area_um2,6115.2
+dpc_part,die_area_um2,6478.65
+dpc_part,excepted_endpoints,0
+dpc_part,exceptions,4
+dpc_part,hold_slack_ns,0.0091
+dpc_part,period_ns,1.111
+dpc_part,setup_slack_ns,0.015555
+dpc_part,synth_cells,17791
+dpc_part,timed_endpoints,26259
+dpc_part,wire_length_um,151560
+thrasher_dpc,bench_inv_latency,1
+thrasher_dpc,bench_poll_latency,6
+thrasher_dpc,bench_rollback_rate,1
+thrasher_dpc,bench_sustained_fill_rate,2
+thrasher_dpc,bench_sustained_response_rate,2
+thrasher_dpc,cell_area_um2,7678.47
+thrasher_dpc,core_area_um2,87120.7
+thrasher_dpc,die_area_um2,88683.7
+thrasher_dpc,excepted_endpoints,2364
+thrasher_dpc,exceptions,7
+thrasher_dpc,hold_slack_ns,0.011426
+thrasher_dpc,max_delays_ns,1
+thrasher_dpc,period_ns,1.111
+thrasher_dpc,power_mw,17.0337
+thrasher_dpc,setup_slack_ns,0.023996
+thrasher_dpc,synth_cells,24793
+thrasher_dpc,timed_endpoints,77406
+thrasher_dpc,wire_length_um,746042
