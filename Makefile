@@ -7,7 +7,7 @@ include flow/dpc_part.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci model bench doc-picture
+.PHONY: all ci signoff model bench doc-picture
 
 all: dpc_part-place
 
@@ -34,3 +34,11 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# WHOLE SIGN-OFF
+# Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
+# project's own checks. Each step runs even when an earlier sign-off fails.
+signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds
+	-signoff run signoff/dpc_part.toml --out $(BUILD)/signoff/dpc_part
+	-signoff run signoff/thrasher_dpc.toml --out $(BUILD)/signoff/thrasher_dpc
+	$(MAKE) scan-check reset-check own-checks

@@ -107,6 +107,17 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - 0
      - 47,910 / 69% of strips
      - `top at ten entries`_
+   * - 9
+     - both
+     - 10
+     - whole sign-off
+     - +15.6 / +24.0
+     - 0
+     - +9.1 / +11.4
+     - 0
+     - partition 0, top 2,084 DRC markers
+     - 22,073 / 47,910
+     - `whole sign-off`_
 
 .. _entries:
 
@@ -247,3 +258,42 @@ electrical then pass on the partition's views, at setup +24.0 ps (SS) and hold +
 
 This record covers no other sign-off group, and the top's own IR has not been run. Flat timing
 over both levels (``make flat-timing``) gives setup +9.4 ps at SS and hold +7.6 ps at FF in bist.
+
+.. _whole sign-off:
+
+Whole sign-off at ten entries
+-----------------------------
+
+The partition ran first (7 minutes on 12 cores), then the top (21 minutes), both with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpc_part (not signed off): 25 passed; open: power, ir
+   SIGNOFF FAIL thrasher_dpc (not signed off): 22 passed; failed: structure, crossings, grid, ir,
+   drc, lvs; open: levels
+
+At the partition every check but power and ir passed, coverage at 99.4% of lines and 99.2% of
+branches, gate-level runs of all ten bench runs on the synthesized and final netlists included. The
+power and ir checks stop with ``fakeregfile_64x64 must be a macro of the layout``: the locked limits
+give a macro power for both register-file sizes and the check wants each of them in the layout.
+This is listed as a fault of the command, and ``make power-compare`` and ``make ir-partition`` stand
+in.
+
+At the top, structure (the APB byte address bits, unread by design), crossings (no entries yet) and
+grid (no feed points) were configuration gaps. With the entries and the bump list added, a rerun of
+those three checks passes. Two layout faults remain:
+
+- DRC on the power grid: 1,164 V6 spacing, 781 M6 width, 98 M7 width and 41 V7 enclosure markers in
+  the 186 windows checked, at the via arrays that join the M6 pins and strips to M7 and the stacks to
+  M8. The M6-M7 connections need a cut pitch and narrower landing shapes.
+- LVS: 1,872 n-wells reach no tap, the first at (82.5, 281.6) um, in the band of ``u_part4``. The
+  cause has not been found.
+
+Timing, clocks, electrical, power (17.03 mW for the top's own cells in the virus run), bench,
+gate-level simulation, coverage, equivalence and the goals passed.
+
+A later run of power and ir alone at the top, with the bump list as feed points, gave a VSS drop of
+24.2% (170 mV) at ``clkbuf_leaf_105_core_clk`` (5.13, 269.46 um) in the west strip, against the
+1.4% share, and could not judge VDD because the bump point (M9, 10.0, 4.5) lies on no VDD wire. The
+cause in the west strip has not been found.
+
