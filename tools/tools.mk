@@ -7,7 +7,7 @@ PYTHON ?= python3
 TOOL_THREADS ?= 4
 
 # The router's command for a Tcl script, which follows as the last word.
-PNR ?= $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+PNR ?= env FLOW_ROUTER_STEPS=tools/router_steps.tcl $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
