@@ -87,9 +87,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The count of drivers without parasitics must be zero.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set channel [open $out/$tag.annotation.rpt w]
 puts $channel $annotation
 close $channel
@@ -208,9 +206,7 @@ foreach level {top partitions} {
     puts $summary [format "register_%s %s %.1f %s" $check $level $level_worst($level,$check) $where($level,$check)]
   }
 }
-sta::redirect_string_begin
-report_clock_skew -clock $clock -digits 1
-set skew [sta::redirect_string_end]
+with_output_to_variable skew {report_clock_skew -clocks $clock -digits 1}
 set channel [open $out/$tag.skew.rpt w]
 puts $channel $skew
 close $channel

@@ -10,6 +10,14 @@ set platform_dir [flow_path PLATFORM_DIR [flow_path FLOW_HOME /opt/orfs/flow]/pl
 set macro_lib [flow_path FLOW_MACRO_LIB build/kit/fakeregfile_128x64.lib]
 set flow_threads [flow_path FLOW_THREADS 8]
 
+# ROUTER STEPS
+# Steps for which OpenROAD has no command come from the tool's own file, which its make include names.
+set router_steps [flow_path FLOW_ROUTER_STEPS ""]
+if {$router_steps eq "" || ![file exists $router_steps]} {
+  error "FLOW_ROUTER_STEPS must name the router's steps file, not '$router_steps'"
+}
+source $router_steps
+
 # KIT VIEWS
 proc read_kit_lefs {} {
   global platform_dir

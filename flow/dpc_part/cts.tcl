@@ -30,7 +30,7 @@ if {[llength $macro_clock_pins] == 0} {
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_max_skew
 
 # SRAMS ON THE REGISTER TREE
 # An SRAM clock pin loads 25 fF, as much as 60 register clock pins, so each SRAM gets a leaf buffer of its own.

@@ -18,7 +18,7 @@ set clearance [obstruct_round_supply_pins $supply_pin_layer $supply_pin_clearanc
 # CONGESTION
 # Both SRAMs face their pins into the channel between them, where the read and write registers sit, so the
 # channel carries most of the partition's wiring. The trial route tells where it overflows before the real one.
-set routable [check_routability -report_file $reports/7_route_congestion_trial.rpt]
+set routable [trial_route $reports/7_route_congestion_trial.rpt]
 puts "trial route clean: $routable"
 foreach {layer share} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $share
@@ -46,7 +46,7 @@ set rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -verbose 1
 puts "router markers after detailed route: [drt::detailed_route_num_drvs]"
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 file delete $reports/7_route_detailed.rpt
 report_corner_slack $reports/7_route_detailed.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/7_route_detailed.rpt
@@ -63,8 +63,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
   set failing 1
 }
 if {$failing} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $top_routing_layer]
+  repair_on_extracted_wires $setup_margin $hold_margin $rules $top_routing_layer
 }
 
 # FILL
@@ -78,10 +77,10 @@ foreach net {VDD VSS} {
 
 # CHECKS
 # The router's own check on the filled layout, the wiring traced by metal, and timing on extracted wires.
-detailed_route -check_only -output_drc $reports/7_route_drc_final.rpt
+check_routed_rules $reports/7_route_drc_final.rpt
 set router_markers [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
-extract_parasitics -ext_model_file $rules -for_timing
+set wiring_faults [wiring_fault_count]
+extract_for_timing $rules
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/7_route_setup.rpt

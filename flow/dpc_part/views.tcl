@@ -19,7 +19,7 @@ if {$view eq "LEF"} {
 
   # The view states the static selects' setup as well, which the top times in shift.
   unset_path_exceptions -setup -from [get_ports $case_free_ports]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $platform_dir/rcx_patterns.rules
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 } else {
   error "FLOW_VIEW must be LEF, SS, TT or FF, not $view"

@@ -13,7 +13,7 @@ file delete $summary
 # the tree builder takes as a macro sink: it starts the pin early by the partition's own insertion delay, as the
 # partition's timing view gives it, so that the registers inside are clocked with the top's.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_max_skew
 
 # SCAN ORDER BY CLOCK LEAF
 source flow/thrasher_dpc/scan_reorder.tcl
@@ -40,7 +40,7 @@ report_corner_slack $reports/4_cts_before_repair.rpt
 
 # REPAIR AT SS AND FF
 repair_design
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_setup_few_cells $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

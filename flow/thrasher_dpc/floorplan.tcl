@@ -12,6 +12,9 @@ link_design $design
 read_constraints
 set_flow_dont_use
 
+# Nets get no buffers against crosstalk, which no limit asks for; over the partitions they ran to some 9,200.
+skip_crosstalk_repair
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

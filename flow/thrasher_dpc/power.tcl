@@ -97,7 +97,7 @@ add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $strip_stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # PARTITION STACKS
@@ -111,10 +111,45 @@ foreach strap $m8_straps {
     add_pdn_stripe -grid partitions -layer M8 -width $m8_strap_width -pitch $part_pitch -offset $centre -nets $net
   }
 }
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $part_stack_cut_pitch -max_columns $part_stack_columns
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
+
+# M8 ACROSS THE GRIDS
+# pdngen trims each grid's M8 straps back to their last via, which leaves a gap of up to 8.4 um between a strip's
+# straps and those over the partition beside it. The west strip's VSS and the east strip's VDD have no bump of their
+# own within the strip, so the gaps are closed here, on the same lines.
+set m8_layer [[ord::get_db_tech] findLayer M8]
+set bridges 0
+foreach net {VDD VSS} {
+  set lines [dict create]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach sw [[$block findNet $net] getSWires] {
+    foreach box [$sw getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8_layer} {
+        dict lappend lines [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {line spans} $lines {
+    lassign $line y_min y_max
+    set spans [lsort -integer -index 0 $spans]
+    set reach [lindex $spans 0 1]
+    foreach span [lrange $spans 1 end] {
+      lassign $span x_min x_max
+      if {$x_min > $reach} {
+        if {[um [expr {$x_min - $reach}]] > $m8_bridge_max} {
+          error [format "%s M8 straps at y %.3f leave a gap of %.3f um" $net [um $y_min] [um [expr {$x_min - $reach}]]]
+        }
+        odb::dbSBox_create $swire $m8_layer $reach $y_min $x_min $y_max STRIPE
+        incr bridges
+      }
+      set reach [expr {max($reach, $x_max)}]
+    }
+  }
+}
+puts "M8 bridges: $bridges"
 
 global_connect
 foreach net {VDD VSS} {
@@ -124,6 +159,28 @@ foreach net {VDD VSS} {
 # BUMPS
 # Bumps of each rail are 50 um apart, the VSS grid shifted by half a pitch in both directions. A bump feeds its own
 # net's M9 strap under its pad, at points along the strap. None may touch the fuse-bank keep-out.
+set m9_boxes [dict create]
+foreach net {VDD VSS} {
+  dict set m9_boxes $net {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend m9_boxes $net [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+
+proc on_strap {boxes x y} {
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set keepout_x [expr {$die_width - $keepout_size}]
 set keepout_y [expr {$die_height - $keepout_size}]
 set bumps {}
@@ -139,8 +196,16 @@ foreach net {VDD VSS} {
         continue
       }
       lappend bumps [list $net $x $y]
+      set bump_points 0
       for {set along [expr {-$bump_pad / 2}]} {$along <= $bump_pad / 2} {set along [expr {$along + $bump_point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $along}]]
+        # the strap ends short of the die's edge, under the pads of the outer bumps
+        if {[on_strap [dict get $m9_boxes $net] $x [expr {$y + $along}]]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $along}]]
+          incr bump_points
+        }
+      }
+      if {$bump_points == 0} {
+        error "the $net bump at ($x, $y) lies on no M9 strap of its net"
       }
     }
   }

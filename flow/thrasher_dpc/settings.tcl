@@ -60,6 +60,10 @@ set m8_clearance 0.3               ;# from an M8 strap to the nearest partition 
 set m9_strap_width 1.6
 set m9_strap_pitch 10.0            ;# each net; VSS on the 5 um lines, VDD on the 10 um lines
 set stack_cut_pitch 0.114
+set strip_stack_rows 4             ;# M6 landing pads stay under the deck's 0.64 um
+set part_stack_cut_pitch {0.34 0.08}
+set part_stack_columns 2           ;# M7 landing pads stay under the deck's 0.64 um
+set m8_bridge_max 10.0             ;# um, longest gap closed between the grids' M8 straps
 
 # BUMPS
 set bump_pitch 50.0
