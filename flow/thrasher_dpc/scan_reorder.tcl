@@ -5,7 +5,8 @@
 # scan ports keep their wiring.
 set block [ord::get_db_block]
 
-# The register, or {port NAME}, that feeds a scan input, through buffers that repairs may have put on the way.
+# The register, or {port NAME}, that feeds a scan input, through buffers and inverter pairs that repairs may have put on
+# the way.
 proc scan_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -21,7 +22,7 @@ proc scan_source {iterm} {
     if {[string match SDFH* $master]} {
       return $inst
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {![regexp {^(BUF|HB|INV)} $master]} {
       break
     }
     set net NULL
@@ -108,13 +109,13 @@ dict for {chain clock} [dict create 32 core_clk 33 apb_clk] {
 }
 close $chain_report
 
-# Buffers that fed only scan inputs of the old order drive nothing now.
+# Buffers and inverters that fed only scan inputs of the old order drive nothing now.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net NULL
