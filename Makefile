@@ -7,7 +7,7 @@ include flow/dpc_part.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci signoff model bench doc-picture
+.PHONY: all ci signoff signoff-sources model bench doc-picture
 
 all: dpc_part-place
 
@@ -35,10 +35,17 @@ bench:
 ci:
 	bash scripts/ci.sh
 
+# FEED POINTS
+# The partition's feed points are where the top's via stacks land on its M6 pins, the top's are its bumps. Both are
+# written by the flow and kept in signoff/, where the configurations include them.
+signoff-sources: top-stacks
+	cp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
+	cp $(TOP_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
+
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
 # project's own checks. Each step runs even when an earlier sign-off fails.
-signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds
+signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds signoff-sources
 	-signoff run signoff/dpc_part.toml --out $(BUILD)/signoff/dpc_part
 	-signoff run signoff/thrasher_dpc.toml --out $(BUILD)/signoff/thrasher_dpc
 	$(MAKE) scan-check reset-check own-checks
