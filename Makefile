@@ -48,4 +48,4 @@ signoff-sources: top-stacks
 signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds signoff-sources
 	-signoff run signoff/dpc_part.toml --out $(BUILD)/signoff/dpc_part
 	-signoff run signoff/thrasher_dpc.toml --out $(BUILD)/signoff/thrasher_dpc
-	$(MAKE) scan-check reset-check own-checks
+	$(MAKE) scan-check reset-check bist-fault own-checks

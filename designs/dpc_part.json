@@ -55,6 +55,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order",
+      "+test=depth",
       "+test=contention",
       "+test=credits",
       "+test=reset",

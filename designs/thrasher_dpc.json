@@ -66,6 +66,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order",
+      "+test=depth",
       "+test=contention",
       "+test=credits",
       "+test=reset",

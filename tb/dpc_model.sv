@@ -73,6 +73,19 @@ package dpc_model_pkg;
     int                 expect_err;           // -1: from the register map, 0 or 1: fixed, 2: unchecked
   } apb_req_t;
 
+  // SRAM FAULTS
+  // Stuck cells that the BIST fault test plants through the hook bound to each register file model
+  typedef struct {
+    int                 part;
+    bit                 high;                 // upper descriptor half
+    int                 addr;
+    int                 bit_index;
+    bit                 value;
+  } sram_fault_t;
+
+  sram_fault_t          sram_faults [$];
+  logic [2*PARTS-1:0]   sram_hooked = '0;     // bit 2k+1 for the upper half of partition k
+
   function automatic bit seq_before(logic [SEQ_W-1:0] a, logic [SEQ_W-1:0] b);
     logic [SEQ_W-1:0] diff;
     diff = b - a;

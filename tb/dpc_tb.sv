@@ -1698,6 +1698,153 @@ module dpc_tb;
     final_checks();
   endtask
 
+  // TEST: ORDER LIST DEPTH
+  // Each round splits the ports of every partition into walkers and holders. A walker holds nine
+  // entries of the deep flow X0 ahead of one staged entry, its slots rotated, and is polled and
+  // refilled while X0 rolls back in front of it, so that its first staged entry moves from list
+  // position 9 down to 0. A holder holds staged entries ahead of X0 entries and is left alone, so
+  // that X0 leaves it from one list position. The holders' X0 entries take the lower sequence
+  // numbers. A partition reads its lowest ones ahead into its rollback buffers at once, so these
+  // must be the holders' for the walkers' first polls to find nine entries still draining.
+  // At most 455 entries of X0 are live, inside the 511 sequence window.
+  localparam int DEPTH_ROUNDS = 20;
+  localparam int DEPTH_SPREAD [4] = '{0, 3, 5, 8};    // 16 to 24 holder entries in each partition
+
+  int depth_seq [PORTS][ENTRIES];
+  int depth_next_seq;
+  int depth_order [$];                        // ports in rotation order, neighbours in different partitions
+
+  function automatic bit depth_walker(int port, int round);
+    return ((port % PART_PORTS) < PART_PORTS / 2) ^ (round % 2 == 1);
+  endfunction
+
+  // slot of list position 0 at a walker
+  function automatic int depth_rotation(int port, int round);
+    return (round / 2 + 3 * partition_of(port) + port % PART_PORTS) % ENTRIES;
+  endfunction
+
+  // staged entries ahead of the X0 entries at a holder
+  function automatic int depth_ahead(int port, int round);
+    return (round / 2 + 7 * partition_of(port) + DEPTH_SPREAD[port % 4]) % ENTRIES;
+  endfunction
+
+  function automatic int depth_length(int port, int round);
+    if (depth_walker(port, round) || depth_ahead(port, round) == ENTRIES - 1 || (round / 2 + port) % 2 == 0)
+      return ENTRIES;
+    return ENTRIES - 1;
+  endfunction
+
+  function automatic bit depth_draining(int port, int round, int position);
+    if (depth_walker(port, round))
+      return position < ENTRIES - 1;
+    return position >= depth_ahead(port, round);
+  endfunction
+
+  // Two lanes never carry fills of one partition in a cycle, and one port always uses one lane.
+  function automatic int depth_lane(int port);
+    return partition_of(port) % 2;
+  endfunction
+
+  // Holder entries first, then the walkers' entries one list position at a time.
+  task automatic depth_number(int round, const ref int walkers [$], const ref int holders [$]);
+    for (int position = 0; position < ENTRIES; position++)
+      foreach (holders[i])
+        if (position < depth_length(holders[i], round) && depth_draining(holders[i], round, position)) begin
+          depth_seq[holders[i]][position] = depth_next_seq % (1 << SEQ_W);
+          depth_next_seq++;
+        end
+    for (int position = 0; position < ENTRIES - 1; position++)
+      foreach (walkers[i]) begin
+        depth_seq[walkers[i]][position] = depth_next_seq % (1 << SEQ_W);
+        depth_next_seq++;
+      end
+  endtask
+
+  task automatic depth_fill(int port, int round, int first, int last);
+    for (int position = first; position < last; position++)
+      if (depth_draining(port, round, position))
+        fill_now(depth_lane(port), port, DEEP_FLOW, 0, depth_seq[port][position]);
+      else
+        fill_now(depth_lane(port), port, 2 * port);
+  endtask
+
+  task automatic depth_round(int round);
+    int walkers [$];
+    int holders [$];
+    logic [PORTS-1:0] walker_mask;
+    walker_mask = '0;
+    foreach (depth_order[i]) begin
+      model.port_seq_set[DEEP_FLOW][depth_order[i]] = 0;
+      if (depth_walker(depth_order[i], round)) begin
+        walkers.push_back(depth_order[i]);
+        walker_mask[depth_order[i]] = 1'b1;
+      end
+      else
+        holders.push_back(depth_order[i]);
+    end
+    depth_number(round, walkers, holders);
+    phase($sformatf("depth round %0d: holders filled, walkers rotated", round));
+
+    // slots rotated by fillers that are polled out
+    foreach (walkers[i]) begin
+      for (int k = 0; k < depth_rotation(walkers[i], round); k++)
+        fill_now(depth_lane(walkers[i]), walkers[i], 2 * walkers[i] + 1);
+      depth_fill(walkers[i], round, 0, ENTRIES - depth_rotation(walkers[i], round));
+    end
+    foreach (holders[i])
+      depth_fill(holders[i], round, 0, depth_length(holders[i], round));
+    wait_directed(4000);
+    cycles(4);
+    foreach (walkers[i])
+      for (int k = 0; k < depth_rotation(walkers[i], round); k++)
+        poll_now(depth_lane(walkers[i]), walkers[i]);
+    wait_directed(3000);
+    wait_quiet();
+    foreach (walkers[i])
+      depth_fill(walkers[i], round, ENTRIES - depth_rotation(walkers[i], round), ENTRIES);
+    wait_directed(4000);
+    cycles(4);
+    foreach (depth_order[i])
+      expect_true(model.lists[depth_order[i]].size() == depth_length(depth_order[i], round),
+                  $sformatf("depth round %0d: port %0d holds %0d entries", round, depth_order[i],
+                            model.lists[depth_order[i]].size()));
+
+    phase("X0 rolls back; walkers polled and refilled behind it, holders left alone");
+    rb_mode = IMMEDIATE;
+    inv_now(DEEP_FLOW, round % 8);
+    wait_directed();
+    foreach (walkers[i])
+      poll_now(depth_lane(walkers[i]), walkers[i]);
+    wait_directed();
+    fill_mask = walker_mask;
+    poll_mask[0] = walker_mask;
+    poll_mask[1] = walker_mask;
+    fill_mode = ROTATE;
+    poll_mode = ROTATE;
+    wait_open_inv_closed(3000);
+    expect_true(model.open_inv < 0, $sformatf("depth round %0d: rollback did not finish", round));
+    drain();
+  endtask
+
+  task automatic test_depth();
+    enable_all();
+    rb_mode = IMMEDIATE;
+    depth_next_seq = 1000;
+    for (int n = 0; n < PORTS; n++)
+      depth_order.push_back(rotation_port(n));
+    for (int round = 0; round < DEPTH_ROUNDS && !finished; round++)
+      depth_round(round);
+
+    phase("every port full once more, then polled empty");
+    for (int k = 0; k < ENTRIES; k++)
+      foreach (depth_order[i])
+        fill_now(depth_lane(depth_order[i]), depth_order[i], 2 * depth_order[i]);
+    wait_directed(4000);
+    cycles(4);
+    deep_expect_full("after the depth rounds");
+    final_checks();
+  endtask
+
   // TEST: READ PORT CONTENTION
   task automatic test_contention();
     int f;
@@ -2336,6 +2483,84 @@ module dpc_tb;
     final_checks();
   endtask
 
+  // TEST: MEMORY BIST WITH STUCK CELLS
+  // The stuck cells need the hook of dpc_sram_fault.sv, which reaches into the register file
+  // models, so this run is built with that file and stands outside the sign-off bench.
+  task automatic plant_fault(int part, bit high, int addr, int bit_index, bit value);
+    sram_fault_t fault;
+    fault.part = part;
+    fault.high = high;
+    fault.addr = addr;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    sram_faults.push_back(fault);
+  endtask
+
+  task automatic bist_expect(logic [2:0] status, logic [PARTS-1:0] fails);
+    model.bist_known = 1;
+    model.bist_status = status;
+    model.bist_fail = fails;
+    apb_check_read(ADDR_BIST_STATUS);
+    apb_check_read(ADDR_BIST_FAIL);
+    apb_check_read(ADDR_BIST_CTRL);
+  endtask
+
+  // A read while the run is in progress shows busy beside the result of the previous run.
+  task automatic bist_expect_running(logic [2:0] status, logic [PARTS-1:0] fails);
+    logic [31:0] data;
+    bit err;
+    apb_read(ADDR_BIST_STATUS, data, err);
+    expect_true(data == {29'b0, status} && !err,
+                $sformatf("BIST_STATUS %h during a run, expected %h", data, status));
+    apb_read(ADDR_BIST_FAIL, data, err);
+    expect_true(data == {24'b0, fails} && !err,
+                $sformatf("BIST_FAIL %h during a run, expected %h", data, fails));
+  endtask
+
+  task automatic test_mbist_fault();
+    logic [31:0] status;
+
+    phase("a fault hook in each of the 16 register file models");
+    expect_true(sram_hooked == '1, $sformatf("register file models with a fault hook: %b", sram_hooked));
+    set_enables(ALL_PORTS);
+    cycles(CONFIG_SETTLE + 20);
+    random_traffic();
+    inv_mode = OFF;
+    cycles(200);
+    drain();
+
+    phase("a stuck-at-1 cell in the upper half of partition 5");
+    plant_fault(5, 1, 77, 41, 1);
+    bist_start(0);
+    bist_wait_done(status);
+    expect_true(status[2:0] == 3'b110, $sformatf("BIST status %b after a run with a stuck cell", status[2:0]));
+    bist_expect(3'b110, 8'h20);
+    sram_faults.delete();
+
+    phase("stuck-at-0 cells in partitions 0 and 7, first address and last, while the last result stands");
+    plant_fault(0, 0, 0, 0, 0);
+    plant_fault(7, 1, SRAM_DEPTH - 1, HALF_W - 1, 0);
+    bist_start(0);
+    bist_expect_running(3'b111, 8'h20);
+    bist_wait_done(status);
+    bist_expect(3'b110, 8'h81);
+    sram_faults.delete();
+
+    phase("a core reset clears the failed result");
+    core_reset(CORE_RESET_MIN);
+    apb_check_read(ADDR_BIST_STATUS);
+    apb_check_read(ADDR_BIST_FAIL);
+
+    phase("a clean run after it passes, then traffic");
+    enable_all();
+    bist_start(0);
+    bist_expect_running(3'b001, 8'h00);
+    bist_check_passed();
+    random_traffic();
+    cycles(300);
+    final_checks();
+  endtask
+
   // TEST: REGISTER MAP
   task automatic test_apb();
     logic [11:0] unmapped [10];
@@ -2531,10 +2756,12 @@ module dpc_tb;
       "virus":      test_virus();
       "random":     test_random();
       "order":      test_order();
+      "depth":      test_depth();
       "contention": test_contention();
       "credits":    test_credits();
       "reset":      test_reset();
       "mbist":      test_mbist();
+      "mbist_fault": test_mbist_fault();
       "apb":        test_apb();
       default:      model.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -142,3 +142,35 @@ reset-check-self-test: $(CELL_MODELS)
 	    --reset-register $(RESET_TOP_RESET_REGISTER) -o $(DFT_DIR)/bad/thrasher_dpc_no_reset.v
 	$(call netlist_run_bad,reset_thrasher_dpc_no_reset,thrasher_dpc_reset_tb,$(PART_TEST_NETLIST) \
 	    $(DFT_DIR)/bad/thrasher_dpc_no_reset.v tests/reset/thrasher_dpc_reset_tb.sv,,RESET)
+
+# MEMORY BIST WITH STUCK CELLS
+# The bench's mbist_fault run plants stuck cells in the 16 register file models through tb/dpc_sram_fault.sv. That
+# file binds into the macro models, which the sign-off bench may not reach into, so the run is the project's own, on
+# the RTL with the register files' simulation models. The self-test runs it on a copy of the BIST whose fail flag is
+# never set, and needs the bench's own BENCH FAIL line (the bench ends with exit status 0 either way).
+BIST_FAULT_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/thrasher_dpc.json")); \
+	print(" ".join(d["files"] + d["bench"]["files"]))') tb/dpc_sram_fault.sv
+BIST_FAULT_BAD_RTL = $(DFT_DIR)/bad/dpc_mbist_never_fails.sv
+
+.PHONY: bist-fault bist-fault-self-test
+
+bist-fault: $(CELL_MODELS)
+	@mkdir -p $(DFT_DIR)
+	@echo "+test=mbist_fault" > $(DFT_DIR)/bist_fault.plusargs
+	$(call netlist_run,bist_fault,dpc_tb,$(BIST_FAULT_SOURCES),$(DFT_DIR)/bist_fault.plusargs,BENCH)
+
+bist-fault-self-test: $(CELL_MODELS)
+	@mkdir -p $(DFT_DIR)/bad
+	@echo "+test=mbist_fault" > $(DFT_DIR)/bist_fault.plusargs
+	sed 's/bist_fail <= 1.b1;/bist_fail <= 1'"'"'b0;/' rtl/part/dpc_mbist.sv > $(BIST_FAULT_BAD_RTL)
+	@! cmp -s rtl/part/dpc_mbist.sv $(BIST_FAULT_BAD_RTL) || { echo "the BIST copy was not changed"; exit 1; }
+	@printf '%s\n' $(subst rtl/part/dpc_mbist.sv,$(BIST_FAULT_BAD_RTL),$(BIST_FAULT_SOURCES)) \
+	    > $(DFT_DIR)/bist_fault_never_fails.f
+	@$(call simulate,$(CELL_MODELS) $(DFT_DIR)/bist_fault_never_fails.f $(DFT_DIR)/bist_fault.plusargs,dpc_tb, \
+	    $(DFT_DIR)/bist_fault_never_fails.log); status=$$?; \
+	grep -v "^FIGURE" $(DFT_DIR)/bist_fault_never_fails.log | tail -8; \
+	echo "bist_fault_never_fails: exit $$status, log $(DFT_DIR)/bist_fault_never_fails.log"; \
+	if grep -q "^BENCH PASS" $(DFT_DIR)/bist_fault_never_fails.log; then \
+	    echo "bist_fault_never_fails: the check passed on a bad input"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(DFT_DIR)/bist_fault_never_fails.log || { \
+	    echo "bist_fault_never_fails: the run failed before the check"; exit 1; }
