@@ -6,8 +6,11 @@ EQCHECK ?= eqcheck
 PYTHON ?= python3
 TOOL_THREADS ?= 4
 
-# The router's command for a Tcl script, which follows as the last word.
-PNR ?= env FLOW_ROUTER_STEPS=tools/router_steps.tcl $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+# The router's command for a Tcl script, which follows as the last word. The flow's setup sources the router's
+# steps file, so every recipe gets its name, OpenROAD's picture runs too.
+ROUTER_STEPS ?= tools/router_steps.tcl
+export FLOW_ROUTER_STEPS = $(ROUTER_STEPS)
+PNR ?= env FLOW_ROUTER_STEPS=$(ROUTER_STEPS) $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
