@@ -16,12 +16,17 @@ $(BUILD)/kit/fakeregfile_%.lib: scripts/lib_zero_power.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/lib_zero_power.py $(KIT_LIB_DIR)/fakeregfile_$*.lib $@
 
-# README PICTURE
-# The committed picture is drawn from the routed top at 1 um a pixel.
-doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl
+# README PICTURES
+# The committed pictures are drawn from the routed top at 1 um a pixel and from the routed partition, its cells,
+# register files and straps without the signal wiring, at 0.2 um a pixel.
+doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl $(DPC_PART_DIR)/final.def flow/dpc_part/picture.tcl
 	$(TOP_PICTURE_ENV) PICTURE_STAGE=final PICTURE_LAYERS=routed PICTURE_RESOLUTION=1.0 PICTURE_FILE=doc/layout.png \
 	    openroad -no_init -exit flow/thrasher_dpc/picture.tcl > $(BUILD)/doc_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/doc_picture.log; exit 1; }
+	FLOW_RESULTS=$(DPC_PART_DIR) FLOW_PICTURE_DEF=$(DPC_PART_DIR)/final.def FLOW_PICTURE=doc/dpc_part.png \
+	    FLOW_PICTURE_LAYERS=cells FLOW_PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/dpc_part/picture.tcl > $(BUILD)/doc_picture_part.log 2>&1 \
+	    || { tail -20 $(BUILD)/doc_picture_part.log; exit 1; }
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -45,7 +50,11 @@ signoff-sources: top-stacks
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
 # project's own checks. Each step runs even when an earlier sign-off fails.
+# SIGNOFF_JOBS pins the command's core count; SIGNOFF_FLAGS takes --record to write runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds signoff-sources
-	-signoff run signoff/dpc_part.toml --out $(BUILD)/signoff/dpc_part
-	-signoff run signoff/thrasher_dpc.toml --out $(BUILD)/signoff/thrasher_dpc
+	-signoff run signoff/dpc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dpc_part
+	-signoff run signoff/thrasher_dpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/thrasher_dpc
 	$(MAKE) scan-check reset-check bist-fault own-checks

@@ -14,7 +14,11 @@ if {[flow_path FLOW_PICTURE_LAYERS placed] eq "routed"} {
   set hidden {M1 M2 M7 M8 M9 V1 V2 V6 V7 V8}
 }
 set options {}
+# Cells: the final database as placed, its signal and clock wiring hidden.
+if {[flow_path FLOW_PICTURE_LAYERS placed] eq "cells"} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $image
+save_image -resolution [flow_path FLOW_PICTURE_RESOLUTION 0.1] {*}$options $image
