@@ -1046,6 +1046,10 @@ fill readies and the two poll readies are always equal.
      - random traffic of every kind against the reference model
    * - ``+test=order``
      - directed order cases (R1, R4, R6, R13 of the Design review)
+   * - ``+test=depth``
+     - order-list depth: in 20 rounds a port's first staged entry sits at
+       each list position from 9 down to 0 behind entries of one flow that
+       rolls back, while other ports hold staged entries ahead of that flow
    * - ``+test=contention``
      - read-port and lane contention, a drain under continuous polls with
        its bound asserted (R2, R3, R12)
@@ -1061,6 +1065,14 @@ fill readies and the two poll readies are always equal.
        credits withheld, and with a fill in flight (R8, R14)
    * - ``+test=apb``
      - register map, reset values, refused writes and unmapped addresses
+   * - ``+test=mbist_fault`` (``make bist-fault``)
+     - stuck-at-1 and stuck-at-0 cells planted in the register file models
+       of partitions 5, 0 and 7, at the first and last address: the failing
+       partitions' bits in ``BIST_FAIL``, the result held during the next
+       run, cleared by a core reset, then a clean run. The hook
+       (``tb/dpc_sram_fault.sv``) binds into the macro models, which the
+       sign-off bench may not reach into, so this run is the project's own
+       and is not in the sign-off bench's list
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All
 runs together take less than 40 s.
@@ -1117,8 +1129,16 @@ Further checks:
 Status of verification
 ----------------------
 
-RTL freeze has not been declared, because coverage has not been run to 90%.
-The checks above stand as follows.
+RTL freeze is declared at commit ``9c6d3d5`` (ten entries per port), the last
+change to ``rtl/``. At the whole sign-off of run 9, coverage was 99.4% of lines
+and 99.2% of branches in the partition and 99.7% and 99.6% at the top, and CI
+runs coverage and mutants at both levels. The only lines not covered are the
+BIST fail branch (``dpc_mbist.sv``, lines 115 and 116), which only the
+stuck-cell run reaches, and that run is outside the sign-off bench's list and
+so outside its coverage. The sign-off runs of run 11 give the same figures.
+From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``. The checks above stand as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1126,17 +1146,21 @@ The checks above stand as follows.
 
    * - check
      - status
-   * - bench, ten runs (``make bench``)
+   * - bench, eleven runs (``make bench``)
      - every run passes at both levels
+   * - stuck-cell BIST run (``make bist-fault``)
+     - passes on the RTL; its self-test on a BIST copy whose fail flag is
+       never set ends ``BENCH FAIL``. Both in CI
    * - mutants
-     - the bench catches 26 of 30 and 14 of 20 at the top, 27 of 30 and 15
-       of 20 in the partition
+     - the bench catches 26 of 30 and 17 of 20 at the top, 30 of 30 and 18
+       of 20 in the partition (CI's function runs of run 11; before the
+       depth run 26 and 14, 27 and 15)
    * - protocol models (``make model``)
      - both pass. The message model explores 3.0 M states in 134 s and the
        pipeline model 3.26 M in 194 s, and each of seven deliberate variants
        is caught (Protocol models, section Bug variants)
    * - coverage
-     - not run
+     - passes at both levels (run 9), in CI
    * - flat timing, power and partition IR
      - run, see Timing as built and Power and IR as built. The top's IR has
        not been run
@@ -1156,11 +1180,7 @@ reasoning about each one, not on a proof:
 * the reset value of the core reset's synchronizer into ``apb_clk``, because a
   repeated access is idempotent
 
-Two gaps are open at the ports.
-
-* The staged-slot lookup at order-list positions 8 and 9, and the list index
-  bits in ``draining_at``, ``staged_slot`` and ``rb_match``. They need a port
-  with 8 or 9 draining entries ahead of a staged one. A test is planned and
-  not written.
-* The BIST fail path. The bench cannot inject a fault at the ports, so a
-  failing run is never reached.
+The two gaps that stood at the ports are closed by new runs: the staged-slot
+lookup at order-list positions 8 and 9 by ``+test=depth``, and the BIST fail
+path by ``+test=mbist_fault``. The second is the project's own run, not the
+sign-off bench's, so the sign-off's coverage and mutants do not see it.
