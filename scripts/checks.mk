@@ -34,7 +34,8 @@ flat-timing: $(REGISTER_FILE_LIB)
 	    grep -q "^FLAT TIMING DONE $$session" $(FLAT_DIR)/$$session.log || { echo "$$session did not finish"; exit 1; }; \
 	done
 	$(PYTHON) scripts/flat_timing_table.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) \
-	    --part-report $(FLAT_PART_REPORT) --top-summary $(FLAT_TOP_SUMMARY) | tee $(FLAT_DIR)/table.txt
+	    --part-report $(FLAT_PART_REPORT) --top-summary $(FLAT_TOP_SUMMARY) > $(FLAT_DIR)/table.txt; \
+	    status=$$?; cat $(FLAT_DIR)/table.txt; exit $$status
 
 # Bad inputs: a missing SPEF, a partition netlist whose module has another name, and a partition SPEF without the
 # parasitics of one loaded net. Each session must stop with its own message.
@@ -89,7 +90,8 @@ power-compare: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_RUNS))) $
 	    || { tail -10 $(POWER_DIR)/power.log; exit 1; }
 	grep -q "^POWER DONE" $(POWER_DIR)/power.log
 	$(PYTHON) scripts/power_compare.py compare --virus $(POWER_DIR)/virus.summary \
-	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) | tee $(POWER_DIR)/table.txt
+	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) > $(POWER_DIR)/table.txt; \
+	    status=$$?; cat $(POWER_DIR)/table.txt; exit $$status
 
 # PARTITION IR DROP
 # The partition's final layout with the virus activity of its copy of highest power, the register files at 1.5 mW each,
@@ -146,4 +148,5 @@ part-wells: scripts/check_part_wells.py scripts/gds_extra_well.py
 	    --part-gds $(DPC_PART_DIR)/final.gds > $(WELLS_DIR)/bad_top.log 2>&1
 	grep -q "differs from" $(WELLS_DIR)/bad_top.log
 	rm -f $(WELLS_DIR)/bad.gds $(WELLS_DIR)/bad_top.gds
-	$(PYTHON) scripts/check_part_wells.py $(WELLS_ARGS) --part-gds $(DPC_PART_DIR)/final.gds | tee $(WELLS_DIR)/result.txt
+	$(PYTHON) scripts/check_part_wells.py $(WELLS_ARGS) --part-gds $(DPC_PART_DIR)/final.gds > $(WELLS_DIR)/result.txt; \
+	    status=$$?; cat $(WELLS_DIR)/result.txt; exit $$status
