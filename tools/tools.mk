@@ -52,7 +52,7 @@ define synthesize
 	$(GATESYN) tools/synth.tcl $(1) $(BUILD)/synth/$(1) $(2) $(3) > $(BUILD)/synth/$(1)/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/$(1)/synth.log; exit 1; }
 	$(PYTHON) tools/cell_summary.py $(BUILD)/synth/$(1)/cells.txt $(BUILD)/synth/$(1)/results.txt \
-	    | tee $(BUILD)/synth/$(1)/summary.txt
+	    > $(BUILD)/synth/$(1)/summary.txt; status=$$?; cat $(BUILD)/synth/$(1)/summary.txt; exit $$status
 endef
 
 .PHONY: synth synth-dpc_part synth-thrasher_dpc
