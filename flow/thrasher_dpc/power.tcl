@@ -82,6 +82,28 @@ if {[llength $m8_straps] < 2} {
   error "no room for M8 straps between the partition's M6 pins"
 }
 
+# LOCAL STRAPS
+# Each partition's edge pins leave a band of about 13 um without a VSS strap, across the channel to the next copy.
+# The west strip's densest logic lies in such a band. Extra VSS straps in the top grid fill the band's free room.
+# pdngen keeps them over the strips only, since over a channel they pass too close to the partitions, and drops a
+# strap that comes nearer than about 1 um to a neighbour and its via pads.
+set local_straps {}
+if {$local_straps_on} {
+  set centres [lsort -real [lmap strap $m8_straps {lindex $strap 1}]]
+  lappend centres [expr {[lindex $centres 0] + $part_pitch}]
+  foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+    set first [expr {$low + $m8_strap_width + $local_strap_space}]
+    set last [expr {$high - $m8_strap_width - $local_strap_space}]
+    if {$first <= $last} {
+      lappend local_straps [expr {($first + $last) / 2.0}]
+    }
+  }
+  if {[llength $local_straps] == 0} {
+    error "no room for local M8 straps"
+  }
+}
+puts "local M8 straps, centres above the partition origin: $local_straps"
+
 # TOP GRID
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
@@ -91,6 +113,10 @@ foreach strap $m8_straps {
   lassign $strap net centre
   set offset [expr {fmod($part_y + $centre - $core_y, $part_pitch)}]
   add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $part_pitch -offset $offset -nets $net
+}
+foreach centre $local_straps {
+  set offset [expr {fmod($part_y + $centre - $core_y, $part_pitch)}]
+  add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $part_pitch -offset $offset -nets VSS
 }
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -starts_with GROUND \
   -offset [expr {$m9_strap_pitch / 2.0 - $core_x}]
@@ -134,6 +160,15 @@ foreach net {VDD VSS} {
   }
   dict for {line spans} $lines {
     lassign $line y_min y_max
+    # a local strap's line has no partition strap to meet
+    set centre [expr {fmod([um [expr {($y_min + $y_max) / 2.0}]] - $part_y + 2 * $part_pitch, $part_pitch)}]
+    set local_line 0
+    foreach local $local_straps {
+      if {abs(fmod($local, $part_pitch) - $centre) < 0.005} {
+        set local_line 1
+      }
+    }
+    if {$local_line} continue
     set spans [lsort -integer -index 0 $spans]
     set reach [lindex $spans 0 1]
     foreach span [lrange $spans 1 end] {

@@ -64,6 +64,8 @@ set strip_stack_rows 4             ;# M6 landing pads stay under the deck's 0.64
 set part_stack_cut_pitch {0.34 0.08}
 set part_stack_columns 2           ;# M7 landing pads stay under the deck's 0.64 um
 set m8_bridge_max 10.0             ;# um, longest gap closed between the grids' M8 straps
+set local_straps_on 0              ;# VSS straps in the strips by the channels; 1 in run 13 only
+set local_strap_space 1.05         ;# um, least space beside a local M8 strap
 
 # BUMPS
 set bump_pitch 50.0
@@ -82,7 +84,7 @@ set scan_chains {core_clk 32 apb_clk 33}
 set scan_step 2.0                  ;# along the path round the die, um
 
 # PLACEMENT
-set place_density 0.55
+set place_density 0.55             ;# 0.35 in run 13, which spread the strips' densest band
 
 # CLOCK TREE
 set clock_wire_layer M5            ;# estimates of clock wires before routing
