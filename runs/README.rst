@@ -118,6 +118,39 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - partition 0, top 2,084 DRC markers
      - 22,073 / 47,910
      - `whole sign-off`_
+   * - 10
+     - thrasher_dpc
+     - 10
+     - routed, filled, merged GDS
+     - +44.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 38,768 / 68% of strips
+     - `top grid and stacks`_
+   * - 11
+     - both
+     - 10
+     - rebuilt from an empty build folder, whole sign-off
+     - +15.6 / +55.9 (sign-off)
+     - 0
+     - +9.1 / +12.1 (sign-off)
+     - 0
+     - partition 0, top 0 DRC markers
+     - 22,073 / 38,768
+     - `second whole sign-off`_
+   * - 13
+     - thrasher_dpc
+     - 10
+     - routed (trial of local straps), IR only
+     - +53.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 45,785
+     - `local straps`_
 
 .. _entries:
 
@@ -297,3 +330,112 @@ A later run of power and ir alone at the top, with the bump list as feed points,
 1.4% share, and could not judge VDD because the bump point (M9, 10.0, 4.5) lies on no VDD wire. The
 cause in the west strip has not been found.
 
+
+.. _top grid and stacks:
+
+Top grid, via stacks and wells
+------------------------------
+
+Run 10 rebuilt the top after the faults that run 9 found in its grid.
+
+- IR. pdngen trims each grid's M8 straps back to their last via, so the strips' straps and those over
+  the partitions stopped up to 8.4 um apart on the same line. The west strip's VSS and the east
+  strip's VDD have no bump within the strip, so they were fed only from the north and south ends
+  through the strips' M9 straps, and the drop rose to 24.2% halfway up. The power stage now closes
+  each gap with an M8 bridge on the same line (320 of them) and stops if a gap is over 10 um. The
+  bump list keeps only feed points that lie on an M9 wire of their net, which drops the VDD point at
+  (10.0, 4.5), below the straps' start at 4.623 um.
+- DRC. The strip stacks from M5 to M8 now take at most 4 rows of cuts and the partition stacks from
+  M6 to M9 a cut pitch of 0.34 by 0.08 um in at most 2 columns, so the M6 and M7 landing pads stay
+  under the deck's 0.64 um and the V6 cuts clear their spacing.
+- The router no longer buffers nets over the partitions for crosstalk, which no limit asks for.
+  That removed about 9,100 cells (47,910 to 38,768) and gave setup +44.1 ps at SS against +34.2 ps.
+
+===========================  ==============  ==============
+top, flow reports            run 8           run 10
+===========================  ==============  ==============
+setup at SS                  +34.2 ps        +44.1 ps
+hold at FF                   +12.1 ps        +12.1 ps
+cells                        47,910          38,768
+router markers               0               0
+stack landing points         231             231
+===========================  ==============  ==============
+
+The LVS wells item of the top still lists 1,872 n-wells without a tap. All of them lie in the
+partitions: the top's GDS holds 8 copies of the partition with 234 n-wells each, the partition's
+own wells item passes on the same GDS, and the top's check does not see the taps inside a
+hardened block. ``make part-wells`` checks exactly this and stands in, and a partition or top
+GDS with one more n-well is seen to fail it.
+
+.. _second whole sign-off:
+
+Second whole sign-off
+---------------------
+
+Run 11 started on a replaced machine with an empty build folder. ``make`` rebuilt both levels in
+about 15 minutes with the same figures as runs 7 and 10 (partition setup +14.6 ps, hold +9.4 ps,
+22,073 cells; top +44.1 ps, +12.1 ps, 38,768 cells), so the flow repeats exactly. The bench had
+gained ``+test=depth``. Both levels then ran whole, one after the other, on 8 cores:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpc_part (not signed off): 26 passed; open: power, ir
+   SIGNOFF FAIL thrasher_dpc (not signed off): 25 passed; failed: drc, record; open: ir, lvs, levels
+
+At the top, DRC passes and fails only on the stale pending row, and record fails because the
+figures moved since run 9 was recorded (setup +55.9 ps against +24.0 ps, cell area 6,879 um2
+against 7,679, power 17.03 to 15.53 mW). Grid passes. The IR drop fell from 24.2% to 2.16% on VSS
+and VDD passes at 1.29%:
+
+.. code-block:: text
+
+   OPEN  ir    1 of 2 items passed
+         fail drop/VSS: 2.1553 % (at most 1.4), 15.1 mV at load_slew8034 (15.525, 268.38)
+
+The remaining VSS drop sits in the west strip between 240 and 280 um, where 4.35 mW of the strip's
+10.7 mW virus power lies (the fill distribution's pin words and their hold buffers). That current
+comes from the VSS bumps over the partitions along M8, and the band of about 13 um by each
+channel has no VSS M8 strap, since the partitions' edge pins leave no room for one. Local VSS
+straps in that band are the next grid change. A first try, four extra straps in each partition
+pitch in the top grid, was accepted by the grid generator but came out with no shapes, for a
+cause not yet found, and the IR was unchanged. That try is not in the flow (run 13
+follows it up).
+
+Flat timing over both levels (``make flat-timing``) gives setup +56.5 ps at SS and hold +9.7 ps at
+FF in every mode. The partition's power and ir still stop on the macro power entry of the register
+file that ten entries per port do not use (``signoff/pending``).
+
+.. _local straps:
+
+Local straps and a wider spread in the strips
+---------------------------------------------
+
+Run 13 tried the grid change that run 11 called for, on a copy of the top built with
+``local_straps_on 1`` and ``place_density 0.35`` in ``flow/thrasher_dpc/settings.tcl`` (both are
+off in the flow as committed). It judged the result with ``signoff run --only ir`` and the flow's
+own timing.
+
+The first try put four VSS straps in each partition pitch with 0.5 um beside them, and pdngen
+created none of them, without a message. Experiments on the power stage alone showed that it
+drops a strap that comes within about 1 um of a neighbour (with its via pads), and keeps a strap
+in a channel only over the strips, because over the channel it passes within 0.2 um of the
+partitions. At 1.05 um two straps in each pitch remain, over the strips only, at 266.6 and
+272.3 um in the band of ``u_part3`` and ``u_part4`` and the same places at every other channel.
+Lowering the strips' placement density from 0.55 to 0.35 spread the band's cells.
+
+=========================  ================  =================================
+top                        run 11            run 13 (straps, density 0.35)
+=========================  ================  =================================
+VSS drop                   2.16%, 15.1 mV    1.56%, 10.9 mV
+VDD drop                   1.29%             1.16%
+setup at SS (flow)         +44.1 ps          +53.1 ps
+hold at FF (flow)          +12.1 ps          +10.0 ps
+setup after the tree       +61.3 ps          +0.1 ps
+cells                      38,768            45,785
+=========================  ================  =================================
+
+VSS still misses the 1.4% share, now at ``hold15923`` (4.8, 270.0 um), in the same band, and the
+spread added about 7,000 repair and hold buffers. We did not adopt it. The band's current
+still reaches it along M8 from the VSS bumps over the partitions, 10 to 30 um away, so the next
+attempt should widen that path: wider M8 over the strips (the bridges then join lines of two
+widths) or a VSS feed nearer the west strip. Timing was not signed off on run 13.
