@@ -491,23 +491,23 @@ The top's registers do not depend on ``ENTRIES``.
    * - ``thrasher_dpc`` own
      - 11,651
      - 24,873
-     - 31,938 (run 8)
-     - 47,910 (run 8)
+     - 31,979 (run 10)
+     - 38,768 (run 10)
      - none
    * - block
      - 44,515
      - 167,217
-     - 186,906
-     - 224,494
+     - 186,947
+     - 215,352
      - 16
 
 Cells exclude taps, fill and macros. After routing the partition is about
 22,000 cells, as the requirements give. The top's own logic is about 25,000
-cells at synthesis and grows in layout, to 31,938 placed and 47,910 routed.
-Of the routed top, about 9,200 cells are buffers that the router adds against
-crosstalk on the nets that run over the partitions, which no limit asks for,
-and 6,197 are hold buffers. The placed block, 186,906 cells, is the nearest of
-the trial sizes to the requirements' 190,000. After routing it is 224,494.
+cells at synthesis and grows in layout, to 31,979 placed and 38,768 routed,
+mostly hold buffers. Until run 8 the router also added about 9,200 buffers
+against crosstalk on the nets over the partitions, which no limit asks for,
+and run 10 turned that off. The placed block, 186,947 cells, is the nearest of
+the trial sizes to the requirements' 190,000. After routing it is 215,352.
 Nothing was added or cut to reach a size.
 
 Entries per port
@@ -817,33 +817,32 @@ Timing as built
      - +14.6 ps
      - +9.4 ps
      - run 7
-   * - partition sign-off, groups slack, electrical, clocks, corners,
-       parasitics, sdc, constrained and exceptions, all passing
+   * - partition, whole sign-off (slack, clocks and corners pass)
      - +15.6 ps
      - +9.1 ps
-     - run 7
+     - run 11
    * - top, the flow's own reports
-     - +34.2 ps
+     - +44.1 ps
      - +12.1 ps
-     - run 8
-   * - top sign-off, groups slack, clocks and electrical, all passing on the
-       partition's timing views
-     - +24.0 ps
-     - +11.4 ps
-     - run 8
+     - run 10
+   * - top, whole sign-off on the partition's timing views (slack, clocks
+       and corners pass)
+     - +55.9 ps
+     - +12.1 ps
+     - run 11
    * - flat timing over both levels (``make flat-timing``)
-     - +9.4 ps
-     - +7.6 ps
-     - runs 7 and 8
+     - +56.5 ps
+     - +9.7 ps
+     - run 11
 
 The partition's clock skew is 22 ps at sign-off (run 7). The flat check links
 both levels' final netlists, each copy of the partition with its own
 parasitics, in every mode at SS and FF. Its worst setup path is the held APB
-words into the core's read-data register in ``func`` and ``bist``, against the
-crossing's 1000 ps bound, and its worst hold is at FF in ``bist``. The top's
+words into the core's read-data register, against the crossing's 1000 ps
+bound, and its worst hold is a partition scan input at FF (run 11). The top's
 tree starts each partition's clock pin early by the insertion delay in its
-timing view, and the flat check finds every partition register within 55.6 ps
-of the top's registers at SS across both levels.
+timing view, and in the flat check the late clock arrivals of all registers
+of both levels lie within 62.1 ps of each other at SS (run 11).
 
 Hold at FF stays under 10 ps in the flat check and the partition's sign-off,
 which is less margin than we wanted to keep, and no limit is missed. Every
@@ -911,11 +910,11 @@ Power and IR as built
 
 Our own power check (``make power-compare``) runs the ``+test=virus`` and
 ``+test=sustained`` bench runs on the RTL for activity and reports power at the
-typical corner on the final netlists and parasitics of runs 7 and 8. Each SRAM
+typical corner on the final netlists and parasitics of run 11. Each SRAM
 counts at 1.5 mW. Every figure in this section rests on that figure and on the
 typical-only SRAM model, so all of them are estimates.
 
-.. list-table:: Power at the typical corner (``make power-compare``, runs 7 and 8)
+.. list-table:: Power at the typical corner (``make power-compare``, run 11)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -924,21 +923,22 @@ typical-only SRAM model, so all of them are estimates.
      - sustained
      - virus over sustained
    * - top's own cells
-     - 17.97 mW
-     - 11.06 mW
-     - 1.63
+     - 16.38 mW
+     - 10.26 mW
+     - 1.60
    * - each partition, SRAMs included
-     - 7.82 to 7.91 mW
-     - 7.55 to 7.78 mW
-     - 1.01 to 1.04
+     - 7.83 to 7.95 mW
+     - 7.55 to 7.80 mW
+     - 1.01 to 1.05
    * - whole design
-     - 80.87 mW
-     - 72.00 mW
-     - 1.12
+     - 79.35 mW
+     - 71.31 mW
+     - 1.11
 
-The partition IR check (``make ir-partition``) solves the static drop of run
-7's partition at the virus power of ``u_part0``, fed only at the via-stack
-landing points that the top's stack check extracted from run 8.
+The partition IR check (``make ir-partition``) solves the static drop of the
+partition at the virus power of its copy of highest power (``u_part0``), fed
+only at the via-stack landing points that the top's stack check extracts
+(run 11).
 
 .. list-table:: Partition static drop (``make ir-partition``), estimates
    :header-rows: 1
@@ -949,19 +949,25 @@ landing points that the top's stack check extracted from run 8.
      - at 1.25 times
      - partition share at virus power
    * - VDD
-     - 0.665% (4.66 mV)
+     - 0.663% (4.64 mV)
      - 0.83%
      - 1.0%
    * - VSS
-     - 0.562% (3.94 mV)
+     - 0.562% (3.93 mV)
      - 0.70%
      - 1.0%
 
 The worst drop on both rails is at the SRAMs' clock buffers, not along M6
-between the stacks. The top's own IR run has not been made, so the sum of the
-two levels against the 3% target is not shown yet. The planned repeat of the
-virus IR run after local straps and vias over the tag arrays, the SRAM edges
-and the fuse-bank corner has not been made either.
+between the stacks. At the top the sign-off's IR check (run 11, first grid)
+gives 2.16% on VSS, over the top's 1.4% share, and 1.29% on VDD. The VSS peak
+lies in the west strip between 240 and 280 um, where 4.35 mW of the strip's
+10.7 mW virus power sits in a band with no VSS M8 strap, fed along M8 from the
+VSS bumps over the partitions. With the partition's 0.66% the VSS sum is
+2.8% at virus power against the 2.4% that the 3% target leaves. A trial of
+VSS straps over the strips in that band with a wider placement spread
+(run 13) gave 1.56% and was not adopted. The repeat of the virus IR run after
+local straps over the tag arrays, the SRAM edges and the fuse-bank corner has
+not been made.
 
 The sign-off's power and IR checks could not run on the partition. The
 specification's limits name both register files (``fakeregfile_64x64`` and
@@ -1162,8 +1168,8 @@ recorded in ``runs/``. The checks above stand as follows.
    * - coverage
      - passes at both levels (run 9), in CI
    * - flat timing, power and partition IR
-     - run, see Timing as built and Power and IR as built. The top's IR has
-       not been run
+     - run, see Timing as built and Power and IR as built. The top's IR
+       misses on VSS (2.16%, run 11)
 
 We judge that the surviving mutants change nothing at the ports. This rests on
 reasoning about each one, not on a proof:

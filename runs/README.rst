@@ -140,6 +140,17 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - partition 0, top 0 DRC markers
      - 22,073 / 38,768
      - `second whole sign-off`_
+   * - 12
+     - both
+     - 10
+     - ``make signoff`` from a clean checkout
+     - +15.6 / +55.9 (sign-off)
+     - 0
+     - +9.1 / +12.1 (sign-off)
+     - 0
+     - partition 0, top 0 DRC markers
+     - 22,073 / 38,768
+     - `clean checkout`_
    * - 13
      - thrasher_dpc
      - 10
@@ -404,6 +415,31 @@ follows it up).
 Flat timing over both levels (``make flat-timing``) gives setup +56.5 ps at SS and hold +9.7 ps at
 FF in every mode. The partition's power and ir still stop on the macro power entry of the register
 file that ten entries per port do not use (``signoff/pending``).
+
+.. _clean checkout:
+
+Whole sign-off from a clean checkout
+------------------------------------
+
+Run 12 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``cc1e477`` with an
+empty build folder, 8 cores for the sign-off command and 4 threads for the flow. It rebuilt both
+levels from the RTL to GDS, ran the whole sign-off at each level, then the scan, reset,
+stuck-cell BIST and own checks. Both levels came out with run 11's figures, and rebuilding both
+in place at commit ``2a4582a`` (local straps off) gave final DEFs, netlists and the top's SPEF
+bit-identical to this run's.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpc_part (not signed off): 24 passed; open: power, ir; not applicable: lock, frozen,
+   antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN thrasher_dpc (not signed off): 25 passed; open: ir, lvs, levels; not applicable: lock,
+   frozen, antenna, rebuilt, faults, record
+
+Every open item has its row in ``signoff/pending``. The lock check is not applicable in a clone
+that stands alone, and record is not applicable in a run that writes the record; this run wrote
+``runs/signoff.csv``. The own checks gave SCAN PASS on the partition's 4 chains and the top's 34,
+RESET PASS at both levels, the stuck-cell run BENCH PASS, and the flat timing, power, partition IR,
+floorplan and wells results of run 11.
 
 .. _local straps:
 

@@ -20,16 +20,16 @@ thrasher_dpc,bench_poll_latency,6
 thrasher_dpc,bench_rollback_rate,1
 thrasher_dpc,bench_sustained_fill_rate,2
 thrasher_dpc,bench_sustained_response_rate,2
-thrasher_dpc,cell_area_um2,7678.47
+thrasher_dpc,cell_area_um2,6879.21
 thrasher_dpc,core_area_um2,87120.7
 thrasher_dpc,die_area_um2,88683.7
 thrasher_dpc,excepted_endpoints,2364
 thrasher_dpc,exceptions,7
-thrasher_dpc,hold_slack_ns,0.011426
+thrasher_dpc,hold_slack_ns,0.01206
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,17.0337
-thrasher_dpc,setup_slack_ns,0.023996
+thrasher_dpc,power_mw,15.5261
+thrasher_dpc,setup_slack_ns,0.055936
 thrasher_dpc,synth_cells,24793
 thrasher_dpc,timed_endpoints,77406
-thrasher_dpc,wire_length_um,746042
+thrasher_dpc,wire_length_um,730484
