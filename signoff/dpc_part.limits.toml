@@ -10,7 +10,7 @@ top_layer = "M6"
 
 [power]
 workload = "test=virus"
-macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5 }
+macro_mw = { fakeregfile_128x64 = 1.5 }
 
 [[timing.clock]]
 name = ["core_clk"]
@@ -23,3 +23,7 @@ name = ["core_clk"]
 modes = ["func", "bist"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6500

@@ -77,3 +77,7 @@ max = 8
 [[goal]]
 figure = "bench_max_inv_latency"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 90000
