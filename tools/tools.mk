@@ -60,10 +60,26 @@ synth: synth-dpc_part synth-thrasher_dpc
 synth-dpc_part: $(BUILD)/synth/dpc_part/dpc_part.v
 synth-thrasher_dpc: $(BUILD)/synth/thrasher_dpc/thrasher_dpc.v
 
-$(BUILD)/synth/dpc_part/dpc_part.v: $(PART_RTL) sdc/dpc_part.sdc tools/synth.tcl $(REGISTER_FILE_LIB)
+# A netlist is remade when the content of its inputs changes, not their dates: the inputs are hashed into a stamp
+# that is rewritten only when the hashes differ. The top's stamp also hashes the partition's slow view once it exists,
+# since synthesis reads it in place of the partition's RTL.
+.PHONY: synth-inputs-changed
+synth-inputs-changed:
+
+# $(call synth_stamp,TOP,INPUTS)
+define synth_stamp
+$(BUILD)/synth/$(1)/inputs.sha256: $(2) synth-inputs-changed
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $$(wildcard $(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call synth_stamp,dpc_part,$(PART_RTL) sdc/dpc_part.sdc tools/synth.tcl $(REGISTER_FILE_LIB)))
+$(eval $(call synth_stamp,thrasher_dpc,$(TOP_RTL) sdc/thrasher_dpc.sdc tools/synth.tcl $(REGISTER_FILE_LIB),$(PART_SLOW_LIB)))
+
+$(BUILD)/synth/dpc_part/dpc_part.v: $(BUILD)/synth/dpc_part/inputs.sha256
 	$(call synthesize,dpc_part,sdc/dpc_part.sdc,$(PART_RTL),$(REGISTER_FILE_LIB),,rst_n)
 
-$(BUILD)/synth/thrasher_dpc/thrasher_dpc.v: $(TOP_RTL) sdc/thrasher_dpc.sdc tools/synth.tcl $(REGISTER_FILE_LIB)
+$(BUILD)/synth/thrasher_dpc/thrasher_dpc.v: $(BUILD)/synth/thrasher_dpc/inputs.sha256
 	$(call synthesize,thrasher_dpc,sdc/thrasher_dpc.sdc,$(TOP_RTL),$(REGISTER_FILE_LIB) $(wildcard $(PART_SLOW_LIB)), \
 	    dpc_part,core_rst_n apb_rst_n)
 
