@@ -21,7 +21,10 @@ FLAT_TOP_SUMMARY ?= $(BUILD)/thrasher_dpc/reports/6_final_summary.rpt
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(BUILD)/thrasher_dpc/final.v \
 	FLAT_PART_NETLIST=$(BUILD)/dpc_part/final.v FLAT_TOP_SPEF=$(BUILD)/thrasher_dpc/final.spef \
 	FLAT_PART_SPEF=$(BUILD)/dpc_part/final.spef FLAT_MACRO_LIB=$(REGISTER_FILE_LIB) FLAT_SDC=$(TOP_SDC) \
-	FLAT_PART_INSTANCES="$(PART_INSTANCES)"
+	FLAT_PART_INSTANCES="$(PART_INSTANCES)" FLAT_TRACE_PINS='$(FLAT_TRACE_PINS)'
+# The partition's own worst setup endpoint (a port path), worst register-to-register setup endpoint and worst hold
+# endpoint in its sign-off of run 11
+FLAT_TRACE_PINS ?= u_fill.seq_q[9]$$_DFFE_PP_/D u_sram_lo.g_128x64.u_mem/raddr_in[4] u_fill.data_q[40]$$_DFFE_PP_/D
 
 # $(call flat_session,MODE_CORNER,OUT,EXTRA_ENVIRONMENT)
 flat_session = { session=$(1); $(FLAT_ENV) SIGNOFF_MODE=$${session%_*} FLAT_CORNER=$${session\#*_} FLAT_OUT=$(2) $(3) \
@@ -37,8 +40,8 @@ flat-timing: $(REGISTER_FILE_LIB)
 	    --part-report $(FLAT_PART_REPORT) --top-summary $(FLAT_TOP_SUMMARY) > $(FLAT_DIR)/table.txt; \
 	    status=$$?; cat $(FLAT_DIR)/table.txt; exit $$status
 
-# Bad inputs: a missing SPEF, a partition netlist whose module has another name, and a partition SPEF without the
-# parasitics of one loaded net. Each session must stop with its own message.
+# Bad inputs: a missing SPEF, a partition netlist whose module has another name, a partition SPEF without the
+# parasitics of one loaded net, and a traced pin that the partition lacks. Each session must stop with its own message.
 FLAT_BAD = $(FLAT_DIR)/bad
 
 flat-timing-self-test: $(REGISTER_FILE_LIB)
@@ -51,7 +54,9 @@ flat-timing-self-test: $(REGISTER_FILE_LIB)
 	$(PYTHON) scripts/spef_drop_net.py $(BUILD)/dpc_part/final.spef $(FLAT_BAD)/dropped.spef
 	@! $(call flat_session,func_SS,$(FLAT_BAD),FLAT_PART_SPEF=$(FLAT_BAD)/dropped.spef)
 	grep -q "loaded drivers without parasitics" $(FLAT_BAD)/func_SS.log
-	@echo "flat timing self-test: all three bad inputs failed"
+	@! $(call flat_session,func_SS,$(FLAT_BAD),FLAT_TRACE_PINS=u_absent/D)
+	grep -q "traced pin u_part0/u_absent/D is not in the design" $(FLAT_BAD)/func_SS.log
+	@echo "flat timing self-test: all four bad inputs failed"
 
 # VIRUS AGAINST SUSTAINED POWER
 # The bench's two runs in the simulator on the RTL, recorded as SAIF by a harness of its own. Register names survive

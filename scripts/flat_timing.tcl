@@ -206,6 +206,32 @@ foreach level {top partitions} {
     puts $summary [format "register_%s %s %.1f %s" $check $level $level_worst($level,$check) $where($level,$check)]
   }
 }
+# PARTITION ENDPOINTS
+# The partition's own worst endpoints, timed in every copy. At a port the partition's budget gives way to the top's
+# real path, and inside it the same path meets the top's clock tree.
+set traced {}
+if {[info exists ::env(FLAT_TRACE_PINS)]} {
+  set traced $::env(FLAT_TRACE_PINS)
+}
+set channel [open $out/$tag.traced.rpt w]
+foreach pin_name $traced {
+  foreach instance $part_instances {
+    set pin [get_pins -quiet $instance/$pin_name]
+    if {[llength $pin] != 1} {
+      error "traced pin $instance/$pin_name is not in the design"
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      error "traced pin $instance/$pin_name has no slack"
+    }
+    puts $summary [format "traced %s %s setup %.1f hold %.1f" $instance $pin_name $setup $hold]
+  }
+  set first [lindex $part_instances 0]
+  puts $channel [report_checks -to [get_pins $first/$pin_name] -path_delay max -format full_clock_expanded -digits 1]
+}
+close $channel
+
 with_output_to_variable skew {report_clock_skew -clocks $clock -digits 1}
 set channel [open $out/$tag.skew.rpt w]
 puts $channel $skew

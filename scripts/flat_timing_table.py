@@ -21,13 +21,15 @@ def read_summary(session):
     path = os.path.join(args.dir, session + ".summary")
     if not os.path.exists(path):
         sys.exit(f"{path} is missing")
-    figures = {"arrival": {}}
+    figures = {"arrival": {}, "traced": []}
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words[0] == "arrival":
                 group = words[1]
                 figures["arrival"][group] = (int(words[3]), float(words[5]), float(words[7]), float(words[9]))
+            elif words[0] == "traced":
+                figures["traced"].append((words[1], words[2], float(words[4]), float(words[6])))
             elif words[0].startswith("register_"):
                 figures[f"{words[0]}_{words[1]}"] = (words[2], words[3])
             elif len(words) == 2:
@@ -98,6 +100,40 @@ for session in args.sessions:
         value, pin = figures.get(f"register_{check}_partitions", ("-", "-"))
         print(f"{session}: worst partition {check} {value} at {pin}")
 print()
+
+# PARTITION ENDPOINTS IN EVERY COPY
+# Beside each, the slack that the partition's own sign-off gave the same pin, from its endpoint table.
+def part_endpoint_slack(mode, corner):
+    path = os.path.join(os.path.dirname(args.part_report), "timing", mode, corner, "sta.tsv")
+    if not os.path.exists(path):
+        sys.exit(f"{path} is missing")
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack" and fields[1] in ("max", "min") and "output" not in fields[2]:
+                key = (fields[1], fields[5])
+                slacks[key] = min(slacks.get(key, float("inf")), 1000 * float(fields[4]))
+    return slacks
+
+
+for session in args.sessions:
+    traced = summaries[session]["traced"]
+    if not traced:
+        continue
+    mode, corner = session.split("_")
+    own = part_endpoint_slack(mode, corner)
+    print(f"Partition endpoints in every copy, {session} (ps)")
+    print("| pin | own setup | flat setup, worst copy | own hold | flat hold, worst copy |")
+    for pin in dict.fromkeys(name for _, name, _, _ in traced):
+        rows = [row for row in traced if row[1] == pin]
+        setup = min(rows, key=lambda row: row[2])
+        hold = min(rows, key=lambda row: row[3])
+        own_setup = own.get(("max", pin))
+        own_hold = own.get(("min", pin))
+        print(f"| {pin} | {'-' if own_setup is None else f'{own_setup:.1f}'} | {setup[2]:.1f} ({setup[0]}) | "
+              f"{'-' if own_hold is None else f'{own_hold:.1f}'} | {hold[3]:.1f} ({hold[0]}) |")
+    print()
 
 # CLOCK ARRIVAL ACROSS THE LEVELS
 for session in args.sessions:
