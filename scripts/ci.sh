@@ -38,6 +38,7 @@ signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mut
 # the BIST's stuck-cell run, outside the sign-off bench, and the same run on a BIST that never fails
 step bist_fault make bist-fault
 step bist_fault_self_test make bist-fault-self-test
+step ir_scripts_self_test make ir-scripts-self-test
 
 # PARTITION THROUGH PLACEMENT
 step part_place make dpc_part-place
