@@ -22,6 +22,12 @@ module dpc_tb;
 
   localparam logic [PORTS-1:0] ALL_PORTS = '1;
 
+  // ACTIVITY WINDOW
+  // The virus and sustained runs count port activity over the same window, which starts once the last
+  // generator has run for ACTIVITY_SETTLE cycles.
+  localparam int ACTIVITY_SETTLE = 150;
+  localparam int ACTIVITY_WINDOW = 1000;
+
   // CLOCKS, RESETS AND DUT PORTS
   logic                 core_clk;
   logic                 core_rst_n;
@@ -207,6 +213,22 @@ module dpc_tb;
   bit            apb_clear_due;
   bit            inv_late_reported;
   bit            inv_idle_reported;
+
+  // port activity in the measurement window
+  bit            activity_on;
+  int            activity_cycles;
+  int            poll_valid_cycles [2];
+  int            poll_transfers [2];
+  int            fill_valid_cycles [2];
+  int            fill_transfers [2];
+  int            inv_valid_cycles;
+  int            inv_transfers;
+  longint        fill_toggled_bits [2];
+  logic [DESC_W-1:0] last_fill_data [2];
+  int            rb_words_seen;
+  int            empty_responses;
+  int            part0_polls;                 // ports 0 to 7 (u_part0)
+  int            part0_fills;
 
   // deep occupancy rounds
   int            deep_rank [FLOWS - DEEP_FLOW][PORTS];
@@ -802,6 +824,101 @@ module dpc_tb;
              rsp0_data[RSP_W-1 -: PORT_W], rsp1_data[RSP_W-1 -: PORT_W], fill_credit, apb_psel, apb_penable, apb_pready);
   endtask
 
+  // PORT ACTIVITY
+  // A transfer is counted where valid and ready are both high on the pins just driven, which the next
+  // rising edge takes. Fill data toggles are counted in cycles with valid high, against the bus value of
+  // the cycle before, so a stalled fill counts as no toggle.
+  task automatic activity_clear();
+    activity_cycles = 0;
+    inv_valid_cycles = 0;
+    inv_transfers = 0;
+    rb_words_seen = 0;
+    empty_responses = 0;
+    part0_polls = 0;
+    part0_fills = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      poll_valid_cycles[lane] = 0;
+      poll_transfers[lane] = 0;
+      fill_valid_cycles[lane] = 0;
+      fill_transfers[lane] = 0;
+      fill_toggled_bits[lane] = 0;
+    end
+  endtask
+
+  task automatic activity_sample();
+    logic [DESC_W-1:0] data [2];
+    bit                poll_valid [2];
+    bit                poll_ready [2];
+    logic [PORT_W-1:0] poll_port [2];
+    bit                fill_valid [2];
+    bit                fill_ready [2];
+    logic [PORT_W-1:0] fill_port [2];
+    data = '{fill0_data, fill1_data};
+    poll_valid = '{poll0_valid === 1'b1, poll1_valid === 1'b1};
+    poll_ready = '{poll0_ready === 1'b1, poll1_ready === 1'b1};
+    poll_port = '{poll0_port, poll1_port};
+    fill_valid = '{fill0_valid === 1'b1, fill1_valid === 1'b1};
+    fill_ready = '{fill0_ready === 1'b1, fill1_ready === 1'b1};
+    fill_port = '{fill0_port, fill1_port};
+    if (activity_on) begin
+      activity_cycles++;
+      for (int lane = 0; lane < 2; lane++) begin
+        poll_valid_cycles[lane] += int'(poll_valid[lane]);
+        fill_valid_cycles[lane] += int'(fill_valid[lane]);
+        if (poll_valid[lane] && poll_ready[lane]) begin
+          poll_transfers[lane]++;
+          part0_polls += int'(partition_of(int'(poll_port[lane])) == 0);
+        end
+        if (fill_valid[lane] && fill_ready[lane]) begin
+          fill_transfers[lane]++;
+          part0_fills += int'(partition_of(int'(fill_port[lane])) == 0);
+        end
+        if (fill_valid[lane])
+          fill_toggled_bits[lane] += $countones(data[lane] ^ last_fill_data[lane]);
+      end
+      inv_valid_cycles += int'(inv_valid === 1'b1);
+      inv_transfers += int'(inv_valid === 1'b1 && inv_ready === 1'b1);
+      rb_words_seen += int'(rb_valid === 1'b1);
+      empty_responses += int'(rsp0_valid === 1'b1 && rsp0_empty === 1'b1);
+      empty_responses += int'(rsp1_valid === 1'b1 && rsp1_empty === 1'b1);
+    end
+    last_fill_data = data;
+  endtask
+
+  function automatic real per_cycle(longint count);
+    return (activity_cycles > 0) ? $itor(count) / $itor(activity_cycles) : 0.0;
+  endfunction
+
+  function automatic real fill_toggle(int lane);
+    if (fill_valid_cycles[lane] == 0)
+      return 0.0;
+    return $itor(fill_toggled_bits[lane]) / $itor(fill_valid_cycles[lane] * DESC_W);
+  endfunction
+
+  task automatic activity_figures(string run);
+    $display("%s window: %0d cycles, valid in %0d and %0d (poll lanes), %0d and %0d (fill lanes), %0d (invalidate)",
+             run, activity_cycles, poll_valid_cycles[0], poll_valid_cycles[1], fill_valid_cycles[0],
+             fill_valid_cycles[1], inv_valid_cycles);
+    $display("%s window: %0d rollback words, %0d empty responses", run, rb_words_seen, empty_responses);
+    $display("FIGURE %s_poll0_per_cycle %0.3f", run, per_cycle(poll_transfers[0]));
+    $display("FIGURE %s_poll1_per_cycle %0.3f", run, per_cycle(poll_transfers[1]));
+    $display("FIGURE %s_fill0_per_cycle %0.3f", run, per_cycle(fill_transfers[0]));
+    $display("FIGURE %s_fill1_per_cycle %0.3f", run, per_cycle(fill_transfers[1]));
+    $display("FIGURE %s_inv_per_cycle %0.3f", run, per_cycle(inv_transfers));
+    $display("FIGURE %s_fill0_toggle %0.3f", run, fill_toggle(0));
+    $display("FIGURE %s_fill1_toggle %0.3f", run, fill_toggle(1));
+    $display("FIGURE %s_part0_poll_per_cycle %0.3f", run, per_cycle(part0_polls));
+    $display("FIGURE %s_part0_fill_per_cycle %0.3f", run, per_cycle(part0_fills));
+  endtask
+
+  task automatic activity_window(string run, int length);
+    activity_clear();
+    activity_on = 1;
+    cycles(length);
+    activity_on = 0;
+    activity_figures(run);
+  endtask
+
   // One process runs the cycle engine and test sequences wait for it, so that it is built once.
   task automatic engine_step();
     cycle++;
@@ -816,6 +933,7 @@ module dpc_tb;
     drive_polls();
     drive_inv();
     drive_rb_credit();
+    activity_sample();
     trace_ports();
     model.tick();
   endtask
@@ -1374,12 +1492,12 @@ module dpc_tb;
     poll_mask[0] = ALL_PORTS;
     poll_mask[1] = ALL_PORTS;
     poll_mode = VISIBLE;
-    cycles(150);
-    window = 1000;
+    cycles(ACTIVITY_SETTLE);
+    window = ACTIVITY_WINDOW;
     start_cycle = cycle;
     start_fills = model.fills_accepted;
     start_responses = model.responses_full;
-    cycles(window);
+    activity_window("sustained", window);
     fill_rate = $itor(model.fills_accepted - start_fills) / $itor(window);
     response_rate = $itor(model.responses_full - start_responses) / $itor(window);
     $display("FIGURE sustained_fill_rate %0.3f", fill_rate);
@@ -1426,7 +1544,9 @@ module dpc_tb;
     poll_mode = ROTATE;
     inv_mode = FAST;
     rb_mode = IMMEDIATE;
-    cycles(2500);
+    cycles(ACTIVITY_SETTLE);
+    activity_window("virus", ACTIVITY_WINDOW);
+    cycles(2500 - ACTIVITY_SETTLE - ACTIVITY_WINDOW);
     final_checks();
   endtask
 
