@@ -7,6 +7,7 @@ include flow/dpc_part.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include scripts/handoff.mk
 
 .PHONY: all ci signoff signoff-sources model bench doc-picture
 
