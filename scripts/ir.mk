@@ -25,7 +25,7 @@ ir_fails = { ! $(3) > $(IR_BAD)/$(1) 2>&1 && grep -q "$(2)" $(IR_BAD)/$(1) \
 	&& echo "  failed as it should: $$(tail -1 $(IR_BAD)/$(1))"; } \
 	|| { echo "ir self-test $(1): no failure saying '$(2)'"; cat $(IR_BAD)/$(1); exit 1; }
 
-.PHONY: ir-maps unit-maps ir-load ir-copies ir-scripts-self-test
+.PHONY: ir-maps unit-maps ir-load ir-copies ir-feed ir-scripts-self-test
 
 ir-maps:
 	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VSS,$(IR_DOC)/ir_top_VSS.png,--bumps $(IR_BUMPS))
@@ -40,6 +40,10 @@ unit-maps:
 ir-load:
 	$(PYTHON) scripts/ir_load.py --def $(TOP_DIR)/final.def --lef $(IR_LEFS) --ir-dir $(IR_TOP_DIR) \
 	    --rail $(IR_LOAD_RAIL) --window $(IR_WINDOW)
+
+ir-feed:
+	$(PYTHON) scripts/ir_feed.py --ir-dir $(IR_TOP_DIR) --rail $(IR_LOAD_RAIL) --window $(IR_WINDOW) \
+	    --width M5=0.12 --width M8=0.96 --width M9=1.6
 
 ir-copies:
 	$(PYTHON) scripts/ir_copies.py --top $(IR_TOP_DIR) --part $(IR_PART_DIR) --floorplan $(IR_FLOORPLAN)
@@ -62,9 +66,11 @@ ir-scripts-self-test:
 	@$(call ir_fails,copies_missing_rail.log,VDD.voltage.csv is missing,$(PYTHON) scripts/ir_copies.py \
 	    --top $(IR_CASES)/copies/top_all --part $(IR_CASES)/copies/part_norail \
 	    --floorplan $(IR_CASES)/copies/floorplan.txt)
+	@$(call ir_fails,feed_garbled.log,VSS.current.csv:3: unparsed line,$(PYTHON) scripts/ir_feed.py \
+	    --ir-dir $(IR_CASES)/feed_garbled --window 0 0 2 4 --width M8=0.96)
 	@$(PYTHON) scripts/ir_map.py --def $(IR_CASES)/tiny.def --lef $(IR_CASES)/tiny.lef --ir-dir $(IR_CASES)/level \
 	    --out $(IR_BAD)/tiny.png > $(IR_BAD)/map_good.log 2>&1 || { cat $(IR_BAD)/map_good.log; exit 1; }
 	@$(PYTHON) scripts/ir_copies.py --top $(IR_CASES)/copies/top_all --part $(IR_CASES)/copies/part \
 	    --floorplan $(IR_CASES)/copies/floorplan.txt > $(IR_BAD)/copies_good.log 2>&1 \
 	    || { cat $(IR_BAD)/copies_good.log; exit 1; }
-	@echo "ir scripts self-test: all seven bad inputs failed with their messages, the two good ones passed"
+	@echo "ir scripts self-test: all eight bad inputs failed with their messages, the two good ones passed"
