@@ -41,7 +41,9 @@ report_corner_slack $reports/4_cts_before_repair.rpt
 # REPAIR AT SS AND FF
 repair_design
 repair_setup_few_cells $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_flow_dont_use
 detailed_placement
 check_placement
 global_connect

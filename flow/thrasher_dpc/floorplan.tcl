@@ -117,12 +117,12 @@ proc on_track {value offset pitch} {
 }
 
 # West and east pins alternate between M4 and M6, south pins between M5 and M7, each on its layer's tracks.
-proc place_side {side names centre} {
-  global pin_step pin_length die_width
-  set start [expr {$centre - ([llength $names] - 1) * $pin_step / 2.0}]
+proc place_side {side names centre step} {
+  global pin_length die_width
+  set start [expr {$centre - ([llength $names] - 1) * $step / 2.0}]
   set index 0
   foreach name $names {
-    set along [expr {$start + $index * $pin_step}]
+    set along [expr {$start + $index * $step}]
     set upper [expr {$index % 2}]
     if {$side in {west east}} {
       set layer [expr {$upper ? "M6" : "M4"}]
@@ -142,9 +142,9 @@ proc place_side {side names centre} {
 
 # The rollback chains and the fill lanes meet at mid-height, between partitions 3 and 4.
 set merge_height [expr {$south_strip + ($part_count / 2) * $part_pitch - $channel / 2.0}]
-place_side west [ports_of $pins_west] $merge_height
-place_side east [ports_of $pins_east] $merge_height
-place_side south [ports_of $pins_south] [expr {$part_x + $part_width / 2.0}]
+place_side west [ports_of $pins_west] $merge_height $west_pin_step
+place_side east [ports_of $pins_east] $merge_height $pin_step
+place_side south [ports_of $pins_south] [expr {$part_x + $part_width / 2.0}] $pin_step
 
 set unplaced [lmap bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue

@@ -28,7 +28,9 @@ report_corner_slack $reports/5_route_global.rpt
 global_route -start_incremental
 repair_design
 repair_setup_few_cells $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_flow_dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
@@ -58,7 +60,9 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
   set failing 1
 }
 if {$failing} {
+  unset_dont_use $hold_cells
   repair_on_extracted_wires $setup_margin $hold_margin $rules $top_routing_layer
+  set_flow_dont_use
 }
 
 # FILL

@@ -49,12 +49,13 @@ set pins_west {fill_credit* fill0_* fill1_* inv_* rb_*}
 set pins_east {poll0_* poll1_* rsp0_* rsp1_*}
 set pins_south {apb_p* apb_rst_n apb_clk core_clk core_rst_n scan_en scan_in* scan_out*}
 set pin_step 0.096
+set west_pin_step 0.192             ;# spreads the fill lanes' pin registers and their hold cells over 111 um (run 17)
 set pin_length 0.6
 
 # POWER GRID
 set rail_width 0.018
 set m5_strap_width 0.12            ;# strips only: the partitions' obstructions keep it off them
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7              ;# each net; at 5.4 the rails between straps carried the band's drop (run 16)
 set m8_strap_width 0.96            ;# under 1 um: wider M8 needs 1 um beside it, more than the pins' gaps leave
 set m8_clearance 0.3               ;# from an M8 strap to the nearest partition M6 pin
 set m9_strap_width 1.6
@@ -64,14 +65,14 @@ set strip_stack_rows 4             ;# M6 landing pads stay under the deck's 0.64
 set part_stack_cut_pitch {0.34 0.08}
 set part_stack_columns 2           ;# M7 landing pads stay under the deck's 0.64 um
 set m8_bridge_max 10.0             ;# um, longest gap closed between the grids' M8 straps
-set local_straps_on 0              ;# VSS straps in the strips by the channels; 1 in run 13 only
+set local_straps_on 1              ;# VSS straps in the strips by the channels
 set local_strap_space 1.05         ;# um, least space beside a local M8 strap
 
 # BUMPS
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_origin(VDD) {10.0 12.5}
-set bump_origin(VSS) {35.0 37.5}
+set bump_origin(VSS) {15.0 37.5}   ;# a column of each net over the west strip (run 15)
 set bump_point_step 2.0            ;# feed points along the strap under a pad
 
 # ROUTING
@@ -95,6 +96,10 @@ set part_clock_offset_max 40       ;# ps, partition registers from the mean of t
 # repeated wire 17 ps more, and its mean clock arrival, which the port delays count from, lay 27 ps later.
 set setup_margin 25                ;# ps, kept in hand by repairs after the tree
 set hold_margin 10                 ;# ps
+# Hold repair may use the kit's delay cells, barred elsewhere with the other fractional drives. Buffers on the
+# input ports' hold paths drew a third of the virus power in the west strip's densest band; delay cells draw an
+# eighth of that (runs 15 and 16).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING AND FILL
 set top_routing_layer M7
