@@ -11,6 +11,7 @@ dpc_part,excepted_endpoints,0
 dpc_part,exceptions,4
 dpc_part,hold_slack_ns,0.0091
 dpc_part,period_ns,1.111
+dpc_part,power_mw,7.51095
 dpc_part,setup_slack_ns,0.015555
 dpc_part,synth_cells,17791
 dpc_part,timed_endpoints,26259

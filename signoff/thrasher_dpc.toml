@@ -17,6 +17,13 @@ lef = "build/dpc_part/views/dpc_part.lef"
 gds = "build/dpc_part/final.gds"
 lib = { slow = "build/dpc_part/views/dpc_part_SS.lib", typical = "build/dpc_part/views/dpc_part_TT.lib", fast = "build/dpc_part/views/dpc_part_FF.lib" }
 
+# POWER
+# The partition's timing views carry no power, so each copy would draw nothing from the top's grid. Each
+# counts at the virus power of the partition's own sign-off (run 14), so that the top's drop includes the
+# current that passes through its grid to the copies' via stacks.
+[power]
+macro_mw = { dpc_part = 7.51 }
+
 [[mode]]
 name = "func"
 sdc = ["sdc/thrasher_dpc.sdc"]
