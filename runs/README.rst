@@ -163,6 +163,51 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - 45,785
      - `local straps`_
 
+   * - 14
+     - dpc_part
+     - 10
+     - whole sign-off with power and IR
+     - +15.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 22,073
+     - `partition power and IR`_
+   * - 15
+     - thrasher_dpc
+     - 10
+     - routed (VSS bumps over the west strip, local straps), IR only
+     - +29.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 40,840
+     - `top IR attempts`_
+   * - 16
+     - thrasher_dpc
+     - 10
+     - routed (run 15, M5 every 2.7 um, delay cells for hold), IR only
+     - +40.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 41,598
+     - `top IR attempts`_
+   * - 17
+     - thrasher_dpc
+     - 10
+     - routed (run 16, west pins spread), IR only; adopted
+     - +27.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 37,814
+     - `top IR attempts`_
+
 .. _entries:
 
 Entries per port
@@ -475,3 +520,107 @@ spread added about 7,000 repair and hold buffers. We did not adopt it. The band'
 still reaches it along M8 from the VSS bumps over the partitions, 10 to 30 um away, so the next
 attempt should widen that path: wider M8 over the strips (the bridges then join lines of two
 widths) or a VSS feed nearer the west strip. Timing was not signed off on run 13.
+
+.. _partition power and IR:
+
+Partition power and IR by the sign-off
+--------------------------------------
+
+The specification's limits now name only the register file that the partition uses, so the
+partition's power and ir checks run whole. Run 14 is ``signoff run signoff/dpc_part.toml --record``
+on the layout of run 7, and it ends in SIGNOFF PASS (28 passed, six not applicable).
+
+.. code-block:: text
+
+   PASS  power   7.511 mW on the run test=virus, mode func, corner TT
+   PASS  ir      drop/VDD 0.714 % (at most 1), 5 mV at clkbuf_macro1713 (65.124, 42.39)
+                 drop/VSS 0.57714 % (at most 1), 4.04 mV at clkbuf_macro1714 (74.574, 42.12)
+
+Both worst drops are at the register files' clock buffers, where the macros' own 1.5 mW each lands
+beside the densest clock leaves. These figures replace those of ``make ir-partition``, which had
+stood in for the check (0.66% and 0.56%), and which leaves the sign-off story.
+
+.. _top IR attempts:
+
+Top IR: cause, and three attempts
+---------------------------------
+
+Run 11 failed VSS at 2.16% (15.1 mV at ``load_slew8034``, 15.5, 268.4 um) against the 1.4% share,
+with VDD at 1.29%. The maps ``doc/ir_top_VSS_run11.png`` and ``doc/ir_top_VDD_run11.png`` (drawn by
+``scripts/ir_map.py`` from run 11's results) show a single hot spot in the west strip at the merge
+height, between ``u_part3`` and ``u_part4``.
+
+The feed. The west strip had no VSS bump: the VSS columns stood at x = 35, 85 and 135 um, over the
+partitions. ``scripts/ir_feed.py`` on run 11 gives the VSS current into the strip between 240 and
+280 um:
+
+.. code-block:: text
+
+   layer      side         mA
+   M5         north     0.462
+   M5         south     0.145
+   M8         east      4.002
+   M9         north     1.657
+   M9         south     1.490
+
+Half of it came along six VSS M8 straps (0.96 um wide, 0.418 ohm a um), each carrying 0.62 to
+0.75 mA from the bump column at x = 35 um, 0.26 to 0.31 mV for every um of strap and about 20 um
+of strap to the middle of the strip. The rest came along the M9 straps in the strip from M8 lines
+outside the window. Between 263.8 and 277.9 um there was no VSS M8 at all, so the cells there drew
+through the 0.12 um M5 straps (3.86 ohm a um) and the rails.
+
+The load. ``scripts/ir_load.py`` gives 5.42 mW of the strip's virus power in that window, 35% of
+the top's own 15.5 mW (the copies drew nothing at the top in run 11):
+
+.. code-block:: text
+
+   class                          window    level        mW      %
+   flip-flops                        816    11651    1.0713   19.8
+   hold buffers                     2335     6126    1.4917   27.5
+   clock buffers/gates                44      694    0.2540    4.7
+   repeaters/inserted buffers        906     7305    1.5571   28.7
+   logic                            1093    12992    1.0430   19.3
+
+By unit, 57% was the fill distributor and 41% the buffers driving the partitions' fill inputs. The
+hold buffers lie almost all on the paths from the fill ports to the distributor's pin registers:
+the specification's input budgets allow a minimum input delay of zero from the registers' mean
+clock arrival, which the capture clock's late derate and spread exceed by some 40 ps at FF.
+
+Every attempt below was routed from the floorplan with 8 threads and judged by
+``signoff run --only ir`` on a scratch configuration and by the flow's own timing (functional
+constraints only). The sign-off timing in every mode was run only on the adopted one (run 18).
+From run 15 on, the top's configuration counts each partition copy at its own virus power
+(``power.macro_mw``, 7.51 mW from run 14); without it the copies drew nothing from the top's grid.
+Run 15 was judged both ways (VDD 1.74% without the copies' current, 1.77% with it).
+
+=================================  ===========  ===========  ===========  ===========
+top                                run 11       run 15       run 16       run 17
+=================================  ===========  ===========  ===========  ===========
+VSS worst                          2.16%        1.36%        1.05%        1.05%
+VDD worst                          1.29%        1.77%        1.15%        1.15%
+worst top cell, VSS                15.1 mV      9.51 mV      4.71 mV      4.19 mV
+worst top cell, VDD                9.04 mV      12.4 mV      4.83 mV      4.57 mV
+virus power in the window          5.42 mW      6.09 mW      4.39 mW      3.19 mW
+hold cells (level)                 6,126        7,840        8,628        4,762
+setup at SS (flow)                 +44.1 ps     +29.5 ps     +40.0 ps     +27.5 ps
+hold at FF (flow)                  +12.1 ps     +11.9 ps     +12.1 ps     +7.3 ps
+cells                              38,768       40,840       41,598       37,814
+=================================  ===========  ===========  ===========  ===========
+
+- Run 15 moved the VSS bump array to x = 15 um, so that one column of each net lies over the west
+  strip, and turned on the local VSS straps of run 13 (two in each partition pitch, over the
+  strips only). VSS passed at 1.36%, but VDD rose to 1.77% at ``_28782_`` (23.6, 267.6 um), 5 um
+  from a VDD bump pad. The drop there is local: the hot window (19 to 25.9 um by 262 to 272 um)
+  took 0.33 mA along M5 from the south and 0.31 mA along M8, and its cells reach the M5 straps of
+  their net, 10.8 um apart, along 0.018 um rails (46 to 70 ohm a um). The placement had also
+  grown by 1,700 hold buffers, and the window's power by 12%.
+- Run 16 put each net's M5 straps in the strips every 2.7 um (was 5.4, so the rails carry current
+  half as far), and let hold repair use the kit's delay cells. The hold cells in the window fell
+  from 2,965 drawing 2.0 mW to 837 drawing 0.25 mW. The worst top cell fell to 4.8 mV, and the worst
+  drop is now at the copies' own supply nodes (``u_part7`` VDD 8.05 mV, ``u_part1`` VSS 7.36 mV),
+  where the solver draws each copy's 7.51 mW.
+- Run 17 also spread the 578 west pins over 111 um instead of 55 (``west_pin_step`` 0.192 um). The
+  distributor's pin registers follow their pins, the window's power fell to 3.19 mW, and the top
+  took 3,800 fewer cells, most of them hold cells. We adopted run 17.
+
+The maps after the change are ``doc/ir_top_VSS.png`` and ``doc/ir_top_VDD.png`` (run 18).
