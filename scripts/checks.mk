@@ -1,15 +1,15 @@
 # OWN CHECKS ACROSS THE LEVELS
-# Flat timing, virus power, partition IR and the top floorplan: what the sign-off command does not measure. Each check
-# has a self-test that feeds it a bad input and needs it to fail.
+# Flat timing, virus power, the drop end to end in each copy and the top floorplan: what the sign-off command does
+# not measure. Each check has a self-test that feeds it a bad input and needs it to fail.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_CPUS ?=
 CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: own-checks flat-timing flat-timing-self-test power-compare ir-partition top-floorplan-check part-wells
+.PHONY: own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check part-wells
 
-own-checks: flat-timing flat-timing-self-test power-compare ir-partition top-floorplan-check part-wells
+own-checks: flat-timing flat-timing-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check part-wells
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
@@ -97,30 +97,6 @@ power-compare: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_RUNS))) $
 	$(PYTHON) scripts/power_compare.py compare --virus $(POWER_DIR)/virus.summary \
 	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) > $(POWER_DIR)/table.txt; \
 	    status=$$?; cat $(POWER_DIR)/table.txt; exit $$status
-
-# PARTITION IR DROP
-# The partition's final layout with the virus activity of its copy of highest power, the register files at 1.5 mW each,
-# fed only at the top's via stacks on its M6 supply pins. The drop is checked at 1.25 times the virus power against the
-# partition's own share of the limit.
-IR_DIR = $(CHECKS_DIR)/ir_partition
-IR_SUPPLY_V ?= 0.7
-IR_SCALE ?= 1.25
-IR_LIMIT_PCT ?= $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/dpc_part.limits.toml)
-IR_SOURCES ?= $(TOP_DIR)/dpc_part_power_sources.toml
-
-ir-partition: power-compare
-	@mkdir -p $(IR_DIR)
-	$(PYTHON) scripts/ir_partition.py --out $(IR_DIR) --supply $(IR_SUPPLY_V) sources --sources $(IR_SOURCES)
-	instance=$$(awk '$$1 == "power" && $$2 ~ /^u_part/ { if ($$4 > best) { best = $$4; name = $$2 } } END { print name }' \
-	    $(POWER_DIR)/virus.summary); test -n "$$instance"; \
-	PLATFORM_DIR=$(PLATFORM_DIR) IR_OUT=$(IR_DIR) IR_PART_INSTANCE=$$instance IR_MACRO_MW=$(POWER_MACRO_MW) \
-	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_MIN_MATCHED=$(POWER_MIN_MATCHED) IR_DEF=$(DPC_PART_DIR)/final.def \
-	IR_SPEF=$(DPC_PART_DIR)/final.spef IR_SDC=$(DPC_PART_SDC) IR_MACRO_LIB=$(REGISTER_FILE_LIB) \
-	IR_ACTIVITY=$(POWER_DIR)/virus.activity IR_VSRC_VDD=$(IR_DIR)/VDD.vsrc IR_VSRC_VSS=$(IR_DIR)/VSS.vsrc \
-	$(CHECKS_TASKSET) $(PNR) scripts/ir_partition.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -10 $(IR_DIR)/ir.log; exit 1; }
-	grep -q "^IR DONE" $(IR_DIR)/ir.log
-	$(PYTHON) scripts/ir_partition.py --out $(IR_DIR) --supply $(IR_SUPPLY_V) report --scale $(IR_SCALE) \
-	    --limit-pct $(IR_LIMIT_PCT)
 
 # TOP FLOORPLAN
 # The placed and the routed top, and the partition's SLVT share; a bad copy of the placed top must fail first.
