@@ -7,7 +7,7 @@ CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check part-wells
+.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check part-wells
 
 own-checks: flat-timing flat-timing-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check part-wells
 
@@ -39,6 +39,17 @@ flat-timing: $(REGISTER_FILE_LIB)
 	$(PYTHON) scripts/flat_timing_table.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) \
 	    --part-report $(FLAT_PART_REPORT) --top-summary $(FLAT_TOP_SUMMARY) > $(FLAT_DIR)/table.txt; \
 	    status=$$?; cat $(FLAT_DIR)/table.txt; exit $$status
+
+# The top's ECO list: register inputs under 5 ps of hold at FF in any mode of a flat run. It must come from a layout
+# without the ECO (FLAT_DIR of such a run), since the ECO's delay cells take the pins off the list.
+ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins.txt
+ECO_FLAT_DIR ?= $(FLAT_DIR)
+
+eco-hold-list:
+	@ls $(ECO_FLAT_DIR)/func_FF.hold_low.txt $(ECO_FLAT_DIR)/shift_FF.hold_low.txt $(ECO_FLAT_DIR)/bist_FF.hold_low.txt
+	{ echo "# Written by make eco-hold-list from $(ECO_FLAT_DIR): register inputs under 5 ps of flat hold at FF"; \
+	  sort -k2 -g $(ECO_FLAT_DIR)/*_FF.hold_low.txt | awk '!seen[$$1]++'; } > $(ECO_HOLD_PINS)
+	cat $(ECO_HOLD_PINS)
 
 # Bad inputs: a missing SPEF, a partition netlist whose module has another name, a partition SPEF without the
 # parasitics of one loaded net, and a traced pin that the partition lacks. Each session must stop with its own message.

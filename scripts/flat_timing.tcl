@@ -185,6 +185,9 @@ foreach group [concat top $part_instances] {
   puts $summary [format "arrival %s registers %d late_first_ps %.1f late_last_ps %.1f early_first_ps %.1f" $group \
     $count($group) $late_first($group) $late_last($group) $early_first($group)]
 }
+# Register inputs whose hold slack lies below FLAT_HOLD_LIST_PS, for the top's ECO.
+set hold_list_ps [expr {[info exists ::env(FLAT_HOLD_LIST_PS)] ? $::env(FLAT_HOLD_LIST_PS) : 5.0}]
+set hold_list [open $out/$tag.hold_low.txt w]
 foreach pin [all_registers -data_pins] {
   set level [expr {[string match u_part*/* [get_full_name $pin]] ? "partitions" : "top"}]
   foreach {check property} {setup slack_max hold slack_min} {
@@ -192,12 +195,16 @@ foreach pin [all_registers -data_pins] {
     if {![string is double -strict $slack]} {
       continue
     }
+    if {$check eq "hold" && $slack < $hold_list_ps} {
+      puts $hold_list [format "%s %.1f" [get_full_name $pin] $slack]
+    }
     if {![info exists level_worst($level,$check)] || $slack < $level_worst($level,$check)} {
       set level_worst($level,$check) $slack
       set where($level,$check) [get_full_name $pin]
     }
   }
 }
+close $hold_list
 foreach level {top partitions} {
   foreach check {setup hold} {
     if {![info exists level_worst($level,$check)]} {
