@@ -101,6 +101,10 @@ set hold_margin 10                 ;# ps
 # eighth of that (runs 15 and 16).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ECO
+set eco_hold_pins flow/thrasher_dpc/eco_hold_pins.txt
+set eco_hold_cell HB2xp67_ASAP7_75t_L
+
 # ROUTING AND FILL
 set top_routing_layer M7
 set global_route_adjustments {}    ;# layer and share of its capacity held back from the global router
