@@ -813,41 +813,36 @@ Timing as built
      - setup at SS
      - hold at FF
      - run
-   * - partition, the flow's own reports
-     - +14.6 ps
-     - +9.4 ps
-     - run 7
-   * - partition, whole sign-off (slack, clocks and corners pass)
+   * - partition, whole sign-off
      - +15.6 ps
      - +9.1 ps
-     - run 11
-   * - top, the flow's own reports
-     - +44.1 ps
-     - +12.1 ps
-     - run 10
-   * - top, whole sign-off on the partition's timing views (slack, clocks
-       and corners pass)
-     - +55.9 ps
-     - +12.1 ps
-     - run 11
+     - runs 14 and 20
+   * - top, whole sign-off on the partition's timing views
+     - +53.1 ps
+     - +9.1 ps
+     - runs 19 and 20
    * - flat timing over both levels (``make flat-timing``)
-     - +56.5 ps
-     - +9.7 ps
-     - run 11
+     - +27.5 ps
+     - +5.1 ps
+     - run 20
 
-The partition's clock skew is 22 ps at sign-off (run 7). The flat check links
-both levels' final netlists, each copy of the partition with its own
-parasitics, in every mode at SS and FF. Its worst setup path is the held APB
-words into the core's read-data register, against the crossing's 1000 ps
-bound, and its worst hold is a partition scan input at FF (run 11). The top's
-tree starts each partition's clock pin early by the insertion delay in its
-timing view, and in the flat check the late clock arrivals of all registers
-of both levels lie within 62.1 ps of each other at SS (run 11).
+The flat check links both levels' final netlists, each copy of the partition
+with its own parasitics, in every mode at SS and FF. The partition's own worst
+setup is a port path against its input budget (``fill_tag[9]``), which the flat
+check times from the top's real register at +166.6 ps. Its worst internal path,
+a tag register into a register file's read address, is +72.1 ps in its own
+sign-off and +56.5 ps in the flat check, on the flow's parasitics (run 20).
 
-Hold at FF stays under 10 ps in the flat check and the partition's sign-off,
-which is less margin than we wanted to keep, and no limit is missed. Every
-slack on a path to or from an SRAM rests on its typical-only view with the 10%
-derate, so those figures are estimates.
+The flat check takes the port budgets from the mean clock arrival over the
+registers of both levels, which lies earlier than the top's own. On run 18 it
+failed hold at FF by 3.6 ps on six poll-port inputs that the top's sign-off
+held at +4.1 ps. The ECO stage of the top (``make top-eco``) puts a delay cell
+in front of each register input that the flat check holds under 5 ps (run 19).
+
+The hand-off carries +9.1 ps of hold at FF at each level alone and +5.1 ps in
+the flat check, and +15.6 ps of setup at SS. Every slack on a path to or from
+an SRAM rests on its typical-only view with the 10% derate, so those figures
+are estimates.
 
 Power
 =====
@@ -865,9 +860,16 @@ Grid
   gaps between the pins leave. M9 vertical straps 1.6 um wide, every 10 um for
   each net and alternating, so one every 5 um. Via stacks from M9 through M8
   and M7 land on the M6 pins where the straps cross. The strips and channels get M1 and M2 rails and M5 and M6
-  straps joined to M8 and M9 in the same way. Routing uses M1 to M7.
-* VDD and VSS bumps at 50 um pitch for each rail, the two rails offset by
-  25 um, none over the keep-out, 64 in all (run 8). The supply is 0.7 V.
+  straps joined to M8 and M9 in the same way. In the strips each net has an
+  M5 strap every 2.7 um, so that no cell is more than 1.35 um of rail from
+  one, and two local VSS M8 straps in each partition pitch fill the 14 um band
+  by each channel, where the partitions' edge pins leave no room for a strap
+  over the column (run 16). Routing uses M1 to M7.
+* VDD and VSS bumps at 50 um pitch for each rail, none over the keep-out, 64
+  in all. The VSS array is offset from the VDD array by 5 um in x and 25 um in
+  y, so that one column of each net (x = 10 and 15 um) lies over the west
+  strip, which draws most of the top's own power (run 15). The supply is
+  0.7 V.
 
 The M8 straps are laid out from each partition's origin, so their pattern
 repeats once per partition pitch of 62.64 um and every copy sees its M8
@@ -935,46 +937,23 @@ typical-only SRAM model, so all of them are estimates.
      - 71.31 mW
      - 1.11
 
-The partition IR check (``make ir-partition``) solves the static drop of the
-partition at the virus power of its copy of highest power (``u_part0``), fed
-only at the via-stack landing points that the top's stack check extracts
-(run 11).
+The sign-off's IR check of the partition, fed at the via-stack landing
+points of the top's stacks, gives 0.714% on VDD and 0.577% on VSS at virus
+power (run 14), both at the register files' clock buffers, against its 1.0%
+share. At the top, with each copy drawing its 7.51 mW, it gives 1.151% on VDD
+and 1.051% on VSS (run 19), both at the copies' supply nodes, against 1.4%. The
+first grid missed on VSS at 2.16% in the west strip, and the cause and three
+attempts are in the run records (runs 15 to 17). The grid changes went where
+the maps showed the drop, the west strip's band at the merge height. The tag
+arrays, the SRAM edges and the fuse-bank corner did not concentrate the drop
+at the top (``doc/ir_top_VDD.png``, ``doc/ir_top_VSS.png``), and inside the
+partition the worst drop is at the register files' clock buffers
+(``doc/ir_part_VDD.png``). The partition's grid was not changed.
 
-.. list-table:: Partition static drop (``make ir-partition``), estimates
-   :header-rows: 1
-   :widths: 20 25 25 30
-
-   * - rail
-     - at virus power
-     - at 1.25 times
-     - partition share at virus power
-   * - VDD
-     - 0.663% (4.64 mV)
-     - 0.83%
-     - 1.0%
-   * - VSS
-     - 0.562% (3.93 mV)
-     - 0.70%
-     - 1.0%
-
-The worst drop on both rails is at the SRAMs' clock buffers, not along M6
-between the stacks. At the top the sign-off's IR check (run 11, first grid)
-gives 2.16% on VSS, over the top's 1.4% share, and 1.29% on VDD. The VSS peak
-lies in the west strip between 240 and 280 um, where 4.35 mW of the strip's
-10.7 mW virus power sits in a band with no VSS M8 strap, fed along M8 from the
-VSS bumps over the partitions. With the partition's 0.66% the VSS sum is
-2.8% at virus power against the 2.4% that the 3% target leaves. A trial of
-VSS straps over the strips in that band with a wider placement spread
-(run 13) gave 1.56% and was not adopted. The repeat of the virus IR run after
-local straps over the tag arrays, the SRAM edges and the fuse-bank corner has
-not been made.
-
-The sign-off's power and IR checks could not run on the partition. The
-specification's limits name both register files (``fakeregfile_64x64`` and
-``fakeregfile_128x64``), and the check requires each of them to be a macro of
-the layout, while the partition at 10 entries uses only the 128-word one. This
-is listed as an open item of the sign-off, as a fault of the sign-off command,
-and the two checks above stand in for it until then.
+The project's own check ``make ir-copies`` adds, for each copy and rail, the
+top's drop at the copy's supply node to the partition's own worst drop. The
+worst sum is 1.865% at virus power and 2.331% at 1.25 times (``u_part7``, VDD),
+against 3% (runs 14 and 19).
 
 SRAM power and cell flavours
 ----------------------------

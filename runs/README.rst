@@ -208,6 +208,40 @@ run. Cells exclude taps, fill and macros. A record of each deciding run follows 
      - 37,814
      - `top IR attempts`_
 
+   * - 18
+     - thrasher_dpc
+     - 10
+     - whole sign-off of run 17's layout
+     - +53.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0 DRC markers
+     - 37,814
+     - `final sign-off`_
+   * - 19
+     - thrasher_dpc
+     - 10
+     - ECO of 11 delay cells, whole sign-off
+     - +53.1 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 DRC markers
+     - 37,825
+     - `final sign-off`_
+   * - 20
+     - both
+     - 10
+     - ``make signoff`` from a clean checkout
+     - +15.6 / +53.1 (sign-off)
+     - 0
+     - +9.1 / +9.1 (sign-off)
+     - 0
+     - 0 DRC markers
+     - 22,073 / 37,825
+     - `final sign-off`_
+
 .. _entries:
 
 Entries per port
@@ -624,3 +658,56 @@ cells                              38,768       40,840       41,598       37,814
   took 3,800 fewer cells, most of them hold cells. We adopted run 17.
 
 The maps after the change are ``doc/ir_top_VSS.png`` and ``doc/ir_top_VDD.png`` (run 18).
+
+.. _final sign-off:
+
+Final sign-off, ECO and clean checkout
+--------------------------------------
+
+Run 18 is the whole sign-off of run 17's layout (rebuilt in place, DEF identical to run 17's). Every
+check passed but lvs (the wells item, a fault of the command) and two stale pending rows. The top's IR
+at virus power, with each copy at 7.51 mW:
+
+.. code-block:: text
+
+   drop/VDD  1.151 % (at most 1.4), 8.06 mV at u_part7 (82.53, 488.673)
+   drop/VSS  1.0507 % (at most 1.4), 7.36 mV at u_part1 (82.512, 112.833)
+
+The worst drops are at the copies' supply nodes, where the solver draws each copy's current. The worst
+cell of the top's own lies at 4.57 mV (VDD) and 4.19 mV (VSS). The flat check on run 18's layout
+failed hold at FF by 3.6 ps on six poll-port register inputs of ``u_poll_router`` (TNS -15.3 ps). The
+top's own sign-off held the same inputs at +4.1 to +5.9 ps: the flat check takes the port budgets from
+the mean clock arrival over both levels' registers, which lies earlier than the top's own.
+
+Run 19 fixes them by the scripted ECO stage (``flow/thrasher_dpc/eco.tcl``, ``make top-eco``) on the
+routed database: one HB2 delay cell in front of each of the 11 register inputs that the flat check
+held under 5 ps (``flow/thrasher_dpc/eco_hold_pins.txt``, written by ``make eco-hold-list``). The
+incremental route left no marker. Run 20 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+with an empty build folder (commit ``1e64091``, brought to ``6b166cf`` for the pending list before any
+sign-off step read it; no flow file differs). Its final DEFs of both levels are identical to run 19's
+and run 14's, and every figure below agrees.
+
+=====================================  ====================  ====================
+figure                                 run 19 (in place)     run 20 (clean)
+=====================================  ====================  ====================
+partition verdict                      PASS (run 14)         PASS, 27 passed
+top verdict                            OPEN, 28 passed       OPEN, 27 passed
+top setup at SS, every mode            +53.1 ps              +53.1 ps
+top hold at FF, every mode             +9.1 ps               +9.1 ps
+top IR, VDD and VSS                    1.151%, 1.051%        1.151%, 1.051%
+top power at virus, copies included    74.66 mW              74.66 mW
+flat setup at SS, hold at FF           n/a                   +27.5 ps, +5.1 ps
+=====================================  ====================  ====================
+
+The top's only open item is lvs (``signoff/pending``); lock is not applicable in a clone. The flat check
+after the ECO holds at FF by +5.1 ps in every mode and sets up by +27.5 ps at SS. The partition's own
+worst setup (+15.6 ps) is a port path, ``fill_tag[9]`` to ``u_fill.seq_q[9]``, against its input budget;
+in the flat check the same endpoint has +166.6 ps, timed from the top's real register. The partition's
+worst register-to-register path, ``u_tags.g_slot[26].state[0]`` to ``u_sram_lo`` ``raddr_in[4]``, is
++72.1 ps in its own sign-off and +56.5 ps in the flat check (``u_part0``), which times it through the
+top's clock tree on the flow's parasitics (the flat table's section on partition endpoints).
+
+The end-to-end drop of every copy (``make ir-copies``, runs 14 and 19) is at most 1.865% at virus power
+and 2.331% at 1.25 times (``u_part7`` VDD), against 3%. Each row adds the top's drop at the copy's supply
+node to the partition's own worst drop. Not run: the sign-off timing in every mode on runs 15 to 17, and a
+drop map inside the partitions at the top's resolution.

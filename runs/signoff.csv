@@ -19,18 +19,36 @@ dpc_part,wire_length_um,151560
 thrasher_dpc,bench_inv_latency,1
 thrasher_dpc,bench_poll_latency,6
 thrasher_dpc,bench_rollback_rate,1
+thrasher_dpc,bench_sustained_fill0_per_cycle,1
+thrasher_dpc,bench_sustained_fill0_toggle,0.391
+thrasher_dpc,bench_sustained_fill1_per_cycle,1
+thrasher_dpc,bench_sustained_fill1_toggle,0.39
 thrasher_dpc,bench_sustained_fill_rate,2
+thrasher_dpc,bench_sustained_inv_per_cycle,0
+thrasher_dpc,bench_sustained_part0_fill_per_cycle,0.25
+thrasher_dpc,bench_sustained_part0_poll_per_cycle,0.25
+thrasher_dpc,bench_sustained_poll0_per_cycle,1
+thrasher_dpc,bench_sustained_poll1_per_cycle,1
 thrasher_dpc,bench_sustained_response_rate,2
-thrasher_dpc,cell_area_um2,6879.21
+thrasher_dpc,bench_virus_fill0_per_cycle,1
+thrasher_dpc,bench_virus_fill0_toggle,0.984
+thrasher_dpc,bench_virus_fill1_per_cycle,1
+thrasher_dpc,bench_virus_fill1_toggle,0.984
+thrasher_dpc,bench_virus_inv_per_cycle,0.06
+thrasher_dpc,bench_virus_part0_fill_per_cycle,0.25
+thrasher_dpc,bench_virus_part0_poll_per_cycle,0.248
+thrasher_dpc,bench_virus_poll0_per_cycle,0.992
+thrasher_dpc,bench_virus_poll1_per_cycle,0.992
+thrasher_dpc,cell_area_um2,6760.86
 thrasher_dpc,core_area_um2,87120.7
 thrasher_dpc,die_area_um2,88683.7
 thrasher_dpc,excepted_endpoints,2364
 thrasher_dpc,exceptions,7
-thrasher_dpc,hold_slack_ns,0.01206
+thrasher_dpc,hold_slack_ns,0.009085
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,15.5261
-thrasher_dpc,setup_slack_ns,0.055936
+thrasher_dpc,power_mw,74.6576
+thrasher_dpc,setup_slack_ns,0.053076
 thrasher_dpc,synth_cells,24793
 thrasher_dpc,timed_endpoints,77406
-thrasher_dpc,wire_length_um,730484
+thrasher_dpc,wire_length_um,771028

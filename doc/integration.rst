@@ -1,0 +1,994 @@
+===============================
+Thrasher-DPC integration notes
+===============================
+
+Thrasher-DPC is the dequeue prefetch cache of the queue manager. It sits between the scheduler on the west
+and the consumer mesh stop on the east, stages descriptors for 64 consumer ports and returns a flow's
+staged entries to the scheduler on an invalidate. The block ``thrasher_dpc`` is built in ASAP7 and holds
+eight placed copies of one hardened partition, ``dpc_part`` (``u_part0`` to ``u_part7``, eight ports and
+two ``fakeregfile_128x64`` register files each), under a top level that distributes fills and polls,
+merges responses and rollback words and holds the APB registers. ``core_clk`` runs at 900 MHz
+(1.111 ns) and ``apb_clk`` at 100 MHz (10 ns).
+
+These notes give the chip team what it needs to place, supply, time and test the block. What the block
+does at its ports is specified in the Thrasher-DPC interface specification, and its structure, floorplan
+and clocking in the Thrasher-DPC plan. Run numbers refer to the run table and records in Runs.
+
+The partition passes its whole sign-off (run 14, and run 20 from a clean checkout). The top was rebuilt on
+a new grid (runs 15 to 17, run 17 adopted) and given a hold ECO, and its whole sign-off ends SIGNOFF OPEN
+with 28 checks passed and the LVS wells item open as a fault of the sign-off command (runs 19 and 20).
+Where a passage below says a figure comes from the final runs, it is given in the final sign-off record of
+Runs (runs 18 to 20): top setup +53.1 ps at SS and hold +9.1 ps at FF in every mode, top IR 1.151% VDD and
+1.051% VSS at virus power, flat timing +27.5 ps setup and +5.1 ps hold, and an end-to-end drop of at most
+2.33% at 1.25 times virus power in every copy. The open items are listed at the end, together with the
+known weaknesses.
+
+Ports and budgets
+=================
+
+All ports except the APB ports are synchronous to the rising edge of ``core_clk``, and all outputs
+come from registers. Pins sit on the side of their interface.
+
+.. list-table:: Ports by side
+   :header-rows: 1
+   :widths: 10 30 8 10 42
+
+   * - side
+     - port
+     - dir
+     - width
+     - use
+   * - west
+     - ``fill0_valid``, ``fill1_valid``
+     - in
+     - 1
+     - a fill on the lane
+   * - west
+     - ``fill0_ready``, ``fill1_ready``
+     - out
+     - 1
+     - one registered signal, so both lanes accept or stall together
+   * - west
+     - ``fill0_port``, ``fill1_port``
+     - in
+     - 6
+     - consumer port of the fill
+   * - west
+     - ``fill0_tag``, ``fill1_tag``
+     - in
+     - 30
+     - flow, queue, priority and sequence number
+   * - west
+     - ``fill0_data``, ``fill1_data``
+     - in
+     - 128
+     - descriptor
+   * - west
+     - ``fill_credit``
+     - out
+     - 64
+     - one fill credit for port p in each cycle that bit p is high
+   * - west
+     - ``inv_valid``, ``inv_ready``
+     - in, out
+     - 1
+     - invalidate handshake
+   * - west
+     - ``inv_flow``, ``inv_queue``, ``inv_prio``
+     - in
+     - 11, 6, 3
+     - key to match and the new priority of the rollback words
+   * - west
+     - ``rb_valid``, ``rb_data``
+     - out
+     - 1, 158
+     - rollback word, sent only against a rollback credit
+   * - west
+     - ``rb_credit``
+     - in
+     - 1
+     - one rollback credit back per cycle high (8 after a core reset)
+   * - east
+     - ``poll0_valid``, ``poll1_valid``
+     - in
+     - 1
+     - a poll on the lane
+   * - east
+     - ``poll0_ready``, ``poll1_ready``
+     - out
+     - 1
+     - one registered signal
+   * - east
+     - ``poll0_port``, ``poll1_port``
+     - in
+     - 6
+     - consumer port polled
+   * - east
+     - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - 1
+     - response, with no back pressure
+   * - east
+     - ``rsp0_empty``, ``rsp1_empty``
+     - out
+     - 1
+     - response without an entry
+   * - east
+     - ``rsp0_data``, ``rsp1_data``
+     - out
+     - 134
+     - consumer port and descriptor
+   * - south
+     - ``core_clk``, ``apb_clk``
+     - in
+     - 1
+     - clocks
+   * - south
+     - ``core_rst_n``, ``apb_rst_n``
+     - in
+     - 1
+     - synchronous resets, active low
+   * - south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control
+   * - south
+     - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - byte address (bits [1:0] unused) and write data
+   * - south
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - read data, end of access, error
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, active high
+   * - south
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 34
+     - chain inputs and outputs (see Scan)
+
+That is 578 pins on the west edge, 288 on the east edge and 154 on the south edge. The field layouts of
+tags, rollback words and responses are in the interface specification (section Fields).
+
+Budgets
+-------
+
+The budgets are the specification's. Each is an external delay at the pin, with a minimum of 0 on all
+ports, measured from the mean clock arrival at the block's port registers of that clock. In the
+constraints this reference is taken by the sign-off's ``at_mean_arrival`` procedure, so the chip's
+register that launches or captures a port is assumed to be clocked at the same mean arrival as the
+block's registers. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
+
+.. list-table:: Port budgets (max external delay, in and out)
+   :header-rows: 1
+   :widths: 22 36 14 14 14
+
+   * - interface
+     - ports
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - scheduler, west
+     - ``fill*``, ``inv*``, ``rb_*``, and ``core_rst_n`` (pin on the south edge)
+     - 445 ps
+     - 445 ps
+     - 4.0 ns
+   * - mesh stop, east
+     - ``poll*``, ``rsp*``
+     - 555 ps
+     - 555 ps
+     - 4.0 ns
+   * - APB, south
+     - ``apb_*``, ``apb_rst_n`` on ``apb_clk``
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+   * - scan on ``core_clk``, south
+     - ``scan_in[32:0]``, ``scan_out[32:0]``, ``scan_en``
+     - 444 ps
+     - 444 ps
+     - 4.0 ns
+   * - scan on ``apb_clk``, south
+     - ``scan_in[33]``, ``scan_out[33]``, ``scan_en``
+     - 4.0 ns
+     - 4.0 ns
+     - 4.0 ns
+
+The scan ports get 40% of their clock's period in every mode, which is 444 ps on ``core_clk`` in
+``func`` and ``bist``. ``scan_en`` is constrained on both clocks, because it also reaches the
+``apb_clk`` flops of chain 33. In ``shift`` the other ports on ``core_clk`` get 40% of the 10 ns period.
+
+The constraints handed off are the sign-off's written copy of each mode at the slow corner. There the
+budgets appear as plain delays with ``-reference_pin`` on the clock pin of one register of the block,
+which stands for the mean arrival at SS. At FF that register's arrival need not be the mean, so the
+fast corner's reference must be taken again before these files are used for hold at FF.
+
+Pin placement
+-------------
+
+Each side's pins form one block. West and east pins alternate between M4 and M6, south pins between M5
+and M7, each on its layer's tracks.
+
+* West pins are centred on the merge height (269.46 um) at a step of 0.192 um, which spreads the 578
+  pins over about 111 um (run 17).
+* East pins are centred on the merge height at a step of 0.096 um.
+* South pins are centred on the partition column (x = 82.512 um) at a step of 0.096 um.
+
+Rules at the ports
+------------------
+
+The block keeps its ordering only while its neighbours keep the interface rules (interface
+specification, section Interface rules). For integration the main ones are:
+
+* The scheduler fills port p only against a credit for p that it holds.
+* The scheduler returns a rollback credit only for a word it has received, so the block never holds more
+  than 8.
+* The mesh stop takes all responses, since there is no ready.
+* The APB master makes one access at a time.
+* The scheduler and the mesh stop share ``core_rst_n`` with the block, and in a core reset drop the fill
+  credits they hold, their outstanding polls and their expected rollback words.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.111 ns in ``func`` and ``bist``, 10 ns in ``shift``
+     - everything except the APB side of the register crossing
+   * - ``apb_clk``
+     - 10 ns in every mode, asynchronous to ``core_clk``
+     - APB interface and its side of the crossing, scan chain 33
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF, with a derate of 5% early and late on cells and nets. The register files
+have a typical view only, so their delays get a further 10% either way and their setup and hold checks
+grow by 10%.
+
+Three modes are timed, each selected by the same constraint files through ``SIGNOFF_MODE``.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 14 14 20 42
+
+   * - mode
+     - ``core_clk``
+     - ``scan_en``
+     - BIST select
+     - use
+   * - ``func``
+     - 1.111 ns
+     - 0
+     - 0
+     - operation
+   * - ``bist``
+     - 1.111 ns
+     - 0
+     - 1
+     - memory BIST at speed
+   * - ``shift``
+     - 10 ns
+     - 1
+     - free
+     - scan shift, both clocks at 10 ns
+
+The BIST select is a register, not a port. It is ``u_bist_ctrl.bist_mode`` in the top, which drives
+``bist_mode`` of every partition and holds the top's fill, invalidate and poll logic in its BIST state.
+The constraints hold it by case analysis on its output pin. The kit's flip-flops put out QN, so the value
+set on that pin is the complement of the select (QN at 1 in ``func``, at 0 in ``bist``). A chip-level
+timing run of ``bist`` must set the same value on that pin. The scan description lists it with the held
+ports of each mode.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge, and the block's tree starts at the pin. The top's tree delivers
+``core_clk`` to each partition's clock pin early by the partition's insertion delay, taken from its timing
+view, so that the registers of both levels share one mean arrival. The flow bounds the skew among the
+top's registers at 30 ps and the offset of the partitions' registers from the top's mean at 40 ps.
+Over both levels the late arrivals lay within 62.1 ps of each other at SS in the flat check of run 11.
+The same figure for the adopted layout comes from the final runs.
+
+Resets
+======
+
+Both resets are synchronous and active low, and both clocks must run during either reset. Neither reset
+needs test control.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - reset
+     - sampled by
+     - path
+     - minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - pin register, a register in the south strip, a register inside each partition. The top's own
+       logic gets a reset delayed by the same three stages
+     - 40 ``core_clk`` cycles (44.4 ns)
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - two stages in ``apb_clk``
+     - 4 ``apb_clk`` cycles (40 ns)
+
+Each reset is also synchronized into the other domain by a two-flop synchronizer (``dpc_sync``), to clear
+that side of the register crossing. The APB side of the crossing is reset by the APB reset or the
+synchronized core reset, and the core side by the core reset or the synchronized APB reset. The
+registers themselves are reset by the core reset only. The minimum lengths and their derivation are in
+the interface specification (section Resets, Minimum lengths).
+
+* If ``core_rst_n`` is first sampled low at the edge that ends cycle r, the whole core is in reset from
+  the edge that ends cycle r+3. From cycle r+4 all readies are low, ``fill_credit`` is 0 and no valid is
+  driven. Transfers accepted in cycles r to r+3 are dropped.
+* If ``core_rst_n`` is first sampled high at the edge that ends cycle s, the readies follow their rules
+  from cycle s+4, so a transfer can be accepted in cycle s+4.
+* A core reset disables all ports and sets all watermarks to 10. No fill credit is sent until software
+  writes ``PORT_EN0`` or ``PORT_EN1``, after which each enabled port receives ``WMARK[p]`` credits in
+  consecutive cycles.
+* An APB access during a core reset waits with ``apb_pready`` low and is carried out on the reset values
+  once the reset, as seen in ``apb_clk``, has ended.
+* An APB reset alone returns the APB interface and the crossing to idle. The registers keep their values
+  and the core runs on.
+
+At power-up we expect both resets to be held low together, with both clocks running, for at least the
+core reset's 44.4 ns, and the ports to be enabled by APB writes afterwards.
+
+APB registers
+=============
+
+Every register is 32 bits wide at a word address, and bits not listed read 0. The registers live in
+``core_clk`` flops behind a request and acknowledge crossing, so an access takes several ``apb_clk``
+cycles. ``apb_pready`` comes within 16 ``apb_clk`` cycles of the setup phase when neither reset
+intervenes, and a write is in force in the core when ``apb_pready`` rises for it.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 16 8 12 52
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``PORT_EN0``
+     - RW
+     - 0
+     - bit p enables port p, p from 0 to 31
+   * - 0x004
+     - ``PORT_EN1``
+     - RW
+     - 0
+     - bit p enables port 32+p
+   * - 0x008
+     - ``BIST_CTRL``
+     - W
+     - none
+     - a write with bit 0 set starts memory BIST. A read returns ``BIST_STATUS``
+   * - 0x00C
+     - ``BIST_STATUS``
+     - R
+     - 0
+     - bit 0 busy, bit 1 done (a run has finished since the core reset), bit 2 fail (the last finished run
+       found an error)
+   * - 0x010
+     - ``BIST_FAIL``
+     - R
+     - 0
+     - bit k set when partition k failed in the last finished run
+   * - 0x100 + 4p
+     - ``WMARK[p]``
+     - RW
+     - 10
+     - bits [3:0] hold the watermark of port p, p from 0 to 63
+
+The following accesses end with ``apb_pslverr`` = 1 and change nothing:
+
+* a write to ``WMARK[p]`` with any of bits [31:4] set, or with a value above 10 in bits [3:0]
+* a write to ``BIST_STATUS`` or ``BIST_FAIL``
+* any access to an unmapped address, which also reads 0
+* a refused BIST start (see below)
+
+Memory BIST
+===========
+
+Each partition runs March C- over both of its register files at once, one operation a cycle over all 128
+addresses, 1,280 cycles in all (the 48 words above slot 79 are tested too). The top starts, holds, checks
+and reports. The sequence is:
+
+#. Write ``BIST_CTRL`` with bit 0 set. The write completes only once the block has decided whether to
+   start.
+#. Hold. ``fill0_ready``, ``fill1_ready`` and ``inv_ready`` go low for 16 cycles, so that accepted fills
+   reach their partitions and issued reads finish. Polls, responses and rollback words go on.
+#. Check. The start is accepted only when no entry is staged or draining in any partition, no fill or
+   rollback word is inside and no invalidate is in flight. Otherwise the write ends with
+   ``apb_pslverr`` = 1 and nothing else changes.
+#. Run. The write ends with ``apb_pslverr`` = 0 and ``BIST_STATUS`` reads busy. Fill and invalidate
+   readies stay low, polls are answered empty and no credit is sent. A second start during a run is
+   refused at once.
+#. End. ``BIST_STATUS`` reads done, with its fail bit and ``BIST_FAIL`` from this run. The readies return
+   and credits resume.
+
+The fill and invalidate readies are back within 1,340 ``core_clk`` cycles of the start of the hold
+(about 1.5 us). Software should poll ``BIST_STATUS`` until bit 1 is set and then read bit 2 and
+``BIST_FAIL``. The result stays until the next run finishes and is cleared by a core reset, which also
+stops a run in progress. The simplest way to get an accepted start is right after a core reset, before
+any port is enabled or any invalidate is sent, since the block is then idle. The register files hold
+zeros after a run, which has no effect because nothing is staged.
+
+What has been run:
+
+* The sign-off's gate-level simulation runs memory BIST on the final netlists, and passed at both levels
+  in runs 11 and 12 on the first-grid layout. The same run on the adopted top layout comes from the final
+  runs.
+* ``make bist-fault`` plants stuck-at-0 and stuck-at-1 cells in the register file models of partitions
+  5, 0 and 7 and checks ``BIST_FAIL``, the held result and its clearing by reset. It runs on the RTL
+  only, in CI, because the hook binds into the macro models, which the sign-off bench cannot reach.
+
+Scan
+====
+
+Scan is full scan with ``SDFHx1`` flops, 34 chains in all. The top stitches the partitions' chains to its
+pins and adds one chain on each clock.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 22 22 14 22 20
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - clock
+     - flops a chain
+     - run
+   * - 4k to 4k+3, partition k
+     - 0 to 31
+     - ``core_clk``
+     - 1,026 (chains 4k and 4k+2) or 1,027 (chains 4k+1 and 4k+3)
+     - run 7
+   * - top's ``core_clk`` chain
+     - 32
+     - ``core_clk``
+     - 11,565
+     - run 8
+   * - top's ``apb_clk`` chain
+     - 33
+     - ``apb_clk``
+     - 86
+     - run 8
+
+* Shift is selected by ``scan_en`` = 1 (active high), with both clocks at 10 ns and all chains shifting
+  on the rising edge. Chain 32 sets the shift time, about 116 us per load at 100 MHz.
+* The clock gates take their test enable from ``scan_en`` and are open during shift.
+* ``SDFHx1`` has only an inverting output, so each flop inverts from scan input to output. A chain
+  therefore inverts end to end when its length is odd, unless the inverters on its path change that. In
+  the trial scan description the chains of 1,027 flops and chain 32 invert and the others do not. ATPG
+  must take each chain's inversion and each cell's polarity from the scan description, not from the
+  length.
+* The 16 register files are not scanned. No chain crosses a clock domain or ends on the first stage of a
+  synchronizer.
+* The top's chains 32 and 33 are stitched again after the clock tree, grouped by clock leaf, which cut the
+  top's hold buffers after the tree from about 7,900 to 2,461 (run 8).
+
+``make handoff`` writes a scan description of each level (``thrasher_dpc.scan.txt`` and
+``dpc_part.scan.txt``) with ``scripts/scan_description.py``. The script traces each chain through the
+final netlist from its scan input to its scan output, through the partitions at the top, and holds the
+result against the stitcher's chain report. It stops on a cell the netlist lacks, a chain that does not
+reach its output, a wrong inversion mark, a scan cell on no chain or shift constraints that leave
+``scan_en`` free. The description gives:
+
+* its source files with their checksums
+* the scan cell (scan input SI, enable SE, clock CLK, inverting output QN) and the active value of
+  ``scan_en``
+* for each mode the held ports and register pins, with the register's state, and the clocks and periods
+* each clock gate and whether ``scan_en`` opens it
+* the macros and any registers left unscanned
+* for each chain its pins, clock, edge, length, inversion, buffer and inverter counts and the partition
+  chain it passes through, then every cell in shift order with its polarity
+
+The order in the description is the netlist's. The chain report that the script reads for the top is the
+one written at placement, before chains 32 and 33 were stitched again after the clock tree. In the trial
+hand-off it held the same cells in another order (11,284 and 41 positions differ), so ATPG must take the
+order from the description.
+
+``make scan-check`` simulates a shift through all chains of the final netlists. It gave SCAN PASS on the
+partition's 4 chains and the top's 34 in run 12, on the first-grid layout. The same check on the adopted
+layout comes from the final runs.
+
+Power
+=====
+
+Bumps
+-----
+
+The block takes VDD and VSS bumps at 50 um pitch for each rail, 16 um pads, 32 of each and 64 in all. The
+supply is 0.7 V.
+
+.. list-table:: Bump arrays
+   :header-rows: 1
+   :widths: 10 22 22 46
+
+   * - net
+     - columns (x, um)
+     - first row (y, um)
+     - rows
+   * - VDD
+     - 10, 60, 110
+     - 12.5
+     - every 50 um, 11 rows at x = 10 and 60, 10 at x = 110
+   * - VSS
+     - 15, 65, 115
+     - 37.5
+     - every 50 um, 11 rows at x = 15 and 65, 10 at x = 115
+
+The VSS array is offset from the VDD array by 5 um in x and 25 um in y. This puts one column of each net
+(x = 10 and 15 um) over the west strip, which draws most of the top's power outside the partitions
+(run 15). The top row of the east columns is left out, so that no pad lies over the fuse-bank keep-out.
+The bumps land on the M9 straps of their net, and the feed points used for IR lie along the strap under
+each pad every 2 um.
+
+Grid
+----
+
+.. list-table:: Supply grid
+   :header-rows: 1
+   :widths: 12 16 14 18 40
+
+   * - level
+     - layer
+     - width
+     - pitch, each net
+     - notes
+   * - partition
+     - M1, M2 rails
+     - 0.018 um
+     - each row
+     -
+   * - partition
+     - M5 vertical
+     - 0.12 um
+     - 5.4 um
+     - with an M5 grid every 2.16 um over each register file
+   * - partition
+     - M6 horizontal
+     - 0.288 um
+     - 5.4 um
+     - the partition's supply pins
+   * - top
+     - M1, M2 rails
+     - 0.018 um
+     - each row
+     - strips and channels
+   * - top
+     - M5 vertical
+     - 0.12 um
+     - 2.7 um
+     - strips only, so that no cell is more than 1.35 um of rail from a strap of its net (run 16)
+   * - top
+     - M8 horizontal
+     - 0.96 um
+     - once a net per partition pitch
+     - in the gaps between the partition's M6 pins, VDD and VSS in turn, laid out from each partition's
+       origin. Two local VSS straps in each pitch over the strips by the channels (run 15). Gaps between
+       the strips' and the partitions' straps are bridged on M8
+   * - top
+     - M9 vertical
+     - 1.6 um
+     - 10 um
+     - VSS and VDD alternating every 5 um. The bumps land here, and the abstract's supply pins are these
+       straps
+
+Via stacks from M9 land on the partitions' M6 pins where the straps cross them. Because the M8 pattern
+repeats once per partition pitch (62.64 um), each copy sees the same 231 landing points (110 VDD,
+121 VSS), which the stack check of the top flow compares over all eight copies (run 8). The M8 straps
+are narrower than 1 um because wider M8 needs 1 um of space beside it, more than the gaps between the
+pins leave.
+Signal routing uses M1 to M6 in the partition and M1 to M7 at the top, so M8 and M9 hold supply only.
+
+Power figures
+-------------
+
+All power figures rest on the register files' typical-only model, with each register file counted at
+1.5 mW and its Liberty power zeroed, so all of them are estimates. The virus is the bench run
+``+test=virus`` at the typical corner in ``func``.
+
+.. list-table:: Power at virus activity
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - figure
+     - value
+     - source
+   * - partition, register files included
+     - 7.511 mW
+     - sign-off power, run 14
+   * - each copy as counted in the top's IR
+     - 7.51 mW
+     - top sign-off configuration, from run 14 (runs 15 to 17)
+   * - top, west strip between 240 and 280 um
+     - 6.09 mW, 4.39 mW, 3.19 mW
+     - runs 15, 16 and 17
+   * - top's own cells, first grid
+     - 15.53 mW
+     - sign-off power, run 11
+   * - whole block, virus against sustained, first grid
+     - 79.35 mW against 71.31 mW (1.11)
+     - ``make power-compare``, run 11
+
+The top's own power and the whole block's power on the adopted layout come from the final runs.
+
+IR drop
+-------
+
+The specification's target is 3% static drop on each rail at 1.25 times the virus power. Static drop is
+linear in current, so this is 2.4% (16.8 mV) at virus power, and the drops of the two levels add. We share
+it as follows.
+
+.. list-table:: IR split at virus power
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - level
+     - limit
+     - path
+   * - partition
+     - 1.0% (7.0 mV)
+     - from the via-stack landing points on its M6 pins to every cell and register file
+   * - top
+     - 1.4% (9.8 mV)
+     - from the bumps through M9, M8 and the stacks to the landing points, and the top's own cells
+
+The partition's IR run is fed only at the landing points of the top's stacks, so the drop along M6
+between stacks is counted in the partition's share.
+
+.. list-table:: IR results at virus power
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - level and layout
+     - VDD
+     - VSS
+     - run and how judged
+   * - partition
+     - 0.714% (5.0 mV)
+     - 0.577% (4.04 mV)
+     - run 14, whole sign-off, passes. Worst at the register files' clock buffers
+   * - top, first grid
+     - 1.29%
+     - 2.16% (fails)
+     - run 11, whole sign-off. The copies drew no current from the top's grid
+   * - top, run 15
+     - 1.77% (fails)
+     - 1.36%
+     - IR check alone on a scratch configuration
+   * - top, run 16
+     - 1.15%
+     - 1.05%
+     - IR check alone on a scratch configuration
+   * - top, run 17 (adopted)
+     - 1.15%
+     - 1.05%
+     - IR check alone on a scratch configuration
+
+From run 15 on the top counts each copy at 7.51 mW, and from run 16 the worst top drop lies at the copies'
+own supply nodes, where that current is drawn. The worst top cell in run 17 drops 4.57 mV on VDD and
+4.19 mV on VSS. The run records (Runs, section Top IR: cause, and three attempts) give the cause of the
+run 11 miss and each change. Adding the worst figures of both levels, which need not fall in one copy,
+gives at most 1.86% on VDD and 1.63% on VSS at virus power (runs 14 and 17), against 2.4%. This is a bound
+built from a scratch IR run at the top, not a sign-off result.
+
+The end-to-end drop in each copy is the top's drop at that copy plus the partition's worst drop, per rail,
+at virus power and at 1.25 times, and ``make ir-copies`` prints it as a table.
+
+.. note::
+
+   With the final top sign-off (run 19) and the partition's (run 14), ``make ir-copies`` gives every
+   copy and rail within 3%: the worst row is ``u_part7`` VDD, 13.06 mV (1.865%) at virus power and
+   2.331% at 1.25 times, and the best ``u_part7`` VSS at 1.919% at 1.25 times.
+
+Floorplan
+=========
+
+The block is a rectangle of 155.52 x 570.24 um. The partitions stand in one column, all in R0, with
+their west edges toward the scheduler and their east edges toward the mesh stop. Fill, invalidate,
+credit and rollback traffic runs vertically in a west strip, and poll and response traffic in an east
+strip, because M8 over the partitions carries supply.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - item
+     - size
+     - contents
+   * - die
+     - 155.52 x 570.24 um
+     - 25.92 + 113.184 + 16.416 wide, 21.6 + 7 x 62.64 + 57.24 + 52.92 high
+   * - partition
+     - 113.184 x 57.24 um
+     - eight copies at a pitch of 62.64 um
+   * - channel
+     - 5.4 um
+     - between copies, against the specification's 10 um
+   * - west strip
+     - 25.92 um
+     - fill distribution, invalidate, rollback merge, credits, scheduler pins
+   * - east strip
+     - 16.416 um
+     - poll router, response merge, mesh-stop pins
+   * - south strip
+     - 21.6 um
+     - APB, register file, BIST control, reset pipeline, clock, reset and scan pins
+   * - north band
+     - 52.92 um
+     - the fuse-bank keep-out, with top logic and repeaters west of it
+
+.. list-table:: Partition placement (lower left corner)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - instance
+     - x, um
+     - y, um
+     - ports
+   * - ``u_part0``
+     - 25.92
+     - 21.6
+     - 0 to 7
+   * - ``u_part1``
+     - 25.92
+     - 84.24
+     - 8 to 15
+   * - ``u_part2``
+     - 25.92
+     - 146.88
+     - 16 to 23
+   * - ``u_part3``
+     - 25.92
+     - 209.52
+     - 24 to 31
+   * - ``u_part4``
+     - 25.92
+     - 272.16
+     - 32 to 39
+   * - ``u_part5``
+     - 25.92
+     - 334.8
+     - 40 to 47
+   * - ``u_part6``
+     - 25.92
+     - 397.44
+     - 48 to 55
+   * - ``u_part7``
+     - 25.92
+     - 460.08
+     - 56 to 63
+
+The fuse bank takes a keep-out 50 um square at the northeast corner, from (105.52, 520.24) to
+(155.52, 570.24) um. It holds no cells, no routing on M1 to M7 and no bumps, because the fuse bank has its
+own supply. The keep-out starts 2.92 um above ``u_part7``, and both strips end at the north band, so the
+east strip does not enter it. The keep-out blocks M1 to M7 only, and the top's M8 and M9 supply straps
+pass over it. The floorplan check (``make top-floorplan-check``) holds the channels, keep-out, pin sides,
+partition column, layers and SLVT share, and passed on run 11. Its result on the adopted layout comes
+from the final runs.
+
+Timing exceptions
+=================
+
+The constraints contain no multicycle path and no false path inside one clock. The only exceptions are
+on the register crossing between the two asynchronous clocks, at the top.
+
+.. list-table:: Exceptions in the top's constraints
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - exception
+     - reason
+     - proof
+   * - ``set_max_delay 1000`` with ``-ignore_clock_latency``, ``apb_clk`` to ``core_clk`` and
+       ``core_clk`` to ``apb_clk``
+     - The clocks are asynchronous. Request, acknowledge and both resets cross through two-flop
+       synchronizers, and the address, write data, read data and error are held by their sending side
+       while the handshake runs. The bound keeps each crossing path under one ``core_clk`` period.
+     - Each side samples a held word only after a flag that crossed two synchronizer stages, at least
+       two ``core_clk`` periods after the word was loaded, so one period leaves at least a full period
+       of margin. The sign-off's crossing check passes on the declared crossings (run 11), and
+       ``+test=reset`` applies each reset in each cycle of a crossing.
+   * - ``set_false_path -hold`` on the same two clock pairs
+     - Hold has no meaning between unrelated edges. The max delay stays in force.
+     - Between asynchronous clocks, and no path inside one clock is cut.
+
+Case analysis selects the modes (see Clocks and modes) and is not an exception. The partition's
+constraints have one clock and no exception.
+
+The layout flow alone frees ``scan_en`` and the BIST select register from their case analysis and cuts
+setup from them, so that hold on the shift and BIST paths is repaired together with the functional
+paths. Both are static in every mode, and ``scan_en``'s input delay on ``apb_clk`` would otherwise count
+as a crossing into all ``core_clk`` registers. The sign-off times each mode with the values held, so this
+cut does not reach a sign-off result, and the top's timing views restore ``scan_en``'s setup.
+
+Timing results
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - run
+   * - partition, whole sign-off, every mode
+     - +15.6 ps
+     - +9.1 ps
+     - run 14, SIGNOFF PASS
+   * - top, the flow's reports, ``func`` only, adopted grid
+     - +27.5 ps
+     - +7.3 ps
+     - run 17
+   * - top, sign-off timing in every mode, adopted grid
+     - not recorded
+     - not recorded
+     - run 18, figures from the final runs
+   * - flat check over both levels, adopted grid, before the ECO
+     - not recorded
+     - 11 inputs under 5 ps, worst -3.6 ps
+     - run 18 (``make flat-timing``)
+   * - top, whole sign-off, first grid
+     - +55.9 ps
+     - +12.1 ps
+     - run 11
+   * - flat check, first grid
+     - +56.5 ps
+     - +9.7 ps
+     - run 11
+
+Hold at FF stays under the 10 ps margin that we wanted to keep, in the partition and in the adopted top.
+No limit is missed by it. Each slack on a path to or from a register file rests on its typical-only view
+and is an estimate.
+
+Hand-off
+========
+
+``make handoff`` copies the hand-off of both levels into ``build/handoff`` and writes
+``build/handoff/MANIFEST.txt``. The layout's and the sign-off's files are inputs to it and not targets, so
+it does not start the layout flow or the sign-off, and a missing file stops it. It first runs its self-test
+of twelve bad inputs (``make handoff-self-test``, also in CI) and writes the top's abstract and timing
+views, one session each.
+
+.. list-table:: Hand-off files, for each level (``thrasher_dpc/`` and ``dpc_part/``)
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - use
+   * - ``NAME.gds``
+     - layout for the chip's GDS merge. The top's contains the partition layout. The register files have
+       no layout in the kit and stay empty cells
+   * - ``NAME.v``
+     - final netlist, for chip timing, gate-level simulation and LVS
+   * - ``NAME.lef``
+     - abstract for chip placement and routing. Each layer in use is blocked over the whole block. The
+       supply pins are the M9 straps at the top and the M6 straps in the partition, with the blockage cut
+       back round them
+   * - ``NAME_SS.lib``, ``NAME_FF.lib``
+     - timing views at SS and FF for block-level chip timing, ``func`` only (see Known weaknesses)
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the sign-off's parasitics, for flat chip timing with the netlist
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``, ``NAME.bist.sdc``
+     - the sign-off's written constraints of each mode at SS, with the port budgets as numbers
+   * - ``NAME.scan.txt``
+     - scan description for ATPG (see Scan)
+   * - ``thrasher_dpc.bumps.txt``
+     - net, position and pad size of each bump
+   * - ``NAME.sources.toml``
+     - IR feed points: the bumps on M9 at the top, and the via-stack landing points on the M6 pins in the
+       partition
+   * - ``MANIFEST.txt``
+     - one manifest for both levels
+
+The manifest records the commit of the tree and any uncommitted change, the verdict and time of each
+level's sign-off run, and for each file its size, SHA-256 and the run that made it. It also summarizes
+each view (outline, pin count, supply pins, number of arcs and range of clock to output). It stops on a
+file that differs from the one its sign-off read, an abstract without supply pins, a fast view that is
+not faster than the slow one and a feed point under no bump.
+
+``make handoff`` has not been run on the adopted layout. A trial hand-off was made on an earlier tree
+with uncommitted changes, against a top sign-off whose verdict was FAIL, and its figures are not quoted
+here except where these notes say so. The hand-off itself is made after the final runs.
+
+Open items
+==========
+
+Pending rows
+------------
+
+``signoff/pending`` lists the misses of the sign-off. Rows marked ``tool:`` are faults of the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - row
+     - state
+   * - ``thrasher_dpc:lvs``
+     - ``tool:`` The wells item counts the 1,872 n-wells inside the eight copies (234 a copy) as reaching
+       no tap, because it does not see the taps inside a hardened block's GDS. The partition's LVS
+       passes wells on that GDS, and ``make part-wells`` stands in.
+
+Rows for levels and ir were taken out after run 18, where both checks passed.
+
+Known weaknesses
+----------------
+
+**Virus activity.** The power and IR figures rest on the activity of the bench run ``+test=virus``
+(``make bench``), which is weaker than the specification's virus in some respects. In its 1,000-cycle
+activity window:
+
+* Polls are accepted 0.992 a cycle on each lane, not 1.0, because rollback reads take the read port in
+  cycles that the router keeps free of polls.
+* Invalidates are accepted 0.06 a cycle, about one every 16 cycles, because ``inv_ready`` stays low for
+  12 cycles after each acceptance, and longer when words roll back.
+* Only 37 of the 60 invalidates matched staged entries at acceptance. The block holds about 50 of its 640
+  entries on average, because the rotating polls drain ports as fast as fills arrive. The invalidate
+  search and the rollback path therefore see less work than a block held full would give them.
+* Each partition sees about 0.25 fills and 0.25 polls a cycle, the two lanes' share of eight partitions.
+
+The fill lanes carry a fill every cycle with data toggling at 0.984. A virus that keeps the ports fuller
+has not been written or run.
+
+**Register file model.** The register files have a typical view only. All slacks on paths to or from
+them and all power figures are estimates. Their timing carries a 10% derate, and each counts at 1.5 mW.
+
+**Timing views.** The top's and the partition's Liberty views are written from the ``func`` constraints,
+so they cover functional mode only. ``shift`` and ``bist`` must be timed with the netlist, parasitics and
+the constraints of each mode. The views' clock-to-output arcs run from the clock pin and include the
+block's clock-tree delay, and the views also carry the tree as minimum and maximum clock-tree paths. They
+are not referenced as the specification's budgets are (to the registers' mean arrival), and a chip flow
+that also applies the tree as clock latency will count it twice.
+
+**Views and the ECO.** ``scripts/handoff.mk`` writes the top's abstract and timing views from the routed
+database before the ECO stage, while the netlist, GDS and parasitics come from the final database. The
+views therefore lack the 11 ECO delay cells. We have not measured how far this moves the views' hold arcs
+on the poll inputs.
+
+**Hold ECO.** The top's ECO stage (``flow/thrasher_dpc/eco.tcl``, ``make top-eco``) inserts one
+``HB2xp67_ASAP7_75t_L`` delay cell at each of 11 poll-port register inputs in ``u_poll_router`` that the
+flat check of run 18 held under 5 ps at FF. Six of them were negative, the worst -3.6 ps at
+``pin_port[8]``. The stage routes incrementally on the routed database and stops on any router marker.
+Its list is ``flow/thrasher_dpc/eco_hold_pins.txt``, written by ``make eco-hold-list``. The figures after
+the ECO come from the final runs.
+
+**Flat port reference.** The flat check (``make flat-timing``) links both levels' final netlists with each
+copy's own parasitics. It takes the port budgets from the mean clock arrival over both levels' registers,
+which lies earlier than the mean of the top's own registers that the top's sign-off uses. Input hold paths
+that meet in the top's sign-off can therefore miss in the flat check, which is where the ECO list came
+from. Neither reference is the chip's, and the chip's timing decides.
+
+**Not run or not checked.** The following has not been done on the adopted top layout, and its results
+come from the final runs:
+
+* the top's whole sign-off (run 19), and with it the per-copy IR table, the clearing of the pending rows,
+  BIST in the gate-level simulation and the floorplan check
+* the top's sign-off timing figures in every mode (run 18)
+* ``make scan-check``, ``make reset-check`` and the flat check after the ECO
+* the top's own power and the whole block's power
+* ``make handoff``
+
+We have also not made a virus IR run after local straps over the tag arrays, the register file edges and
+the fuse-bank corner. In the trial hand-off the three SPEF files of each level are identical, and we have
+not checked whether the sign-off extracts each corner separately.
