@@ -707,6 +707,11 @@ worst register-to-register path, ``u_tags.g_slot[26].state[0]`` to ``u_sram_lo``
 +72.1 ps in its own sign-off and +56.5 ps in the flat check (``u_part0``), which times it through the
 top's clock tree on the flow's parasitics (the flat table's section on partition endpoints).
 
+After the two sign-offs, run 20's own checks gave SCAN PASS on the partition's 4 chains and the top's 34,
+RESET PASS at both levels, BENCH PASS on the stuck-cell BIST run, virus against sustained power of 78.35
+against 70.86 mW (1.11, as in run 18), the floorplan check and the wells check PASS, and the per-copy IR
+table below.
+
 The end-to-end drop of every copy (``make ir-copies``, runs 14 and 19) is at most 1.865% at virus power
 and 2.331% at 1.25 times (``u_part7`` VDD), against 3%. Each row adds the top's drop at the copy's supply
 node to the partition's own worst drop. Not run: the sign-off timing in every mode on runs 15 to 17, and a
