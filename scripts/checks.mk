@@ -7,9 +7,9 @@ CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check part-wells
+.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check
 
-own-checks: flat-timing flat-timing-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check part-wells
+own-checks: flat-timing flat-timing-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
@@ -120,25 +120,3 @@ PART_FLOORPLAN_DEF ?= $(DPC_PART_DIR)/final.def
 top-floorplan-check: scripts/check_top_floorplan.py
 	$(PYTHON) scripts/check_top_floorplan.py --self-test --top-def $(TOP_FLOORPLAN_DEFS) \
 	    --part-def $(PART_FLOORPLAN_DEF) --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_DIR)/reports/bumps.txt
-
-# PARTITION WELLS AT THE TOP
-# The top's wells item counts every n-well inside the partitions as untapped, since it does not see the partitions'
-# own taps. This stands in: the partition's own run passed wells on the same GDS, each copy in the top's GDS is that
-# layout, and the top's count is exactly the copies' n-wells. A partition, and a top, with one more n-well in the
-# partition must each fail.
-WELLS_DIR = $(CHECKS_DIR)/part_wells
-WELLS_ARGS = --top-gds $(TOP_DIR)/final.gds --part dpc_part --top-report $(BUILD)/signoff/thrasher_dpc/report.json \
-	--part-report $(BUILD)/signoff/dpc_part/report.json
-
-part-wells: scripts/check_part_wells.py scripts/gds_extra_well.py
-	@mkdir -p $(WELLS_DIR)
-	$(PYTHON) scripts/gds_extra_well.py $(DPC_PART_DIR)/final.gds $(WELLS_DIR)/bad.gds
-	! $(PYTHON) scripts/check_part_wells.py $(WELLS_ARGS) --part-gds $(WELLS_DIR)/bad.gds > $(WELLS_DIR)/bad.log 2>&1
-	grep -q "was not run on" $(WELLS_DIR)/bad.log
-	$(PYTHON) scripts/gds_extra_well.py $(TOP_DIR)/final.gds $(WELLS_DIR)/bad_top.gds dpc_part
-	! $(PYTHON) scripts/check_part_wells.py $(WELLS_ARGS) --top-gds $(WELLS_DIR)/bad_top.gds \
-	    --part-gds $(DPC_PART_DIR)/final.gds > $(WELLS_DIR)/bad_top.log 2>&1
-	grep -q "differs from" $(WELLS_DIR)/bad_top.log
-	rm -f $(WELLS_DIR)/bad.gds $(WELLS_DIR)/bad_top.gds
-	$(PYTHON) scripts/check_part_wells.py $(WELLS_ARGS) --part-gds $(DPC_PART_DIR)/final.gds > $(WELLS_DIR)/result.txt; \
-	    status=$$?; cat $(WELLS_DIR)/result.txt; exit $$status

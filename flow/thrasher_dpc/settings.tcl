@@ -40,7 +40,10 @@ set keepout_size 50.0              ;# fuse bank at the northeast corner
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # TAPS
-set tap_master TAPCELL_ASAP7_75t_L
+# One tap master at both levels, the partition's (flow/dpc_part/settings.tcl): the two masters draw the same
+# n-well, tap and rails and differ only in the threshold implant, and with one master the top's database names
+# the master of the taps inside the hardened copies too (the top's lvs wells item, runs/README.rst).
+set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
