@@ -7,9 +7,10 @@ CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare ir-copies top-floorplan-check
+.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test ir-copies \
+	top-floorplan-check
 
-own-checks: flat-timing flat-timing-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check
+own-checks: flat-timing flat-timing-self-test power-activity-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
@@ -70,29 +71,53 @@ flat-timing-self-test: $(REGISTER_FILE_LIB)
 	@echo "flat timing self-test: all four bad inputs failed"
 
 # VIRUS AGAINST SUSTAINED POWER
-# The bench's two runs in the simulator on the RTL, recorded as SAIF by a harness of its own. Register names survive
-# synthesis, so each register and register file output of the flat netlist takes its RTL signal's activity, and the
-# typical-corner report_power propagates it through the logic. The register files' timing view has no power: each
-# counts at the specification's 1.5 mW.
-POWER_DIR = $(CHECKS_DIR)/power
+# The bench's two runs in the simulator on the RTL, under a harness of its own: each run once whole for its verdict and
+# window (the FIGURE lines <run>_window_from_ns and _to_ns), then again recording SAIF over the window alone.
+# Register names survive synthesis, so each register and register file output of the flat netlist takes its RTL
+# signal's activity, and the typical-corner report_power propagates it through the logic. The register files' timing
+# view has no power: each counts at the specification's 1.5 mW. POWER_ARGS_virus (or _sustained) adds plusargs, for
+# a mix of the virus other than the bench's (the plan, Power virus).
+POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUNS = virus sustained
 POWER_MACRO_MW ?= 1.5
 POWER_MIN_MATCHED ?= 0.95
 VERILATOR ?= verilator
 BENCH_FILES = $(TOP_RTL) $(sort $(wildcard rtl/models/*.sv)) tb/dpc_model.sv tb/dpc_tb.sv
-POWER_BENCH = $(POWER_DIR)/obj/trace_bench
+POWER_BENCH ?= $(POWER_DIR)/obj/trace_bench
 
 $(POWER_BENCH): $(BENCH_FILES) scripts/power_trace.sv
 	@mkdir -p $(POWER_DIR)
 	$(CHECKS_TASKSET) $(VERILATOR) --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j 4 --Mdir $(POWER_DIR)/obj --top-module power_trace -o trace_bench \
+	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j 4 --Mdir $(dir $(POWER_BENCH)) --top-module power_trace -o trace_bench \
 	    $(BENCH_FILES) scripts/power_trace.sv > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; exit 1; }
 
+window_figure = $$(sed -n 's/^FIGURE $(1)_window_$(2)_ns //p' $(POWER_DIR)/$(1).sim.log)
+
 $(POWER_DIR)/%.activity: $(POWER_BENCH) scripts/power_compare.py
-	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 +activity=$(POWER_DIR)/$*.saif > $(POWER_DIR)/$*.sim.log 2>&1 \
+	@mkdir -p $(POWER_DIR)
+	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 $(POWER_ARGS_$*) > $(POWER_DIR)/$*.sim.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/$*.sim.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_DIR)/$*.sim.log
-	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@
+	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 $(POWER_ARGS_$*) +activity=$(POWER_DIR)/$*.saif \
+	    > $(POWER_DIR)/$*.window.log 2>&1 || { tail -20 $(POWER_DIR)/$*.window.log; exit 1; }
+	grep -q "^activity recorded to" $(POWER_DIR)/$*.window.log
+	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@ \
+	    --from-ns "$(call window_figure,$*,from)" --to-ns "$(call window_figure,$*,to)"
+
+# The window's check fails on a recording that ends before the window's close and on a signal high for longer
+# than the window (the opening placed too late), and passes on the good window.
+POWER_CASE = tests/cases/power/window.saif
+power-activity-self-test: scripts/power_compare.py $(POWER_CASE)
+	@mkdir -p $(POWER_DIR)/self_test
+	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_CASE) --from-ns 1111.0 --to-ns 1122.11 \
+	    --out $(POWER_DIR)/self_test/good.activity
+	! $(PYTHON) scripts/power_compare.py activity --saif $(POWER_CASE) --from-ns 1111.0 --to-ns 1200.0 \
+	    --out $(POWER_DIR)/self_test/late_close.activity > $(POWER_DIR)/self_test/late_close.log 2>&1
+	grep -q "not at the window's close" $(POWER_DIR)/self_test/late_close.log
+	! $(PYTHON) scripts/power_compare.py activity --saif $(POWER_CASE) --from-ns 1115.0 --to-ns 1122.11 \
+	    --out $(POWER_DIR)/self_test/late_open.activity > $(POWER_DIR)/self_test/late_open.log 2>&1
+	grep -q "longer than the window" $(POWER_DIR)/self_test/late_open.log
+	@echo "power activity self-test: the good window passed, both bad ones failed"
 
 POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) POWER_OUT=$(POWER_DIR) POWER_RUNS="$(POWER_RUNS)" \
 	POWER_PART_INSTANCES="$(PART_INSTANCES)" POWER_MACRO_MW=$(POWER_MACRO_MW) POWER_MIN_MATCHED=$(POWER_MIN_MATCHED) \

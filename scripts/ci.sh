@@ -39,6 +39,7 @@ signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mut
 step bist_fault make bist-fault
 step bist_fault_self_test make bist-fault-self-test
 step ir_scripts_self_test make ir-scripts-self-test
+step power_activity_self_test make power-activity-self-test
 step handoff_self_test make handoff-self-test
 
 # PARTITION THROUGH PLACEMENT

@@ -16,7 +16,16 @@ def activity(args):
     timescale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
     if not duration or not timescale or timescale.group(2) != "ps":
         sys.exit(f"{args.saif}: no DURATION or a TIMESCALE other than ps")
-    cycles = float(duration.group(1)) * int(timescale.group(1)) / args.period_ps
+    # The recording starts at the window's opening and the run ends at its close, so the SAIF's duration must end
+    # at the window's close within a cycle, and toggles and high times count from the opening.
+    end_ps = float(duration.group(1)) * int(timescale.group(1))
+    if abs(end_ps - args.to_ns * 1000.0) > args.period_ps:
+        sys.exit(f"{args.saif}: the recording ends at {end_ps / 1000.0:.3f} ns, not at the window's close "
+                 f"({args.to_ns:.3f} ns)")
+    if args.to_ns <= args.from_ns:
+        sys.exit(f"{args.saif}: the window {args.from_ns} to {args.to_ns} ns is empty")
+    window_ps = (args.to_ns - args.from_ns) * 1000.0
+    cycles = window_ps / args.period_ps
 
     # Walk the nested lists, keeping the instance path and collecting each net's T0, T1 and TC.
     scope = []
@@ -72,12 +81,14 @@ def activity(args):
     prefix = args.scope + "."
     written = 0
     with open(args.out, "w") as handle:
-        handle.write(f"# {args.saif}, cycles {cycles:.1f}\n")
+        handle.write(f"# {args.saif}, window {args.from_ns:.3f} to {args.to_ns:.3f} ns, cycles {cycles:.1f}\n")
         for name, values in rows:
             if not name.startswith(prefix):
                 continue
-            total = values.get("T0", 0) + values.get("T1", 0) + values.get("TX", 0) + values.get("TZ", 0)
-            duty = values.get("T1", 0) / total if total else 0.0
+            high_ps = values.get("T1", 0) * int(timescale.group(1))
+            if high_ps > window_ps + args.period_ps:
+                sys.exit(f"{args.saif}: {name} is high for {high_ps / 1000.0:.3f} ns, longer than the window")
+            duty = min(high_ps / window_ps, 1.0)
             handle.write(f"{name[len(prefix):]}\t{values.get('TC', 0):.0f}\t{duty:.4f}\n")
             written += 1
     if written == 0:
@@ -130,6 +141,8 @@ activity_parser = sub.add_parser("activity")
 activity_parser.add_argument("--saif", required=True)
 activity_parser.add_argument("--scope", default="power_trace.bench.dut")
 activity_parser.add_argument("--period-ps", type=float, default=1111.0)
+activity_parser.add_argument("--from-ns", type=float, required=True, help="the window's opening, from the bench")
+activity_parser.add_argument("--to-ns", type=float, required=True, help="the window's close, from the bench")
 activity_parser.add_argument("--out", required=True)
 compare_parser = sub.add_parser("compare")
 compare_parser.add_argument("--virus", required=True)

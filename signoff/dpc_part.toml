@@ -11,6 +11,14 @@ name = "fakeregfile_128x64"
 lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# POWER
+# The virus's power is taken over the bench's activity window (the plan, Power virus): the block staged full, two
+# fills and two polls a cycle and back-to-back invalidates. Before the window the block is being staged, after it it
+# is drained, and neither is the worst case.
+[power]
+from_ns = "virus_window_from_ns"
+to_ns = "virus_window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/dpc_part.sdc"]

@@ -23,6 +23,8 @@ lib = { slow = "build/dpc_part/views/dpc_part_SS.lib", typical = "build/dpc_part
 # current that passes through its grid to the copies' via stacks.
 [power]
 macro_mw = { dpc_part = 7.51 }
+from_ns = "virus_window_from_ns"
+to_ns = "virus_window_to_ns"
 
 [[mode]]
 name = "func"

@@ -9,6 +9,8 @@ module dpc_tb;
   localparam int VISIBLE   = 3;
   localparam int DRAIN     = 4;
   localparam int FAST      = 2;
+  localparam int SPREAD    = 5;               // fill mode of the virus: every flow staged in every partition
+  localparam int ROUND     = 5;               // invalidate mode of the virus: its flows in turn
   localparam int IMMEDIATE = 0;
   localparam int HOLD      = 2;
 
@@ -23,10 +25,20 @@ module dpc_tb;
   localparam logic [PORTS-1:0] ALL_PORTS = '1;
 
   // ACTIVITY WINDOW
-  // The virus and sustained runs count port activity over the same window, which starts once the last
-  // generator has run for ACTIVITY_SETTLE cycles.
+  // The sustained run counts port activity over a window that starts once the last generator has run for
+  // ACTIVITY_SETTLE cycles; the virus has a window of its own (below).
   localparam int ACTIVITY_SETTLE = 150;
   localparam int ACTIVITY_WINDOW = 1000;
+
+  // POWER VIRUS MIX
+  // The virus stages every port full from VIRUS_FLOWS flows, each with entries at every port, then runs
+  // fills, polls and back-to-back invalidates of those flows in turn. An invalidate then matches about the
+  // staged entries over VIRUS_FLOWS. The window opens VIRUS_SETTLE cycles after polls and invalidates start
+  // and lasts VIRUS_WINDOW cycles. The mix is argued in the plan (Power virus), where 4 flows drew the most
+  // power of the mixes tried; +virus_flows=N, +virus_settle=N and +virus_window=N try another.
+  localparam int VIRUS_FLOWS  = 4;
+  localparam int VIRUS_SETTLE = 24;
+  localparam int VIRUS_WINDOW = 600;
 
   // CLOCKS, RESETS AND DUT PORTS
   logic                 core_clk;
@@ -193,6 +205,9 @@ module dpc_tb;
   int            fill_rotor;
   int            poll_rotor [2];
   int            rb_manual;
+  int            virus_flows;
+  int            virus_turn;                  // flow of the virus's next invalidate
+  int            virus_port_fills [PORTS];
 
   int            fill_accept_cycle [2];
   int            inv_accept_cycle;
@@ -229,6 +244,9 @@ module dpc_tb;
   int            empty_responses;
   int            part0_polls;                 // ports 0 to 7 (u_part0)
   int            part0_fills;
+  int            full_responses [2];
+  longint        staged_sum;
+  longint        matched_sum;
 
   // deep occupancy rounds
   int            deep_rank [FLOWS - DEEP_FLOW][PORTS];
@@ -405,6 +423,26 @@ module dpc_tb;
     return no_fill();
   endfunction
 
+  // The virus: the k-th fill of port p belongs to flow (k + p) modulo the virus's flows.
+  function automatic fill_item_t fill_spread(int lane);
+    int other;
+    other = (lane == 1 && fill_cur[0].valid) ? partition_of(fill_cur[0].port) : -1;
+    for (int n = 0; n < PORTS; n++) begin
+      int port;
+      int f;
+      port = rotation_port(fill_rotor);
+      fill_rotor = (fill_rotor + 1) % PORTS;
+      if (fill_mask[port] && model.available(port) > 0 && partition_of(port) != other) begin
+        f = (virus_port_fills[port] + port) % virus_flows;
+        if (model.flow_can_fill(f)) begin
+          virus_port_fills[port]++;
+          return model.new_fill(port, f, lane);
+        end
+      end
+    end
+    return no_fill();
+  endfunction
+
   function automatic fill_item_t fill_random(int lane);
     int start;
     if (!model.rng.chance(fill_percent))
@@ -456,6 +494,7 @@ module dpc_tb;
     case (fill_mode)
       RANDOM: return fill_random(lane);
       ROTATE: return fill_rotate(lane);
+      SPREAD: return fill_spread(lane);
       default: return no_fill();
     endcase
   endfunction
@@ -568,6 +607,17 @@ module dpc_tb;
 
   function automatic inv_item_t inv_generate();
     int start;
+    if (inv_mode == ROUND) begin
+      for (int n = 0; n < virus_flows; n++) begin
+        int f;
+        f = (virus_turn + n) % virus_flows;
+        if (model.flow_live[f] > 0) begin
+          virus_turn = (f + 1) % virus_flows;
+          return make_inv(f, model.rng.below(1 << PRIO_W));
+        end
+      end
+      return no_inv();
+    end
     if (inv_mode == RANDOM && !model.rng.chance(inv_percent))
       return no_inv();
     start = model.rng.below(GENERAL_FLOWS);
@@ -836,12 +886,15 @@ module dpc_tb;
     empty_responses = 0;
     part0_polls = 0;
     part0_fills = 0;
+    staged_sum = 0;
+    matched_sum = 0;
     for (int lane = 0; lane < 2; lane++) begin
       poll_valid_cycles[lane] = 0;
       poll_transfers[lane] = 0;
       fill_valid_cycles[lane] = 0;
       fill_transfers[lane] = 0;
       fill_toggled_bits[lane] = 0;
+      full_responses[lane] = 0;
     end
   endtask
 
@@ -878,6 +931,11 @@ module dpc_tb;
       end
       inv_valid_cycles += int'(inv_valid === 1'b1);
       inv_transfers += int'(inv_valid === 1'b1 && inv_ready === 1'b1);
+      if (inv_valid === 1'b1 && inv_ready === 1'b1)
+        matched_sum += model.invs[model.invs.size() - 1].matched;
+      staged_sum += model.staged_total();
+      full_responses[0] += int'(rsp0_valid === 1'b1 && rsp0_empty === 1'b0);
+      full_responses[1] += int'(rsp1_valid === 1'b1 && rsp1_empty === 1'b0);
       rb_words_seen += int'(rb_valid === 1'b1);
       empty_responses += int'(rsp0_valid === 1'b1 && rsp0_empty === 1'b1);
       empty_responses += int'(rsp1_valid === 1'b1 && rsp1_empty === 1'b1);
@@ -909,13 +967,21 @@ module dpc_tb;
     $display("FIGURE %s_fill1_toggle %0.3f", run, fill_toggle(1));
     $display("FIGURE %s_part0_poll_per_cycle %0.3f", run, per_cycle(part0_polls));
     $display("FIGURE %s_part0_fill_per_cycle %0.3f", run, per_cycle(part0_fills));
+    $display("FIGURE %s_staged_mean %0.1f", run, per_cycle(staged_sum));
+    $display("FIGURE %s_rsp0_data_per_cycle %0.3f", run, per_cycle(full_responses[0]));
+    $display("FIGURE %s_rsp1_data_per_cycle %0.3f", run, per_cycle(full_responses[1]));
+    $display("FIGURE %s_rb_per_cycle %0.3f", run, per_cycle(rb_words_seen));
+    $display("FIGURE %s_matched_per_inv %0.1f", run, (inv_transfers > 0) ? $itor(matched_sum) / $itor(inv_transfers) : 0.0);
   endtask
 
+  // The window's bounds in ns go out as figures, so that a power report can take the window alone.
   task automatic activity_window(string run, int length);
     activity_clear();
+    $display("FIGURE %s_window_from_ns %0.3f", run, $realtime);
     activity_on = 1;
     cycles(length);
     activity_on = 0;
+    $display("FIGURE %s_window_to_ns %0.3f", run, $realtime);
     activity_figures(run);
   endtask
 
@@ -1534,19 +1600,42 @@ module dpc_tb;
   endtask
 
   // TEST: POWER VIRUS
+  // Every port is staged full from the virus's flows, each of which has entries at every port. Then both fill
+  // lanes carry a fill every cycle with alternating data, both poll lanes poll ports with visible entries every
+  // cycle, and the flows are invalidated in turn, each in the first cycle that inv_ready allows, while every
+  // rollback credit returns at once. Entries leave by polls and rollback faster than two fills a cycle replace
+  // them, so the window is placed right after the start, while the block is full (the plan, Power virus).
   task automatic test_virus();
+    int settle;
+    int window;
+    int guard;
+    if (!$value$plusargs("virus_flows=%d", virus_flows))
+      virus_flows = VIRUS_FLOWS;
+    if (!$value$plusargs("virus_settle=%d", settle))
+      settle = VIRUS_SETTLE;
+    if (!$value$plusargs("virus_window=%d", window))
+      window = VIRUS_WINDOW;
+    expect_true(virus_flows >= 2 && virus_flows <= GENERAL_FLOWS, $sformatf("virus_flows %0d out of range", virus_flows));
+    phase($sformatf("virus: every port staged full from %0d flows", virus_flows));
     enable_all();
     model.virus_data = 1;
     fill_mask = ALL_PORTS;
+    fill_mode = SPREAD;
+    guard = 0;
+    while (model.staged_total() < PORTS * ENTRIES && !finished && guard < 2000) begin
+      step();
+      guard++;
+    end
+    expect_true(model.staged_total() == PORTS * ENTRIES,
+                $sformatf("virus staged %0d of %0d entries", model.staged_total(), PORTS * ENTRIES));
+    phase("virus: fills, polls and invalidates together");
     poll_mask[0] = ALL_PORTS;
     poll_mask[1] = ALL_PORTS;
-    fill_mode = ROTATE;
-    poll_mode = ROTATE;
-    inv_mode = FAST;
+    poll_mode = VISIBLE;
+    inv_mode = ROUND;
     rb_mode = IMMEDIATE;
-    cycles(ACTIVITY_SETTLE);
-    activity_window("virus", ACTIVITY_WINDOW);
-    cycles(2500 - ACTIVITY_SETTLE - ACTIVITY_WINDOW);
+    cycles(settle);
+    activity_window("virus", window);
     final_checks();
   endtask
 
@@ -2844,6 +2933,10 @@ module dpc_tb;
     poll_rotor[0] = 0;
     poll_rotor[1] = PORTS / 2;
     rb_manual = 0;
+    virus_flows = VIRUS_FLOWS;
+    virus_turn = 0;
+    for (int p = 0; p < PORTS; p++)
+      virus_port_fills[p] = 0;
     fill_accept_cycle[0] = -1;
     fill_accept_cycle[1] = -1;
     inv_accept_cycle = -1;
