@@ -907,6 +907,174 @@ partition's share. That drop grows with the square of the stack spacing. At
 50 um spacing it is about 0.67% (Design review, R10). With M9 straps of each
 net every 10 um it falls to about 0.67% x (10 / 50)^2 = 0.03%.
 
+Power virus
+-----------
+
+The power and IR checks at both levels take their activity from the bench's
+``+test=virus`` run, over its activity window alone (``power.from_ns`` and
+``power.to_ns`` of each sign-off configuration name the window's figures, and
+``make power-compare`` records SAIF over the same window). The run:
+
+#. enables every port and stages every port full, 640 entries, from 4 flows.
+   The k-th fill of port p belongs to flow (k + p) modulo 4, so that each flow
+   holds a quarter of every port, 160 entries in all eight partitions.
+#. then runs, for 24 cycles before the window and 600 cycles in it, both fill
+   lanes every cycle with data alternating between 0101 and 1010 on each lane,
+   both poll lanes every cycle to ports with visible entries, and invalidates
+   of the 4 flows in turn, each presented before ``inv_ready`` rises and so
+   accepted in the first cycle that allows it. Every rollback credit returns in
+   the cycle of its word.
+#. then drains the block. The scoreboard checks every response, rollback word
+   and credit in all three phases, as in every other run.
+
+The three demands pull against each other. Polls take two entries a cycle and
+rollback up to one more, while the fills replace only two, so the block
+empties at about the rollback rate while rollback runs. Few flows give large
+invalidates and a high rollback rate, many flows give frequent invalidates
+(each compares its key with every staged tag) and little rollback. We tried
+the mixes below, each with ``make power-compare`` on the layout of run 26
+(run 27), typical corner, each register file at 1.5 mW.
+
+.. list-table:: Virus mixes (run 27)
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 12 12
+
+   * - mix
+     - staged mean
+     - matched per invalidate
+     - invalidates a cycle
+     - rollback words a cycle
+     - data responses a cycle, lanes 0 and 1
+     - top's own power (mW)
+     - ``u_part0`` (mW)
+     - whole design (mW)
+   * - 2 flows, 600 cycles
+     - 385.9
+     - 133.0
+     - 0.003
+     - 0.930
+     - 0.972, 0.917
+     - 22.89
+     - 8.17
+     - 88.00
+   * - **4 flows, 600 cycles** (chosen)
+     - 419.6
+     - 99.0
+     - 0.007
+     - 0.858
+     - 0.967, 0.902
+     - 22.39
+     - 8.23
+     - 87.93
+   * - 8 flows, 600 cycles
+     - 440.8
+     - 49.2
+     - 0.013
+     - 0.723
+     - 0.973, 0.922
+     - 21.18
+     - 8.20
+     - 86.58
+   * - 16 flows, 600 cycles
+     - 511.6
+     - 16.1
+     - 0.028
+     - 0.445
+     - 0.980, 0.940
+     - 19.40
+     - 8.17
+     - 84.95
+   * - 64 flows, 600 cycles
+     - 593.3
+     - 5.8
+     - 0.040
+     - 0.193
+     - 0.990, 0.970
+     - 18.35
+     - 8.17
+     - 83.48
+   * - 4 flows, 1000 cycles
+     - 297.4
+     - 42.0
+     - 0.014
+     - 0.711
+     - 0.972, 0.917
+     - 21.12
+     - 8.17
+     - 86.24
+
+Power follows the rollback rate far more than the invalidate rate: a rollback
+word crosses the partition's rollback FIFO and pick and the top's merge tree,
+158 bits each cycle, while an invalidate's compare is one cycle on each slot.
+From 64 flows to 4 the top's own power rises by 4.0 mW. The 2-flow and 4-flow
+mixes are within 0.1% for the whole design. We chose 4 flows because it gives
+the highest partition power, which sets the partition's own drop and the
+current that the top's grid carries to each copy, and keeps more entries
+staged. The window opens 24 cycles after polls and invalidates start, when
+the first rollback words and responses are coming out, and 600 cycles takes
+the block from 640 staged entries to about 210. A 1000-cycle window reaches
+ports that run empty and draws less (86.24 mW). We did not try windows shorter
+than 600 cycles, nor flows placed in fewer partitions: with a flow in one
+partition the rollback words come from one read port, on which polls go
+first, so rollback would fall to a word every second cycle (interface
+specification, Requests that meet).
+
+Where the design bounds a figure below the ideal (interface specification,
+Latency and throughput, and Requests that meet):
+
+* polls: 0.937 a lane, not 1. The poll readies fall for a cycle when a
+  rollback read that waited is due, and the read port serves polls first.
+* data responses: every accepted poll of the window returned a descriptor;
+  responses come on either lane, so lane 1 carries fewer (0.902).
+* rollback: 0.858 words a cycle, not 1. The first word of an invalidate comes
+  19 to 21 cycles after its acceptance and the next invalidate is accepted
+  two cycles after the last word (``inv_ready`` high in cycle L+2), so an
+  invalidate of N words takes about N + 22 cycles.
+* invalidates: 0.007 a cycle, one every N + 22 cycles. An invalidate that
+  matched nothing would still hold ``inv_ready`` low for 12 cycles, so the
+  virus invalidates only flows with staged entries.
+
+.. list-table:: The virus beside the former virus and the sustained run (bench figures over each run's window)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - virus (from run 28)
+     - former virus (runs 19 and 20)
+     - sustained
+   * - staged entries, mean
+     - 419.6
+     - 50.2
+     - 330.0
+   * - data responses a cycle, lanes 0 and 1
+     - 0.967, 0.902
+     - 0.985, 0.977
+     - 1.000, 1.000
+   * - rollback words a cycle
+     - 0.858
+     - 0.031
+     - 0
+   * - invalidates a cycle
+     - 0.007
+     - 0.060
+     - 0
+   * - matched entries per invalidate
+     - 99.0
+     - 0.7
+     - none
+   * - fill-bus toggle rate, both lanes
+     - 0.984
+     - 0.984
+     - 0.391
+   * - window
+     - 600 cycles, block staged full
+     - 1000 cycles, from an empty block
+     - 1000 cycles, half of every port staged
+
+The former virus's figures come from its bench run at commit ``f156e85`` with
+this bench's window counters added (run 27); the former bench printed only the
+lane, invalidate and toggle rates, which agree.
+
 Power and IR as built
 ---------------------
 
@@ -1023,10 +1191,12 @@ fill readies and the two poll readies are always equal.
        cycle, then a drain of 32 or more entries over several partitions with
        polls going on to other partitions. Prints the throughput figures
    * - ``+test=virus``
-     - the power virus, with both poll lanes busy every cycle over all 64 ports,
-       both fill lanes full of alternating data, invalidates against staged
-       flows as fast as they are accepted. Its activity drives the power and
-       IR checks
+     - the power virus (section Power virus): every port staged full, then
+       both fill lanes full of alternating data, both poll lanes on ports with
+       entries, and invalidates of 160-entry flows over all partitions as fast
+       as they are accepted, with rollback at up to a word a cycle. Its
+       window's activity drives the power and IR checks, and it prints the
+       window's figures
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic of every kind against the reference model
    * - ``+test=order``

@@ -8,20 +8,34 @@ dpc_part,bench_sustained_fill1_per_cycle,1
 dpc_part,bench_sustained_fill1_toggle,0.39
 dpc_part,bench_sustained_fill_rate,2
 dpc_part,bench_sustained_inv_per_cycle,0
+dpc_part,bench_sustained_matched_per_inv,0
 dpc_part,bench_sustained_part0_fill_per_cycle,0.25
 dpc_part,bench_sustained_part0_poll_per_cycle,0.25
 dpc_part,bench_sustained_poll0_per_cycle,1
 dpc_part,bench_sustained_poll1_per_cycle,1
+dpc_part,bench_sustained_rb_per_cycle,0
 dpc_part,bench_sustained_response_rate,2
+dpc_part,bench_sustained_rsp0_data_per_cycle,1
+dpc_part,bench_sustained_rsp1_data_per_cycle,1
+dpc_part,bench_sustained_staged_mean,330
+dpc_part,bench_sustained_window_from_ns,608.523
+dpc_part,bench_sustained_window_to_ns,1719.52
 dpc_part,bench_virus_fill0_per_cycle,1
 dpc_part,bench_virus_fill0_toggle,0.984
 dpc_part,bench_virus_fill1_per_cycle,1
 dpc_part,bench_virus_fill1_toggle,0.984
-dpc_part,bench_virus_inv_per_cycle,0.06
+dpc_part,bench_virus_inv_per_cycle,0.007
+dpc_part,bench_virus_matched_per_inv,99
 dpc_part,bench_virus_part0_fill_per_cycle,0.25
-dpc_part,bench_virus_part0_poll_per_cycle,0.248
-dpc_part,bench_virus_poll0_per_cycle,0.992
-dpc_part,bench_virus_poll1_per_cycle,0.992
+dpc_part,bench_virus_part0_poll_per_cycle,0.233
+dpc_part,bench_virus_poll0_per_cycle,0.937
+dpc_part,bench_virus_poll1_per_cycle,0.937
+dpc_part,bench_virus_rb_per_cycle,0.858
+dpc_part,bench_virus_rsp0_data_per_cycle,0.967
+dpc_part,bench_virus_rsp1_data_per_cycle,0.902
+dpc_part,bench_virus_staged_mean,419.6
+dpc_part,bench_virus_window_from_ns,646.297
+dpc_part,bench_virus_window_to_ns,1312.9
 dpc_part,cell_area_um2,3403.83
 dpc_part,core_area_um2,6115.2
 dpc_part,die_area_um2,6478.65
@@ -29,7 +43,7 @@ dpc_part,excepted_endpoints,0
 dpc_part,exceptions,4
 dpc_part,hold_slack_ns,0.0091
 dpc_part,period_ns,1.111
-dpc_part,power_mw,7.51095
+dpc_part,power_mw,7.56949
 dpc_part,setup_slack_ns,0.015555
 dpc_part,synth_cells,17791
 dpc_part,timed_endpoints,26259
