@@ -57,20 +57,34 @@ thrasher_dpc,bench_sustained_fill1_per_cycle,1
 thrasher_dpc,bench_sustained_fill1_toggle,0.39
 thrasher_dpc,bench_sustained_fill_rate,2
 thrasher_dpc,bench_sustained_inv_per_cycle,0
+thrasher_dpc,bench_sustained_matched_per_inv,0
 thrasher_dpc,bench_sustained_part0_fill_per_cycle,0.25
 thrasher_dpc,bench_sustained_part0_poll_per_cycle,0.25
 thrasher_dpc,bench_sustained_poll0_per_cycle,1
 thrasher_dpc,bench_sustained_poll1_per_cycle,1
+thrasher_dpc,bench_sustained_rb_per_cycle,0
 thrasher_dpc,bench_sustained_response_rate,2
+thrasher_dpc,bench_sustained_rsp0_data_per_cycle,1
+thrasher_dpc,bench_sustained_rsp1_data_per_cycle,1
+thrasher_dpc,bench_sustained_staged_mean,330
+thrasher_dpc,bench_sustained_window_from_ns,608.523
+thrasher_dpc,bench_sustained_window_to_ns,1719.52
 thrasher_dpc,bench_virus_fill0_per_cycle,1
 thrasher_dpc,bench_virus_fill0_toggle,0.984
 thrasher_dpc,bench_virus_fill1_per_cycle,1
 thrasher_dpc,bench_virus_fill1_toggle,0.984
-thrasher_dpc,bench_virus_inv_per_cycle,0.06
+thrasher_dpc,bench_virus_inv_per_cycle,0.007
+thrasher_dpc,bench_virus_matched_per_inv,99
 thrasher_dpc,bench_virus_part0_fill_per_cycle,0.25
-thrasher_dpc,bench_virus_part0_poll_per_cycle,0.248
-thrasher_dpc,bench_virus_poll0_per_cycle,0.992
-thrasher_dpc,bench_virus_poll1_per_cycle,0.992
+thrasher_dpc,bench_virus_part0_poll_per_cycle,0.233
+thrasher_dpc,bench_virus_poll0_per_cycle,0.937
+thrasher_dpc,bench_virus_poll1_per_cycle,0.937
+thrasher_dpc,bench_virus_rb_per_cycle,0.858
+thrasher_dpc,bench_virus_rsp0_data_per_cycle,0.967
+thrasher_dpc,bench_virus_rsp1_data_per_cycle,0.902
+thrasher_dpc,bench_virus_staged_mean,419.6
+thrasher_dpc,bench_virus_window_from_ns,646.297
+thrasher_dpc,bench_virus_window_to_ns,1312.9
 thrasher_dpc,cell_area_um2,6760.86
 thrasher_dpc,core_area_um2,87120.7
 thrasher_dpc,die_area_um2,88683.7
@@ -79,7 +93,7 @@ thrasher_dpc,exceptions,7
 thrasher_dpc,hold_slack_ns,0.009085
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,74.6576
+thrasher_dpc,power_mw,79.3693
 thrasher_dpc,setup_slack_ns,0.053076
 thrasher_dpc,synth_cells,24793
 thrasher_dpc,timed_endpoints,77406
