@@ -14,13 +14,13 @@ These notes give the chip team what it needs to place, supply, time and test the
 does at its ports is specified in the Thrasher-DPC interface specification, and its structure, floorplan
 and clocking in the Thrasher-DPC plan. Run numbers refer to the run table and records in Runs.
 
-The partition passes its whole sign-off (run 14, and run 20 from a clean checkout). The top was rebuilt on
-a new grid (runs 15 to 17, run 17 adopted) and given a hold ECO, and its whole sign-off ends SIGNOFF OPEN
-with 28 checks passed and the LVS wells item open as a fault of the sign-off command (runs 19 and 20).
-Its setup is +53.1 ps at SS and its hold +9.1 ps at FF in every mode, its IR 1.151% on VDD and 1.051% on
-VSS at virus power. Flat timing over both levels gives +27.5 ps setup and +5.1 ps hold (run 20), and the
-end-to-end drop is at most 2.33% at 1.25 times virus power in every copy. The open items are listed at
-the end, together with the known weaknesses.
+Both levels pass their whole sign-off on the virus of the plan (section Power virus): the partition in
+run 28 and the top in run 29, each SIGNOFF PASS with no pending row, and both again with ``--release``
+from a clean checkout (run 30, release 1.1). The top stands on the grid of runs 15 to 17 and the hold ECO
+of run 19, and places the partition's tap master since run 26. Its setup is +53.1 ps at SS and its hold
++9.1 ps at FF in every mode, its IR 1.16% on VDD and 1.06% on VSS at virus power. Flat timing over both
+levels gives +27.5 ps setup and +5.1 ps hold (``make flat-timing``, runs 29 and 30), and the end-to-end drop is at most 2.345% at 1.25 times virus power
+in every copy. The known weaknesses are listed at the end.
 
 Ports and budgets
 =================
@@ -602,7 +602,9 @@ Power figures
 
 All power figures rest on the register files' typical-only model, with each register file counted at
 1.5 mW and its Liberty power zeroed, so all of them are estimates. The virus is the bench run
-``+test=virus`` at the typical corner in ``func``.
+``+test=virus`` at the typical corner in ``func``, over its 600-cycle activity window, in which every
+port starts full and fills, polls, invalidates and rollback all run (the plan, section Power virus). The
+former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with almost no rollback.
 
 .. list-table:: Power at virus activity
    :header-rows: 1
@@ -612,26 +614,29 @@ All power figures rest on the register files' typical-only model, with each regi
      - value
      - source
    * - partition, register files included
-     - 7.511 mW
-     - sign-off power, run 14
+     - 7.570 mW (7.511 mW on the former virus)
+     - sign-off power, run 28 (run 14)
    * - each copy as counted in the top's IR
-     - 7.51 mW
-     - top sign-off configuration, from run 14 (runs 15 to 17)
-   * - top, west strip between 240 and 280 um
-     - 6.09 mW, 4.39 mW, 3.19 mW
-     - runs 15, 16 and 17
-   * - top's own cells, first grid
-     - 15.53 mW
-     - sign-off power, run 11
-   * - whole block, virus against sustained, first grid
-     - 79.35 mW against 71.31 mW (1.11)
-     - ``make power-compare``, run 11
-   * - top with the eight copies at 7.51 mW each, adopted layout
-     - 74.66 mW (14.58 mW the top's own)
-     - sign-off power, run 19
-   * - whole block, virus against sustained, adopted layout
-     - 78.35 mW against 70.86 mW (1.11)
-     - ``make power-compare``, run 20
+     - 7.57 mW
+     - top sign-off configuration, from run 28
+   * - top with the eight copies at 7.57 mW each
+     - 79.37 mW (18.81 mW the top's own)
+     - sign-off power, run 29 (74.66 mW and 14.58 mW in run 19)
+   * - whole block, virus against sustained
+     - 87.93 mW against 76.13 mW (1.155)
+     - ``make power-compare``, run 27 (78.35 against 70.86 mW in run 20)
+   * - top's own cells, virus against sustained
+     - 22.39 mW against 11.82 mW (1.89)
+     - ``make power-compare``, run 27
+   * - each partition, virus against sustained
+     - 8.15 to 8.23 mW against 7.99 to 8.09 mW
+     - ``make power-compare``, run 27
+
+The flat check (``make power-compare``) propagates the RTL run's register activity through the final
+netlists, while the sign-off simulates the final netlist, so the two differ by about 0.6 mW a partition.
+On the new virus the top's own power is 1.89 times the sustained run's, while each partition's is 1.01 to
+1.02 times: each partition takes a quarter of the block's fills and polls in both runs, and its two
+register files count a fixed 3 mW.
 
 IR drop
 -------
@@ -693,8 +698,16 @@ between stacks is counted in the partition's share.
      - 0.288% and 0.328%
      - 0.367% and 0.366%
      - runs 22 and 23, IR check alone. Not adopted (see below)
+   * - partition, new virus
+     - 0.714% (5.0 mV)
+     - 0.577% (4.04 mV)
+     - run 28, whole sign-off, passes. The drop did not move
+   * - top, new virus, each copy at 7.57 mW
+     - 1.16% (8.13 mV)
+     - 1.06% (7.42 mV)
+     - run 29, whole sign-off, passes. Worst at the copies' supply nodes (``u_part7``, ``u_part1``); the fuse-bank corner 0.346% and 0.140%
 
-From run 15 on the top counts each copy at 7.51 mW, and from run 16 the worst top drop lies at the copies'
+From run 15 on the top counts each copy at its virus power (7.51 mW, and 7.57 mW on the new virus from run 29), and from run 16 the worst top drop lies at the copies'
 own supply nodes, where that current is drawn. The worst top cell in run 17 drops 4.57 mV on VDD and
 4.19 mV on VSS. The run records (Runs, section Top IR: cause, and three attempts) give the cause of the
 run 11 miss and each change. Adding the worst figures of both levels, which need not fall in one copy,
@@ -706,9 +719,9 @@ at virus power and at 1.25 times, and ``make ir-copies`` prints it as a table.
 
 .. note::
 
-   With the final top sign-off (run 19) and the partition's (run 14), ``make ir-copies`` gives every
-   copy and rail within 3%: the worst row is ``u_part7`` VDD, 13.06 mV (1.865%) at virus power and
-   2.331% at 1.25 times, and the best ``u_part7`` VSS at 1.919% at 1.25 times.
+   On the new virus (runs 28 and 29) ``make ir-copies`` gives every copy and rail within 3%: the worst row is ``u_part7`` VDD, 13.13 mV (1.876%) at virus power and 2.345% at 1.25 times, and the best ``u_part7`` VSS at 1.930% at 1.25 times (16 of 16 rows PASS).
+   On the former virus (runs 14 and 19) the worst row was ``u_part7`` VDD, 13.06 mV (1.865%) at virus
+   power and 2.331% at 1.25 times.
 
 Floorplan
 =========
@@ -922,8 +935,9 @@ not faster than the slow one and a feed point under no bump.
 
 The top's views are written from the database after the ECO, so they hold its 11 delay cells. The
 abstracts and the SS and FF views of both levels are also committed in ``views/``, where each level's
-sign-off holds them against the ones it builds. The hand-off of release 1.0 was made from a clean
-checkout in run 24, and its manifest is ``runs/release_1.0_manifest.txt``. The SS, TT and FF parasitics
+sign-off holds them against the ones it builds. The hand-off of release 1.1 was made from a clean
+checkout in run 30, and its manifest is ``runs/release_1.1_manifest.txt`` (release 1.0: run 24,
+``runs/release_1.0_manifest.txt``). The SS, TT and FF parasitics
 of a level are the same file, because the sign-off extracts every corner with one set of RC rules.
 
 Open items
@@ -932,40 +946,27 @@ Open items
 Pending rows
 ------------
 
-``signoff/pending`` lists the misses of the sign-off. Rows marked ``tool:`` are faults of the sign-off
-command.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - row
-     - state
-   * - ``thrasher_dpc:lvs``
-     - ``tool:`` The wells item counts the 1,872 n-wells inside the eight copies (234 a copy) as reaching
-       no tap, because it does not see the taps inside a hardened block's GDS. The partition's LVS
-       passes wells on that GDS, and ``make part-wells`` stands in.
-
-Rows for levels and ir were taken out after run 18, where both checks passed.
+``signoff/pending`` is empty. Its last row, ``thrasher_dpc:lvs``, said that the wells item counted the
+1,872 n-wells inside the eight copies as reaching no tap because the command does not see the taps inside
+a hardened block's GDS. The cause was ours: the partition placed ``TAPCELL_ASAP7_75t_R`` and the top
+``TAPCELL_ASAP7_75t_L``, and the sign-off's layout export lists only the masters that the top's own
+database places. With the partition's master at the top too (the two draw the same well, tap and rails
+and differ only in the threshold implant), the top's lvs passes all 7 items and its drc all 3 (run 26),
+and the row and the own stand-in (``make part-wells``) were taken out. Rows for levels and ir were taken
+out after run 18, where both checks passed.
 
 Known weaknesses
 ----------------
 
-**Virus activity.** The power and IR figures rest on the activity of the bench run ``+test=virus``
-(``make bench``), which is weaker than the specification's virus in some respects. In its 1,000-cycle
-activity window:
-
-* Polls are accepted 0.992 a cycle on each lane, not 1.0, because rollback reads take the read port in
-  cycles that the router keeps free of polls.
-* Invalidates are accepted 0.06 a cycle, about one every 16 cycles, because ``inv_ready`` stays low for
-  12 cycles after each acceptance, and longer when words roll back.
-* Only 37 of the 60 invalidates matched staged entries at acceptance. The block holds about 50 of its 640
-  entries on average, because the rotating polls drain ports as fast as fills arrive. The invalidate
-  search and the rollback path therefore see less work than a block held full would give them.
-* Each partition sees about 0.25 fills and 0.25 polls a cycle, the two lanes' share of eight partitions.
-
-The fill lanes carry a fill every cycle with data toggling at 0.984. A virus that keeps the ports fuller
-has not been written or run.
+**Virus activity.** The power and IR figures rest on the activity of the bench run ``+test=virus`` over
+its 600-cycle window (the plan, section Power virus). The block starts the window full and holds 420 of
+its 640 entries on average, both fill lanes carry alternating data every cycle, and rollback runs at
+0.86 words a cycle. The design bounds the rest below the ideal: polls are accepted 0.937 a cycle on each
+lane, because the poll readies fall for a cycle when a rollback read is due, and invalidates come one
+every N + 22 cycles for N matched entries. Entries leave faster than two fills a cycle replace them, so
+the window ends with about 210 entries staged, and no window of this workload holds the block full with
+rollback running. Of the mixes tried the 2-flow mix drew the same whole-block power within 0.1%; windows
+shorter than 600 cycles and flows placed in fewer partitions were not tried.
 
 **Register file model.** The register files have a typical view only. All slacks on paths to or from
 them and all power figures are estimates. Their timing carries a 10% derate, and each counts at 1.5 mW.
@@ -999,4 +1000,5 @@ off. At the top, the corner by the fuse bank does not concentrate the drop: its 
 of the keep-out drops 0.342% on VDD and 0.138% on VSS (run 19, ``make ir-places``).
 
 **Not run or not checked.** The top was not rebuilt on the partition with the clock buffers spread, so
-runs 22 and 23 have no sign-off timing.
+runs 22 and 23 have no sign-off timing. The spread was not needed on the new virus: the partition's drop
+stayed at 0.714% against its 1.0% share (run 28).

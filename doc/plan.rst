@@ -1079,49 +1079,59 @@ Power and IR as built
 ---------------------
 
 Our own power check (``make power-compare``) runs the ``+test=virus`` and
-``+test=sustained`` bench runs on the RTL for activity and reports power at the
-typical corner on the final netlists and parasitics of run 11. Each SRAM
-counts at 1.5 mW. Every figure in this section rests on that figure and on the
-typical-only SRAM model, so all of them are estimates.
+``+test=sustained`` bench runs on the RTL for activity over each run's window
+and reports power at the typical corner on the final netlists and parasitics.
+Each SRAM counts at 1.5 mW. Every figure in this section rests on that figure
+and on the typical-only SRAM model, so all of them are estimates.
 
-.. list-table:: Power at the typical corner (``make power-compare``, run 11)
+.. list-table:: Power at the typical corner (``make power-compare``; run 27 on the new virus, run 11 on the former)
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 28 18 18 18 18
 
    * - level
      - virus
      - sustained
      - virus over sustained
+     - former virus (run 11)
    * - top's own cells
+     - 22.39 mW
+     - 11.82 mW
+     - 1.89
      - 16.38 mW
-     - 10.26 mW
-     - 1.60
    * - each partition, SRAMs included
+     - 8.15 to 8.23 mW
+     - 7.99 to 8.09 mW
+     - 1.01 to 1.02
      - 7.83 to 7.95 mW
-     - 7.55 to 7.80 mW
-     - 1.01 to 1.05
    * - whole design
+     - 87.93 mW
+     - 76.13 mW
+     - 1.155
      - 79.35 mW
-     - 71.31 mW
-     - 1.11
+
+The sign-off's own power, which simulates the final netlists, is 7.57 mW for
+the partition (run 28) and 79.37 mW for the top with each copy at 7.57 mW
+(run 29, 18.81 mW the top's own).
 
 The sign-off's IR check of the partition, fed at the via-stack landing
 points of the top's stacks, gives 0.714% on VDD and 0.577% on VSS at virus
-power (run 14), both at the register files' clock buffers, against its 1.0%
-share. At the top, with each copy drawing its 7.51 mW, it gives 1.151% on VDD
-and 1.051% on VSS (run 19), both at the copies' supply nodes, against 1.4%. The
-first grid missed on VSS at 2.16% in the west strip, and the cause and three
-attempts are in the run records (runs 15 to 17). The grid changes went where
-the maps showed the drop, the west strip's band at the merge height. The tag
-arrays, the SRAM edges and the fuse-bank corner did not concentrate the drop
-at the top (``doc/ir_top_VDD.png``, ``doc/ir_top_VSS.png``), and inside the
-partition the worst drop is at the register files' clock buffers
-(``doc/ir_part_VDD.png``). The partition's grid was not changed.
+power (run 28, as on the former virus in run 14), both at the register files'
+clock buffers, against its 1.0% share. At the top, with each copy drawing its
+7.57 mW, it gives 1.161% on VDD and 1.060% on VSS (run 29; 1.151% and 1.051%
+on the former virus in run 19), both at the copies' supply nodes, against
+1.4%. The first grid missed on VSS at 2.16% in the west strip, and the cause
+and three attempts are in the run records (runs 15 to 17). The grid changes
+went where the maps showed the drop, the west strip's band at the merge
+height. The tag arrays, the SRAM edges and the fuse-bank corner did not
+concentrate the drop at the top (``doc/ir_top_VDD.png``,
+``doc/ir_top_VSS.png``), and inside the partition the worst drop is at the
+register files' clock buffers (``doc/ir_part_VDD.png``). The partition's grid
+was not changed.
 
 The project's own check ``make ir-copies`` adds, for each copy and rail, the
 top's drop at the copy's supply node to the partition's own worst drop. The
-worst sum is 1.865% at virus power and 2.331% at 1.25 times (``u_part7``, VDD),
-against 3% (runs 14 and 19).
+worst sum is 1.876% at virus power and 2.345% at 1.25 times (``u_part7``,
+VDD), against 3% (runs 28 and 29; 2.331% on the former virus).
 
 SRAM power and cell flavours
 ----------------------------
