@@ -1001,4 +1001,7 @@ of the keep-out drops 0.342% on VDD and 0.138% on VSS (run 19, ``make ir-places`
 
 **Not run or not checked.** The top was not rebuilt on the partition with the clock buffers spread, so
 runs 22 and 23 have no sign-off timing. The spread was not needed on the new virus: the partition's drop
-stayed at 0.714% against its 1.0% share (run 28).
+stayed at 0.714% against its 1.0% share (run 28). The virus's staging ends 9 cycles later in the sign-off's
+simulator than in the four-state simulator used while writing the bench, so the window opens at 646.3 ns
+in one and 636.3 ns in the other; the window's figures agree, and the cause of the difference was not
+traced.
