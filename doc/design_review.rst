@@ -5,8 +5,9 @@ Design review
 Thrasher-DPC's plan was reviewed before design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. Rows R1 to R11 come from that review,
-rows R12 to R15 from a second reading of the plan, and row R16 from the
-protocol pipeline model. Where a model counterexample falls under an earlier
+rows R12 to R15 from a second reading of the plan, row R16 from the
+protocol pipeline model, and row R17 from the area recovery of release 1.2.
+Where a model counterexample falls under an earlier
 row, the row names it and its directed case. Every fix below is part of
 the Thrasher-DPC plan and the Thrasher-DPC interface specification. The last
 column names what covers the row now: bench runs by their plusargs, the
@@ -209,3 +210,23 @@ says so.
      - ``+test=virus`` (invalidates back to back), the minimum low time of
        ``inv_ready`` checked in every run, and ``make model``, whose variant
        with the flag trusted after one cycle is caught
+   * - R17
+     - The rollback merge stores each word again at every node it passes.
+       Each of the seven nodes keeps two credited 4-word FIFOs and an output
+       register (10,104 flops, 23,483 of the top's 37,825 routed cells in run
+       29), although the node FIFOs only cover the credit loop between nodes
+       and the partition already holds the word in its own FIFO.
+     - medium
+     - A node reads its inputs' registers in place: the head of the
+       partition's rollback FIFO, which it accepts with ``rb_accept`` in the
+       same cycle, and the main register of the node before it. Each inner
+       node has a main and a skid register and sends only while its skid
+       register is empty, so no accept path crosses two nodes. The final
+       node keeps the pin register and the 8 rollback credits. ``rb_done`` and
+       the nodes' finished flags follow the last word by one cycle, so
+       ``inv_ready`` still rises in cycle L+2 for a last word in cycle L. The
+       merge has 2,080 flops (Thrasher-DPC plan, section Rollback merge).
+     - the locked bench (every run; ``+test=sustained`` for the rollback
+       rate, ``+test=virus`` for the rate over the virus window), ``make
+       model``, and the merge's own mutants (``signoff run
+       signoff/thrasher_dpc_merge.toml --only design,bench,mutants``)

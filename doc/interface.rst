@@ -782,8 +782,16 @@ The top holds eight copies of the partition ``dpc_part``, ``u_part0`` to
 ``u_part7``. Partition k owns consumer ports 8k to 8k+7 and scan chains 4k to
 4k+3 of the top. Every partition input is registered at the partition's
 boundary except ``rst_n`` (registered once inside, then fanned out), the scan
-ports and ``bist_mode``, which is static in each mode. Every output comes from
-a register.
+ports, ``bist_mode``, which is static in each mode, and ``rb_accept``. Every
+output comes from a register except ``rb_valid`` and ``rb_data``.
+
+The rollback link changed at release 1.2. The merge node reads the head of
+the partition's 4-word rollback FIFO on ``rb_data`` while ``rb_valid`` is high
+and raises ``rb_accept`` in the cycle that it takes the word, so ``rb_accept``
+reaches the FIFO's pointers in the same cycle. ``rb_done`` rises in the cycle
+after the last word is accepted. Until release 1.1 the partition sent a word
+from an output register with one of 4 link credits and took the credits back
+on ``rb_credit``.
 
 The partition is hardened once, with a die of 113.184 x 57.24 um, two
 ``fakeregfile_128x64`` SRAMs and its supply pins on M6, and placed eight times
@@ -879,22 +887,23 @@ chains hold 1,026 or 1,027 flops each (run 7 in the run table). The top's chain
      - out
      - 1
      - west
-     - rollback word to the merge node, sent only with a credit
+     - the rollback FIFO holds a word, shown on ``rb_data``
    * - ``rb_data``
      - out
      - 158
      - west
-     - rollback word
+     - the oldest rollback word, the FIFO's head, valid with ``rb_valid``
    * - ``rb_done``
      - out
      - 1
      - west
      - the partition will send no more words for the current invalidate
-   * - ``rb_credit``
+   * - ``rb_accept``
      - in
      - 1
      - west
-     - one credit back from the merge node. The partition holds 4 after reset
+     - the merge node takes the word on ``rb_data`` in this cycle. High only
+       with ``rb_valid``
    * - ``idle``
      - out
      - 1

@@ -510,6 +510,145 @@ and run 10 turned that off. The placed block, 186,947 cells, is the nearest of
 the trial sizes to the requirements' 190,000. After routing it is 215,352.
 Nothing was added or cut to reach a size.
 
+Rollback merge
+--------------
+
+The merge carries the rollback words of all eight partitions to the pins in
+sequence order, one word a cycle. Until release 1.1 it was a chain of seven
+two-input nodes with two credited input FIFOs of four words each and an
+output register (14 FIFOs, 8,848 flops, and 10,104 flops in all in the routed
+top of run 29). A word was stored in its partition's FIFO and output register
+and then again in a FIFO and an output register at every node it passed, up
+to eight more times for partition 0. We sized the merge again from the round
+trip of each link.
+
+.. list-table:: Round trip of each link in release 1.1
+   :header-rows: 1
+   :widths: 24 44 16 16
+
+   * - link
+     - from a send to the credit's next use
+     - storage for 1 word a cycle
+     - held
+   * - partition to its node
+     - pop at t, output register at t+1, node FIFO head at t+2 and popped,
+       node credit register at t+3, partition credit register at t+4, next
+       pop at t+5
+     - 5 words
+     - 4 (0.8 a cycle)
+   * - node to node
+     - send at t, output register at t+1, FIFO head at t+2 and popped, credit
+       register at t+3, next send at t+4
+     - 4 words
+     - 4
+   * - final node to the pins
+     - send at t, ``rb_valid`` at t+1, ``rb_credit`` at t+1 at the earliest,
+       credit register at t+2, next send at t+3
+     - 3 words and the scheduler's delay
+     - 8 credits
+
+So the node FIFOs held exactly the round trip between nodes, and a partition
+could send only 0.8 words a cycle. Every stored word beyond the first is a
+copy that only covers the credit loop. The storage that order needs is one
+word per input, the head that the compare reads, and that word already sits
+in the stage before the node.
+
+We weighed these structures. Cells are from trial synthesis of the merge
+alone (``make synth-merge``, and ``MERGE_COMMIT=2bec69a`` for release 1.1)
+where the row says so, else counted from the flops at release 1.1's 1.8 cells a
+flop. The west strip's densest cut crosses about 840 wires, of which each
+chain adds 161 at every height.
+
+.. list-table:: Candidate merges
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
+   * - structure
+     - flops
+     - cells
+     - longest link, loop
+     - rollback wires at the merge height
+   * - release 1.1: credited 4-word FIFOs at every node input
+     - 10,104
+     - 18,628 (trial)
+     - 62.6 um, credit loop of 4 cycles
+     - 161 from each side
+   * - FIFOs sized by the round trip, with the head bypassed in its arrival
+       cycle (5 words at partition inputs, 3 between nodes)
+     - about 10,270
+     - about 18,500
+     - 62.6 um
+     - 161 from each side
+   * - skid pairs between nodes, credited 4-word FIFOs kept at the
+       partition inputs
+     - about 7,110
+     - about 12,800
+     - 62.6 um, ready loop of one cycle
+     - 161 from each side
+   * - node takes the head of the partition's FIFO (boundary change), skid
+       pairs between nodes
+     - 2,080
+     - 6,214 (trial)
+     - 62.6 um, accept loop of one cycle into the partition
+     - 161 from each side
+   * - the same registers as a tree (4 leaves, 2 middle nodes, final)
+     - 2,080
+     - about 6,200
+     - about 125 um from a middle node to the final node, accept loop over
+       it
+     - 161 from each side
+   * - one 8-way compare at the pins on the partitions' output registers
+     - about 170
+     - not tried
+     - 250 um each way, 8-way compare inside the loop
+     - 644 from each side
+
+FIFOs sized by the round trip gain nothing, since the node FIFOs already
+equal it and the partition inputs would need a fifth word. Skid pairs remove
+the copies between nodes but leave 5,056 flops at the partition inputs, which
+the partitions' own FIFOs duplicate. The tree has the same registers as the
+chain with one hop less, but its middle nodes sit two partition pitches from
+the final node, so the accept loop crosses twice the wire. The 8-way compare
+stores nothing, but it puts four times the rollback wires through the strip's
+densest cut at the merge height and a 250 um loop with three compare levels
+into one cycle.
+
+We chose the chain whose nodes take the head of the partition's FIFO, with a
+skid pair at each inner node:
+
+* The partition shows the head of its 4-word rollback FIFO on ``rb_data``,
+  with ``rb_valid`` high while the FIFO holds a word, and the node raises
+  ``rb_accept`` in the cycle that it takes the word. The partition's output
+  register is gone (158 flops in each partition), so a word is stored once in
+  its partition. A partition can now give one word a cycle (0.8 before). Its
+  ``rb_done`` rises in the cycle after the last word is accepted.
+* A node compares its two inputs' registers and accepts the older word while
+  its skid register is empty. The word goes into the node's main register,
+  which the next node reads, or into the skid register when the main register
+  is full and not accepted. The ready that a node sees is thus a register, so
+  no accept path runs through more than one node.
+* The final node drives the rollback pins as before: the pin register, the
+  credit register at the pins and the 8 rollback credits.
+* An input is finished when its done flag is high and its register is empty.
+  Each node registers its done flag from both inputs finished, one cycle after
+  its last word, as a partition does. ``drained`` therefore rises in the cycle
+  after the last word on ``rb_data``, and ``inv_ready`` keeps its timing.
+
+The accept loop starts at the FIFO's read pointer, whose read multiplexer
+keeps 300 ps to the pins as the response does, runs through the node's 10-bit
+order compare and ends at the pointer and count, with 200 ps inside the
+partition, which leaves the top 576 ps. The read multiplexer missed a
+200 ps share by 50 ps in the partition's layout. An output register loaded on
+``rb_accept`` was tried first: its 158 enables put the accept's buffer tree
+into the partition's 200 ps, which the layout missed by 4.7 ps, and by 42 ps
+with a clock gate in their place.
+
+Rollback still passes one word a cycle at the pins, in
+sequence order across partitions, with the pins' protocol, width and 445 ps
+budget unchanged. The virus's rollback rate over its window rose from 0.858
+to 0.875 words a cycle in the simulator, because a word no longer waits in a
+FIFO stage at each node and each partition can give a word a cycle.
+
 Entries per port
 ----------------
 
@@ -728,20 +867,26 @@ on M5 to M7 at SS, all to be confirmed by placement.
      - partition
      - top (delay at the pin)
      - top's use at first estimate
-   * - ``cfg_*``, ``fill_*``, ``inv_*``, ``rb_credit`` (registered at the
-       west boundary), ``rst_n``, ``bist_start``
+   * - ``cfg_*``, ``fill_*``, ``inv_*`` (registered at the west boundary),
+       ``rst_n``, ``bist_start``
      - 200 ps
      - 876 ps
      - Fills use the register, the distributor (250), 250 um of strip (150)
        and the tap (40), about 510 ps. Configuration and reset run up to
        500 um from the south strip, about 370 ps
-   * - ``fill_credit``, ``rb_valid``, ``rb_data``, ``rb_done``, ``idle``,
-       ``bist_done``, ``bist_fail`` (from registers)
+   * - ``fill_credit``, ``rb_valid``, ``rb_done``, ``idle``, ``bist_done``,
+       ``bist_fail`` (from registers)
      - 200 ps
      - 876 ps
      - credits to the pin registers, about 180 ps. ``idle`` to the BIST
-       control, about 380 ps. Rollback to the node beside the partition,
-       about 100 ps
+       control, about 380 ps
+   * - ``rb_data`` (the rollback FIFO's head through its read multiplexer)
+       and ``rb_accept`` (to the FIFO's pointers and count)
+     - 300 ps and 200 ps
+     - 776 ps and 876 ps
+     - one loop of 576 ps through the node beside the partition: its order
+       compare and accept, and the word into the node's register (Rollback
+       merge)
    * - ``poll_valid``, ``poll_port``, ``poll_lane``
      - 200 ps
      - 876 ps

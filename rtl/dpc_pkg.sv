@@ -40,6 +40,5 @@ package dpc_pkg;
 
   // FLOW CONTROL
   localparam int RB_CREDITS   = 8;                  // rollback credits held at reset
-  localparam int LINK_CREDITS = 4;                  // merge node input depth, held by its sender
 
 endpackage

@@ -67,7 +67,9 @@ set_load 5 [all_outputs]
 # uncertainty. The delay at the pin is the top's share; the partition keeps 200 ps between a boundary register and its pin,
 # 150 ps for rb_req, whose loop through the poll router is the tightest, and 300 ps for the response, which starts at the
 # read-data register by the SRAM pins. In shift every port gets 40% of the period, and the scan ports get that share in every
-# mode.
+# mode. rb_data is the head of the rollback FIFO through its read multiplexer and gets 300 ps, as the response does.
+# rb_accept closes the loop through the merge node's order compare back to the FIFO's pointers, which leaves the top
+# 576 ps between the two.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set scan_share [expr {0.40 * $period}]
@@ -83,12 +85,14 @@ if {$mode eq "shift"} {
 
 # west: configuration, fill, invalidate, rollback, credits
 set west_inputs [get_ports {cfg_port_en* cfg_wmark* fill_valid fill_port* fill_tag* fill_data* fill_epoch
-    inv_valid inv_flow* inv_queue* inv_prio* inv_epoch rb_credit}]
-set west_outputs [get_ports {fill_credit* rb_valid rb_data* rb_done idle}]
+    inv_valid inv_flow* inv_queue* inv_prio* inv_epoch rb_accept}]
+set west_outputs [get_ports {fill_credit* rb_valid rb_done idle}]
 set_input_delay {*}$core -max $boundary $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
 set_output_delay {*}$core -max $boundary $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
+set_output_delay {*}$core -max $response [get_ports rb_data*]
+set_output_delay {*}$core -min 0 [get_ports rb_data*]
 
 # east: poll, rollback request and response
 set east_inputs [get_ports {poll_valid poll_port* poll_lane}]

@@ -55,7 +55,7 @@ modes = ["func", "bist"]
 output_ns = [0.0, 0.926]
 
 [[timing.port]]
-name = ["rsp_*"]
+name = ["rsp_*", "rb_data*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.776]
 

@@ -32,7 +32,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25                ;# every cell within 30 um of a tap along both wells
 
 # PINS
-set pins_west {cfg_port_en* cfg_wmark* fill_* inv_* rb_valid rb_data* rb_done rb_credit idle}
+set pins_west {cfg_port_en* cfg_wmark* fill_* inv_* rb_valid rb_data* rb_done rb_accept idle}
 set pins_east {poll_* rb_req rsp_*}
 set pins_south {core_clk rst_n bist_* scan_*}
 set pin_layer_side M4              ;# west and east edges

@@ -20,7 +20,7 @@ module dpc_part
   output logic                   rb_valid,
   output logic [RB_W-1:0]        rb_data,
   output logic                   rb_done,
-  input  logic                   rb_credit,
+  input  logic                   rb_accept,
   output logic                   idle,
   input  logic                   poll_valid,
   input  logic [PART_PORT_W-1:0] poll_port,
@@ -235,6 +235,7 @@ module dpc_part
   logic [HALF_W-1:0]       rdata_hi;
   logic [FIFO_LEVEL_W-1:0] fifo_count;
   logic                    fifo_pop;
+  logic                    rb_fifo_last;
   logic                    push_valid;
   logic [SEQ_W-1:0]        push_seq;
   logic [DESC_W-1:0]       push_data;
@@ -286,20 +287,20 @@ module dpc_part
 
   // ROLLBACK FIFO
   dpc_rb_fifo #(
-    .DEPTH   (RB_FIFO_DEPTH),
-    .CREDITS (LINK_CREDITS)
+    .DEPTH   (RB_FIFO_DEPTH)
   ) u_rb_fifo (
     .clk        (core_clk),
     .rst_n      (rst_q),
     .push_valid (push_valid),
     .push_seq   (push_seq),
     .push_data  (push_data),
-    .rb_credit  (rb_credit),
+    .rb_accept  (rb_accept),
     .key_flow   (inv_flow_q),
     .key_queue  (inv_queue_q),
     .key_prio   (inv_prio_q),
     .count      (fifo_count),
     .pop        (fifo_pop),
+    .last       (rb_fifo_last),
     .rb_valid   (rb_valid),
     .rb_data    (rb_data)
   );
@@ -375,7 +376,9 @@ module dpc_part
 
   assign any_used       = ~&slot_free;
   assign any_draining   = |slot_draining;
-  assign drain_complete = drain_open && !any_draining && !rb_reads_pending && fifo_count == '0 && !rb_valid;
+  // The drain is complete once the merge node accepts the last word, so rb_done rises in the cycle after it, as a
+  // merge node's finished flag follows its last word.
+  assign drain_complete = drain_open && !any_draining && !rb_reads_pending && rb_fifo_last;
 
   always_ff @(posedge core_clk) begin
     if (!rst_q) begin

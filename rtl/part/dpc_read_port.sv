@@ -129,17 +129,20 @@ module dpc_read_port
   // ROLLBACK REQUEST
   // Raised when the next cycle will have a pick and FIFO room, so the
   // router can leave that cycle free of polls.
-  logic [FLIGHT_W-1:0] count_next;
+  // fifo_pop comes late from the merge node's accept, so the room is compared for both of its values and chosen last.
   logic [FLIGHT_W-1:0] in_flight_next;
+  logic                room_next;
+  logic                room_next_pop;
 
-  assign count_next     = FLIGHT_W'(fifo_count) + FLIGHT_W'(e4_rb) - FLIGHT_W'(fifo_pop);
-  assign in_flight_next = count_next + FLIGHT_W'(rb_go) + FLIGHT_W'(e3_rb);
+  assign in_flight_next = FLIGHT_W'(fifo_count) + FLIGHT_W'(e4_rb) + FLIGHT_W'(rb_go) + FLIGHT_W'(e3_rb);
+  assign room_next      = in_flight_next < FLIGHT_W'(FIFO_DEPTH);
+  assign room_next_pop  = in_flight_next < FLIGHT_W'(FIFO_DEPTH + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_req <= 1'b0;
     end else begin
-      rb_req <= pick_next_valid && in_flight_next < FLIGHT_W'(FIFO_DEPTH) && !bist_mode;
+      rb_req <= pick_next_valid && (fifo_pop ? room_next_pop : room_next) && !bist_mode;
     end
   end
 

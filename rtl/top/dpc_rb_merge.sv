@@ -1,4 +1,4 @@
-// Rollback merge tree from the partitions to the rollback pins.
+// Rollback merge from the partitions' FIFO heads to the rollback pins.
 module dpc_rb_merge
   import dpc_pkg::*;
 (
@@ -8,7 +8,7 @@ module dpc_rb_merge
   input  logic [PARTS-1:0]            part_valid,
   input  logic [PARTS-1:0][RB_W-1:0]  part_data,
   input  logic [PARTS-1:0]            part_done,
-  output logic [PARTS-1:0]            part_credit,
+  output logic [PARTS-1:0]            part_accept,
   output logic                        rb_valid,
   output logic [RB_W-1:0]             rb_data,
   input  logic                        rb_credit,
@@ -16,15 +16,16 @@ module dpc_rb_merge
   output logic                        idle
 );
 
-  // Nodes 1..3 merge partitions 0..3 going north, nodes 6..4 merge partitions 7..4 going
-  // south, and the final node at mid-height drives the pins.
   logic [6:1]            node_valid;
   logic [6:1][RB_W-1:0]  node_data;
   logic [6:1]            node_done;
-  logic [6:1]            node_credit;
+  logic [6:1]            node_accept;
   logic [6:1]            node_idle;
   logic                  credit_in;
   logic                  final_idle;
+
+  // Nodes 1 to 3 take partitions 0 to 3 going north, nodes 6 to 4 partitions 7 to 4 going south, and the final node
+  // at mid-height drives the pins.
 
   // PIN CREDIT REGISTER
   always_ff @(posedge core_clk) begin
@@ -43,15 +44,16 @@ module dpc_rb_merge
     .a_valid    (part_valid[0]),
     .a_data     (part_data[0]),
     .a_done     (part_done[0]),
-    .a_credit   (part_credit[0]),
+    .a_accept   (part_accept[0]),
     .b_valid    (part_valid[1]),
     .b_data     (part_data[1]),
     .b_done     (part_done[1]),
-    .b_credit   (part_credit[1]),
+    .b_accept   (part_accept[1]),
     .out_valid  (node_valid[1]),
     .out_data   (node_data[1]),
     .out_done   (node_done[1]),
-    .out_credit (node_credit[1]),
+    .out_accept (node_accept[1]),
+    .out_credit (1'b0),
     .idle       (node_idle[1])
   );
 
@@ -62,15 +64,16 @@ module dpc_rb_merge
     .a_valid    (node_valid[1]),
     .a_data     (node_data[1]),
     .a_done     (node_done[1]),
-    .a_credit   (node_credit[1]),
+    .a_accept   (node_accept[1]),
     .b_valid    (part_valid[2]),
     .b_data     (part_data[2]),
     .b_done     (part_done[2]),
-    .b_credit   (part_credit[2]),
+    .b_accept   (part_accept[2]),
     .out_valid  (node_valid[2]),
     .out_data   (node_data[2]),
     .out_done   (node_done[2]),
-    .out_credit (node_credit[2]),
+    .out_accept (node_accept[2]),
+    .out_credit (1'b0),
     .idle       (node_idle[2])
   );
 
@@ -81,15 +84,16 @@ module dpc_rb_merge
     .a_valid    (node_valid[2]),
     .a_data     (node_data[2]),
     .a_done     (node_done[2]),
-    .a_credit   (node_credit[2]),
+    .a_accept   (node_accept[2]),
     .b_valid    (part_valid[3]),
     .b_data     (part_data[3]),
     .b_done     (part_done[3]),
-    .b_credit   (part_credit[3]),
+    .b_accept   (part_accept[3]),
     .out_valid  (node_valid[3]),
     .out_data   (node_data[3]),
     .out_done   (node_done[3]),
-    .out_credit (node_credit[3]),
+    .out_accept (node_accept[3]),
+    .out_credit (1'b0),
     .idle       (node_idle[3])
   );
 
@@ -101,15 +105,16 @@ module dpc_rb_merge
     .a_valid    (part_valid[6]),
     .a_data     (part_data[6]),
     .a_done     (part_done[6]),
-    .a_credit   (part_credit[6]),
+    .a_accept   (part_accept[6]),
     .b_valid    (part_valid[7]),
     .b_data     (part_data[7]),
     .b_done     (part_done[7]),
-    .b_credit   (part_credit[7]),
+    .b_accept   (part_accept[7]),
     .out_valid  (node_valid[6]),
     .out_data   (node_data[6]),
     .out_done   (node_done[6]),
-    .out_credit (node_credit[6]),
+    .out_accept (node_accept[6]),
+    .out_credit (1'b0),
     .idle       (node_idle[6])
   );
 
@@ -120,15 +125,16 @@ module dpc_rb_merge
     .a_valid    (part_valid[5]),
     .a_data     (part_data[5]),
     .a_done     (part_done[5]),
-    .a_credit   (part_credit[5]),
+    .a_accept   (part_accept[5]),
     .b_valid    (node_valid[6]),
     .b_data     (node_data[6]),
     .b_done     (node_done[6]),
-    .b_credit   (node_credit[6]),
+    .b_accept   (node_accept[6]),
     .out_valid  (node_valid[5]),
     .out_data   (node_data[5]),
     .out_done   (node_done[5]),
-    .out_credit (node_credit[5]),
+    .out_accept (node_accept[5]),
+    .out_credit (1'b0),
     .idle       (node_idle[5])
   );
 
@@ -139,20 +145,22 @@ module dpc_rb_merge
     .a_valid    (part_valid[4]),
     .a_data     (part_data[4]),
     .a_done     (part_done[4]),
-    .a_credit   (part_credit[4]),
+    .a_accept   (part_accept[4]),
     .b_valid    (node_valid[5]),
     .b_data     (node_data[5]),
     .b_done     (node_done[5]),
-    .b_credit   (node_credit[5]),
+    .b_accept   (node_accept[5]),
     .out_valid  (node_valid[4]),
     .out_data   (node_data[4]),
     .out_done   (node_done[4]),
-    .out_credit (node_credit[4]),
+    .out_accept (node_accept[4]),
+    .out_credit (1'b0),
     .idle       (node_idle[4])
   );
 
   // FINAL NODE AT THE PINS
   dpc_rb_node #(
+    .PINS    (1'b1),
     .CREDITS (RB_CREDITS)
   ) u_final (
     .core_clk   (core_clk),
@@ -161,14 +169,15 @@ module dpc_rb_merge
     .a_valid    (node_valid[3]),
     .a_data     (node_data[3]),
     .a_done     (node_done[3]),
-    .a_credit   (node_credit[3]),
+    .a_accept   (node_accept[3]),
     .b_valid    (node_valid[4]),
     .b_data     (node_data[4]),
     .b_done     (node_done[4]),
-    .b_credit   (node_credit[4]),
+    .b_accept   (node_accept[4]),
     .out_valid  (rb_valid),
     .out_data   (rb_data),
     .out_done   (drained),
+    .out_accept (1'b0),
     .out_credit (credit_in),
     .idle       (final_idle)
   );

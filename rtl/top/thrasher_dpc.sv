@@ -73,7 +73,7 @@ module thrasher_dpc
   logic [PARTS-1:0]                    part_rb_valid;
   logic [PARTS-1:0][RB_W-1:0]          part_rb_data;
   logic [PARTS-1:0]                    part_rb_done;
-  logic [PARTS-1:0]                    part_rb_credit;
+  logic [PARTS-1:0]                    part_rb_accept;
   logic                                rb_drained;
   logic                                merge_idle;
 
@@ -179,7 +179,7 @@ module thrasher_dpc
     .part_valid  (part_rb_valid),
     .part_data   (part_rb_data),
     .part_done   (part_rb_done),
-    .part_credit (part_rb_credit),
+    .part_accept (part_rb_accept),
     .rb_valid    (rb_valid),
     .rb_data     (rb_data),
     .rb_credit   (rb_credit),
@@ -303,7 +303,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[0]),
     .rb_data     (part_rb_data[0]),
     .rb_done     (part_rb_done[0]),
-    .rb_credit   (part_rb_credit[0]),
+    .rb_accept   (part_rb_accept[0]),
     .idle        (part_idle[0]),
     .poll_valid  (poll_valid[0]),
     .poll_port   (poll_port[0]),
@@ -342,7 +342,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[1]),
     .rb_data     (part_rb_data[1]),
     .rb_done     (part_rb_done[1]),
-    .rb_credit   (part_rb_credit[1]),
+    .rb_accept   (part_rb_accept[1]),
     .idle        (part_idle[1]),
     .poll_valid  (poll_valid[1]),
     .poll_port   (poll_port[1]),
@@ -381,7 +381,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[2]),
     .rb_data     (part_rb_data[2]),
     .rb_done     (part_rb_done[2]),
-    .rb_credit   (part_rb_credit[2]),
+    .rb_accept   (part_rb_accept[2]),
     .idle        (part_idle[2]),
     .poll_valid  (poll_valid[2]),
     .poll_port   (poll_port[2]),
@@ -420,7 +420,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[3]),
     .rb_data     (part_rb_data[3]),
     .rb_done     (part_rb_done[3]),
-    .rb_credit   (part_rb_credit[3]),
+    .rb_accept   (part_rb_accept[3]),
     .idle        (part_idle[3]),
     .poll_valid  (poll_valid[3]),
     .poll_port   (poll_port[3]),
@@ -459,7 +459,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[4]),
     .rb_data     (part_rb_data[4]),
     .rb_done     (part_rb_done[4]),
-    .rb_credit   (part_rb_credit[4]),
+    .rb_accept   (part_rb_accept[4]),
     .idle        (part_idle[4]),
     .poll_valid  (poll_valid[4]),
     .poll_port   (poll_port[4]),
@@ -498,7 +498,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[5]),
     .rb_data     (part_rb_data[5]),
     .rb_done     (part_rb_done[5]),
-    .rb_credit   (part_rb_credit[5]),
+    .rb_accept   (part_rb_accept[5]),
     .idle        (part_idle[5]),
     .poll_valid  (poll_valid[5]),
     .poll_port   (poll_port[5]),
@@ -537,7 +537,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[6]),
     .rb_data     (part_rb_data[6]),
     .rb_done     (part_rb_done[6]),
-    .rb_credit   (part_rb_credit[6]),
+    .rb_accept   (part_rb_accept[6]),
     .idle        (part_idle[6]),
     .poll_valid  (poll_valid[6]),
     .poll_port   (poll_port[6]),
@@ -576,7 +576,7 @@ module thrasher_dpc
     .rb_valid    (part_rb_valid[7]),
     .rb_data     (part_rb_data[7]),
     .rb_done     (part_rb_done[7]),
-    .rb_credit   (part_rb_credit[7]),
+    .rb_accept   (part_rb_accept[7]),
     .idle        (part_idle[7]),
     .poll_valid  (poll_valid[7]),
     .poll_port   (poll_port[7]),

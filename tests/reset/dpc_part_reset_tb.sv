@@ -49,7 +49,7 @@ module dpc_part_reset_tb;
     .rb_valid   (rb_valid),
     .rb_data    (rb_data),
     .rb_done    (rb_done),
-    .rb_credit  (1'b0),
+    .rb_accept  (1'b0),
     .idle       (idle),
     .poll_valid (1'b0),
     .poll_port  (3'd0),
