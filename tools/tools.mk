@@ -107,3 +107,21 @@ equiv-dpc_part: $(EQ_NETLIST) $(REGISTER_FILE_LIB) tools/eqcheck_job.yaml.in
 	    -e "s|@LIBS@|$(foreach lib,$(EQ_CELL_LIBS) $(realpath $(REGISTER_FILE_LIB)),'$(lib)',)|" -e 's|,\]|]|' \
 	    tools/eqcheck_job.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# TRIAL SYNTHESIS OF THE ROLLBACK MERGE
+# The merge alone, from this checkout or, with MERGE_COMMIT, from the rtl/ of that commit, for the plan's sizing.
+MERGE_COMMIT ?=
+MERGE_DIR = $(BUILD)/synth/merge$(if $(MERGE_COMMIT),_$(MERGE_COMMIT))
+MERGE_RTL = rtl/dpc_pkg.sv rtl/common/dpc_clock_gate.sv rtl/top/dpc_rb_node.sv rtl/top/dpc_rb_merge.sv
+
+.PHONY: synth-merge
+synth-merge: sdc/dpc_rb_merge.sdc tools/synth.tcl
+	@rm -rf $(MERGE_DIR) && mkdir -p $(MERGE_DIR)/src
+	$(if $(MERGE_COMMIT),git archive $(MERGE_COMMIT) $(MERGE_RTL) | tar -x -C $(MERGE_DIR)/src, \
+	    tar -c $(MERGE_RTL) | tar -x -C $(MERGE_DIR)/src)
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_CELL_LIBS="$(strip $(SYNTH_CELL_LIBS))" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_MACRO_LIBS="" SYNTH_BLACKBOXES="" SYNTH_RESETS="rst_n" \
+	$(GATESYN) tools/synth.tcl dpc_rb_merge $(MERGE_DIR) sdc/dpc_rb_merge.sdc $(addprefix $(MERGE_DIR)/src/,$(MERGE_RTL)) \
+	    > $(MERGE_DIR)/synth.log 2>&1 || { tail -20 $(MERGE_DIR)/synth.log; exit 1; }
+	$(PYTHON) tools/cell_summary.py $(MERGE_DIR)/cells.txt $(MERGE_DIR)/results.txt > $(MERGE_DIR)/summary.txt; \
+	    status=$$?; cat $(MERGE_DIR)/summary.txt; exit $$status
