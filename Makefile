@@ -6,6 +6,7 @@ include flow/dpc_part.mk
 -include flow/thrasher_dpc.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/hold.mk
 include scripts/ir.mk
 include scripts/handoff.mk
 

@@ -7,10 +7,12 @@ CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test ir-copies \
-	top-floorplan-check
+.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
+	power-units-self-test ir-copies top-floorplan-check
 
-own-checks: flat-timing flat-timing-self-test power-activity-self-test power-compare ir-copies ir-scripts-self-test top-floorplan-check
+own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
+	hold-cells hold-cells-self-test hold-timing-self-test \
+	ir-scripts-self-test top-floorplan-check
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
@@ -130,9 +132,41 @@ power-compare: $(addprefix $(POWER_DIR)/,$(addsuffix .activity,$(POWER_RUNS))) $
 	$(POWER_ENV) $(CHECKS_TASKSET) $(PNR) scripts/power_compare.tcl > $(POWER_DIR)/power.log 2>&1 \
 	    || { tail -10 $(POWER_DIR)/power.log; exit 1; }
 	grep -q "^POWER DONE" $(POWER_DIR)/power.log
-	$(PYTHON) scripts/power_compare.py compare --virus $(POWER_DIR)/virus.summary \
-	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) > $(POWER_DIR)/table.txt; \
+	{ $(PYTHON) scripts/power_compare.py compare --virus $(POWER_DIR)/virus.summary \
+	    --sustained $(POWER_DIR)/sustained.summary --macro-mw $(POWER_MACRO_MW) \
+	  && $(call power_units,$(POWER_DIR),$(POWER_TOP_DEF),$(POWER_LEFS)); } > $(POWER_DIR)/table.txt; \
 	    status=$$?; cat $(POWER_DIR)/table.txt; exit $$status
+
+# The top's own power by unit, on the routed DEF's cell names. Cells without a dotted name are placed as
+# scripts/ir_load.py places them, except the clock tree's buffers, which get a line of their own.
+POWER_TOP_DEF ?= $(BUILD)/thrasher_dpc/final.def
+POWER_LEFS ?= $(TOP_FLOORPLAN_LEFS)
+
+# $(call power_units,DIR,DEF,LEFS[,VIRUS_SUMMARY,VIRUS_CELLS])
+power_units = $(PYTHON) scripts/power_compare.py units --def $(2) --lef $(3) \
+	--virus $(1)/$(or $(4),virus.summary) --virus-cells $(1)/$(or $(5),virus.top_cells) \
+	--sustained $(1)/sustained.summary --sustained-cells $(1)/sustained.top_cells
+
+# Bad inputs: a summary whose top is above its cells, a cell line cut short, a cell that the DEF lacks and a
+# missing cell file.
+POWER_UNIT_CASES = tests/cases/power/units
+POWER_UNIT_BAD = $(POWER_DIR)/self_test/units
+power_units_case = $(call power_units,$(POWER_UNIT_CASES),$(POWER_UNIT_CASES)/top.def,$(POWER_UNIT_CASES)/top.lef,$(1),$(2))
+
+power-units-self-test: scripts/power_compare.py
+	@mkdir -p $(POWER_UNIT_BAD)
+	$(call power_units_case) > $(POWER_UNIT_BAD)/good.txt
+	grep -q "^| u_a | 3 | 0.150 | 0.075 | 2.000 |$$" $(POWER_UNIT_BAD)/good.txt
+	grep -q "^| (clock tree) | 1 | 0.200 | 0.100 | 2.000 |$$" $(POWER_UNIT_BAD)/good.txt
+	! $(call power_units_case,short.summary) > $(POWER_UNIT_BAD)/short.log 2>&1
+	grep -q "the units add up to 0.4000 mW, not to the top's own 0.5000 mW" $(POWER_UNIT_BAD)/short.log
+	! $(call power_units_case,,garbled.top_cells) > $(POWER_UNIT_BAD)/garbled.log 2>&1
+	grep -q "garbled.top_cells:4: unparsed cell line" $(POWER_UNIT_BAD)/garbled.log
+	! $(call power_units_case,,stranger.top_cells) > $(POWER_UNIT_BAD)/stranger.log 2>&1
+	grep -q "1 cells are not in .*top.def, e.g. u_c.q_reg" $(POWER_UNIT_BAD)/stranger.log
+	! $(call power_units_case,,absent.top_cells) > $(POWER_UNIT_BAD)/absent.log 2>&1
+	grep -q "absent.top_cells is missing" $(POWER_UNIT_BAD)/absent.log
+	@echo "power units self-test: the good split passed, all four bad inputs failed"
 
 # TOP FLOORPLAN
 # The placed and the routed top, and the partition's SLVT share; a bad copy of the placed top must fail first.

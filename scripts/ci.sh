@@ -40,6 +40,8 @@ step bist_fault make bist-fault
 step bist_fault_self_test make bist-fault-self-test
 step ir_scripts_self_test make ir-scripts-self-test
 step power_activity_self_test make power-activity-self-test
+step power_units_self_test make power-units-self-test
+step hold_cells_self_test make hold-cells-self-test
 step handoff_self_test make handoff-self-test
 
 # PARTITION THROUGH PLACEMENT

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Activity tables from the simulator's SAIF, and the virus against the sustained workload by level."""
+"""Activity tables from the simulator's SAIF, and the virus against the sustained workload by level and by the
+top's units."""
 
 import argparse
+import collections
+import math
 import os
 import re
 import sys
+
+from ir_load import CLOCK_NAME, cell_class, norm, read_def, read_lef, units_of
 
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 
@@ -135,6 +140,84 @@ def compare(args):
               f"annotated, {figures.get('sequential_outputs_missed')} not found in the activity")
 
 
+CLOCK_TREE = "(clock tree)"
+# The unit table and the level table come from the same cells, so they must agree to well within the table's
+# last digit.
+UNIT_TOLERANCE_MW = 0.001
+
+
+def read_top_cells(path):
+    """NAME WATTS lines of the top's own cells, one run: name -> mW."""
+    if not os.path.exists(path):
+        sys.exit(f"{path} is missing")
+    power = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            try:
+                name, watts = words
+                milliwatts = 1000.0 * float(watts)
+            except ValueError:
+                milliwatts = math.nan
+            if not math.isfinite(milliwatts) or milliwatts < 0:
+                sys.exit(f"{path}:{number}: unparsed cell line: {line.strip()[:120]}")
+            power[norm(name)] = milliwatts
+    if not power:
+        sys.exit(f"{path} has no cell lines")
+    return power
+
+
+def top_units(args):
+    """Each of the top's cells by unit as ir_load.py places them, with the clock tree's buffers apart."""
+    masters = read_lef(args.lef)
+    design = read_def(args.def_file, masters, nets=True)
+    classes = [cell_class(name, master, masters) for name, master in zip(design["names"], design["masters"])]
+    units = units_of(design, masters, classes)
+    for i, name in enumerate(design["names"]):
+        if "." not in name and CLOCK_NAME.match(name):
+            units[i] = CLOCK_TREE
+    return dict(zip(design["names"], units))
+
+
+def units(args):
+    unit_of = top_units(args)
+    by_unit = {}
+    cells = collections.Counter()
+    for run, summary, cells_file in (("virus", args.virus, args.virus_cells),
+                                     ("sustained", args.sustained, args.sustained_cells)):
+        power = read_top_cells(cells_file)
+        strangers = [name for name in power if name not in unit_of]
+        if strangers:
+            sys.exit(f"{cells_file}: {len(strangers)} cells are not in {args.def_file}, e.g. {strangers[0]}")
+        total = collections.defaultdict(float)
+        for name, milliwatts in power.items():
+            total[unit_of[name]] += milliwatts
+            if run == "virus":
+                cells[unit_of[name]] += 1
+        level = read_summary(summary)[0]["top"][0]
+        if abs(sum(total.values()) - level) > UNIT_TOLERANCE_MW:
+            sys.exit(f"{cells_file}: the units add up to {sum(total.values()):.4f} mW, not to the top's own "
+                     f"{level:.4f} mW of {summary}")
+        by_unit[run] = total
+
+    virus, sustained = by_unit["virus"], by_unit["sustained"]
+    print()
+    print("Top's own cells by unit (mW): undotted cells take the unit of the cells they drive, the clock tree's "
+          "buffers are apart, the clock gates stay in their units")
+    print("| unit | cells | virus | sustained | ratio |")
+    for unit in sorted(set(virus) | set(sustained), key=lambda unit: (-virus.get(unit, 0.0), unit)):
+        print(f"| {unit} | {cells[unit]} | {virus.get(unit, 0.0):.3f} | {sustained.get(unit, 0.0):.3f} | "
+              f"{ratio(virus.get(unit, 0.0), sustained.get(unit, 0.0))} |")
+    print(f"| top's own total | {sum(cells.values())} | {sum(virus.values()):.3f} | {sum(sustained.values()):.3f} | "
+          f"{ratio(sum(virus.values()), sum(sustained.values()))} |")
+    print("A unit \"to NAME\" holds the cells that mostly drive the pins of the partition copies NAME, (ports) those "
+          "that mostly drive the top's ports.")
+
+
+def ratio(virus, sustained):
+    return f"{virus / sustained:.3f}" if sustained > 0 else "-"
+
+
 parser = argparse.ArgumentParser()
 sub = parser.add_subparsers(dest="command", required=True)
 activity_parser = sub.add_parser("activity")
@@ -148,5 +231,12 @@ compare_parser = sub.add_parser("compare")
 compare_parser.add_argument("--virus", required=True)
 compare_parser.add_argument("--sustained", required=True)
 compare_parser.add_argument("--macro-mw", type=float, default=1.5)
+units_parser = sub.add_parser("units")
+units_parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF")
+units_parser.add_argument("--lef", nargs="+", required=True)
+units_parser.add_argument("--virus", required=True, help="summary")
+units_parser.add_argument("--sustained", required=True, help="summary")
+units_parser.add_argument("--virus-cells", required=True)
+units_parser.add_argument("--sustained-cells", required=True)
 args = parser.parse_args()
-activity(args) if args.command == "activity" else compare(args)
+{"activity": activity, "compare": compare, "units": units}[args.command](args)

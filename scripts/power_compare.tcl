@@ -73,17 +73,21 @@ foreach run $runs {
   foreach group [concat top $part_instances] {
     set total($group) 0.0
   }
+  set top_cells [open $out/$run.top_cells w]
   foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell liberty_cell] eq ""} {
       continue
     }
     set name [get_full_name $cell]
     set group [lindex [split $name /] 0]
+    set watts [lindex [sta::instance_power $cell $scene] 3]
     if {![dict exists $part_groups $group]} {
       set group top
+      puts $top_cells "$name $watts"
     }
-    set total($group) [expr {$total($group) + [lindex [sta::instance_power $cell $scene] 3]}]
+    set total($group) [expr {$total($group) + $watts}]
   }
+  close $top_cells
   set summary [open $out/$run.summary w]
   puts $summary "cycles $cycles"
   puts $summary "sequential_outputs_matched $matched"
