@@ -51,8 +51,10 @@ check_routed_rules $reports/5_eco_drc_final.rpt
 set router_markers [drt::detailed_route_num_drvs]
 set wiring_faults [wiring_fault_count]
 extract_for_timing $platform_dir/rcx_patterns.rules
-report_checks -path_delay min -through [lindex $listed 0] -format full_clock_expanded -digits 1 \
-  > $reports/5_eco_hold.rpt
+if {[llength $listed]} {
+  report_checks -path_delay min -through [lindex $listed 0] -format full_clock_expanded -digits 1 \
+    > $reports/5_eco_hold.rpt
+}
 report_corner_slack $summary
 set report [open $summary a]
 puts $report "eco hold cells $index"

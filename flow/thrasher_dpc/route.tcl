@@ -25,12 +25,11 @@ file delete $reports/5_route_global.rpt
 report_corner_slack $reports/5_route_global.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# No hold repair here. The global routes' estimate of the clock nets read hold 38 ps short at both corners where the
+# extracted wires of the same layout met it (+2.3 ps at FF), and its repair added 4,381 delay cells (runs 33 and 35).
 global_route -start_incremental
 repair_design
 repair_setup_few_cells $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_flow_dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
@@ -52,7 +51,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # Only where setup, hold or a limit fails on the extracted wires: each round routes again.
 set failing 0
 foreach scene [sta::scenes] {
-  if {[sta::worst_slack_scene $scene max] < $setup_margin * 1e-12 || [sta::worst_slack_scene $scene min] < 0} {
+  if {[sta::worst_slack_scene $scene max] < $setup_margin * 1e-12
+      || [sta::worst_slack_scene $scene min] < $routed_hold_margin * 1e-12} {
     set failing 1
   }
 }
@@ -61,7 +61,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 }
 if {$failing} {
   unset_dont_use $hold_cells
-  repair_on_extracted_wires $setup_margin $hold_margin $rules $top_routing_layer
+  repair_on_extracted_wires $setup_margin $routed_hold_margin $rules $top_routing_layer
   set_flow_dont_use
 }
 

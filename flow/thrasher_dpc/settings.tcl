@@ -28,9 +28,10 @@ set grid_x 1.728
 set grid_y 2.16
 set channel_min 4.0                ;# between partitions, um; at most 10
 set channel_max 10.0
-# The west strip holds nearly all of the top's cells (the rollback merge alone is some 10,000), the east strip little
-# more than the response buses, so the west strip gets the wider share.
-set west_strip_min 25.0            ;# fill, invalidate, rollback and credit logic
+# The west strip holds most of the top's cells and its densest cut, about 840 wires, the east strip little more than the
+# response buses. The strip's width is set by those wires rather than its cells: at 17.28 um the west strip became the
+# die's most crowded area at global route (run 34), at 19.008 um the east strip's pins stay the most crowded (run 33).
+set west_strip_min 18.0            ;# fill, invalidate, rollback and credit logic
 set east_strip_min 15.0            ;# poll and response logic
 set south_strip_min 20.0           ;# APB, reset pipeline, scan ports
 set north_band_min 52.0            ;# the 50 um keep-out and a margin above the column
@@ -98,7 +99,10 @@ set part_clock_offset_max 40       ;# ps, partition registers from the mean of t
 # Sign-off read the scan input paths up to the partitions 24 ps worse than the flow: its extraction gave the
 # repeated wire 17 ps more, and its mean clock arrival, which the port delays count from, lay 27 ps later.
 set setup_margin 25                ;# ps, kept in hand by repairs after the tree
-set hold_margin 10                 ;# ps
+set hold_margin 10                 ;# ps, at the tree on estimated wires
+# On extracted wires the flow's hold equalled the sign-off's (9.2 against 9.1 ps in run 30), and flat timing read 4 ps
+# less than the top alone, so 5 ps covers flat timing; the ECO mends what the flat check still finds.
+set routed_hold_margin 5           ;# ps
 # Hold repair may use the kit's delay cells, barred elsewhere with the other fractional drives. Buffers on the
 # input ports' hold paths drew a third of the virus power in the west strip's densest band; delay cells draw an
 # eighth of that (runs 15 and 16).
