@@ -12,12 +12,13 @@ const
   CONFIG_BUDGET: 2;      -- enable or watermark writes per run
   FILL_DEPTH: 1;         -- fills on their way to one partition
   REQ_DEPTH: 2;          -- polls and invalidates on their way to one partition
-  PART_RB_DEPTH: 1;      -- merge input FIFO per partition
   RB_CREDITS: 1;
   EPOCH_CHECK: true;     -- older fills compared with the held key
   DONE_AT_ACCEPT: true;  -- rb_done falls when the top accepts the invalidate
   LAG_WAITS: true;       -- the drain starts only when no older fill is on its way
   NEWER_WAITS: true;     -- a newer fill is written only after the state change
+  NODE_ORDER: true;      -- the merge node accepts the older of two heads
+  NODE_WAITS_DONE: true; -- an empty input register counts as finished only with its done flag
 
 type
   part_t: scalarset(PARTS);
@@ -80,8 +81,8 @@ type
     last_epoch: boolean;   -- epoch of the last invalidate taken
     past_lag: boolean;
     done: boolean;
-    rb: array [0..PART_RB_DEPTH-1] of word_t;
-    nrb: 0..PART_RB_DEPTH;
+    out_valid: boolean;    -- output register towards the merge node
+    out: word_t;
   end;
 
 var
@@ -101,8 +102,8 @@ var
 
   -- top
   epoch: boolean;
-  node_out_valid: boolean;
-  node_out: word_t;
+  pin_valid: boolean;    -- final node pin register
+  pin: word_t;
   rb_credits: 0..RB_CREDITS;
 
   -- ghost bookkeeping
@@ -195,19 +196,17 @@ begin
             end;
           end;
         end;
-        for i: 0..PART_RB_DEPTH-1 do
-          if i < part[p].nrb then
-            if part[p].rb[i].flow = f then
-              shift(part[p].rb[i].seq, o);
-              shift(part[p].rb[i].data.seq, o);
-            end;
+        if part[p].out_valid then
+          if part[p].out.flow = f then
+            shift(part[p].out.seq, o);
+            shift(part[p].out.data.seq, o);
           end;
         end;
       end;
-      if node_out_valid then
-        if node_out.flow = f then
-          shift(node_out.seq, o);
-          shift(node_out.data.seq, o);
+      if pin_valid then
+        if pin.flow = f then
+          shift(pin.seq, o);
+          shift(pin.data.seq, o);
         end;
       end;
       if inv_busy & rb_last_valid then
@@ -278,17 +277,6 @@ begin
   part[p].nreqs := part[p].nreqs - 1;
 end;
 
-procedure pop_rb(p: part_t);
-begin
-  for i: 0..PART_RB_DEPTH-1 do
-    if i + 1 < part[p].nrb then
-      part[p].rb[i] := part[p].rb[i + 1];
-    end;
-  end;
-  undefine part[p].rb[part[p].nrb - 1];
-  part[p].nrb := part[p].nrb - 1;
-end;
-
 function occupied(p: part_t): count_t;
 var n: count_t;
 begin
@@ -301,9 +289,10 @@ begin
   return n;
 end;
 
+-- an input that will send no more words, as the merge node sees it
 function finished(p: part_t): boolean;
 begin
-  return part[p].done & part[p].nrb = 0;
+  return (part[p].done | !NODE_WAITS_DONE) & !part[p].out_valid;
 end;
 
 -- every live entry sits in exactly one place and nothing else is held
@@ -326,14 +315,12 @@ begin
         n[part[p].tag[t].flow][part[p].tag[t].seq] := n[part[p].tag[t].flow][part[p].tag[t].seq] + 1;
       end;
     end;
-    for i: 0..PART_RB_DEPTH-1 do
-      if i < part[p].nrb then
-        n[part[p].rb[i].flow][part[p].rb[i].seq] := n[part[p].rb[i].flow][part[p].rb[i].seq] + 1;
-      end;
+    if part[p].out_valid then
+      n[part[p].out.flow][part[p].out.seq] := n[part[p].out.flow][part[p].out.seq] + 1;
     end;
   end;
-  if node_out_valid then
-    n[node_out.flow][node_out.seq] := n[node_out.flow][node_out.seq] + 1;
+  if pin_valid then
+    n[pin.flow][pin.seq] := n[pin.flow][pin.seq] + 1;
   end;
   for f: flow_t do
     for s: seq_t do
@@ -364,7 +351,7 @@ begin
     part[p].last_epoch := false;
     part[p].past_lag := false;
     part[p].done := true;
-    part[p].nrb := 0;
+    part[p].out_valid := false;
     held_credits[p] := 0;
   end;
   inv_busy := false;
@@ -377,8 +364,8 @@ begin
   fills_left := FILL_BUDGET;
   invs_left := INV_BUDGET;
   configs_left := CONFIG_BUDGET;
-  node_out_valid := false;
-  undefine node_out;
+  pin_valid := false;
+  undefine pin;
   rb_credits := RB_CREDITS;
   for f: flow_t do
     for s: seq_t do
@@ -607,7 +594,7 @@ ruleset p: part_t do
   end;
 
   rule "partition reads a rollback entry"
-    part[p].past_lag & part[p].nrb < PART_RB_DEPTH
+    part[p].past_lag & !part[p].out_valid
     & exists s: slot_t do part[p].tag[s].state = DRAINING end
   ==>
   var pos: slot_t;
@@ -629,16 +616,17 @@ ruleset p: part_t do
         assert !seq_before(part[p].tag[t].seq, part[p].tag[slot].seq) "pick is not the oldest";
       end;
     end;
-    part[p].rb[part[p].nrb].flow := part[p].tag[slot].flow;
-    part[p].rb[part[p].nrb].seq := part[p].tag[slot].seq;
-    part[p].rb[part[p].nrb].prio := part[p].hprio;
-    part[p].rb[part[p].nrb].data := part[p].sram[slot];
-    part[p].nrb := part[p].nrb + 1;
+    part[p].out.flow := part[p].tag[slot].flow;
+    part[p].out.seq := part[p].tag[slot].seq;
+    part[p].out.prio := part[p].hprio;
+    part[p].out.data := part[p].sram[slot];
+    part[p].out_valid := true;
     free_entry(p, pos);
   end;
 
+  -- rb_done rises only once the merge node has accepted the last word
   rule "partition drain complete"
-    part[p].past_lag & !part[p].done
+    part[p].past_lag & !part[p].done & !part[p].out_valid
     & forall s: slot_t do part[p].tag[s].state != DRAINING end
   ==>
   begin
@@ -652,38 +640,43 @@ ruleset p: part_t do
 end;
 
 -- ROLLBACK MERGE
+-- The node keeps no input storage. It accepts the older of the two output registers while it holds a
+-- rollback credit and drives the word straight to the pins, where the scheduler takes it before the
+-- next word is accepted.
 
 ruleset p: part_t do
-  rule "merge node forwards"
-    !node_out_valid & part[p].nrb > 0
+  rule "merge node accepts a word"
+    rb_credits > 0 & !pin_valid & part[p].out_valid
     & forall q: part_t do
         q != p ->
-          ((part[q].nrb > 0
-            & seq_before(part[p].rb[0].seq, part[q].rb[0].seq))
+          ((part[q].out_valid
+            & (seq_before(part[p].out.seq, part[q].out.seq) | !NODE_ORDER))
            | finished(q))
       end
   ==>
   begin
-    node_out := part[p].rb[0];
-    node_out_valid := true;
-    pop_rb(p);
+    pin := part[p].out;
+    pin_valid := true;
+    rb_credits := rb_credits - 1;
+    undefine part[p].out;
+    part[p].out_valid := false;
   end;
 end;
 
-rule "rollback word leaves"
-  node_out_valid & rb_credits > 0
+rule "scheduler takes a rollback word"
+  pin_valid
 ==>
 var f: flow_t;
     s: seq_t;
 begin
-  f := node_out.flow;
-  s := node_out.seq;
+  f := pin.flow;
+  s := pin.seq;
   if !inv_busy then
     error "rollback word with no invalidate";
   end;
   assert f = inv_flow "rollback word of another flow";
-  assert node_out.prio = inv_prio "priority not replaced";
-  assert node_out.data = data_of(f, s) "rollback returns other data";
+  assert pin.prio = inv_prio "priority not replaced";
+  assert pin.data = data_of(f, s) "rollback returns other data";
   assert owed[f][s] & live[f][s] "rollback word not matched or returned twice";
   if rb_last_valid then
     assert seq_before(rb_last_seq, s) "rollback out of sequence order";
@@ -692,9 +685,8 @@ begin
   rb_last_seq := s;
   live[f][s] := false;
   owed[f][s] := false;
-  node_out_valid := false;
-  undefine node_out;
-  rb_credits := rb_credits - 1;
+  pin_valid := false;
+  undefine pin;
   rb_credit_msgs := rb_credit_msgs + 1;
   normalize();
 end;
@@ -711,7 +703,7 @@ begin
 end;
 
 rule "invalidate complete"
-  inv_busy & !node_out_valid & forall p: part_t do finished(p) end
+  inv_busy & !pin_valid & forall p: part_t do finished(p) end
 ==>
 begin
   for f: flow_t do

@@ -11,6 +11,8 @@ const
   MIN_BUSY: 2;           -- cycles before the top trusts rb_done (one partition, no merge tree)
   EPOCH_CHECK: true;     -- older fills compared with the held key
   JOINT_READY: true;     -- one ready for both fill lanes
+  OUT_HOLDS: true;       -- the output register reloads only when it is empty or accepted
+  DONE_AFTER_OUT: true;  -- rb_done waits until the last word leaves the output register
   FILL_BUDGET: 4;        -- fills per run
   INV_BUDGET: 2;         -- invalidates per run
   POLL_WAIT: 3;          -- cycles a poll may wait in the router
@@ -91,7 +93,7 @@ type
     inv: boolean;
     inv_flow: flow_t;
     poll: array [lane_t] of poll_in_t;
-    take: boolean;       -- the scheduler takes the rollback word
+    accept: boolean;     -- rb_accept from the merge node
   end;
 
   dut_t: record
@@ -306,14 +308,15 @@ begin
   return dut.inv_ready & invs_left > 0;
 end;
 
-function take_allowed(take: boolean): boolean;
+-- the merge node raises rb_accept only while rb_valid is high
+function accept_allowed(accept: boolean): boolean;
 begin
-  return !take | dut.rb_out.valid;
+  return !accept | dut.rb_out.valid;
 end;
 
 -- PIN SETTING
 
-procedure clear_pins(take: boolean);
+procedure clear_pins(accept: boolean);
 begin
   undefine pins;
   for l: lane_t do
@@ -321,7 +324,7 @@ begin
     pins.poll[l].valid := false;
   end;
   pins.inv := false;
-  pins.take := take;
+  pins.accept := accept;
 end;
 
 procedure set_fill(l: lane_t; p: port_t; f: flow_t; o: boolean);
@@ -785,7 +788,8 @@ begin
   end;
 
   -- ROLLBACK FIFO AND OUTPUT
-  if pins.take then
+  -- The merge node may accept at any time, so the words are checked here as they leave the partition.
+  if pins.accept then
     word := dut.rb_out;
     if !inv_busy then
       error "rollback word with no invalidate";
@@ -803,7 +807,7 @@ begin
     undefine n.rb_out;
     n.rb_out.valid := false;
   end;
-  if !n.rb_out.valid & n.fifo_count > 0 then
+  if (!n.rb_out.valid | !OUT_HOLDS) & n.fifo_count > 0 then
     n.rb_out := n.fifo[0];
     for i: 0..FIFO_DEPTH-1 do
       if i + 1 < n.fifo_count then
@@ -908,7 +912,8 @@ begin
 
   -- PARTITION INVALIDATE REGISTER
   complete := dut.held & dut.lag >= DRAIN_LAG & !draining_left() & !dut.pick.valid
-              & !dut.rb_read.valid & dut.fifo_count = 0 & !dut.rb_out.valid;
+              & !dut.rb_read.valid & dut.fifo_count = 0
+              & (!dut.rb_out.valid | pins.accept | !DONE_AFTER_OUT);
   n.rb_done := !dut.held | complete;
   if dut.inv_e1_valid then
     if dut.held then
@@ -980,25 +985,25 @@ end;
 
 
 -- INPUTS
--- A cycle carries at most two transfers (a rollback word taken counts as one), or a fill pair with
--- an invalidate. A single fill goes on lane 0 (lane 1 alone is its mirror image). Fills and
+-- A cycle carries at most two transfers (a word accepted by the merge node counts as one), or a fill
+-- pair with an invalidate. A single fill goes on lane 0 (lane 1 alone is its mirror image). Fills and
 -- invalidates stop when the budgets run out, and the run then drains.
 
-ruleset take: boolean do
+ruleset accept: boolean do
   rule "idle"
-    take_allowed(take)
+    accept_allowed(accept)
   ==>
   begin
-    clear_pins(take);
+    clear_pins(accept);
     clock();
   end;
 
   ruleset p: port_t; f: flow_t; o: boolean do
     rule "fill"
-      take_allowed(take) & fill_allowed(p, f, o)
+      accept_allowed(accept) & fill_allowed(p, f, o)
     ==>
     begin
-      clear_pins(take);
+      clear_pins(accept);
       set_single_fill(p, f, o);
       clock();
     end;
@@ -1006,10 +1011,10 @@ ruleset take: boolean do
 
   ruleset fi: flow_t do
     rule "invalidate"
-      take_allowed(take) & inv_allowed()
+      accept_allowed(accept) & inv_allowed()
     ==>
     begin
-      clear_pins(take);
+      clear_pins(accept);
       set_inv(fi);
       clock();
     end;
@@ -1017,10 +1022,10 @@ ruleset take: boolean do
 
   ruleset q: port_t do
     rule "poll"
-      take_allowed(take) & dut.poll_ready
+      accept_allowed(accept) & dut.poll_ready
     ==>
     begin
-      clear_pins(take);
+      clear_pins(accept);
       set_poll(0, q);
       clock();
     end;
