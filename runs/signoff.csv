@@ -24,30 +24,30 @@ dpc_part,bench_virus_fill0_per_cycle,1
 dpc_part,bench_virus_fill0_toggle,0.984
 dpc_part,bench_virus_fill1_per_cycle,1
 dpc_part,bench_virus_fill1_toggle,0.984
-dpc_part,bench_virus_inv_per_cycle,0.007
-dpc_part,bench_virus_matched_per_inv,99
+dpc_part,bench_virus_inv_per_cycle,0.008
+dpc_part,bench_virus_matched_per_inv,90.2
 dpc_part,bench_virus_part0_fill_per_cycle,0.25
 dpc_part,bench_virus_part0_poll_per_cycle,0.233
-dpc_part,bench_virus_poll0_per_cycle,0.937
-dpc_part,bench_virus_poll1_per_cycle,0.937
-dpc_part,bench_virus_rb_per_cycle,0.858
-dpc_part,bench_virus_rsp0_data_per_cycle,0.967
-dpc_part,bench_virus_rsp1_data_per_cycle,0.902
-dpc_part,bench_virus_staged_mean,419.6
+dpc_part,bench_virus_poll0_per_cycle,0.932
+dpc_part,bench_virus_poll1_per_cycle,0.932
+dpc_part,bench_virus_rb_per_cycle,0.875
+dpc_part,bench_virus_rsp0_data_per_cycle,0.965
+dpc_part,bench_virus_rsp1_data_per_cycle,0.895
+dpc_part,bench_virus_staged_mean,404.6
 dpc_part,bench_virus_window_from_ns,646.297
 dpc_part,bench_virus_window_to_ns,1312.9
-dpc_part,cell_area_um2,3403.83
-dpc_part,core_area_um2,6115.2
-dpc_part,die_area_um2,6478.65
+dpc_part,cell_area_um2,3305.74
+dpc_part,core_area_um2,6020.02
+dpc_part,die_area_um2,6379.74
 dpc_part,excepted_endpoints,0
 dpc_part,exceptions,4
-dpc_part,hold_slack_ns,0.0091
+dpc_part,hold_slack_ns,0.007603
 dpc_part,period_ns,1.111
-dpc_part,power_mw,7.56949
-dpc_part,setup_slack_ns,0.015555
-dpc_part,synth_cells,17791
-dpc_part,timed_endpoints,26259
-dpc_part,wire_length_um,151560
+dpc_part,power_mw,7.38437
+dpc_part,setup_slack_ns,0.015309
+dpc_part,synth_cells,17512
+dpc_part,timed_endpoints,25281
+dpc_part,wire_length_um,146719
 thrasher_dpc,bench_inv_latency,1
 thrasher_dpc,bench_poll_latency,6
 thrasher_dpc,bench_rollback_rate,1

@@ -1,4 +1,4 @@
 # Written by scripts/check_stacks.py: where the top's via stacks land on the M6 supply pins of every copy, in partition coordinates.
 [power]
-sources.VDD = [["M6", 4.080, 4.293], ["M6", 4.080, 9.693], ["M6", 4.080, 15.093], ["M6", 4.080, 20.493], ["M6", 4.080, 25.893], ["M6", 4.080, 31.293], ["M6", 4.080, 36.693], ["M6", 4.080, 42.093], ["M6", 4.080, 47.493], ["M6", 4.080, 52.893], ["M6", 14.080, 4.293], ["M6", 14.080, 9.693], ["M6", 14.080, 15.093], ["M6", 14.080, 20.493], ["M6", 14.080, 25.893], ["M6", 14.080, 31.293], ["M6", 14.080, 36.693], ["M6", 14.080, 42.093], ["M6", 14.080, 47.493], ["M6", 14.080, 52.893], ["M6", 24.080, 4.293], ["M6", 24.080, 9.693], ["M6", 24.080, 15.093], ["M6", 24.080, 20.493], ["M6", 24.080, 25.893], ["M6", 24.080, 31.293], ["M6", 24.080, 36.693], ["M6", 24.080, 42.093], ["M6", 24.080, 47.493], ["M6", 24.080, 52.893], ["M6", 34.080, 4.293], ["M6", 34.080, 9.693], ["M6", 34.080, 15.093], ["M6", 34.080, 20.493], ["M6", 34.080, 25.893], ["M6", 34.080, 31.293], ["M6", 34.080, 36.693], ["M6", 34.080, 42.093], ["M6", 34.080, 47.493], ["M6", 34.080, 52.893], ["M6", 44.080, 4.293], ["M6", 44.080, 9.693], ["M6", 44.080, 15.093], ["M6", 44.080, 20.493], ["M6", 44.080, 25.893], ["M6", 44.080, 31.293], ["M6", 44.080, 36.693], ["M6", 44.080, 42.093], ["M6", 44.080, 47.493], ["M6", 44.080, 52.893], ["M6", 54.080, 4.293], ["M6", 54.080, 9.693], ["M6", 54.080, 15.093], ["M6", 54.080, 20.493], ["M6", 54.080, 25.893], ["M6", 54.080, 31.293], ["M6", 54.080, 36.693], ["M6", 54.080, 42.093], ["M6", 54.080, 47.493], ["M6", 54.080, 52.893], ["M6", 64.080, 4.293], ["M6", 64.080, 9.693], ["M6", 64.080, 15.093], ["M6", 64.080, 20.493], ["M6", 64.080, 25.893], ["M6", 64.080, 31.293], ["M6", 64.080, 36.693], ["M6", 64.080, 42.093], ["M6", 64.080, 47.493], ["M6", 64.080, 52.893], ["M6", 74.080, 4.293], ["M6", 74.080, 9.693], ["M6", 74.080, 15.093], ["M6", 74.080, 20.493], ["M6", 74.080, 25.893], ["M6", 74.080, 31.293], ["M6", 74.080, 36.693], ["M6", 74.080, 42.093], ["M6", 74.080, 47.493], ["M6", 74.080, 52.893], ["M6", 84.080, 4.293], ["M6", 84.080, 9.693], ["M6", 84.080, 15.093], ["M6", 84.080, 20.493], ["M6", 84.080, 25.893], ["M6", 84.080, 31.293], ["M6", 84.080, 36.693], ["M6", 84.080, 42.093], ["M6", 84.080, 47.493], ["M6", 84.080, 52.893], ["M6", 94.080, 4.293], ["M6", 94.080, 9.693], ["M6", 94.080, 15.093], ["M6", 94.080, 20.493], ["M6", 94.080, 25.893], ["M6", 94.080, 31.293], ["M6", 94.080, 36.693], ["M6", 94.080, 42.093], ["M6", 94.080, 47.493], ["M6", 94.080, 52.893], ["M6", 104.080, 4.293], ["M6", 104.080, 9.693], ["M6", 104.080, 15.093], ["M6", 104.080, 20.493], ["M6", 104.080, 25.893], ["M6", 104.080, 31.293], ["M6", 104.080, 36.693], ["M6", 104.080, 42.093], ["M6", 104.080, 47.493], ["M6", 104.080, 52.893]]
-sources.VSS = [["M6", 9.080, 1.593], ["M6", 9.080, 6.993], ["M6", 9.080, 12.393], ["M6", 9.080, 17.793], ["M6", 9.080, 23.193], ["M6", 9.080, 28.593], ["M6", 9.080, 33.993], ["M6", 9.080, 39.393], ["M6", 9.080, 44.793], ["M6", 9.080, 50.193], ["M6", 9.080, 55.593], ["M6", 19.080, 1.593], ["M6", 19.080, 6.993], ["M6", 19.080, 12.393], ["M6", 19.080, 17.793], ["M6", 19.080, 23.193], ["M6", 19.080, 28.593], ["M6", 19.080, 33.993], ["M6", 19.080, 39.393], ["M6", 19.080, 44.793], ["M6", 19.080, 50.193], ["M6", 19.080, 55.593], ["M6", 29.080, 1.593], ["M6", 29.080, 6.993], ["M6", 29.080, 12.393], ["M6", 29.080, 17.793], ["M6", 29.080, 23.193], ["M6", 29.080, 28.593], ["M6", 29.080, 33.993], ["M6", 29.080, 39.393], ["M6", 29.080, 44.793], ["M6", 29.080, 50.193], ["M6", 29.080, 55.593], ["M6", 39.080, 1.593], ["M6", 39.080, 6.993], ["M6", 39.080, 12.393], ["M6", 39.080, 17.793], ["M6", 39.080, 23.193], ["M6", 39.080, 28.593], ["M6", 39.080, 33.993], ["M6", 39.080, 39.393], ["M6", 39.080, 44.793], ["M6", 39.080, 50.193], ["M6", 39.080, 55.593], ["M6", 49.080, 1.593], ["M6", 49.080, 6.993], ["M6", 49.080, 12.393], ["M6", 49.080, 17.793], ["M6", 49.080, 23.193], ["M6", 49.080, 28.593], ["M6", 49.080, 33.993], ["M6", 49.080, 39.393], ["M6", 49.080, 44.793], ["M6", 49.080, 50.193], ["M6", 49.080, 55.593], ["M6", 59.080, 1.593], ["M6", 59.080, 6.993], ["M6", 59.080, 12.393], ["M6", 59.080, 17.793], ["M6", 59.080, 23.193], ["M6", 59.080, 28.593], ["M6", 59.080, 33.993], ["M6", 59.080, 39.393], ["M6", 59.080, 44.793], ["M6", 59.080, 50.193], ["M6", 59.080, 55.593], ["M6", 69.080, 1.593], ["M6", 69.080, 6.993], ["M6", 69.080, 12.393], ["M6", 69.080, 17.793], ["M6", 69.080, 23.193], ["M6", 69.080, 28.593], ["M6", 69.080, 33.993], ["M6", 69.080, 39.393], ["M6", 69.080, 44.793], ["M6", 69.080, 50.193], ["M6", 69.080, 55.593], ["M6", 79.080, 1.593], ["M6", 79.080, 6.993], ["M6", 79.080, 12.393], ["M6", 79.080, 17.793], ["M6", 79.080, 23.193], ["M6", 79.080, 28.593], ["M6", 79.080, 33.993], ["M6", 79.080, 39.393], ["M6", 79.080, 44.793], ["M6", 79.080, 50.193], ["M6", 79.080, 55.593], ["M6", 89.080, 1.593], ["M6", 89.080, 6.993], ["M6", 89.080, 12.393], ["M6", 89.080, 17.793], ["M6", 89.080, 23.193], ["M6", 89.080, 28.593], ["M6", 89.080, 33.993], ["M6", 89.080, 39.393], ["M6", 89.080, 44.793], ["M6", 89.080, 50.193], ["M6", 89.080, 55.593], ["M6", 99.080, 1.593], ["M6", 99.080, 6.993], ["M6", 99.080, 12.393], ["M6", 99.080, 17.793], ["M6", 99.080, 23.193], ["M6", 99.080, 28.593], ["M6", 99.080, 33.993], ["M6", 99.080, 39.393], ["M6", 99.080, 44.793], ["M6", 99.080, 50.193], ["M6", 99.080, 55.593], ["M6", 109.080, 1.593], ["M6", 109.080, 6.993], ["M6", 109.080, 12.393], ["M6", 109.080, 17.793], ["M6", 109.080, 23.193], ["M6", 109.080, 28.593], ["M6", 109.080, 33.993], ["M6", 109.080, 39.393], ["M6", 109.080, 44.793], ["M6", 109.080, 50.193], ["M6", 109.080, 55.593]]
+sources.VDD = [["M6", 1.436, 4.293], ["M6", 1.436, 9.693], ["M6", 1.436, 15.093], ["M6", 1.436, 20.493], ["M6", 1.436, 25.893], ["M6", 1.436, 31.293], ["M6", 1.436, 36.693], ["M6", 1.436, 42.093], ["M6", 1.436, 47.493], ["M6", 1.436, 52.893], ["M6", 10.992, 4.293], ["M6", 10.992, 9.693], ["M6", 10.992, 15.093], ["M6", 10.992, 20.493], ["M6", 10.992, 25.893], ["M6", 10.992, 31.293], ["M6", 10.992, 36.693], ["M6", 10.992, 42.093], ["M6", 10.992, 47.493], ["M6", 10.992, 52.893], ["M6", 20.992, 4.293], ["M6", 20.992, 9.693], ["M6", 20.992, 15.093], ["M6", 20.992, 20.493], ["M6", 20.992, 25.893], ["M6", 20.992, 31.293], ["M6", 20.992, 36.693], ["M6", 20.992, 42.093], ["M6", 20.992, 47.493], ["M6", 20.992, 52.893], ["M6", 30.992, 4.293], ["M6", 30.992, 9.693], ["M6", 30.992, 15.093], ["M6", 30.992, 20.493], ["M6", 30.992, 25.893], ["M6", 30.992, 31.293], ["M6", 30.992, 36.693], ["M6", 30.992, 42.093], ["M6", 30.992, 47.493], ["M6", 30.992, 52.893], ["M6", 40.992, 4.293], ["M6", 40.992, 9.693], ["M6", 40.992, 15.093], ["M6", 40.992, 20.493], ["M6", 40.992, 25.893], ["M6", 40.992, 31.293], ["M6", 40.992, 36.693], ["M6", 40.992, 42.093], ["M6", 40.992, 47.493], ["M6", 40.992, 52.893], ["M6", 50.992, 4.293], ["M6", 50.992, 9.693], ["M6", 50.992, 15.093], ["M6", 50.992, 20.493], ["M6", 50.992, 25.893], ["M6", 50.992, 31.293], ["M6", 50.992, 36.693], ["M6", 50.992, 42.093], ["M6", 50.992, 47.493], ["M6", 50.992, 52.893], ["M6", 60.992, 4.293], ["M6", 60.992, 9.693], ["M6", 60.992, 15.093], ["M6", 60.992, 20.493], ["M6", 60.992, 25.893], ["M6", 60.992, 31.293], ["M6", 60.992, 36.693], ["M6", 60.992, 42.093], ["M6", 60.992, 47.493], ["M6", 60.992, 52.893], ["M6", 70.992, 4.293], ["M6", 70.992, 9.693], ["M6", 70.992, 15.093], ["M6", 70.992, 20.493], ["M6", 70.992, 25.893], ["M6", 70.992, 31.293], ["M6", 70.992, 36.693], ["M6", 70.992, 42.093], ["M6", 70.992, 47.493], ["M6", 70.992, 52.893], ["M6", 80.992, 4.293], ["M6", 80.992, 9.693], ["M6", 80.992, 15.093], ["M6", 80.992, 20.493], ["M6", 80.992, 25.893], ["M6", 80.992, 31.293], ["M6", 80.992, 36.693], ["M6", 80.992, 42.093], ["M6", 80.992, 47.493], ["M6", 80.992, 52.893], ["M6", 90.992, 4.293], ["M6", 90.992, 9.693], ["M6", 90.992, 15.093], ["M6", 90.992, 20.493], ["M6", 90.992, 25.893], ["M6", 90.992, 31.293], ["M6", 90.992, 36.693], ["M6", 90.992, 42.093], ["M6", 90.992, 47.493], ["M6", 90.992, 52.893], ["M6", 100.992, 4.293], ["M6", 100.992, 9.693], ["M6", 100.992, 15.093], ["M6", 100.992, 20.493], ["M6", 100.992, 25.893], ["M6", 100.992, 31.293], ["M6", 100.992, 36.693], ["M6", 100.992, 42.093], ["M6", 100.992, 47.493], ["M6", 100.992, 52.893], ["M6", 110.284, 4.293], ["M6", 110.284, 9.693], ["M6", 110.284, 15.093], ["M6", 110.284, 20.493], ["M6", 110.284, 25.893], ["M6", 110.284, 31.293], ["M6", 110.284, 36.693], ["M6", 110.284, 42.093], ["M6", 110.284, 47.493], ["M6", 110.284, 52.893]]
+sources.VSS = [["M6", 5.992, 1.593], ["M6", 5.992, 6.993], ["M6", 5.992, 12.393], ["M6", 5.992, 17.793], ["M6", 5.992, 23.193], ["M6", 5.992, 28.593], ["M6", 5.992, 33.993], ["M6", 5.992, 39.393], ["M6", 5.992, 44.793], ["M6", 5.992, 50.193], ["M6", 5.992, 55.593], ["M6", 15.992, 1.593], ["M6", 15.992, 6.993], ["M6", 15.992, 12.393], ["M6", 15.992, 17.793], ["M6", 15.992, 23.193], ["M6", 15.992, 28.593], ["M6", 15.992, 33.993], ["M6", 15.992, 39.393], ["M6", 15.992, 44.793], ["M6", 15.992, 50.193], ["M6", 15.992, 55.593], ["M6", 25.992, 1.593], ["M6", 25.992, 6.993], ["M6", 25.992, 12.393], ["M6", 25.992, 17.793], ["M6", 25.992, 23.193], ["M6", 25.992, 28.593], ["M6", 25.992, 33.993], ["M6", 25.992, 39.393], ["M6", 25.992, 44.793], ["M6", 25.992, 50.193], ["M6", 25.992, 55.593], ["M6", 35.992, 1.593], ["M6", 35.992, 6.993], ["M6", 35.992, 12.393], ["M6", 35.992, 17.793], ["M6", 35.992, 23.193], ["M6", 35.992, 28.593], ["M6", 35.992, 33.993], ["M6", 35.992, 39.393], ["M6", 35.992, 44.793], ["M6", 35.992, 50.193], ["M6", 35.992, 55.593], ["M6", 45.992, 1.593], ["M6", 45.992, 6.993], ["M6", 45.992, 12.393], ["M6", 45.992, 17.793], ["M6", 45.992, 23.193], ["M6", 45.992, 28.593], ["M6", 45.992, 33.993], ["M6", 45.992, 39.393], ["M6", 45.992, 44.793], ["M6", 45.992, 50.193], ["M6", 45.992, 55.593], ["M6", 55.992, 1.593], ["M6", 55.992, 6.993], ["M6", 55.992, 12.393], ["M6", 55.992, 17.793], ["M6", 55.992, 23.193], ["M6", 55.992, 28.593], ["M6", 55.992, 33.993], ["M6", 55.992, 39.393], ["M6", 55.992, 44.793], ["M6", 55.992, 50.193], ["M6", 55.992, 55.593], ["M6", 65.992, 1.593], ["M6", 65.992, 6.993], ["M6", 65.992, 12.393], ["M6", 65.992, 17.793], ["M6", 65.992, 23.193], ["M6", 65.992, 28.593], ["M6", 65.992, 33.993], ["M6", 65.992, 39.393], ["M6", 65.992, 44.793], ["M6", 65.992, 50.193], ["M6", 65.992, 55.593], ["M6", 75.992, 1.593], ["M6", 75.992, 6.993], ["M6", 75.992, 12.393], ["M6", 75.992, 17.793], ["M6", 75.992, 23.193], ["M6", 75.992, 28.593], ["M6", 75.992, 33.993], ["M6", 75.992, 39.393], ["M6", 75.992, 44.793], ["M6", 75.992, 50.193], ["M6", 75.992, 55.593], ["M6", 85.992, 1.593], ["M6", 85.992, 6.993], ["M6", 85.992, 12.393], ["M6", 85.992, 17.793], ["M6", 85.992, 23.193], ["M6", 85.992, 28.593], ["M6", 85.992, 33.993], ["M6", 85.992, 39.393], ["M6", 85.992, 44.793], ["M6", 85.992, 50.193], ["M6", 85.992, 55.593], ["M6", 95.992, 1.593], ["M6", 95.992, 6.993], ["M6", 95.992, 12.393], ["M6", 95.992, 17.793], ["M6", 95.992, 23.193], ["M6", 95.992, 28.593], ["M6", 95.992, 33.993], ["M6", 95.992, 39.393], ["M6", 95.992, 44.793], ["M6", 95.992, 50.193], ["M6", 95.992, 55.593], ["M6", 105.992, 1.593], ["M6", 105.992, 6.993], ["M6", 105.992, 12.393], ["M6", 105.992, 17.793], ["M6", 105.992, 23.193], ["M6", 105.992, 28.593], ["M6", 105.992, 33.993], ["M6", 105.992, 39.393], ["M6", 105.992, 44.793], ["M6", 105.992, 50.193], ["M6", 105.992, 55.593]]
