@@ -73,28 +73,28 @@ thrasher_dpc,bench_virus_fill0_per_cycle,1
 thrasher_dpc,bench_virus_fill0_toggle,0.984
 thrasher_dpc,bench_virus_fill1_per_cycle,1
 thrasher_dpc,bench_virus_fill1_toggle,0.984
-thrasher_dpc,bench_virus_inv_per_cycle,0.007
-thrasher_dpc,bench_virus_matched_per_inv,99
+thrasher_dpc,bench_virus_inv_per_cycle,0.008
+thrasher_dpc,bench_virus_matched_per_inv,90.2
 thrasher_dpc,bench_virus_part0_fill_per_cycle,0.25
 thrasher_dpc,bench_virus_part0_poll_per_cycle,0.233
-thrasher_dpc,bench_virus_poll0_per_cycle,0.937
-thrasher_dpc,bench_virus_poll1_per_cycle,0.937
-thrasher_dpc,bench_virus_rb_per_cycle,0.858
-thrasher_dpc,bench_virus_rsp0_data_per_cycle,0.967
-thrasher_dpc,bench_virus_rsp1_data_per_cycle,0.902
-thrasher_dpc,bench_virus_staged_mean,419.6
+thrasher_dpc,bench_virus_poll0_per_cycle,0.932
+thrasher_dpc,bench_virus_poll1_per_cycle,0.932
+thrasher_dpc,bench_virus_rb_per_cycle,0.875
+thrasher_dpc,bench_virus_rsp0_data_per_cycle,0.965
+thrasher_dpc,bench_virus_rsp1_data_per_cycle,0.895
+thrasher_dpc,bench_virus_staged_mean,404.6
 thrasher_dpc,bench_virus_window_from_ns,646.297
 thrasher_dpc,bench_virus_window_to_ns,1312.9
-thrasher_dpc,cell_area_um2,6760.86
-thrasher_dpc,core_area_um2,87120.7
-thrasher_dpc,die_area_um2,88683.7
+thrasher_dpc,cell_area_um2,2885.47
+thrasher_dpc,core_area_um2,82212.5
+thrasher_dpc,die_area_um2,83756.9
 thrasher_dpc,excepted_endpoints,2364
 thrasher_dpc,exceptions,7
-thrasher_dpc,hold_slack_ns,0.009085
+thrasher_dpc,hold_slack_ns,0.010115
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,79.3693
-thrasher_dpc,setup_slack_ns,0.053076
-thrasher_dpc,synth_cells,24793
-thrasher_dpc,timed_endpoints,77406
-thrasher_dpc,wire_length_um,771028
+thrasher_dpc,power_mw,74.0154
+thrasher_dpc,setup_slack_ns,0.051139
+thrasher_dpc,synth_cells,13205
+thrasher_dpc,timed_endpoints,29133
+thrasher_dpc,wire_length_um,609629
