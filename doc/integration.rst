@@ -456,25 +456,26 @@ pins and adds one chain on each clock.
    * - 4k to 4k+3, partition k
      - 0 to 31
      - ``core_clk``
-     - 1,026 (chains 4k and 4k+2) or 1,027 (chains 4k+1 and 4k+3)
-     - run 7
+     - 985 (chain 4k) or 986 (chains 4k+1 to 4k+3)
+     - run 31
    * - top's ``core_clk`` chain
      - 32
      - ``core_clk``
-     - 11,565
-     - run 8
+     - 3,541
+     - run 38
    * - top's ``apb_clk`` chain
      - 33
      - ``apb_clk``
      - 86
-     - run 8
+     - run 38
 
 * Shift is selected by ``scan_en`` = 1 (active high), with both clocks at 10 ns and all chains shifting
-  on the rising edge. Chain 32 sets the shift time, about 116 us per load at 100 MHz.
+  on the rising edge. Chain 32 sets the shift time, about 35 us per load at 100 MHz (116 us until release
+  1.1).
 * The clock gates take their test enable from ``scan_en`` and are open during shift.
 * ``SDFHx1`` has only an inverting output, so each flop inverts from scan input to output. A chain
-  therefore inverts end to end when its length is odd, unless the inverters on its path change that. In
-  the trial scan description the chains of 1,027 flops and chain 32 invert and the others do not. ATPG
+  therefore inverts end to end when its length is odd, unless the inverters on its path change that. The
+  scan description of the hand-off gives each chain's inversion (chain 32 of 3,541 flops inverts). ATPG
   must take each chain's inversion and each cell's polarity from the scan description, not from the
   length.
 * The 16 register files are not scanned. No chain crosses a clock domain or ends on the first stage of a
@@ -606,7 +607,7 @@ All power figures rest on the register files' typical-only model, with each regi
 port starts full and fills, polls, invalidates and rollback all run (the plan, section Power virus). The
 former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with almost no rollback.
 
-.. list-table:: Power at virus activity
+.. list-table:: Power at virus activity, release 1.2 (release 1.1 in brackets)
    :header-rows: 1
    :widths: 44 20 36
 
@@ -614,29 +615,32 @@ former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with a
      - value
      - source
    * - partition, register files included
-     - 7.570 mW (7.511 mW on the former virus)
-     - sign-off power, run 28 (run 14)
+     - 7.384 mW (7.570 mW)
+     - sign-off power, run 39 (run 28)
    * - each copy as counted in the top's IR
-     - 7.57 mW
-     - top sign-off configuration, from run 28
-   * - top with the eight copies at 7.57 mW each
-     - 79.37 mW (18.81 mW the top's own)
-     - sign-off power, run 29 (74.66 mW and 14.58 mW in run 19)
+     - 7.38 mW (7.57 mW)
+     - top sign-off configuration, from run 39
+   * - top with the eight copies at 7.38 mW each
+     - 74.02 mW, 14.98 mW the top's own (79.37 and 18.81 mW)
+     - sign-off power, run 40 (run 29)
    * - whole block, virus against sustained
-     - 87.93 mW against 76.13 mW (1.155)
-     - ``make power-compare``, run 27 (78.35 against 70.86 mW in run 20)
+     - 79.25 mW against 70.67 mW, 1.121 (87.93 against 76.13 mW)
+     - ``make power-compare``, run 38 (run 27)
    * - top's own cells, virus against sustained
-     - 22.39 mW against 11.82 mW (1.89)
-     - ``make power-compare``, run 27
+     - 16.48 mW against 9.29 mW, 1.77 (22.39 against 11.82 mW)
+     - ``make power-compare``, run 38 (run 27)
+   * - rollback merge, virus against sustained
+     - 2.52 mW against 0.05 mW (6.95 against 1.53 mW)
+     - ``make power-compare``, unit table, run 38 (release 1.1's build)
    * - each partition, virus against sustained
-     - 8.15 to 8.23 mW against 7.99 to 8.09 mW
-     - ``make power-compare``, run 27
+     - 7.81 to 7.88 mW against 7.65 to 7.71 mW (8.15 to 8.23 against 7.99 to 8.09 mW)
+     - ``make power-compare``, run 38 (run 27)
 
-The flat check (``make power-compare``) propagates the RTL run's register activity through the final
-netlists, while the sign-off simulates the final netlist, so the two differ by about 0.6 mW a partition.
-On the new virus the top's own power is 1.89 times the sustained run's, while each partition's is 1.01 to
-1.02 times: each partition takes a quarter of the block's fills and polls in both runs, and its two
-register files count a fixed 3 mW.
+``make power-compare`` propagates the RTL run's register activity through the final netlists, while the
+sign-off simulates the final netlist, so the two differ by about 0.5 mW a partition. The top's own power is
+1.77 times the sustained run's, while each partition's is 1.02 times: each partition takes a quarter of the
+block's fills and polls in both runs, and its two register files count a fixed 3 mW. The top's own power
+by unit is in the plan (section Power and IR as built).
 
 IR drop
 -------
@@ -706,6 +710,14 @@ between stacks is counted in the partition's share.
      - 1.16% (8.13 mV)
      - 1.06% (7.42 mV)
      - run 29, whole sign-off, passes. Worst at the copies' supply nodes (``u_part7``, ``u_part1``); the fuse-bank corner 0.346% and 0.140%
+   * - partition, release 1.2 (111.456 um wide, no rollback output register)
+     - 0.446% (3.12 mV)
+     - 0.246% (1.72 mV)
+     - run 39, whole sign-off, passes. Worst at clock buffers by the register files
+   * - top, release 1.2 (146.88 um die), each copy at 7.38 mW
+     - 1.093% (7.65 mV)
+     - 0.721% (5.05 mV)
+     - run 40, whole sign-off, passes. Worst at the copies' supply nodes (``u_part7``, ``u_part1``); no own cell within 50 um of the fuse bank, the nearest (60 um) at 0.240% and 0.236%
 
 From run 15 on the top counts each copy at its virus power (7.51 mW, and 7.57 mW on the new virus from run 29), and from run 16 the worst top drop lies at the copies'
 own supply nodes, where that current is drawn. The worst top cell in run 17 drops 4.57 mV on VDD and
@@ -719,14 +731,16 @@ at virus power and at 1.25 times, and ``make ir-copies`` prints it as a table.
 
 .. note::
 
-   On the new virus (runs 28 and 29) ``make ir-copies`` gives every copy and rail within 3%: the worst row is ``u_part7`` VDD, 13.13 mV (1.876%) at virus power and 2.345% at 1.25 times, and the best ``u_part7`` VSS at 1.930% at 1.25 times (16 of 16 rows PASS).
+   At release 1.2 (runs 39 and 40) the worst row is ``u_part7`` VDD, 10.78 mV (1.539%) at virus power and
+   1.924% at 1.25 times (16 of 16 rows PASS).
+   On the new virus at release 1.1 (runs 28 and 29) ``make ir-copies`` gives every copy and rail within 3%: the worst row is ``u_part7`` VDD, 13.13 mV (1.876%) at virus power and 2.345% at 1.25 times, and the best ``u_part7`` VSS at 1.930% at 1.25 times (16 of 16 rows PASS).
    On the former virus (runs 14 and 19) the worst row was ``u_part7`` VDD, 13.06 mV (1.865%) at virus
    power and 2.331% at 1.25 times.
 
 Floorplan
 =========
 
-The block is a rectangle of 155.52 x 570.24 um. The partitions stand in one column, all in R0, with
+The block is a rectangle of 146.88 x 570.24 um (155.52 x 570.24 um until release 1.1). The partitions stand in one column, all in R0, with
 their west edges toward the scheduler and their east edges toward the mesh stop. Fill, invalidate,
 credit and rollback traffic runs vertically in a west strip, and poll and response traffic in an east
 strip, because M8 over the partitions carries supply.
@@ -739,16 +753,16 @@ strip, because M8 over the partitions carries supply.
      - size
      - contents
    * - die
-     - 155.52 x 570.24 um
-     - 25.92 + 113.184 + 16.416 wide, 21.6 + 7 x 62.64 + 57.24 + 52.92 high
+     - 146.88 x 570.24 um
+     - 19.008 + 111.456 + 16.416 wide, 21.6 + 7 x 62.64 + 57.24 + 52.92 high
    * - partition
-     - 113.184 x 57.24 um
+     - 111.456 x 57.24 um
      - eight copies at a pitch of 62.64 um
    * - channel
      - 5.4 um
      - between copies, against the specification's 10 um
    * - west strip
-     - 25.92 um
+     - 19.008 um
      - fill distribution, invalidate, rollback merge, credits, scheduler pins
    * - east strip
      - 16.416 um
@@ -769,44 +783,45 @@ strip, because M8 over the partitions carries supply.
      - y, um
      - ports
    * - ``u_part0``
-     - 25.92
+     - 19.008
      - 21.6
      - 0 to 7
    * - ``u_part1``
-     - 25.92
+     - 19.008
      - 84.24
      - 8 to 15
    * - ``u_part2``
-     - 25.92
+     - 19.008
      - 146.88
      - 16 to 23
    * - ``u_part3``
-     - 25.92
+     - 19.008
      - 209.52
      - 24 to 31
    * - ``u_part4``
-     - 25.92
+     - 19.008
      - 272.16
      - 32 to 39
    * - ``u_part5``
-     - 25.92
+     - 19.008
      - 334.8
      - 40 to 47
    * - ``u_part6``
-     - 25.92
+     - 19.008
      - 397.44
      - 48 to 55
    * - ``u_part7``
-     - 25.92
+     - 19.008
      - 460.08
      - 56 to 63
 
-The fuse bank takes a keep-out 50 um square at the northeast corner, from (105.52, 520.24) to
-(155.52, 570.24) um. It holds no cells, no routing on M1 to M7 and no bumps, because the fuse bank has its
+The fuse bank takes a keep-out 50 um square at the northeast corner, from (96.88, 520.24) to
+(146.88, 570.24) um. It holds no cells, no routing on M1 to M7 and no bumps, because the fuse bank has its
 own supply. The keep-out starts 2.92 um above ``u_part7``, and both strips end at the north band, so the
 east strip does not enter it. The keep-out blocks M1 to M7 only, and the top's M8 and M9 supply straps
 pass over it. The floorplan check (``make top-floorplan-check``) holds the channels, keep-out, pin sides,
-partition column, layers and SLVT share, and passed on run 11 and on the adopted layout (run 20).
+partition column, layers and SLVT share, and passed on run 11, on the layout of release 1.1 (run 20)
+and on that of release 1.2 (run 38; SLVT 2.0% of the top's cells and 8.0% of the partition's).
 
 Timing exceptions
 =================
@@ -959,11 +974,11 @@ Known weaknesses
 ----------------
 
 **Virus activity.** The power and IR figures rest on the activity of the bench run ``+test=virus`` over
-its 600-cycle window (the plan, section Power virus). The block starts the window full and holds 420 of
+its 600-cycle window (the plan, section Power virus). The block starts the window full and holds 405 of
 its 640 entries on average, both fill lanes carry alternating data every cycle, and rollback runs at
-0.86 words a cycle. The design bounds the rest below the ideal: polls are accepted 0.937 a cycle on each
-lane, because the poll readies fall for a cycle when a rollback read is due, and invalidates come one
-every N + 22 cycles for N matched entries. Entries leave faster than two fills a cycle replace them, so
+0.875 words a cycle (run 39; 420 and 0.858 at release 1.1). The design bounds the rest below the ideal:
+polls are accepted 0.932 a cycle on each lane, because the poll readies fall for a cycle when a rollback
+read is due, and an invalidate also takes the cycles before its first word and after its last. Entries leave faster than two fills a cycle replace them, so
 the window ends with about 210 entries staged, and no window of this workload holds the block full with
 rollback running. Of the mixes tried the 2-flow mix drew the same whole-block power within 0.1%; windows
 shorter than 600 cycles and flows placed in fewer partitions were not tried.
@@ -979,11 +994,17 @@ are not referenced as the specification's budgets are (to the registers' mean ar
 that also applies the tree as clock latency will count it twice.
 
 **Hold ECO.** The top's ECO stage (``flow/thrasher_dpc/eco.tcl``, ``make top-eco``) inserts one
-``HB2xp67_ASAP7_75t_L`` delay cell at each of 11 poll-port register inputs in ``u_poll_router`` that the
-flat check of run 18 held under 5 ps at FF. Six of them were negative, the worst -3.6 ps at
-``pin_port[8]``. The stage routes incrementally on the routed database and stops on any router marker.
-Its list is ``flow/thrasher_dpc/eco_hold_pins.txt``, written by ``make eco-hold-list``. After the ECO the
-flat check holds at FF by +5.1 ps and the top's sign-off by +9.1 ps in every mode (runs 19 and 20).
+``HB2xp67_ASAP7_75t_L`` delay cell at each register input that the flat check of the layout without the ECO
+holds under 5 ps at FF, from the list ``flow/thrasher_dpc/eco_hold_pins.txt`` that ``make eco-hold-list``
+writes. Until release 1.1 that was 11 poll-port inputs in ``u_poll_router`` (run 18, six negative, the
+worst -3.6 ps). On the layout of release 1.2 the flat check finds none, so the list is empty and the stage
+changes nothing (run 38). The flat check holds at FF by +4.9 ps and the top's sign-off by +10.1 ps in
+every mode (runs 38 and 40).
+
+**Hold cells.** The top carries 2,641 delay cells (4,523 at release 1.1). About 960 hold the scheduler's
+and the mesh stop's inputs into their pin registers, against the ports' budget referenced to the mean
+clock arrival, and about 790 sit on output paths, most of which the extracted wires would meet without
+them (the plan, section Hold cells). They are not on any setup-critical path.
 
 **Flat port reference.** The flat check (``make flat-timing``) links both levels' final netlists with each
 copy's own parasitics. It takes the port budgets from the mean clock arrival over both levels' registers,
@@ -1001,7 +1022,24 @@ of the keep-out drops 0.342% on VDD and 0.138% on VSS (run 19, ``make ir-places`
 
 **Not run or not checked.** The top was not rebuilt on the partition with the clock buffers spread, so
 runs 22 and 23 have no sign-off timing. The spread was not needed on the new virus: the partition's drop
-stayed at 0.714% against its 1.0% share (run 28). The virus's staging ends 9 cycles later in the sign-off's
-simulator than in the four-state simulator used while writing the bench, so the window opens at 646.3 ns
-in one and 636.3 ns in the other; the window's figures agree, and the cause of the difference was not
-traced.
+stayed at 0.714% against its 1.0% share (run 28).
+
+**Bench weaknesses found by the merge's mutants.** The merge's own mutants (``signoff run
+signoff/thrasher_dpc_merge.toml --only design,bench,mutants``) caught 49 of 53, with 3 proved equivalent.
+The survivor holds ``slot_draining[6]`` of ``u_part5`` at 0 in the partition's ``any_draining``, so the drain
+may complete while one slot still drains; no bench run reaches that slot of that partition at the moment
+the rest are done. A first draw of the same configuration, with the partition kept whole, left two more:
+``idle`` of ``u_node4`` and of ``u_node6`` stuck at 1, because no run refuses a BIST start while rollback
+words wait in those nodes. The bench is locked, so these stay listed.
+
+**Bench clocks at time zero.** The testbench declares ``core_clk`` and ``apb_clk`` without a starting
+value and sets them to 0 at 0 ns. A four-state simulator takes that change from X to 0 as a falling edge,
+so the bench's APB and core steps run once at 0 ns, the first APB tick counts towards the 8 ``apb_clk``
+cycles of APB reset, and ``apb_rst_n`` is released one ``apb_clk`` period (10 ns) early. Every later time
+that the bench prints is then 10 ns earlier: the virus window opens at 636.3 ns in the four-state
+simulator and at 646.3 ns in the sign-off's two-state one, with equal figures. The resets are still held
+longer than their minimums (7 APB cycles against 4, 47 core cycles against 40). A copy of the bench with
+both clocks declared as 0 opens the window at 646.3 ns in both simulators with identical output, and the
+two-state simulator started from random values (``+verilator+rand+reset``) gives 636.3 ns for the seeds
+that start ``apb_clk`` at 1. The bench is locked at release 1.1, so this stays a weakness of the bench; only
+the ``virus`` and ``sustained`` runs were traced.

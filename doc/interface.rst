@@ -793,11 +793,11 @@ after the last word is accepted. Until release 1.1 the partition sent a word
 from an output register with one of 4 link credits and took the credits back
 on ``rb_credit``.
 
-The partition is hardened once, with a die of 113.184 x 57.24 um, two
+The partition is hardened once, with a die of 111.456 x 57.24 um, two
 ``fakeregfile_128x64`` SRAMs and its supply pins on M6, and placed eight times
 in R0 at a pitch of 62.64 um (Thrasher-DPC plan, section Floorplan). Its four
-chains hold 1,026 or 1,027 flops each (run 7 in the run table). The top's chain
-32 holds 11,565 flops and chain 33 holds 86 (run 8).
+chains hold 985 or 986 flops each (run 31 in the run table). The top's chain
+32 holds 3,541 flops and chain 33 holds 86 (run 38).
 
 .. list-table:: Ports of ``dpc_part``
    :header-rows: 1

@@ -312,14 +312,15 @@ Rollback
      - read data into the rollback FIFO (4 words). Reads issue only while FIFO
        count plus reads in flight is below 4
    * - partition output
-     - ``rb_valid`` and ``rb_data``, sent with one of 4 credits from the merge
-       node
+     - ``rb_valid`` and ``rb_data`` show the FIFO's head, taken by the merge
+       node with ``rb_accept`` in the same cycle
    * - merge
      - a node beside each partition, chains 0 to 3 and 7 to 4 into a final
        node at mid-height. A node forwards the smaller sequence when both
        inputs have a head, or the only head when the other input is finished.
-       Equal sequences go lower chain first. Each node input is a 4-word FIFO
-       with credits
+       Equal sequences go lower chain first. A node reads its inputs'
+       registers in place and keeps a main and a skid register (Rollback
+       merge)
    * - pins
      - rollback pin register with the rollback credit counter
 
@@ -445,7 +446,8 @@ cells of its own (run 1 in the run table and its record).
      - about 4,000
 
 Synthesis at 10 entries gave 4,106 flops (run 5), and the routed partition
-has 4,108 on its scan chains (run 7).
+had 4,108 on its scan chains (run 7). Without the rollback output register
+(Rollback merge) it has 3,943 (run 39).
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -455,9 +457,13 @@ has 4,108 on its scan chains (run 7).
      - flops
    * - fill pin registers and skids, 4 x 163
      - 650
-   * - rollback merge, 16 node FIFOs of 4 x 158, 9 node outputs, pin
-       register and credit counters
+   * - rollback merge until release 1.1, 16 node FIFOs of 4 x 158, 9 node
+       outputs, pin register and credit counters (14 FIFOs were built, 10,104
+       flops)
      - 11,770
+   * - rollback merge from release 1.2, 6 main and 6 skid registers of 158,
+       the pin register, done flags and the credit counter (Rollback merge)
+     - 2,080
    * - response pin registers
      - 272
    * - APB side and core register file (64 enables, 64 x 4 watermark bits)
@@ -469,6 +475,8 @@ has 4,108 on its scan chains (run 7).
      - about 13,300
    * - built (run 8), ``core_clk`` chain and ``apb_clk`` chain
      - 11,565 and 86
+   * - built from release 1.2 (run 38)
+     - 3,541 and 86
 
 The top's registers do not depend on ``ENTRIES``.
 
@@ -478,33 +486,56 @@ The top's registers do not depend on ``ENTRIES``.
 
    * - level
      - flops
-     - synthesized (run 5)
+     - synthesized
      - placed
      - routed
      - macros
-   * - ``dpc_part``
+   * - ``dpc_part``, release 1.1
      - 4,108
-     - 17,793
+     - 17,793 (run 5)
      - 19,371 (run 7)
      - 22,073 (run 7)
      - 2
-   * - ``thrasher_dpc`` own
+   * - ``thrasher_dpc`` own, release 1.1
      - 11,651
-     - 24,873
+     - 24,873 (run 5)
      - 31,979 (run 10)
-     - 38,768 (run 10)
+     - 37,825 (run 29)
      - none
-   * - block
+   * - block, release 1.1
      - 44,515
      - 167,217
      - 186,947
-     - 215,352
+     - 214,409
+     - 16
+   * - ``dpc_part``, release 1.2
+     - 3,943
+     - 17,512
+     - 18,987
+     - 21,316 (run 39)
+     - 2
+   * - ``thrasher_dpc`` own, release 1.2
+     - 3,627
+     - 13,205
+     - 19,285
+     - 21,826 (run 38)
+     - none
+   * - block, release 1.2
+     - 35,171
+     - 153,301
+     - 171,181
+     - 192,354
      - 16
 
 Cells exclude taps, fill and macros. After routing the partition is about
-22,000 cells, as the requirements give. The top's own logic is about 25,000
-cells at synthesis and grows in layout, to 31,979 placed and 38,768 routed,
-mostly hold buffers. Until run 8 the router also added about 9,200 buffers
+22,000 cells, as the requirements give. Until release 1.1 the top's own logic
+was about 25,000 cells at synthesis and grew in layout, to 31,979 placed and
+37,825 routed, mostly hold buffers. With the sized merge (release 1.2) it is
+13,205 synthesized and 21,826 routed, 2,641 of them hold delay cells, and the
+routed block is 192,354 cells against the requirements' 190,000. The 16,000
+of the requirements is not reached: the remaining excess is the hold cells at
+the top's ports and the fill, response and credit logic, which this release
+did not change (Timing as built). Until run 8 the router also added about 9,200 buffers
 against crosstalk on the nets over the partitions, which no limit asks for,
 and run 10 turned that off. The placed block, 186,947 cells, is the nearest of
 the trial sizes to the requirements' 190,000. After routing it is 215,352.
@@ -707,20 +738,22 @@ Partition
      - value
      - derivation
    * - cells
-     - 2,673.3 um2
+     - 2,632.7 um2
      - the synthesized netlist, including 80 ``ICGx1`` clock gates (one per
-       slot)
+       slot). 2,673.3 um2 until release 1.1, before the rollback output
+       register left (Rollback merge)
    * - SRAMs
      - 561.8 um2
      - 2 x 8.36 x 33.6 um (``fakeregfile_128x64``)
    * - core
-     - 111.024 x 55.08 um
-     - (2,673.3 + 561.8) / 0.53 at about 2:1, counting macros as the placer
-       does, rounded to 2,056 sites of 0.054 um and 204 rows of 0.27 um.
-       Starting utilization 52.9%
+     - 109.296 x 55.08 um
+     - (2,632.7 + 561.8) / 0.53 at about 2:1, counting macros as the placer
+       does, rounded to 2,024 sites of 0.054 um and 204 rows of 0.27 um.
+       Starting utilization 53.1%
    * - die
-     - 113.184 x 57.24 um
-     - core and a 1.08 um margin on each side
+     - 111.456 x 57.24 um
+     - core and a 1.08 um margin on each side (113.184 um wide until release
+       1.1)
 
 The SRAMs have every signal pin on one edge, on M4 (the west edge in R0), and
 supply straps across their width on M4. We place them side by side so that
@@ -740,7 +773,7 @@ The cause and the fix are in the run records (Runs, section Partition at ten
 entries).
 
 * West of the SRAMs are the fill register, tag array and search, order lists,
-  credit logic, rollback pick, FIFO and output register, next to the west pins.
+  credit logic, rollback pick and FIFO, next to the west pins.
 * East of them are the poll register, the read port control and the response
   output path.
 * M5 and M6 pass over the SRAMs, which block M1 to M4 only.
@@ -775,9 +808,9 @@ partitions for overflow.
      - 5.4 um
      - 62.64 - 57.24, within the specification's 10 um
    * - west strip
-     - 25.92 um
-     - fill, invalidate, rollback and credit logic, widened after the trial
-       route of run 4
+     - 19.008 um
+     - fill, invalidate, rollback and credit logic. Set by its densest cut
+       rather than its cells (see below); 25.92 um until release 1.1
    * - east strip
      - 16.416 um
      - poll and response logic
@@ -786,27 +819,36 @@ partitions for overflow.
      - APB, register file, BIST control, reset pipeline, scan ports
    * - north band
      - 52.92 um
-     - the 50 x 50 um fuse-bank keep-out from (105.52, 520.24) to
-       (155.52, 570.24) um at the northeast corner (no cells, no M1 to M7
+     - the 50 x 50 um fuse-bank keep-out from (96.88, 520.24) to
+       (146.88, 570.24) um at the northeast corner (no cells, no M1 to M7
        routing, no bumps), top logic and repeaters west of it. The keep-out
        starts 2.92 um above partition 7
    * - die
-     - 155.52 x 570.24 um
-     - width 25.92 + 113.184 + 16.416, height 21.6 + 7 x 62.64 + 57.24 +
-       52.92
+     - 146.88 x 570.24 um
+     - width 19.008 + 111.456 + 16.416, height 21.6 + 7 x 62.64 + 57.24 +
+       52.92, 83,757 um2 (88,684 um2 at release 1.1)
 
-Partition k (``u_partK``) sits in R0 at x = 25.92 um and
+Partition k (``u_partK``) sits in R0 at x = 19.008 um and
 y = 21.6 + 62.64k um. The merge height, the middle of the column, is
 269.46 um. The strips end at the north band, so the east strip never enters
 the keep-out.
 
 The west strip is the top's densest region.
 
-* It holds nearly all of the top's cells, the rollback merge alone about
-  10,000 flops, and the east strip little more than the response buses. A trial
-  route with the first estimate's 20 um strips overflowed, so the west strip
-  was widened and the east one narrowed (Runs, section Top placement at 8
-  entries). The routed top has no overflow (run 8).
+* It holds most of the top's cells, and the east strip little more than the
+  response buses. Until release 1.1 the rollback merge alone had about 10,000
+  flops there, and a trial route with the first estimate's 20 um strips
+  overflowed, so the strip was 25.92 um wide (Runs, section Top placement at 8
+  entries).
+* With the sized merge the strip's cells take 2,177 um2 at placement (run
+  32), 6.9 um of width over the die's height at the placement density of
+  0.55. The wires decide instead. The vertical layers M3, M5 and M7 give about
+  64 tracks per um before the straps, so 19.008 um gives about 1,220 tracks, of
+  which the densest cut takes 69%. At 17.28 um (76%) global routing left the
+  strip's tightest gcells 134% full and detailed routing had not converged
+  after 15 minutes (run 34). At 19.008 um the tightest area stays at the east
+  strip's pins (119%, against 117% at 25.92 um), and the routed top has no
+  router marker (runs 32, 33 and 38).
 * Its densest horizontal cut, just above partition 0, crosses about 840
   wires: both fill lanes (326), the rollback chain (161), the configuration of
   partitions 1 to 7 (280), and invalidate, credit, reset and BIST wires.
@@ -959,35 +1001,99 @@ Timing as built
      - hold at FF
      - run
    * - partition, whole sign-off
-     - +15.6 ps
-     - +9.1 ps
-     - runs 14 and 20
+     - +15.3 ps
+     - +7.6 ps
+     - run 39 (+15.6 and +9.1 ps at release 1.1)
    * - top, whole sign-off on the partition's timing views
-     - +53.1 ps
-     - +9.1 ps
-     - runs 19 and 20
+     - +51.1 ps
+     - +10.1 ps
+     - run 40 (+53.1 and +9.1 ps)
    * - flat timing over both levels (``make flat-timing``)
-     - +27.5 ps
-     - +5.1 ps
-     - run 20
+     - +45.9 ps
+     - +4.9 ps
+     - run 38 (+27.5 and +5.1 ps)
 
 The flat check links both levels' final netlists, each copy of the partition
-with its own parasitics, in every mode at SS and FF. The partition's own worst
-setup is a port path against its input budget (``fill_tag[9]``), which the flat
-check times from the top's real register at +166.6 ps. Its worst internal path,
-a tag register into a register file's read address, is +72.1 ps in its own
-sign-off and +56.5 ps in the flat check, on the flow's parasitics (run 20).
+with its own parasitics, in every mode at SS and FF. It takes the port budgets
+from the mean clock arrival over the registers of both levels, which lies
+earlier than the top's own. On run 18 it failed hold at FF by 3.6 ps on six
+poll-port inputs that the top's sign-off held at +4.1 ps, and the ECO stage of
+the top (``make top-eco``) put a delay cell in front of each register input
+that the flat check holds under 5 ps (run 19). On the layout of release 1.2
+the flat check finds no register input under 5 ps (its worst hold, +4.9 ps, is
+a scan input), so the ECO list is empty (run 38).
 
-The flat check takes the port budgets from the mean clock arrival over the
-registers of both levels, which lies earlier than the top's own. On run 18 it
-failed hold at FF by 3.6 ps on six poll-port inputs that the top's sign-off
-held at +4.1 ps. The ECO stage of the top (``make top-eco``) puts a delay cell
-in front of each register input that the flat check holds under 5 ps (run 19).
+Every slack on a path to or from an SRAM rests on its typical-only view with
+the 10% derate, so those figures are estimates.
 
-The hand-off carries +9.1 ps of hold at FF at each level alone and +5.1 ps in
-the flat check, and +15.6 ps of setup at SS. Every slack on a path to or from
-an SRAM rests on its typical-only view with the 10% derate, so those figures
-are estimates.
+Hold cells
+----------
+
+The top's delay cells (``HB1xp67`` to ``HB4xp67``) repair hold paths that
+sign-off reads at FF, where each path's launch and capture clocks share little
+of a tree of about 300 ps, so the 5% OCV on the unshared part sets most of the
+need. ``make hold-cells`` classes every delay cell by the start and end of its
+chain and times one path of each large class at FF and SS.
+
+.. list-table:: Delay cells of the routed top by group of classes
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - group
+     - release 1.1 (run 30)
+     - release 1.2 (run 38)
+     - slack of the representative path at FF without its cells
+   * - chains ending at a merge register (data or scan input)
+     - 2,972
+     - 581
+     - +15.7 to +32.8 ps
+   * - input ports into pin registers (``fill*``, ``inv*``, ``poll*``)
+     - 778
+     - 963
+     - -47.5 ps
+   * - registers to output ports (``rsp*``, ``rb_data``, ``fill_credit``)
+     - 514
+     - 794
+     - +31.5 ps (``rsp1_data``), -9.1 ps (``rb_data``)
+   * - partitions' ``fill_credit`` into the credit column
+     - 167
+     - 174
+     - +7.4 ps
+   * - other
+     - 92
+     - 129
+     -
+   * - all
+     - 4,523
+     - 2,641
+     -
+
+We fixed two causes.
+
+* The merge's gated FIFO entries were clocked 34 to 49 ps after the
+  partitions' rollback registers, and 1,758 cells held the partitions' words
+  into them. The sized merge has no FIFO entries and 13 clock gates in place of
+  56.
+* The global routes' estimate of the clock nets read hold 38 ps short at both
+  corners where the extracted wires of the same layout met it by 2.3 ps, and
+  the repair there added 4,381 cells (runs 33 and 35). The flow now repairs
+  hold at the tree on estimated wires and then only on extracted wires, to a
+  5 ps margin that covers flat timing.
+
+Two causes are left.
+
+* An input port's budget counts from the registers' mean clock arrival, whose
+  early arrival the hold check launches from, while the pin register captures
+  at its late arrival 35 ps (FF) to 60 ps (SS) later, with no reconvergence
+  credit for the port's reference. Each input needs about 48 ps at FF and 59
+  ps at SS. Clocking the pin registers earlier, as a listed offset, would move
+  that need onto their paths to the lane skids and the partitions, so we left
+  it.
+* Most output cells are not needed on the extracted wires: the response
+  representative has +31.5 ps at FF and +26.1 ps at SS without its cells. The
+  tree's repair on estimated wires gave the port's reference 2.1 ps of
+  reconvergence credit where extraction gives about 30 ps. The flow has no
+  step that removes delay cells from the routed database, so they stay.
 
 Power
 =====
@@ -1181,40 +1287,53 @@ Latency and throughput, and Requests that meet):
 
 .. list-table:: The virus beside the former virus and the sustained run (bench figures over each run's window)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
-     - virus (from run 28)
+     - virus, sized merge (run 39)
+     - virus, release 1.1 (run 28)
      - former virus (runs 19 and 20)
      - sustained
    * - staged entries, mean
+     - 404.6
      - 419.6
      - 50.2
      - 330.0
    * - data responses a cycle, lanes 0 and 1
+     - 0.965, 0.895
      - 0.967, 0.902
      - 0.985, 0.977
      - 1.000, 1.000
    * - rollback words a cycle
+     - 0.875
      - 0.858
      - 0.031
      - 0
    * - invalidates a cycle
+     - 0.008
      - 0.007
      - 0.060
      - 0
    * - matched entries per invalidate
+     - 90.2
      - 99.0
      - 0.7
      - none
    * - fill-bus toggle rate, both lanes
      - 0.984
      - 0.984
+     - 0.984
      - 0.391
    * - window
      - 600 cycles, block staged full
+     - 600 cycles, block staged full
      - 1000 cycles, from an empty block
      - 1000 cycles, half of every port staged
+
+With the sized merge (Rollback merge) a word passes a node in one cycle
+instead of two, so each invalidate finishes sooner, more invalidates fit the
+window with fewer matched entries each, and rollback runs at 0.875 words a
+cycle. The bullets above give release 1.1's figures.
 
 The former virus's figures come from its bench run at commit ``f156e85`` with
 this bench's window counters added (run 27); the former bench printed only the
@@ -1225,58 +1344,81 @@ Power and IR as built
 
 Our own power check (``make power-compare``) runs the ``+test=virus`` and
 ``+test=sustained`` bench runs on the RTL for activity over each run's window
-and reports power at the typical corner on the final netlists and parasitics.
-Each SRAM counts at 1.5 mW. Every figure in this section rests on that figure
-and on the typical-only SRAM model, so all of them are estimates.
+and reports power at the typical corner on the final netlists and parasitics,
+with the top's own power split by unit. Each SRAM counts at 1.5 mW. Every
+figure in this section rests on that figure and on the typical-only SRAM
+model, so all of them are estimates.
 
-.. list-table:: Power at the typical corner (``make power-compare``; run 27 on the new virus, run 11 on the former)
+.. list-table:: Power at the typical corner, virus and sustained (``make power-compare``; run 38, release 1.1 in run 30)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - level
+   * - level or unit
      - virus
      - sustained
-     - virus over sustained
-     - former virus (run 11)
+     - virus at release 1.1
+     - sustained at release 1.1
    * - top's own cells
+     - 16.48 mW
+     - 9.29 mW
      - 22.39 mW
      - 11.82 mW
-     - 1.89
-     - 16.38 mW
+   * - of which the rollback merge
+     - 2.52 mW
+     - 0.05 mW
+     - 6.95 mW
+     - 1.53 mW
+   * - of which the clock tree's buffers
+     - 1.77 mW
+     - 1.37 mW
+     - 2.70 mW
+     - 2.23 mW
+   * - of which the cells driving the copies' pins
+     - 8.41 mW
+     - 4.55 mW
+     - 8.95 mW
+     - 4.82 mW
    * - each partition, SRAMs included
+     - 7.81 to 7.88 mW
+     - 7.65 to 7.71 mW
      - 8.15 to 8.23 mW
      - 7.99 to 8.09 mW
-     - 1.01 to 1.02
-     - 7.83 to 7.95 mW
    * - whole design
+     - 79.25 mW
+     - 70.67 mW
      - 87.93 mW
      - 76.13 mW
-     - 1.155
-     - 79.35 mW
 
-The sign-off's own power, which simulates the final netlists, is 7.57 mW for
-the partition (run 28) and 79.37 mW for the top with each copy at 7.57 mW
-(run 29, 18.81 mW the top's own).
+The merge's sustained power fell to almost nothing, since its registers are
+clocked only when a word moves, where the release 1.1 merge clocked its node
+output registers every cycle. The largest unit is the repeaters and logic
+that drive the partitions' inputs, the fill lanes above all.
+
+The sign-off's own power, which simulates the final netlists, is 7.38 mW for
+the partition (run 39, 7.57 mW at release 1.1) and 74.02 mW for the top with
+each copy at 7.38 mW (run 40, 14.98 mW the top's own; 79.37 and 18.81 mW at
+release 1.1).
 
 The sign-off's IR check of the partition, fed at the via-stack landing
-points of the top's stacks, gives 0.714% on VDD and 0.577% on VSS at virus
-power (run 28, as on the former virus in run 14), both at the register files'
-clock buffers, against its 1.0% share. At the top, with each copy drawing its
-7.57 mW, it gives 1.161% on VDD and 1.060% on VSS (run 29; 1.151% and 1.051%
-on the former virus in run 19), both at the copies' supply nodes, against
+points of the top's stacks, gives 0.446% on VDD and 0.246% on VSS at virus
+power (run 39; 0.714% and 0.577% at release 1.1), both at clock buffers by the
+register files, against its 1.0% share. The narrower partition takes 120 VDD
+feed points from the top's stacks where it took 110. At the top, with each
+copy drawing its 7.38 mW, it gives 1.093% on VDD and 0.721% on VSS (run 40;
+1.161% and 1.060% at release 1.1), both at the copies' supply nodes, against
 1.4%. The first grid missed on VSS at 2.16% in the west strip, and the cause
-and three attempts are in the run records (runs 15 to 17). The grid changes
-went where the maps showed the drop, the west strip's band at the merge
-height. The tag arrays, the SRAM edges and the fuse-bank corner did not
-concentrate the drop at the top (``doc/ir_top_VDD.png``,
-``doc/ir_top_VSS.png``), and inside the partition the worst drop is at the
-register files' clock buffers (``doc/ir_part_VDD.png``). The partition's grid
-was not changed.
+and three attempts are in the run records (runs 15 to 17). The tag arrays and
+the SRAM edges do not concentrate the drop (``doc/ir_top_VDD.png``,
+``doc/ir_top_VSS.png``, ``doc/ir_part_VDD.png``). No own cell of the top lies
+within 50 um of the fuse-bank keep-out any more; the nearest, 60 um away,
+drop 0.240% on VDD and 0.236% on VSS (``make ir-places IR_FUSE_BAND=100``).
+Neither grid was changed for release 1.2; the top's was placed again on the
+narrower outline by the same script.
 
 The project's own check ``make ir-copies`` adds, for each copy and rail, the
 top's drop at the copy's supply node to the partition's own worst drop. The
-worst sum is 1.876% at virus power and 2.345% at 1.25 times (``u_part7``,
-VDD), against 3% (runs 28 and 29; 2.331% on the former virus).
+worst sum is 1.539% at virus power and 1.924% at 1.25 times (``u_part7``,
+VDD), against 3% (runs 39 and 40; 2.345% at release 1.1).
 
 SRAM power and cell flavours
 ----------------------------
@@ -1299,10 +1441,10 @@ Scan
 * Full scan with ``SDFHx1``, whose output is inverting, so every chain inverts
   once per flop and the shift simulation expects that parity.
 * Resets are synchronous, so no reset needs test control.
-* Each partition has 4 chains of 1,026 or 1,027 flops, 4,108 in all (run 7).
+* Each partition has 4 chains of 985 or 986 flops, 3,943 in all (run 31).
   The top connects them to ``scan_in`` and ``scan_out`` and adds its own
-  ``core_clk`` chain of 11,565 flops and ``apb_clk`` chain of 86 (run 8).
-  The top's core chain sets the shift time, about 116 us per load at
+  ``core_clk`` chain of 3,541 flops and ``apb_clk`` chain of 86 (run 38).
+  The top's core chain sets the shift time, about 35 us per load at
   100 MHz.
 * Scan flops are swapped in after the floorplan and chains are stitched by
   location after a first global placement. No chain crosses a clock domain or

@@ -32,13 +32,16 @@ ir_fails = { ! $(3) > $(IR_BAD)/$(1) 2>&1 && grep -q "$(2)" $(IR_BAD)/$(1) \
 # and IR_PLACES_TOP_RUNS (default: the current sign-off of each level alone).
 IR_PLACES_PART_RUNS ?= current $(IR_PART_DIR) $(DPC_PART_DIR)/final.def
 IR_PLACES_TOP_RUNS ?= current $(IR_TOP_DIR) $(TOP_DIR)/final.def
+# Band round the fuse-bank keep-out, one bump pitch. From release 1.2 no own cell of the top lies within it (the
+# nearest is 60 um away), and the place then fails as empty; IR_FUSE_BAND=100 reads the nearest cells.
+IR_FUSE_BAND ?= 50
 ir_runs = $(foreach i,$(shell seq 1 3 $(words $(1))),--run $(wordlist $(i),$(shell expr $(i) + 2),$(1)))
 
 ir-places:
 	$(PYTHON) scripts/ir_places.py --level dpc_part $(call ir_runs,$(IR_PLACES_PART_RUNS)) --lef $(IR_LEFS) \
 	    --tags u_tags. --sram $(REGISTER_FILE)
 	$(PYTHON) scripts/ir_places.py --level thrasher_dpc $(call ir_runs,$(IR_PLACES_TOP_RUNS)) --lef $(IR_LEFS) \
-	    --floorplan $(IR_FLOORPLAN) --copies dpc_part
+	    --floorplan $(IR_FLOORPLAN) --copies dpc_part --fuse-band $(IR_FUSE_BAND)
 
 ir-maps:
 	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VSS,$(IR_DOC)/ir_top_VSS.png,--bumps $(IR_BUMPS))
