@@ -41,3 +41,8 @@ proc wiring_fault_count {} {
 proc skip_crosstalk_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Mends what the router's checks left on a routed layout, rings of wire on a net included; returns the markers left.
+proc mend_routed_wiring {} {
+  return [finish_route]
+}
