@@ -860,6 +860,128 @@ longest strip run is from the middle of the column to partition 0 or 7, about
 250 um. The west edge has 578 pins, the east edge 288 and the south edge about
 155.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a fix after the base
+layers are frozen can be made in metal alone. The partition's spares serve all
+eight copies, so one partition fix is one metal change of the partition.
+
+We expect late fixes of these kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - unit
+     - typical late fix and the cells it needs
+   * - fill distributor, lane skids
+     - a hold or clear condition on a skid register: a flop or an AO22 as a
+       hold multiplexer, a NAND2 or NOR2 in the load enable
+   * - invalidate broadcast, rollback merge
+     - a changed done or busy condition: an AOI21 or NAND2 term, an inverter
+       for a polarity, a flop to delay a flag by one cycle
+   * - poll router, response merge
+     - an extra term in a ready or a lane select: NAND2, NOR2, AO22
+   * - credit column, core and APB registers
+     - a register bit with its enable (a flop and an AO22), a changed reset
+       value (an inverter pair round the flop)
+   * - partition fill, tag array and compare
+     - an extra term in the match (an XNOR2 and a NAND2 or AOI21), a changed
+       state update (AO22, flop)
+   * - partition staging control, order lists, read port
+     - a changed valid or select: NAND2, NOR2, AOI21, AO22, an inverter
+   * - partition rollback FIFO and pick
+     - a changed pop or last condition: NAND2, AOI21, a flop for a flag
+
+One group covers one such fix.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - master
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - register bit; a scan flop, so a fix can put it on a chain
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 2-to-1 select, or a hold multiplexer in front of the flop
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - and-or term
+   * - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - one bit of a compare
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - extra terms in a ready, enable or clear
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - extra term
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, or an inverter pair
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group low
+   * - group
+     - 10 cells
+     - 1.197 um2
+
+Spares are named ``spare_g<N>_<role>`` (for example ``spare_g7_flop``), so
+that every check and script can tell them from the design's cells.
+
+* Partition: 32 groups on an 8 x 4 grid over the core, one in the middle of
+  each grid cell. A point that falls on an SRAM or its halo moves sideways
+  out of it, into the channel between the SRAMs or the logic beside them. The
+  grid cells are about 13.8 um on a side, so every register lies within about
+  14 um (Manhattan) of a group. 38.3 um2, 1.45% of the synthesized cells.
+* Top: the registers lie along the strips, so groups go where they are. From
+  the globally placed registers, grid points 2.16 um apart are chosen, the one
+  that covers most uncovered registers first, until every register has a
+  group within 14 um. Points must leave the group room on rows, off the
+  partitions and out of the fuse bank's keep-out. This puts most groups in
+  the west strip, where the fill, invalidate, rollback and credit logic is.
+* The plan's bound is 15 um from every register to its nearest group, at
+  both levels, on the final layout. ``make spare-check`` measures it from the
+  final DEFs, with the groups' contents, ties and the keep-out.
+
+Every input of a group, the flop's clock, data, scan input and scan enable
+included, is tied to the group's own ``TIELOx1``, never to a rail, so that a
+fix cuts one tie wire in metal and connects its signal. Outputs are left
+open. The spares are added after global placement (at the top, after the scan
+chains are stitched), marked dont_touch, so that the flow's repair, resizing
+and buffering neither remove nor use them, and legalized with the other cells.
+
+* Clock. A fix that uses a spare flop connects its clock pin to the nearest
+  leaf net of the clock tree (every group lies within a few um of a leaf
+  buffer's net at both levels). The tree is not rebuilt, so the fix adds one
+  pin to that net, and the hold and setup of the new register are checked on
+  the extracted wires after the change.
+* Test. Spare flops are on no scan chain, since their clock is tied. The
+  spares' faults are untestable until used, and a fix that uses a flop can
+  put it on a chain by cutting its scan input and scan enable ties and
+  connecting them to the chain and to the scan enable net in metal. The
+  project's scan, reset and floorplan checks leave spares out by name and
+  count them apart.
+* Sign-off. The spares are in both netlists and the layout, so the
+  sign-off's lvs compares them. The rtl and equiv comparisons see cells that
+  drive nothing, and structure sees their open outputs. Their power is
+  leakage alone, since every input is constant.
+* Room. An ECO wire needs free tracks on M2 to M5 round each group. The
+  partition's groups stand on the grid whatever the congestion, so the
+  congestion map of the global route is read round them.
+
+The partition's outline counts the spares. With 2,632.7 um2 of synthesized
+cells, 38.3 um2 of spares and 561.8 um2 of SRAMs at 53%, the core is
+110.592 x 55.08 um (starting utilization 53.1%), 1.296 um wider than at
+release 1.2, and the die 112.752 x 57.24 um. The top's die widens by the same
+1.296 um, to 148.176 um, with the strips, channels, pin edges, keep-out, bump
+pitch and grid design unchanged.
+
 Timing budgets
 ==============
 

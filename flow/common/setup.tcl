@@ -91,11 +91,29 @@ proc read_constraints {} {
 }
 
 # CHECKS
+# Spare flops have their clock pins tied low until a fix uses them, so they alone may stay unclocked.
 proc check_constrained {report} {
-  check_setup -unconstrained_endpoints -no_clock -verbose > $report
-  if {[file size $report] > 0} {
+  with_output_to_variable text {check_setup -unconstrained_endpoints -no_clock -verbose}
+  set out [open $report w]
+  puts -nonewline $out $text
+  close $out
+  set spares 0
+  set others {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ } $line]} {
+      continue
+    }
+    if {[string match spare_g*/* $line]} {
+      incr spares
+    } else {
+      lappend others $line
+    }
+  }
+  if {[llength $others] > 0} {
     error "unconstrained or unclocked endpoints, see $report"
   }
+  puts "unclocked spare pins: $spares"
 }
 
 proc check_supplies {} {

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/dpc_part/settings.tcl
+source flow/common/spares.tcl
 
 set_thread_count $flow_threads
 read_kit_lefs
@@ -23,13 +24,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set spare_area [expr {$spare_columns * $spare_rows * [spare_group_area]}]
+set cell_area [expr {$cell_area + $spare_area}]
 set core_area [expr {($cell_area + $sram_area) * 100.0 / $core_utilization}]
 set core_height [expr {round(sqrt($core_area * $core_aspect) / $outline_step_y) * $outline_step_y}]
 set core_width [expr {round($core_area / $core_height / $outline_step_x) * $outline_step_x}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $sram_area $core_width $core_height \
+puts [format "outline: cells %.1f um2 with %.1f um2 of spares, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $spare_area $sram_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \

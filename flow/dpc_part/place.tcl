@@ -1,9 +1,21 @@
 source flow/common/setup.tcl
 source flow/dpc_part/settings.tcl
+source flow/common/spares.tcl
 
 load_stage $results/4_global_place.odb
 set_routing_layers -signal $signal_layers
 file mkdir $reports
+
+# SPARES
+set spare_points [spare_grid_points $spare_columns $spare_rows $sram_halo_x $sram_halo_y]
+set index 0
+foreach point $spare_points {
+  add_spare_group $index {*}$point
+  incr index
+}
+global_connect
+keep_spares
+report_spares $reports/5_place_spares.rpt $spare_points
 
 # REPAIR AND LEGALIZE
 # Every port gets a buffer of its own, so that the parent's wire drives one known pin and the timing views hold.

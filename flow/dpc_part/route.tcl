@@ -80,6 +80,14 @@ foreach net {VDD VSS} {
 check_routed_rules $reports/7_route_drc_final.rpt
 set router_markers [drt::detailed_route_num_drvs]
 set wiring_faults [wiring_fault_count]
+
+# The router can leave a ring of wire on a clock net, which the wiring check counts as a fault.
+if {$wiring_faults > 0} {
+  mend_routed_wiring
+  check_routed_rules $reports/7_route_drc_final.rpt
+  set router_markers [drt::detailed_route_num_drvs]
+  set wiring_faults [wiring_fault_count]
+}
 extract_for_timing $rules
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

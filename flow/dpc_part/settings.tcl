@@ -65,6 +65,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.62
 
+# SPARES
+# A grid of groups over the core, counted into the outline; about 1.5% of the cells' area (Spare cells in the plan).
+set spare_columns 8
+set spare_rows 4
+
 # CLOCK TREE
 set clock_wire_layer M5            ;# estimates of clock wires before routing
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/thrasher_dpc/settings.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 load_top_stage $results/2_power.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,6 +13,23 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source flow/thrasher_dpc/scan_stitch.tcl
 global_connect
+
+# SPARES
+# Added after the scan chains are stitched, so that no spare flop is on a chain.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set keepout [list [expr {double([$die xMax]) / $dbu - $keepout_size - 1.0}] [expr {double([$die yMax]) / $dbu - $keepout_size - 1.0}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set spare_points [spare_cover_points $spare_reach $spare_grid $spare_halo $keepout]
+set index 0
+foreach point $spare_points {
+  add_spare_group $index {*}$point
+  incr index
+}
+global_connect
+keep_spares
+report_spares $reports/place_spares.rpt $spare_points
 
 # REPAIR AND LEGALIZATION
 # Every switching port gets a buffer of its own. Scan enable is free in the layout's constraints, so its net gets a

@@ -91,6 +91,13 @@ set scan_step 2.0                  ;# along the path round the die, um
 # PLACEMENT
 set place_density 0.55             ;# 0.35 in run 13, which spread the strips' densest band
 
+# SPARES
+# Groups over the top's own registers: each register within spare_reach of one at global placement, which leaves
+# 1 um of the plan's 15 um for legalization and repair (Spare cells in the plan).
+set spare_reach 14.0
+set spare_grid 2.16
+set spare_halo 1.08                ;# off the partitions' edges
+
 # CLOCK TREE
 set clock_wire_layer M5            ;# estimates of clock wires before routing
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
