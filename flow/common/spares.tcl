@@ -40,7 +40,7 @@ proc add_spare_group {index x y} {
   set dbu [$block getDefUnits]
   set prefix spare_g$index
   set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_cell] ${prefix}_tie]
-  set net [odb::dbNet_create $block ${prefix}_tie]
+  set net [odb::dbNet_create $block ${prefix}_low]
   foreach iterm [$tie getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
       $iterm connect $net
@@ -89,7 +89,7 @@ proc keep_spares {} {
     error "no spare cells to keep"
   }
   set_dont_touch $cells
-  set_dont_touch [get_nets spare_g*_tie]
+  set_dont_touch [get_nets spare_g*_low]
 }
 
 proc report_spares {report points} {
