@@ -46,3 +46,16 @@ proc skip_crosstalk_repair {} {
 proc mend_routed_wiring {} {
   return [finish_route]
 }
+
+# Trials on the routed design. A trial that is taken back restores the cells, wires and parasitics of its start.
+proc open_trial {} {
+  begin_trial
+}
+
+proc close_trial {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
