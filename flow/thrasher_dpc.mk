@@ -26,12 +26,13 @@ TOP_PLACE_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/place.tcl fl
 TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/thrasher_dpc/scan_reorder.tcl \
 	$(TOP_DIR)/3_place.odb
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
-TOP_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_route.odb
+TOP_PRUNE_IN = $(TOP_COMMON) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
+TOP_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_prune.odb
 TOP_FINAL_IN = $(TOP_COMMON) flow/thrasher_dpc/final.tcl $(TOP_DIR)/5_eco.odb
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
 
-.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-eco top-final top-gds top-picture \
-	top-inputs-changed
+.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-final top-gds \
+	top-picture top-inputs-changed
 top-inputs-changed:
 
 # $(call top_stamp,STAGE,INPUTS)
@@ -46,6 +47,7 @@ $(eval $(call top_stamp,power,$(TOP_POWER_IN)))
 $(eval $(call top_stamp,place,$(TOP_PLACE_IN)))
 $(eval $(call top_stamp,cts,$(TOP_CTS_IN)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_IN)))
+$(eval $(call top_stamp,prune,$(TOP_PRUNE_IN)))
 $(eval $(call top_stamp,eco,$(TOP_ECO_IN)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_IN)))
 $(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
@@ -84,6 +86,11 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha256
 	$(call top_run,route,5_route)
 	@cat $(TOP_DIR)/reports/5_route_summary.rpt
 
+# Delay cells that hold keeps its margin without on the extracted wires come out of the routed database.
+$(TOP_DIR)/5_prune.odb: $(TOP_DIR)/stamps/prune.sha256
+	$(call top_run,prune,5_prune)
+	@cat $(TOP_DIR)/reports/5_prune_summary.rpt
+
 # ECO on the routed database: delay cells at the register inputs that the flat check lists
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sha256
 	$(call top_run,eco,5_eco)
@@ -113,6 +120,7 @@ top-power: $(TOP_DIR)/2_power.odb top-stacks
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-prune: $(TOP_DIR)/5_prune.odb
 top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds

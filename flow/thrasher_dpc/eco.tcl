@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 source flow/thrasher_dpc/settings.tcl
 
 set ::clock_tree_built 1
-load_top_stage_corners $results/5_route.odb
+load_top_stage_corners $results/5_prune.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $reports

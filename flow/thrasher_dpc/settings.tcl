@@ -115,6 +115,13 @@ set routed_hold_margin 5           ;# ps
 # eighth of that (runs 15 and 16).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# DELAY CELL PRUNING
+# The zero delays that stand in for removed cells keep the cells' own output slews, so at a few ends they read hold
+# higher than the rerouted wires give. The guard covers those near the margin, and ends that still miss are retried.
+set prune_hold_guard 2             ;# ps, above routed_hold_margin where a delay cell is taken out
+set prune_attempts 4
+set prune_port_buffer BUFx2_ASAP7_75t_L  ;# for a delay cell next to a port
+
 # ECO
 set eco_hold_pins flow/thrasher_dpc/eco_hold_pins.txt
 set eco_hold_cell HB2xp67_ASAP7_75t_L
