@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/hold.mk
 include scripts/ir.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 
 .PHONY: all ci signoff signoff-sources model bench doc-picture
 

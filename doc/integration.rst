@@ -487,8 +487,8 @@ pins and adds one chain on each clock.
 ``dpc_part.scan.txt``) with ``scripts/scan_description.py``. The script traces each chain through the
 final netlist from its scan input to its scan output, through the partitions at the top, and holds the
 result against the stitcher's chain report. It stops on a cell the netlist lacks, a chain that does not
-reach its output, a wrong inversion mark, a scan cell on no chain or shift constraints that leave
-``scan_en`` free. The description gives:
+reach its output, a wrong inversion mark, a scan cell on no chain other than a spare, or shift
+constraints that leave ``scan_en`` free. The description gives:
 
 * its source files with their checksums
 * the scan cell (scan input SI, enable SE, clock CLK, inverting output QN) and the active value of
@@ -496,6 +496,8 @@ reach its output, a wrong inversion mark, a scan cell on no chain or shift const
 * for each mode the held ports and register pins, with the register's state, and the clocks and periods
 * each clock gate and whether ``scan_en`` opens it
 * the macros and any registers left unscanned
+* the spare flops (``spare_*``), which are on no chain: their clock, data, scan input and scan enable are
+  tied low, so they never shift, capture or reset, and their outputs are open
 * for each chain its pins, clock, edge, length, inversion, buffer and inverter counts and the partition
   chain it passes through, then every cell in shift order with its polarity
 

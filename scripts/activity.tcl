@@ -38,6 +38,10 @@ proc annotate_activity {activity_file prefix} {
   set missed {}
   foreach cell [concat $macros [all_registers -cells -edge_triggered]] {
     set cell_name [get_full_name $cell]
+    # Spare flops have no RTL signal and never clock, so they stay out of the match count.
+    if {[regexp {(^|/)spare_[^/]*$} $cell_name]} {
+      continue
+    }
     set is_macro [expr {[lsearch -exact $macros $cell] >= 0}]
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       if {[sta::is_clock $pin]} {

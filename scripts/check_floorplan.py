@@ -10,6 +10,8 @@ import shutil
 import sys
 import tempfile
 
+from spare_cells import SPARE_PREFIX, is_spare
+
 ORIENT_DEF = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
               "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 TAP_LIMIT_UM = 30.0
@@ -371,13 +373,16 @@ def check_layers(report, design, settings, limits_top):
 
 
 def check_cells(report, design, macros):
-    placed_std = [c for c in design["components"].values() if is_std_cell(macros[c["master"]])]
+    placed_std = [c for n, c in design["components"].items()
+                  if is_std_cell(macros[c["master"]]) and not is_spare(n)]
+    spares = sum(1 for n in design["components"] if is_spare(n))
     unplaced = [n for n, c in design["components"].items() if c["status"] not in ("PLACED", "FIXED", "FIRM")]
     report.check("placed", not unplaced, f"{len(design['components'])} instances" +
                  (f", {len(unplaced)} unplaced such as {unescape(unplaced[0])}" if unplaced else ", all placed"))
     slvt = sum(1 for c in placed_std if c["master"].endswith("_SL"))
     share = slvt / len(placed_std) if placed_std else 1.0
-    report.check("SLVT share", share <= SLVT_LIMIT, f"{slvt} of {len(placed_std)} cells, {100 * share:.1f}% (limit {100 * SLVT_LIMIT:.0f}%)")
+    report.check("SLVT share", share <= SLVT_LIMIT, f"{slvt} of {len(placed_std)} cells, {100 * share:.1f}% "
+                 f"(limit {100 * SLVT_LIMIT:.0f}%), {spares} spare cells left out")
 
     dbu = design["dbu"]
     taps = {}
@@ -402,7 +407,8 @@ def check_cells(report, design, macros):
 def check_scan(report, design, macros, settings):
     scan_cell = settings["scan_cell"]
     components = design["components"]
-    plain_flops = sorted(unescape(n) for n, c in components.items() if re.match(r"DFF", c["master"]))
+    plain_flops = sorted(unescape(n) for n, c in components.items()
+                         if re.match(r"DFF", c["master"]) and not is_spare(n))
     report.check("scan swap", not plain_flops, f"{len(plain_flops)} flops without scan" +
                  (f", such as {plain_flops[0]}" if plain_flops else ""))
 
@@ -444,7 +450,12 @@ def check_scan(report, design, macros, settings):
     chain_settings = settings["scan_chains"]
     clock_ports = chain_settings[0::2]
     numbers = [number for group in chain_settings[1::2] for number in group]
-    scan_flops = {n for n, c in components.items() if c["master"] == scan_cell or c["master"].startswith("SDFH")}
+    # Spare flops are on no chain and their scan enable and clock are tied low, so the chain, clock and enable
+    # checks leave them out.
+    scan_flops = {n for n, c in components.items()
+                  if (c["master"] == scan_cell or c["master"].startswith("SDFH")) and not is_spare(n)}
+    spare_flops = sum(1 for n, c in components.items()
+                      if is_spare(n) and (c["master"] == scan_cell or c["master"].startswith("SDFH")))
     on_chain = set()
     lengths = []
     broken = []
@@ -475,7 +486,7 @@ def check_scan(report, design, macros, settings):
     missing = scan_flops - on_chain
     spread = (max(lengths) / max(min(lengths), 1)) if lengths else 0
     report.check("scan chains", not broken and not missing and lengths and spread <= CHAIN_SPREAD,
-                 f"lengths {lengths} for {len(scan_flops)} scan flops" +
+                 f"lengths {lengths} for {len(scan_flops)} scan flops, {spare_flops} spare flops left out" +
                  (f"; {broken[0]}" if broken else "") + (f"; {len(missing)} flops on no chain" if missing else ""))
 
     def clock_root(inst):
@@ -564,7 +575,7 @@ def turn_macro(text):
 
 
 def break_chain(text):
-    match = re.search(r"\( (\S+) SI \) ", text[text.index("\nNETS "):])
+    match = re.search(rf"\( (?!{SPARE_PREFIX})(\S+) SI \) ", text[text.index("\nNETS "):])
     start = text.index("\nNETS ") + match.start()
     return text[:start] + text[start + len(match.group(0)):]
 

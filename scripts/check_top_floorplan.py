@@ -9,6 +9,8 @@ import re
 import sys
 import tempfile
 
+from spare_cells import SPARE_PREFIX, is_spare
+
 SIDES = {
     "west": ["fill0_*", "fill1_*", "fill_credit*", "inv_*", "rb_*"],
     "east": ["poll0_*", "poll1_*", "rsp0_*", "rsp1_*"],
@@ -205,18 +207,23 @@ def check_top(path, args, sizes, report):
 
 def check_cells(path, components, sizes, free_area, args, report):
     failures = []
-    cells = [component for component in components
-             if not is_physical(component[1]) and component[1] != args.partition_master
-             and not component[1].startswith("fakeregfile")]
+    placed = [component for component in components
+              if not is_physical(component[1]) and component[1] != args.partition_master
+              and not component[1].startswith("fakeregfile")]
+    # Spare cells count in the area and the keep-out but not in the SLVT share.
+    cells = [component for component in placed if not is_spare(component[0])]
+    spares = [component for component in placed if is_spare(component[0])]
     slvt = [component for component in cells if component[1].endswith("_ASAP7_75t_SL")]
     share = len(slvt) / len(cells) if cells else 0.0
     if not cells:
         failures.append(f"{path}: no standard cells")
     if share > args.slvt_max:
         failures.append(f"{path}: SLVT share {100 * share:.1f}% over {100 * args.slvt_max:.0f}%")
-    area = sum(sizes[component[1]][0] * sizes[component[1]][1] for component in cells if component[1] in sizes)
-    report(f"{path}: {len(cells)} cells, SLVT {len(slvt)} ({100 * share:.1f}%, at most {100 * args.slvt_max:.0f}%), "
-           f"cell area {area:.0f} um2, {100 * area / free_area:.1f}% of the free core area {free_area:.0f} um2")
+    area = sum(sizes[component[1]][0] * sizes[component[1]][1] for component in placed if component[1] in sizes)
+    spare_area = sum(sizes[component[1]][0] * sizes[component[1]][1] for component in spares if component[1] in sizes)
+    report(f"{path}: {len(cells)} cells and {len(spares)} spare cells, SLVT {len(slvt)} ({100 * share:.1f}%, at most "
+           f"{100 * args.slvt_max:.0f}%), cell area {area:.0f} um2 with {spare_area:.1f} um2 of spares, "
+           f"{100 * area / free_area:.1f}% of the free core area {free_area:.0f} um2")
     return failures
 
 
@@ -245,7 +252,8 @@ def self_test(args):
     text, parts = re.subn(r"(- u_part3 \S+ \+ (?:FIXED|PLACED) \(\s*)(\d+)(\s+\d+\s*\)\s+)N", 
                           lambda match: f"{match.group(1)}{int(match.group(2)) + 20000}{match.group(3)}FN", text, count=1)
     die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    cell = re.search(r"(- (?!u_part)\S+ \S+_ASAP7_75t_\S+ \+ PLACED \(\s*)(\d+)\s+(\d+)(\s*\))", text)
+    cell = re.search(rf"(- (?!u_part|{SPARE_PREFIX})\S+ \S+_ASAP7_75t_\S+ \+ PLACED \(\s*)(\d+)\s+(\d+)(\s*\))",
+                     text)
     text = text[:cell.start()] + f"{cell.group(1)}{die[2] - 20000} {die[3] - 20000}{cell.group(4)}" + text[cell.end():]
     text, pins = re.subn(r"(- rb_valid \+ NET rb_valid.*?\+ (?:FIXED|PLACED) \(\s*)(\d+)",
                          lambda match: f"{match.group(1)}{die[2] - 300}", text, count=1, flags=re.S)

@@ -1,6 +1,6 @@
 # OWN CHECKS ACROSS THE LEVELS
-# Flat timing, virus power, the drop end to end in each copy and the top floorplan: what the sign-off command does
-# not measure. Each check has a self-test that feeds it a bad input and needs it to fail.
+# Flat timing, virus power, the drop end to end in each copy, the top floorplan and the spare cells: what the
+# sign-off command does not measure. Each check has a self-test that feeds it a bad input and needs it to fail.
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_CPUS ?=
 CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
@@ -12,7 +12,7 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
-	ir-scripts-self-test top-floorplan-check
+	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per

@@ -45,6 +45,7 @@ step power_activity_self_test make power-activity-self-test
 step power_units_self_test make power-units-self-test
 step hold_cells_self_test make hold-cells-self-test
 step handoff_self_test make handoff-self-test
+step spare_check_self_test make spare-check-self-test
 
 # PARTITION THROUGH PLACEMENT
 step part_place make dpc_part-place

@@ -107,12 +107,13 @@ handoff: $(TOP_VIEWS) handoff-self-test
 	    --copy dpc_part/dpc_part.sources.toml=signoff/dpc_part.sources.toml
 
 # SELF-TEST
-# Small netlists, chain reports and views in tests/cases/handoff. The good ones must pass, and each bad one must fail
-# with its own message: a chain report that names a cell the netlist lacks, a chain whose scan output is not reached
-# (at the partition and through it at the top), a report that marks a chain's inversion wrongly, shift constraints
-# that leave scan enable free, a reorder report out of the netlist's order, a missing input, a missing sign-off
-# report, an abstract without supply pins, a fast view no faster than the slow one, a feed point under no bump, and a
-# layout that its sign-off did not read.
+# Small netlists, chain reports and views in tests/cases/handoff. The good ones must pass, a partition with a spare
+# group among them, whose flop must be listed as a spare at the top. Each bad one must fail with its own message: a
+# scan cell on no chain that is no spare, a chain report that names a cell the netlist lacks, a chain whose scan
+# output is not reached (at the partition and through it at the top), a report that marks a chain's inversion
+# wrongly, shift constraints that leave scan enable free, a reorder report out of the netlist's order, a missing
+# input, a missing sign-off report, an abstract without supply pins, a fast view no faster than the slow one, a feed
+# point under no bump, and a layout that its sign-off did not read.
 HANDOFF_SCAN_CASE = $(PYTHON) scripts/scan_description.py --lef $(HANDOFF_CASES)/cells.lef \
 	-o $(HANDOFF_BAD)/scan.txt
 HANDOFF_PART_CASE = --netlist $(HANDOFF_CASES)/part.v --top tiny_part
@@ -145,6 +146,14 @@ handoff-self-test:
 	    && grep -qxF '  2 u_part0/u_b.g1$$_DFF_P_ 1' $(HANDOFF_BAD)/scan.txt \
 	    && grep -qxF 'mode func hold pin u_c.t0$$_DFF_P_/QN 1 register u_c.t0$$_DFF_P_ state 0' $(HANDOFF_BAD)/scan.txt \
 	    || { echo "handoff self-test: the top's scan description lacks the expected lines"; exit 1; }
+	@$(HANDOFF_SCAN_CASE) $(HANDOFF_TOP_CASE) --part-netlist $(HANDOFF_CASES)/part_spare.v \
+	    --chains $(HANDOFF_CASES)/top_chains.txt --shift-sdc $(HANDOFF_CASES)/shift.sdc \
+	    > $(HANDOFF_BAD)/scan_spare_good.log 2>&1 || { cat $(HANDOFF_BAD)/scan_spare_good.log; exit 1; }
+	@grep -qxF 'spare u_part0/spare_g0_flop SDFHx1_ASAP7_75t_L' $(HANDOFF_BAD)/scan.txt \
+	    || { echo "handoff self-test: the scan description does not list the partition's spare flop"; exit 1; }
+	@$(call handoff_fails,scan_loose.log,1 scan cells are on no chain$(comma) u_a.f2$$_DFF_P_ among them, \
+	    $(HANDOFF_SCAN_CASE) --netlist $(HANDOFF_CASES)/part_loose.v --top tiny_part \
+	    --chains $(HANDOFF_CASES)/part_chains.txt --shift-sdc $(HANDOFF_CASES)/shift.sdc)
 	@$(call handoff_fails,scan_stranger.log,names u_a.f9$$_DFF_P_$(comma) which the netlist lacks,$(HANDOFF_SCAN_CASE) \
 	    $(HANDOFF_PART_CASE) --chains $(HANDOFF_CASES)/part_chains_stranger.txt --shift-sdc $(HANDOFF_CASES)/shift.sdc)
 	@$(call handoff_fails,scan_open.log,scan_out[0] is not reached,$(HANDOFF_SCAN_CASE) \
@@ -193,4 +202,4 @@ handoff-self-test:
 	    --copy tiny/tiny.sources.toml=$(HANDOFF_MANIFEST_CASES)/sources_stray.toml)
 	@$(call handoff_fails,manifest_stale.log,differs from the one sign-off stale read,$(HANDOFF_MANIFEST_CASE) \
 	    --judged stale=$(HANDOFF_MANIFEST_CASES)/tiny.def)
-	@echo "handoff self-test: the three good scan cases and the good manifest passed, all thirteen bad inputs failed"
+	@echo "handoff self-test: the four good scan cases and the good manifest passed, all fourteen bad inputs failed"

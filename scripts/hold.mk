@@ -38,7 +38,8 @@ hold-cells:
 	    --part-clock $(HOLD_PART_CLOCK) $(if $(HOLD_BEFORE),--before $(HOLD_BEFORE)) > $(HOLD_DIR)/table.txt; \
 	    status=$$?; cat $(HOLD_DIR)/table.txt; exit $$status
 
-# Bad inputs from tests/cases/hold: a netlist line cut short, a delay cell whose output has no load, a missing
+# The good netlist holds a spare group of two cells, which must be counted apart. Bad inputs from tests/cases/hold:
+# a netlist line cut short, a delay cell whose output has no load, a missing
 # netlist, and timing summaries with a line cut short and without a timed class. The good netlist and summary must
 # pass and give their classes.
 HOLD_CASES = tests/cases/hold
@@ -56,6 +57,7 @@ hold-cells-self-test: scripts/hold_cells.py
 	@rm -rf $(HOLD_BAD)
 	@mkdir -p $(HOLD_BAD)
 	$(call hold_classify,good) > $(HOLD_BAD)/good.log
+	grep -qx "spares 2" $(HOLD_BAD)/good/counts.txt
 	cp $(HOLD_CASES)/timing_good.summary $(HOLD_BAD)/good/timing_FF.summary
 	$(hold_report) > $(HOLD_BAD)/report_good.log
 	grep -q "^| 1 | partition rb_data | u_rb_merge gated register | 2 | 1 |" $(HOLD_BAD)/report_good.log

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from spare_cells import is_spare
+
 DELAY = re.compile(r"HB\dxp67_ASAP7_75t_[LRS]+$")
 BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_[LRS]+$")
 INVERTER = re.compile(r"(CK)?INVx\w+_ASAP7_75t_[LRS]+$")
@@ -302,7 +304,10 @@ class Design:
     def __init__(self, netlist, masters, part_master):
         self.netlist = netlist
         self.masters = masters
-        self.kinds = {name: kind_of(master, part_master) for name, master in netlist.instances.items()}
+        # A spare is its own kind, so that a delay cell on a spare's pin is left unclassified rather than taken
+        # for a path to a register.
+        self.kinds = {name: "spare" if is_spare(name) else kind_of(master, part_master)
+                      for name, master in netlist.instances.items()}
         self.inputs = collections.defaultdict(list)
         for (instance, pin), net in netlist.pins.items():
             if masters[netlist.instances[instance]][pin] != "OUTPUT":
@@ -520,8 +525,9 @@ def classify(args):
         handle.write(f"classified {len(rows)}\n")
         handle.write(f"chains {len(set(row[4] for row in rows))}\n")
         handle.write(f"other {len(others)}\n")
+        handle.write(f"spares {sum(1 for kind in design.kinds.values() if kind == 'spare')}\n")
     print(f"{len(delay_cells):,} delay cells ({summary}), {len(rows):,} classified in {len(ranked)} classes, "
-          f"{len(others)} other")
+          f"{len(others)} other; {sum(1 for kind in design.kinds.values() if kind == 'spare')} spare cells left out")
     if others:
         for cell, reason, path in others:
             print(f"other: {cell}: {reason}: {path}")

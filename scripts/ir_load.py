@@ -12,6 +12,8 @@ import sys
 
 import numpy as np
 
+from spare_cells import SPARE_PREFIX
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 DEFAULT_LEFS = (sorted(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
                 + sorted(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/fakeregfile_*.lef"))
@@ -19,6 +21,7 @@ DEFAULT_LEFS = (sorted(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/asap7sc7p5t_2
 
 # CELL CLASSES, first match wins. Masters are the kit's; names are the ones OpenROAD gives the cells it inserts.
 #   fill/tap/decap  masters FILLER*, TAPCELL*, DECAP*; names FILLER_*, TAP_TAPCELL_ROW_*, PHY_EDGE_ROW_* (end caps)
+#   spares          names spare_*: the spare groups of flow/common/spares.tcl, their flops included
 #   flip-flops      masters SDF*, DFF*, DHL*, DLL*, ASYNC_DFF* (latches are counted here too)
 #   clock           clock tree: clkbuf_<level>_..., clkbuf_leaf_*, clkbuf_macro* (flow/dpc_part/cts.tcl), clkinv*,
 #                   clkload*; and clock gates, masters ICG*, CKINVDC*
@@ -28,10 +31,11 @@ DEFAULT_LEFS = (sorted(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/asap7sc7p5t_2
 #   logic           everything else: yosys cells _<N>_ (buffers and inverters of synthesis included) and
 #                   remap<N>, logic gates that timing repair put in (SOURCE TIMING in the DEF)
 CLASSES = ["flip-flops", "hold buffers", "clock buffers/gates", "repeaters/inserted buffers", "logic",
-           "fill/tap/decap", "macros"]
+           "spares", "fill/tap/decap", "macros"]
 PHYSICAL_MASTER = re.compile(r"(FILLER|TAPCELL|DECAP)")
 PHYSICAL_NAME = re.compile(r"(FILLER_|TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)")
 FLOP_MASTER = re.compile(r"(ASYNC_)?(SDF|DFF|DHL|DLL)")
+SPARE_NAME = re.compile(re.escape(SPARE_PREFIX))
 CLOCK_MASTER = re.compile(r"(ICG|CKINVDC)")
 CLOCK_NAME = re.compile(r"(clkbuf_|clkinv|clkload|clkbuf_macro)")
 HOLD_NAME = re.compile(r"hold\d+$")
@@ -42,6 +46,7 @@ NO_UNIT = "(own scope)"
 PORTS = "(ports)"
 UNRESOLVED = "(unresolved)"
 PHYSICAL_UNIT = "(fill/tap)"
+SPARE_UNIT = "(spares)"
 
 
 def fail(message):
@@ -60,7 +65,7 @@ def opened(path):
 
 
 def read_lef(paths):
-    """master -> (width um, height um, class, set of output pins)"""
+    """master -> (width um, height um, class, set of output pins, set of signal input pins)"""
     masters = {}
     for path in paths:
         name = None
@@ -70,7 +75,7 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    name, size, kind, pin, outputs = words[1], None, "CORE", None, set()
+                    name, size, kind, pin, outputs, inputs = words[1], None, "CORE", None, set(), set()
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -84,13 +89,15 @@ def read_lef(paths):
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None and words[1].startswith("OUTPUT"):
                     outputs.add(norm(pin))
+                elif words[0] == "DIRECTION" and pin is not None and words[1].startswith("INPUT"):
+                    inputs.add(norm(pin))
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     if size is None:
                         fail(f"{path}: MACRO {name} has no SIZE")
                     old = masters.get(name)
                     if old and old[:2] != size:
                         fail(f"{path}: MACRO {name} has another size than in an earlier LEF")
-                    masters[name] = (size[0], size[1], kind, outputs)
+                    masters[name] = (size[0], size[1], kind, outputs, inputs)
                     name = None
     if not masters:
         fail(f"no MACRO in the LEFs {' '.join(paths)}")
@@ -103,8 +110,8 @@ CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 def read_def(path, masters, nets=False):
     """The routed DEF: die box, instance footprints (um, numpy arrays), and with nets=True the signal nets'
-    connections as lists of (instance or PIN, pin)."""
-    design = {"names": [], "masters": [], "nets": []}
+    connections as lists of (instance or PIN, pin), their names and USE, and the special nets' connections by name."""
+    design = {"names": [], "masters": [], "nets": [], "net_names": [], "net_uses": [], "special_nets": {}}
     xs, ys, ws, hs = [], [], [], []
     section = None
     declared = None
@@ -131,19 +138,28 @@ def read_def(path, masters, nets=False):
                 ys.append(int(y) / units)
                 ws.append(width)
                 hs.append(height)
-            elif section == "NETS":
-                if line.startswith("END NETS"):
+            elif section in ("NETS", "SPECIALNETS"):
+                if line.startswith(f"END {section}"):
                     section = None
+                    continue
+                if line.startswith("    - "):
+                    current = [line]
                 elif current is not None:
                     current.append(line)
-                    if "+" in line or ";" in line:
-                        design["nets"].append(CONNECTION.findall(" ".join(current).split(" + ")[0].split(";")[0]))
-                        current = None
-                elif line.startswith("    - "):
-                    if "+" in line or line.rstrip().endswith(";"):
-                        design["nets"].append(CONNECTION.findall(line.split(" + ")[0].split(";")[0]))
+                else:
+                    continue
+                if "+" in line or ";" in line:
+                    text = " ".join(current)
+                    connections = CONNECTION.findall(text.split(" + ")[0].split(";")[0])
+                    net = norm(current[0].split()[1])
+                    if section == "SPECIALNETS":
+                        design["special_nets"][net] = connections
                     else:
-                        current = [line]
+                        use = re.search(r"\+ USE (\w+)", text)
+                        design["nets"].append(connections)
+                        design["net_names"].append(net)
+                        design["net_uses"].append(use.group(1) if use else None)
+                    current = None
             elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
@@ -156,6 +172,8 @@ def read_def(path, masters, nets=False):
                 declared = int(line.split()[1])
             elif line.startswith("NETS ") and nets:
                 section = "NETS"
+            elif line.startswith("SPECIALNETS ") and nets:
+                section = "SPECIALNETS"
             elif line.startswith("NETS ") and not nets:
                 break
     if units is None or "die" not in design:
@@ -177,6 +195,8 @@ def cell_class(name, master, masters):
         return "macros"
     if PHYSICAL_MASTER.match(master) or PHYSICAL_NAME.match(name):
         return "fill/tap/decap"
+    if SPARE_NAME.match(name):
+        return "spares"
     if FLOP_MASTER.match(master):
         return "flip-flops"
     if CLOCK_MASTER.match(master) or CLOCK_NAME.match(name):
@@ -197,6 +217,8 @@ def units_of(design, masters, classes, depth=1):
     for name, kind in zip(design["names"], classes):
         if kind == "fill/tap/decap":
             units.append(PHYSICAL_UNIT)
+        elif kind == "spares":
+            units.append(SPARE_UNIT)
         elif kind == "macros" and "." not in name:
             units.append("to " + re.sub(r"\d+$", "*", name))
         elif "." in name:

@@ -101,16 +101,25 @@ def main():
     if not found:
         sys.exit(f"{register}: no gate of its own takes the reset within {args.depth} levels")
 
-    gate, pin, net, level = found
+    # Every input of the gate that carries the reset is tied, since a complex gate can take it in more than one term.
+    gate = found[0]
+    tied = []
+    for pin, net in instances[gate]["pins"].items():
+        if pin in OUTPUT_PINS:
+            continue
+        level = reset_level(net, instances, driver, args.reset_register, args.inactive)
+        if level is not None:
+            tied.append((pin, net, level))
     start, end = instances[gate]["span"]
     body = text[start:end]
-    new_body, count = re.subn(r"\." + pin + r"\(\s*" + re.escape(net) + r"\s*\)", f".{pin}(1'b{level})", body)
-    if count != 1:
-        sys.exit(f"{gate}: pin {pin} not rewritten")
+    for pin, net, level in tied:
+        body, count = re.subn(r"\." + pin + r"\(\s*" + re.escape(net) + r"\s*\)", f".{pin}(1'b{level})", body)
+        if count != 1:
+            sys.exit(f"{gate}: pin {pin} not rewritten")
     with open(args.output, "w") as out:
-        out.write(text[:start] + new_body + text[end:])
-    print(f"{register.lstrip(chr(92))}: reset removed, {instances[gate]['cell']} {gate.lstrip(chr(92))} pin {pin} "
-          f"tied to {level} (was {net})")
+        out.write(text[:start] + body + text[end:])
+    pins = ", ".join(f"{pin} tied to {level} (was {net})" for pin, net, level in tied)
+    print(f"{register.lstrip(chr(92))}: reset removed, {instances[gate]['cell']} {gate.lstrip(chr(92))} {pins}")
 
 
 if __name__ == "__main__":

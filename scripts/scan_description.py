@@ -5,6 +5,8 @@ import hashlib
 import re
 import sys
 
+from spare_cells import is_spare
+
 DESCRIPTION = (
     "Writes the scan description of one level for the chip's ATPG: every chain traced through the final netlist "
     "from its scan input to its scan output, checked against the stitcher's chain report, with the scan enable, "
@@ -476,7 +478,7 @@ def read_mode_constraints(path):
 
 # DESCRIPTION
 class Description:
-    def __init__(self, name, level, chains, enable_port, clock_gates, macros, unscanned, order_notes):
+    def __init__(self, name, level, chains, enable_port, clock_gates, macros, unscanned, spares, order_notes):
         self.name = name
         self.level = level
         self.chains = chains              # number -> chain dict
@@ -484,6 +486,7 @@ class Description:
         self.clock_gates = clock_gates    # (instance, inversion from scan enable)
         self.macros = macros              # (instance, master)
         self.unscanned = unscanned        # (instance, master)
+        self.spares = spares              # (instance, master), spare flops on no chain
         self.order_notes = order_notes
         self.scan_in_pins = {chain["scan_in"]: number for number, chain in chains.items()}
 
@@ -573,7 +576,8 @@ def describe(name, module, lef_pins, lef_blocks, report_path, partitions, scan_i
     # SCAN CELLS ON NO CHAIN
     on_chain = {cell for chain in chains.values() for cell, _, local in chain["cells"] if local}
     scan_cells = [instance for instance, master in module.masters.items() if matches(master, (SCAN_CELL,))]
-    loose = [cell for cell in scan_cells if cell not in on_chain]
+    # Spare flops are on no chain and listed apart; a spare that an ECO stitched is traced like any other cell.
+    loose = [cell for cell in scan_cells if cell not in on_chain and not is_spare(cell)]
     if loose:
         raise ScanError(f"{name}: {len(loose)} scan cells are on no chain, {loose[0]} among them")
     hopped = {hop[0] for chain in chains.values() for hop in chain["hops"]}
@@ -628,14 +632,18 @@ def describe(name, module, lef_pins, lef_blocks, report_path, partitions, scan_i
                 clock_gates += [(f"{instance}/{gate}", parity) for gate, parity in partition.clock_gates]
 
     # MACROS AND OTHER REGISTERS
-    macros, unscanned = [], []
+    macros, unscanned, spares = [], [], []
     for instance, master in sorted(module.masters.items()):
         if master in partitions:
             inner = partitions[master]
             macros += [(f"{instance}/{cell}", kind) for cell, kind in inner.macros]
             unscanned += [(f"{instance}/{cell}", kind) for cell, kind in inner.unscanned]
+            spares += [(f"{instance}/{cell}", kind) for cell, kind in inner.spares]
         elif master in lef_blocks:
             macros.append((instance, master))
+        elif is_spare(instance):
+            if matches(master, (SCAN_CELL,) + UNSCANNED_REGISTERS) and instance not in on_chain:
+                spares.append((instance, master))
         elif matches(master, UNSCANNED_REGISTERS):
             unscanned.append((instance, master))
 
@@ -679,7 +687,7 @@ def describe(name, module, lef_pins, lef_blocks, report_path, partitions, scan_i
             raise ScanError(f"{reorder_path}: chain {number} differs from the netlist's order at "
                             f"{order_notes[number]} places")
 
-    return Description(name, level, chains, enable_port, clock_gates, macros, unscanned, order_notes)
+    return Description(name, level, chains, enable_port, clock_gates, macros, unscanned, spares, order_notes)
 
 
 def write_description(out, description, sources, modes, enable_active):
@@ -716,6 +724,10 @@ def write_description(out, description, sources, modes, enable_active):
         write(f"macro {instance} {master}\n")
     for instance, master in description.unscanned:
         write(f"register {instance} {master}\n")
+    if description.spares:
+        write("# Spare flops: clock, data, scan input and scan enable tied low, so never loaded, shifted or reset.\n")
+    for instance, master in description.spares:
+        write(f"spare {instance} {master}\n")
 
     write("\n# CHAINS\n")
     write("# Each cell line gives its position from the scan input, its instance and whether it takes in the\n")
@@ -803,7 +815,7 @@ def main():
 
     lengths = {number: len(chain["cells"]) for number, chain in description.chains.items()}
     print(f"{args.output}: {len(lengths)} chains, lengths {min(lengths.values())} to {max(lengths.values())}, "
-          f"{sum(lengths.values())} cells")
+          f"{sum(lengths.values())} cells, {len(description.spares)} spare flops on no chain")
 
 
 if __name__ == "__main__":

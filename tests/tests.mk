@@ -65,7 +65,9 @@ endef
 
 # SCAN SHIFT
 # Every chain is flushed at the 10 ns shift clock with scan_en high. Each chain's length and inversion come from the
-# stitcher's report; the top's chains 0 to 31 are the partition's chains, 4k+c for chain c of u_part<k>.
+# stitcher's report; the top's chains 0 to 31 are the partition's chains, 4k+c for chain c of u_part<k>. The spare
+# flops (spare_*) are added after the stitch with scan input, scan enable and clock tied low, so they are on no chain
+# and the flush does not test them.
 SCAN_BENCH = tests/scan/scan_flush.sv
 SCAN_SCRIPT = scripts/scan_plusargs.py
 
@@ -112,7 +114,8 @@ scan-check-self-test: $(CELL_MODELS)
 
 # RESET
 # From unknown values, both levels get their reset for the specification's minimum length with clocks running and
-# inputs idle. The benches list the outputs that must then be known.
+# inputs idle. The benches list the outputs that must then be known. A spare flop is not reset and never clocks, so it
+# stays unknown; nothing reads its output, so no listed output depends on it.
 reset-check: reset-check-dpc_part reset-check-thrasher_dpc
 
 reset-check-dpc_part: $(CELL_MODELS)

@@ -35,10 +35,11 @@ proc scan_source {iterm} {
   error "scan input [[$iterm getInst] getName]/SI is fed neither by a register nor by a port"
 }
 
+# Spare flops are on no chain: their scan inputs hang on their group's tie cell.
 set next [dict create]
 set chain_heads [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [scan_source [$inst findITerm SI]]
@@ -115,7 +116,8 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set net NULL

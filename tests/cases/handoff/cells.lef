@@ -54,6 +54,13 @@ MACRO SDFHx1_ASAP7_75t_L
   END QN
 END SDFHx1_ASAP7_75t_L
 
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_L
+
 MACRO ICGx1_ASAP7_75t_L
   CLASS CORE ;
   PIN CLK

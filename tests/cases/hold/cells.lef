@@ -90,6 +90,14 @@ MACRO SDFHx1_ASAP7_75t_L
   END QN
 END SDFHx1_ASAP7_75t_L
 
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_L
+
 MACRO ICGx8DC_ASAP7_75t_SL
   CLASS CORE ;
   SIZE 1.458 BY 0.27 ;

@@ -26,6 +26,7 @@ module thrasher_dpc (core_clk,
  wire out_qn;
  wire [1:0] rb_data;
  wire [1:0] part_fill;
+ wire spare_g0_low;
 
  dpc_part u_part0 (.core_clk(core_clk),
     .fill_data({part_fill[1],
@@ -86,5 +87,10 @@ module thrasher_dpc (core_clk,
     .Y(enable));
  INVx1_ASAP7_75t_L _104_ (.A(out_qn),
     .Y(net9));
+ TIELOx1_ASAP7_75t_L spare_g0_tie (.L(spare_g0_low));
+ SDFHx1_ASAP7_75t_L spare_g0_flop (.CLK(spare_g0_low),
+    .D(spare_g0_low),
+    .SE(spare_g0_low),
+    .SI(spare_g0_low));
  FILLER_ASAP7_75t_R FILLER_0_0 ();
 endmodule

@@ -1,0 +1,62 @@
+# SPARE CELLS
+# The spare groups of both levels' routed DEFs held to the plan's rules (Spare cells in the plan): a group within
+# SPARE_LIMIT of every register, the groups' cells and ties as flow/common/spares.tcl builds them, open outputs, and
+# at the top no spare in the fuse bank's keep-out at the die's north-east corner.
+SPARE_DIR ?= $(CHECKS_DIR)/spares
+SPARE_GROUPS ?= flow/common/spares.tcl
+SPARE_LIMIT ?= 15
+SPARE_KEEPOUT ?= 50
+SPARE_PART_DEF ?= $(DPC_PART_DIR)/final.def
+SPARE_TOP_DEF ?= $(TOP_DIR)/final.def
+SPARE_LEFS ?= $(TOP_FLOORPLAN_LEFS)
+
+# $(call spare_check,DEF,LEFS,REPORT,EXTRA_OPTIONS)
+spare_check = $(PYTHON) scripts/spare_check.py --def $(1) --lef $(2) --groups $(SPARE_GROUPS) --limit $(SPARE_LIMIT) \
+	--report $(3) $(4)
+# Each report must end on its verdict and hold every section.
+spare_report_whole = for section in GROUPS TOTALS "REGISTER DISTANCE" CHECKS; do \
+	    grep -qx "\# $$section" $(1) || { echo "$(1) has no $$section section"; exit 1; }; done; \
+	grep -qx "SPARE CHECK PASS" $(1) || { echo "$(1) has no verdict"; exit 1; }
+
+.PHONY: spare-check spare-check-self-test
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(SPARE_PART_DEF),$(SPARE_LEFS),$(SPARE_DIR)/dpc_part.txt) > $(SPARE_DIR)/dpc_part.log 2>&1; \
+	    status=$$?; tail -25 $(SPARE_DIR)/dpc_part.log; exit $$status
+	$(call spare_check,$(SPARE_TOP_DEF),$(SPARE_LEFS),$(SPARE_DIR)/thrasher_dpc.txt, \
+	    --keepout-corner $(SPARE_KEEPOUT)) > $(SPARE_DIR)/thrasher_dpc.log 2>&1; \
+	    status=$$?; tail -25 $(SPARE_DIR)/thrasher_dpc.log; exit $$status
+	@$(call spare_report_whole,$(SPARE_DIR)/dpc_part.txt)
+	@$(call spare_report_whole,$(SPARE_DIR)/thrasher_dpc.txt)
+
+# Bad inputs from tests/cases/spares, a tiny level of two groups on an 80 um die with a 20 um keep-out: a group
+# missing a cell, a spare input on a rail, another on a logic net, a spare output with a load, a register far from
+# both groups, a spare in the keep-out, a component line cut short and a missing DEF. Each must fail with its own
+# message, and the good level must pass.
+SPARE_CASES = tests/cases/spares
+SPARE_BAD = $(SPARE_DIR)/self_test
+spare_case = $(call spare_check,$(SPARE_CASES)/$(1).def,$(SPARE_CASES)/cells.lef,$(SPARE_BAD)/$(1).txt, \
+	--keepout-corner 20)
+# $(call spare_fails,CASE,MESSAGE): the case must fail and say MESSAGE
+spare_fails = { ! $(call spare_case,$(1)) > $(SPARE_BAD)/$(1).log 2>&1 && grep -qF '$(2)' $(SPARE_BAD)/$(1).log \
+	&& echo "  $(1) failed as it should: $$(grep -F '$(2)' $(SPARE_BAD)/$(1).log | tail -1)"; } \
+	|| { echo "spare self-test $(1): no failure saying '$(2)'"; cat $(SPARE_BAD)/$(1).log; exit 1; }
+
+spare-check-self-test: scripts/spare_check.py
+	@rm -rf $(SPARE_BAD)
+	@mkdir -p $(SPARE_BAD)
+	@$(call spare_case,good) > $(SPARE_BAD)/good.log 2>&1 || { cat $(SPARE_BAD)/good.log; exit 1; }
+	@$(call spare_report_whole,$(SPARE_BAD)/good.txt)
+	@grep -q "^spare_g1  *39.461  *29.973  *10  *1.196 " $(SPARE_BAD)/good.txt \
+	    && grep -qx "largest 13.241 um: r2 to spare_g0" $(SPARE_BAD)/good.txt \
+	    || { echo "spare self-test: the good case's report lacks its group or distance line"; exit 1; }
+	@$(call spare_fails,missing_cell,spare_g1 lacks its nor2)
+	@$(call spare_fails,rail_input,spare_g0_nand2a/B is tied straight to the rail VSS)
+	@$(call spare_fails,logic_input,spare_g1_xnor2/A is on the logic net n1)
+	@$(call spare_fails,output_load,spare_g0_inva/Y is not open: it drives u_nand/B)
+	@$(call spare_fails,far_register,r2 farther than 15 um from every spare group (the farthest at 55.92 um))
+	@$(call spare_fails,keepout,spare_g1_invb in the keep-out)
+	@$(call spare_fails,cut_short,cut_short.def:14: unparsed component line)
+	@$(call spare_fails,absent,absent.def is missing)
+	@echo "spare check self-test: the good level passed, all eight bad inputs failed with their messages"
