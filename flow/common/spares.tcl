@@ -162,7 +162,8 @@ proc spare_cover_points {reach grid halo keepout} {
       continue
     }
     set box [$inst getBBox]
-    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+      [$inst getName]]
   }
   if {[llength $registers] == 0} {
     error "no registers to cover with spares"
@@ -181,7 +182,7 @@ proc spare_cover_points {reach grid halo keepout} {
       set on_rows 0
       foreach row $rows {
         lassign $row x1 y1 x2 y2
-        if {$x - 3.0 >= $x1 && $x + 3.0 <= $x2 && $y >= $y1 && $y <= $y2} {
+        if {$x - 3.0 >= $x1 && $x + 3.0 <= $x2 && $y1 < $y + 0.27 && $y2 > $y - 0.27} {
           incr on_rows
         }
       }
@@ -233,7 +234,27 @@ proc spare_cover_points {reach grid halo keepout} {
       }
     }
     if {$best eq ""} {
-      error "[dict size $open] registers have no spare point within $reach um"
+      # A register with no point within reach, such as one between two partitions, gets the nearest point.
+      set index [lindex [dict keys $open] 0]
+      lassign [lindex $registers $index] register_x register_y name
+      set nearest ""
+      foreach candidate $candidates {
+        set distance [expr {abs([lindex $candidate 0] - $register_x) + abs([lindex $candidate 1] - $register_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $candidate
+          set nearest_distance $distance
+        }
+      }
+      puts [format "spare point %.2f um from register %s, beyond the reach" $nearest_distance $name]
+      lappend points $nearest
+      foreach other [dict keys $open] {
+        lassign [lindex $registers $other] other_x other_y
+        if {abs([lindex $nearest 0] - $other_x) + abs([lindex $nearest 1] - $other_y) <= $nearest_distance} {
+          dict unset open $other
+        }
+      }
+      dict unset open $index
+      continue
     }
     lappend points $best
     foreach index [dict get $covers $best] {

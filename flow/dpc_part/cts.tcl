@@ -230,7 +230,9 @@ report_corner_slack $reports/6_cts_before_repair.rpt
 # REPAIR AT SS AND FF
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin too: on run 42 its two buffers behind the fill enable's multiplexer left the
+# fill inputs +7.4 ps at sign-off.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -34,7 +34,7 @@ report_corner_slack $reports/7_route_global.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repaired.rpt

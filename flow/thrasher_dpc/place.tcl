@@ -14,23 +14,6 @@ global_placement -timing_driven -density $place_density
 source flow/thrasher_dpc/scan_stitch.tcl
 global_connect
 
-# SPARES
-# Added after the scan chains are stitched, so that no spare flop is on a chain.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die [$block getDieArea]
-set keepout [list [expr {double([$die xMax]) / $dbu - $keepout_size - 1.0}] [expr {double([$die yMax]) / $dbu - $keepout_size - 1.0}] \
-  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set spare_points [spare_cover_points $spare_reach $spare_grid $spare_halo $keepout]
-set index 0
-foreach point $spare_points {
-  add_spare_group $index {*}$point
-  incr index
-}
-global_connect
-keep_spares
-report_spares $reports/place_spares.rpt $spare_points
-
 # REPAIR AND LEGALIZATION
 # Every switching port gets a buffer of its own. Scan enable is free in the layout's constraints, so its net gets a
 # buffer tree here.
@@ -44,6 +27,25 @@ report_checks -path_delay max -group_path_count 5 -format end >> $reports/place_
 repair_timing -setup
 detailed_placement
 global_connect
+
+# SPARES
+# Added on the legal placement, after the scan chains are stitched, so that no spare flop is on a chain. Global
+# placement still leaves registers over the partitions.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set keepout [list [expr {double([$die xMax]) / $dbu - $keepout_size - 1.0}] [expr {double([$die yMax]) / $dbu - $keepout_size - 1.0}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set spare_points [spare_cover_points $spare_reach $spare_grid $spare_halo $keepout]
+set index 0
+foreach point $spare_points {
+  add_spare_group $index {*}$point
+  incr index
+}
+global_connect
+keep_spares
+detailed_placement
+report_spares $reports/place_spares.rpt $spare_points
 check_placement
 check_supplies
 check_constrained $reports/place_unconstrained.rpt
