@@ -36,18 +36,18 @@ dpc_part,bench_virus_rsp1_data_per_cycle,0.895
 dpc_part,bench_virus_staged_mean,404.6
 dpc_part,bench_virus_window_from_ns,646.297
 dpc_part,bench_virus_window_to_ns,1312.9
-dpc_part,cell_area_um2,3305.74
-dpc_part,core_area_um2,6020.02
-dpc_part,die_area_um2,6379.74
+dpc_part,cell_area_um2,3381.42
+dpc_part,core_area_um2,6091.41
+dpc_part,die_area_um2,6453.92
 dpc_part,excepted_endpoints,0
 dpc_part,exceptions,4
-dpc_part,hold_slack_ns,0.007603
+dpc_part,hold_slack_ns,0.006563
 dpc_part,period_ns,1.111
-dpc_part,power_mw,7.38437
-dpc_part,setup_slack_ns,0.015309
+dpc_part,power_mw,7.41796
+dpc_part,setup_slack_ns,0.01647
 dpc_part,synth_cells,17512
 dpc_part,timed_endpoints,25281
-dpc_part,wire_length_um,146719
+dpc_part,wire_length_um,150618
 thrasher_dpc,bench_inv_latency,1
 thrasher_dpc,bench_poll_latency,6
 thrasher_dpc,bench_rollback_rate,1
