@@ -7,7 +7,7 @@ CHECKS_TASKSET = $(if $(CHECKS_CPUS),taskset -c $(CHECKS_CPUS))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
-.PHONY: eco-hold-list own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
+.PHONY: eco-hold-list eco-hold-list-self-test own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
 	power-units-self-test ir-copies top-floorplan-check
 
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
@@ -44,15 +44,29 @@ flat-timing: $(REGISTER_FILE_LIB)
 	    status=$$?; cat $(FLAT_DIR)/table.txt; exit $$status
 
 # The top's ECO list: register inputs under 5 ps of hold at FF in any mode of a flat run. It must come from a layout
-# without the ECO (FLAT_DIR of such a run), since the ECO's delay cells take the pins off the list.
+# without the ECO (FLAT_DIR of such a run), since the ECO's delay cells take the pins off the list. The flat run reads
+# the flow's extraction, and the sign-off's own extraction can give a clock branch more delay (16 ps more skew on
+# one scan path in run 52), so ECO_SIGNOFF_REPORTS may add the register inputs under 5 ps in the top sign-off's FF hold
+# reports of every mode.
 ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins.txt
 ECO_FLAT_DIR ?= $(FLAT_DIR)
+ECO_SIGNOFF_REPORTS ?=
 
 eco-hold-list:
 	@ls $(ECO_FLAT_DIR)/func_FF.hold_low.txt $(ECO_FLAT_DIR)/shift_FF.hold_low.txt $(ECO_FLAT_DIR)/bist_FF.hold_low.txt
-	{ echo "# Written by make eco-hold-list from $(ECO_FLAT_DIR): register inputs under 5 ps of flat hold at FF"; \
+	$(if $(ECO_SIGNOFF_REPORTS),$(PYTHON) scripts/hold_report_pins.py $(ECO_SIGNOFF_REPORTS) > $(ECO_FLAT_DIR)/signoff_FF.hold_low.txt)
+	{ echo "# Written by make eco-hold-list from $(ECO_FLAT_DIR)$(if $(ECO_SIGNOFF_REPORTS), and $(ECO_SIGNOFF_REPORTS)):" \
+	    "register inputs under 5 ps of hold at FF"; \
 	  sort -k2 -g $(ECO_FLAT_DIR)/*_FF.hold_low.txt | awk '!seen[$$1]++'; } > $(ECO_HOLD_PINS)
 	cat $(ECO_HOLD_PINS)
+
+# A report with a path that names no register input must stop the list.
+eco-hold-list-self-test:
+	@mkdir -p $(CHECKS_DIR)/eco_self_test
+	$(PYTHON) scripts/hold_report_pins.py tests/cases/eco/good_hold.rpt > $(CHECKS_DIR)/eco_self_test/good.txt
+	grep -qx 'u_b.q_reg\$$_DFF_P_/D -1.2' $(CHECKS_DIR)/eco_self_test/good.txt
+	! $(PYTHON) scripts/hold_report_pins.py tests/cases/eco/bad_hold.rpt > $(CHECKS_DIR)/eco_self_test/bad.log 2>&1
+	grep -q "no register input pin" $(CHECKS_DIR)/eco_self_test/bad.log
 
 # Bad inputs: a missing SPEF, a partition netlist whose module has another name, a partition SPEF without the
 # parasitics of one loaded net, and a traced pin that the partition lacks. Each session must stop with its own message.

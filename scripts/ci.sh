@@ -44,6 +44,7 @@ step ir_scripts_self_test make ir-scripts-self-test
 step power_activity_self_test make power-activity-self-test
 step power_units_self_test make power-units-self-test
 step hold_cells_self_test make hold-cells-self-test
+step eco_hold_list_self_test make eco-hold-list-self-test
 step handoff_self_test make handoff-self-test
 step spare_check_self_test make spare-check-self-test
 
