@@ -4,6 +4,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/dpc_part.mk
 -include flow/thrasher_dpc.mk
+include flow/spare_trial.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/hold.mk
