@@ -1,7 +1,8 @@
 # SPARE CELLS
 # The spare groups of both levels' routed DEFs held to the plan's rules (Spare cells in the plan): a group within
 # SPARE_LIMIT of every register, the groups' cells and ties as flow/common/spares.tcl builds them, open outputs, and
-# at the top no spare in the fuse bank's keep-out at the die's north-east corner.
+# at the top no spare in the fuse bank's keep-out at the die's north-east corner. The room reports give the share of
+# the M2 to M5 tracks that wires take round each group, for the wires of a fix.
 SPARE_DIR ?= $(CHECKS_DIR)/spares
 SPARE_GROUPS ?= flow/common/spares.tcl
 SPARE_LIMIT ?= 15
@@ -29,6 +30,9 @@ spare-check:
 	    status=$$?; tail -25 $(SPARE_DIR)/thrasher_dpc.log; exit $$status
 	@$(call spare_report_whole,$(SPARE_DIR)/dpc_part.txt)
 	@$(call spare_report_whole,$(SPARE_DIR)/thrasher_dpc.txt)
+	$(PYTHON) scripts/spare_room.py --def $(SPARE_PART_DEF) > $(SPARE_DIR)/dpc_part_room.txt
+	$(PYTHON) scripts/spare_room.py --def $(SPARE_TOP_DEF) > $(SPARE_DIR)/thrasher_dpc_room.txt
+	@for room in $(SPARE_DIR)/dpc_part_room.txt $(SPARE_DIR)/thrasher_dpc_room.txt; do tail -n 2 $$room; done
 
 # Bad inputs from tests/cases/spares, a tiny level of two groups on an 80 um die with a 20 um keep-out: a group
 # missing a cell, a spare input on a rail, another on a logic net, a spare output with a load, a register far from
@@ -59,4 +63,8 @@ spare-check-self-test: scripts/spare_check.py
 	@$(call spare_fails,keepout,spare_g1_invb in the keep-out)
 	@$(call spare_fails,cut_short,cut_short.def:14: unparsed component line)
 	@$(call spare_fails,absent,absent.def is missing)
-	@echo "spare check self-test: the good level passed, all eight bad inputs failed with their messages"
+	@! $(PYTHON) scripts/spare_room.py --def $(SPARE_CASES)/good.def > $(SPARE_BAD)/room.log 2>&1 \
+	    && grep -q "no routed M2 to M5 wire" $(SPARE_BAD)/room.log \
+	    || { echo "spare self-test: the room report took a level without wires"; exit 1; }
+	@echo "spare check self-test: the good level passed, all eight bad inputs failed with their messages," \
+	    "and the room report stopped on a level without wires"
