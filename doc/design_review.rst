@@ -230,3 +230,31 @@ says so.
        rate, ``+test=virus`` for the rate over the virus window), ``make
        model``, and the merge's own mutants (``signoff run
        signoff/thrasher_dpc_merge.toml --only design,bench,mutants``)
+   * - R18
+     - Neither level holds spare cells. Once the base layers are frozen, any
+       fix, however small, needs a new layout of the partition (all eight
+       copies) or of the top and a new base mask set.
+     - medium
+     - One group of ten cells (a scan flop, AO22, AOI21, XNOR2, two NAND2,
+       NOR2, two inverters and a tie-low cell for every input) covers a
+       typical late fix. 32 groups on a grid over the partition, counted
+       into its outline, and 44 groups over the top's own registers, every
+       register within 15 um of a group, outputs open, dont_touch, no flop
+       on a chain (Thrasher-DPC plan, section Spare cells).
+     - ``make spare-check`` on both final DEFs, with its self-test in CI;
+       a metal-only trial change judged by the sign-off's frozen check
+       with ``base_layers`` (runs README, section Spare trial)
+   * - R19
+     - The top's hold repair pads paths on estimated wires that the
+       extracted wires meet without the cells, and its repair on extracted
+       wires pads far past the ends that miss, so the top carries thousands
+       of delay cells that hold does not need (2,641 at release 1.2).
+     - medium
+     - A pruning stage on the routed database takes out every delay cell
+       whose hold path keeps the 5 ps margin plus a 2 ps guard at both
+       corners without it, and gives port buffers sized to delay cells
+       their plain master back; the changed nets are routed again and
+       extracted, and a selection that misses the margin is taken back and
+       made again (Thrasher-DPC plan, section Hold cells).
+     - the flow's own check at the end of the stage, flat timing in every
+       mode (``make flat-timing``) and the top's sign-off

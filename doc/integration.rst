@@ -742,7 +742,8 @@ at virus power and at 1.25 times, and ``make ir-copies`` prints it as a table.
 Floorplan
 =========
 
-The block is a rectangle of 146.88 x 570.24 um (155.52 x 570.24 um until release 1.1). The partitions stand in one column, all in R0, with
+The block is a rectangle of 146.88 x 570.24 um (155.52 x 570.24 um until release 1.1, unchanged at release
+1.3 while the partition grew 1.296 um wider for its spare cells). The partitions stand in one column, all in R0, with
 their west edges toward the scheduler and their east edges toward the mesh stop. Fill, invalidate,
 credit and rollback traffic runs vertically in a west strip, and poll and response traffic in an east
 strip, because M8 over the partitions carries supply.
@@ -756,9 +757,9 @@ strip, because M8 over the partitions carries supply.
      - contents
    * - die
      - 146.88 x 570.24 um
-     - 19.008 + 111.456 + 16.416 wide, 21.6 + 7 x 62.64 + 57.24 + 52.92 high
+     - 19.008 + 112.752 + 15.12 wide, 21.6 + 7 x 62.64 + 57.24 + 52.92 high
    * - partition
-     - 111.456 x 57.24 um
+     - 112.752 x 57.24 um
      - eight copies at a pitch of 62.64 um
    * - channel
      - 5.4 um
@@ -767,7 +768,7 @@ strip, because M8 over the partitions carries supply.
      - 19.008 um
      - fill distribution, invalidate, rollback merge, credits, scheduler pins
    * - east strip
-     - 16.416 um
+     - 15.12 um (16.416 um until release 1.2)
      - poll router, response merge, mesh-stop pins
    * - south strip
      - 21.6 um
@@ -957,6 +958,63 @@ checkout in run 30, and its manifest is ``runs/release_1.1_manifest.txt`` (relea
 ``runs/release_1.0_manifest.txt``). The SS, TT and FF parasitics
 of a level are the same file, because the sign-off extracts every corner with one set of RC rules.
 
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells for fixes made in metal alone (the plan, section Spare
+cells). Each group holds ten cells, named ``spare_g<N>_<role>``.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - role
+     - master
+     - pins
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D, SI, SE, CLK tied low; QN open
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - A1, A2, B1, B2 tied low; Y open
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - A1, A2, B tied low; Y open
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_L``
+     - A, B tied low; Y open
+   * - ``nand2a``, ``nand2b``
+     - ``NAND2x1_ASAP7_75t_L``
+     - A, B tied low; Y open
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - A, B tied low; Y open
+   * - ``inva``, ``invb``
+     - ``INVx2_ASAP7_75t_L``
+     - A tied low; Y open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - L drives the group's net ``spare_g<N>_low``
+
+The partition has 32 groups on an 8 x 4 grid over its core (38.3 um2, 1.1% of its routed cell area), and
+its copies share them, so one partition fix serves all eight. The top has 44 groups over its own
+registers (52.6 um2, 1.8%), most in the west strip, none in the fuse bank's keep-out. Every register lies
+within 15 um of a group (13.5 um at most in the partition, 14.2 um at the top, ``make spare-check``).
+
+A fix uses a spare in metal:
+
+* cut the input's wire to ``spare_g<N>_low`` and connect the new signal; an input left on the tie net
+  stays low
+* connect the output, which is open
+* for the flop, connect CLK to the nearest leaf net of the clock tree, and either leave SI and SE tied (the
+  flop is then not scanned) or put it on a chain by wiring SI from the chain and SE to ``scan_en``, which
+  lengthens that chain by one and changes the scan description
+* route the touched nets, extract, and time both corners and every mode again
+
+The spares are dont_touch in the flow, outside the scan chains and never reset, so the scan and reset
+checks and the scan description list them apart. Their power is leakage. The trial of such a change on
+both levels is recorded in ``runs/README.rst`` (section Spare trial).
+
 Open items
 ==========
 
@@ -998,15 +1056,17 @@ that also applies the tree as clock latency will count it twice.
 **Hold ECO.** The top's ECO stage (``flow/thrasher_dpc/eco.tcl``, ``make top-eco``) inserts one
 ``HB2xp67_ASAP7_75t_L`` delay cell at each register input that the flat check of the layout without the ECO
 holds under 5 ps at FF, from the list ``flow/thrasher_dpc/eco_hold_pins.txt`` that ``make eco-hold-list``
-writes. Until release 1.1 that was 11 poll-port inputs in ``u_poll_router`` (run 18, six negative, the
-worst -3.6 ps). On the layout of release 1.2 the flat check finds none, so the list is empty and the stage
-changes nothing (run 38). The flat check holds at FF by +4.9 ps and the top's sign-off by +10.1 ps in
-every mode (runs 38 and 40).
+writes. Until release 1.1 that was 11 poll-port inputs in ``u_poll_router`` (run 18), at release 1.2 none
+(run 38). At release 1.3 it is one scan input, ``u_core_regs.wmark[10]`` SI, which the flat check held at
++0.8 ps at FF and -4.0 ps at SS before the ECO (run 50). After it the flat check holds by +5.8 ps at FF in
+every mode (run 51).
 
-**Hold cells.** The top carries 2,641 delay cells (4,523 at release 1.1). About 960 hold the scheduler's
-and the mesh stop's inputs into their pin registers, against the ports' budget referenced to the mean
-clock arrival, and about 790 sit on output paths, most of which the extracted wires would meet without
-them (the plan, section Hold cells). They are not on any setup-critical path.
+**Hold cells.** The top carries 883 delay cells (2,641 at release 1.2, 4,523 at release 1.1), after the
+pruning stage took out every cell that hold does not need on the extracted wires (the plan, section Hold
+cells). 721 hold the scheduler's and the mesh stop's inputs into their pin registers, two a bit, against
+the ports' budget referenced to the mean clock arrival, and 79 the fill lanes' pin registers into their
+skids. They are not on any setup-critical path. The pruned paths hold at 5 ps or more on the extracted
+wires, so many more of the top's hold paths now sit between 5 and 10 ps than at release 1.2.
 
 **Flat port reference.** The flat check (``make flat-timing``) links both levels' final netlists with each
 copy's own parasitics. It takes the port budgets from the mean clock arrival over both levels' registers,

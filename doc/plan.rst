@@ -745,15 +745,19 @@ Partition
    * - SRAMs
      - 561.8 um2
      - 2 x 8.36 x 33.6 um (``fakeregfile_128x64``)
+   * - spares
+     - 38.3 um2
+     - 32 groups of 1.197 um2 (Spare cells), from release 1.3
    * - core
-     - 109.296 x 55.08 um
-     - (2,632.7 + 561.8) / 0.53 at about 2:1, counting macros as the placer
-       does, rounded to 2,024 sites of 0.054 um and 204 rows of 0.27 um.
-       Starting utilization 53.1%
+     - 110.592 x 55.08 um
+     - (2,632.7 + 38.3 + 561.8) / 0.53 at about 2:1, counting macros as the
+       placer does, rounded to 2,048 sites of 0.054 um and 204 rows of
+       0.27 um. Starting utilization 53.1% (109.296 um wide at release 1.2,
+       without spares)
    * - die
-     - 111.456 x 57.24 um
-     - core and a 1.08 um margin on each side (113.184 um wide until release
-       1.1)
+     - 112.752 x 57.24 um
+     - core and a 1.08 um margin on each side (111.456 um wide at release
+       1.2, 113.184 um until release 1.1)
 
 The SRAMs have every signal pin on one edge, on M4 (the west edge in R0), and
 supply straps across their width on M4. We place them side by side so that
@@ -812,8 +816,9 @@ partitions for overflow.
      - fill, invalidate, rollback and credit logic. Set by its densest cut
        rather than its cells (see below); 25.92 um until release 1.1
    * - east strip
-     - 16.416 um
-     - poll and response logic
+     - 15.12 um
+     - poll and response logic; the rest of the die's width on the 1.728 um
+       grid over its 15 um minimum (16.416 um at release 1.2)
    * - south strip
      - 21.6 um
      - APB, register file, BIST control, reset pipeline, scan ports
@@ -825,7 +830,7 @@ partitions for overflow.
        starts 2.92 um above partition 7
    * - die
      - 146.88 x 570.24 um
-     - width 19.008 + 111.456 + 16.416, height 21.6 + 7 x 62.64 + 57.24 +
+     - width 19.008 + 112.752 + 15.12, height 21.6 + 7 x 62.64 + 57.24 +
        52.92, 83,757 um2 (88,684 um2 at release 1.1)
 
 Partition k (``u_partK``) sits in R0 at x = 19.008 um and
@@ -938,13 +943,17 @@ that every check and script can tell them from the design's cells.
   each grid cell. A point that falls on an SRAM or its halo moves sideways
   out of it, into the channel between the SRAMs or the logic beside them. The
   grid cells are about 13.8 um on a side, so every register lies within about
-  14 um (Manhattan) of a group. 38.3 um2, 1.45% of the synthesized cells.
+  14 um (Manhattan) of a group. 38.3 um2, 1.45% of the synthesized cells
+  and 1.13% of the routed ones (run 48).
 * Top: the registers lie along the strips, so groups go where they are. From
   the globally placed registers, grid points 2.16 um apart are chosen, the one
   that covers most uncovered registers first, until every register has a
-  group within 14 um. Points must leave the group room on rows, off the
-  partitions and out of the fuse bank's keep-out. This puts most groups in
-  the west strip, where the fill, invalidate, rollback and credit logic is.
+  group within 14 um. The points are chosen on the legal placement, since
+  global placement still leaves registers over the partitions (run 43), and
+  must leave the group room on rows, off the partitions and out of the fuse
+  bank's keep-out. This puts most groups in the west strip, where the fill,
+  invalidate, rollback and credit logic is: 44 groups, 52.6 um2, 1.84% of
+  the top's routed cell area (run 51).
 * The plan's bound is 15 um from every register to its nearest group, at
   both levels, on the final layout. ``make spare-check`` measures it from the
   final DEFs, with the groups' contents, ties and the keep-out.
@@ -972,15 +981,21 @@ and buffering neither remove nor use them, and legalized with the other cells.
   drive nothing, and structure sees their open outputs. Their power is
   leakage alone, since every input is constant.
 * Room. An ECO wire needs free tracks on M2 to M5 round each group. The
-  partition's groups stand on the grid whatever the congestion, so the
-  congestion map of the global route is read round them.
+  partition's groups stand on the grid whatever the congestion. Neither
+  level's global route overflowed, and ``make spare-check`` reports the share
+  of the tracks that the routed wires take in a 10 um window round each group:
+  at most 32.7% (M4) in the partition, against 16.5% over its core, and at
+  most 37.6% (M3) at the top (runs 48 and 51).
 
 The partition's outline counts the spares. With 2,632.7 um2 of synthesized
 cells, 38.3 um2 of spares and 561.8 um2 of SRAMs at 53%, the core is
 110.592 x 55.08 um (starting utilization 53.1%), 1.296 um wider than at
-release 1.2, and the die 112.752 x 57.24 um. The top's die widens by the same
-1.296 um, to 148.176 um, with the strips, channels, pin edges, keep-out, bump
-pitch and grid design unchanged.
+release 1.2, and the die 112.752 x 57.24 um. The top's die stays 146.88 x
+570.24 um. Its width is the west strip, the partition and the east strip's
+15 um minimum, rounded up to the 1.728 um grid, and that rounding had left the
+east strip 1.416 um over its minimum, so it now takes the partition's extra
+width and is 15.12 um wide. Pin edges, channels, keep-out, bumps and the grid
+design are unchanged.
 
 Timing budgets
 ==============
@@ -1153,69 +1168,118 @@ Hold cells
 
 The top's delay cells (``HB1xp67`` to ``HB4xp67``) repair hold paths that
 sign-off reads at FF, where each path's launch and capture clocks share little
-of a tree of about 300 ps, so the 5% OCV on the unshared part sets most of the
+of a tree of about 280 ps, so the 5% OCV on the unshared part sets most of the
 need. ``make hold-cells`` classes every delay cell by the start and end of its
 chain and times one path of each large class at FF and SS.
 
+The flow repairs hold at the tree on estimated wires (10 ps margin), then on
+extracted wires (5 ps), and since release 1.3 a pruning stage on the routed
+database (``5_prune``) takes out every delay cell that hold does not need on
+the extracted wires. The tree's repair pads paths that the extracted wires meet
+without the cells, and the repair on extracted wires pads far past the ends
+that miss: on the layout of run 50 it found a handful of ends under 5 ps and
+added 1,533 cells, 3,051 in all.
+
+The pruning stage works on timing alone.
+
+* A candidate is a delay cell whose worst hold path, less the cell's own
+  delay, keeps the 5 ps margin plus a 2 ps guard at both corners. The most
+  surplus comes first.
+* A delay cell next to a port is the port's own buffer, which hold repair had
+  sized to a delay cell. It goes back to ``BUFx2`` instead of out, so that
+  every switching port keeps a buffer of its own.
+* Taken cells are timed at zero delay. Where a hold path through them falls
+  under the target, the taken cell with the least surplus on it goes back,
+  until none falls.
+* The taken cells come out, the changed nets are routed again and the layout
+  is extracted. An end that then misses the margin is fed back and the
+  selection made again; the trial that missed is taken back, wires and all.
+
+The zero delays keep the removed cells' output slews, so the estimate reads a
+few ends better than the rerouted wires. On the release 1.2 layout (run 47)
+the estimate was on average 0.8 ps pessimistic and at worst 2.9 ps optimistic,
+1.7 ps near the margin, which the 2 ps guard covers. Removing a port's own
+buffer changed a partition pin's hold time by 12 ps through the sharper slew,
+so port buffers are swapped, not removed.
+
+Groups follow each class's start and end in ``classes.tsv``, the same rule for
+every column.
+
 .. list-table:: Delay cells of the routed top by group of classes
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 46 14 14 13 13
 
    * - group
      - release 1.1 (run 30)
-     - release 1.2 (run 38)
-     - slack of the representative path at FF without its cells
+     - release 1.2 (run 41)
+     - release 1.2 pruned (run 47)
+     - release 1.3 (runs 51, 52)
    * - chains ending at a merge register (data or scan input)
      - 2,972
      - 581
-     - +15.7 to +32.8 ps
-   * - input ports into pin registers (``fill*``, ``inv*``, ``poll*``)
+     - 26
+     - 22
+   * - input ports into registers (``fill*``, ``inv*``, ``poll*``, resets)
      - 778
      - 963
-     - -47.5 ps
+     - 720
+     - 721
    * - registers to output ports (``rsp*``, ``rb_data``, ``fill_credit``)
-     - 514
-     - 794
-     - +31.5 ps (``rsp1_data``), -9.1 ps (``rb_data``)
+     - 523
+     - 796
+     - 1
+     - 0
    * - partitions' ``fill_credit`` into the credit column
      - 167
      - 174
-     - +7.4 ps
-   * - other
-     - 92
-     - 129
-     -
+     - 5
+     - 32
+   * - other, most of them lane pin registers into their skids
+     - 83
+     - 127
+     - 55
+     - 108
    * - all
      - 4,523
      - 2,641
-     -
+     - 807
+     - 883
 
-We fixed two causes.
+The input ports keep most of their cells, two a chain, because their need is
+real. An input port's budget counts from the registers' mean clock arrival,
+whose early arrival the hold check launches from, while the pin register
+captures at its late arrival 35 ps (FF) to 60 ps (SS) later, with no
+reconvergence credit for the port's reference. Without its cells the class's
+representative misses by about 48 ps at FF and 59 ps at SS (run 41, the
+cells' delay subtracted). We tried clocking the pin registers earlier instead
+(runs 44 to 46, at the tree of release 1.2's placement, judged before hold
+repair). Leaf buffers that clocked mostly pin registers took their clock from
+further up the trunk, 70 to 113 ps ahead at SS. At 70 ps the FF hold TNS fell
+from -13.6 to -9.8 ns, but the ends under the margin rose from 530 to 796,
+because the need moved onto the pin registers' loads: the lanes' skid words
+(pin to skid +15 to +19 ps at FF on release 1.2, without cells), and the
+tree's repair then added 923 cells where it had added 887. At 113 ps, with
+the two clock gates behind the pin registers moved too, the FF hold TNS was
+-17.5 ns, most of it at the skid words and the partitions' ``fill_data``
+inputs. Clocking the pins early therefore only moves the need, and the flow
+does not do it.
 
-* The merge's gated FIFO entries were clocked 34 to 49 ps after the
-  partitions' rollback registers, and 1,758 cells held the partitions' words
-  into them. The sized merge has no FIFO entries and 13 clock gates in place of
-  56.
-* The global routes' estimate of the clock nets read hold 38 ps short at both
-  corners where the extracted wires of the same layout met it by 2.3 ps, and
-  the repair there added 4,381 cells (runs 33 and 35). The flow now repairs
-  hold at the tree on estimated wires and then only on extracted wires, to a
-  5 ps margin that covers flat timing.
+The plan's earlier figures for the classes without their cells (the response
+representative at +31.5 ps at FF and ``rb_data`` at -9.1 ps) named no run
+and are withdrawn. The table of ``make hold-cells`` subtracts the cells' delay
+from the path's slack (run 41: ``rsp1_data`` -0.5 ps, ``rsp0_data`` -8.1 ps,
+``rb_data`` +8.8 ps at FF), which leaves out that removing a cell also
+changes the load and slew its driver sees. The pruning stage's figures are
+measured on the extracted layout with the cells removed and the nets routed
+again, and they decide: the output classes lost all but one of their 794
+cells at +5 ps or more (run 47).
 
-Two causes are left.
-
-* An input port's budget counts from the registers' mean clock arrival, whose
-  early arrival the hold check launches from, while the pin register captures
-  at its late arrival 35 ps (FF) to 60 ps (SS) later, with no reconvergence
-  credit for the port's reference. Each input needs about 48 ps at FF and 59
-  ps at SS. Clocking the pin registers earlier, as a listed offset, would move
-  that need onto their paths to the lane skids and the partitions, so we left
-  it.
-* Most output cells are not needed on the extracted wires: the response
-  representative has +31.5 ps at FF and +26.1 ps at SS without its cells. The
-  tree's repair on estimated wires gave the port's reference 2.1 ps of
-  reconvergence credit where extraction gives about 30 ps. The flow has no
-  step that removes delay cells from the routed database, so they stay.
+The top's clock tree is balanced to the partitions' registers: each copy's
+pin is reached at about 250 ps at SS (165 ps at FF) and its own tree adds
+160 ps (100 ps), so the top's registers sit at about 420 ps (270 ps). A
+trunk of fewer levels or on M7 would shorten the unshared part by at most
+the trunk's share, about 100 ps at FF and 10 ps of OCV, against the 48 ps
+that the input ports need, so it was not tried.
 
 Power
 =====
