@@ -85,16 +85,16 @@ thrasher_dpc,bench_virus_rsp1_data_per_cycle,0.895
 thrasher_dpc,bench_virus_staged_mean,404.6
 thrasher_dpc,bench_virus_window_from_ns,646.297
 thrasher_dpc,bench_virus_window_to_ns,1312.9
-thrasher_dpc,cell_area_um2,2885.47
+thrasher_dpc,cell_area_um2,2861.65
 thrasher_dpc,core_area_um2,82212.5
 thrasher_dpc,die_area_um2,83756.9
 thrasher_dpc,excepted_endpoints,2364
 thrasher_dpc,exceptions,7
-thrasher_dpc,hold_slack_ns,0.010115
+thrasher_dpc,hold_slack_ns,0.004735
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,74.0154
-thrasher_dpc,setup_slack_ns,0.051139
-thrasher_dpc,synth_cells,13205
+thrasher_dpc,power_mw,74.0174
+thrasher_dpc,setup_slack_ns,0.077164
+thrasher_dpc,synth_cells,13212
 thrasher_dpc,timed_endpoints,29133
-thrasher_dpc,wire_length_um,609629
+thrasher_dpc,wire_length_um,615274
