@@ -1058,14 +1058,15 @@ that also applies the tree as clock latency will count it twice.
 holds under 5 ps at FF, from the list ``flow/thrasher_dpc/eco_hold_pins.txt`` that ``make eco-hold-list``
 writes. Until release 1.1 that was 11 poll-port inputs in ``u_poll_router`` (run 18), at release 1.2 none
 (run 38). At release 1.3 it is one scan input, ``u_core_regs.wmark[10]`` SI, which the flat check held at
-+0.8 ps at FF and -4.0 ps at SS before the ECO (run 50). After it the flat check holds by +5.8 ps at FF in
-every mode (run 51).
++0.8 ps at FF and -4.0 ps at SS before the ECO (run 50), and six more that the top's sign-off read under 5 ps,
+one of them failing by 1.2 ps (run 52). After it the flat check holds by +6.5 ps at FF in every mode and the
+top's sign-off by +4.7 ps (runs 53 and 54).
 
-**Hold cells.** The top carries 883 delay cells (2,641 at release 1.2, 4,523 at release 1.1), after the
+**Hold cells.** The top carries 889 delay cells (2,641 at release 1.2, 4,523 at release 1.1), after the
 pruning stage took out every cell that hold does not need on the extracted wires (the plan, section Hold
 cells). 721 hold the scheduler's and the mesh stop's inputs into their pin registers, two a bit, against
 the ports' budget referenced to the mean clock arrival, and 79 the fill lanes' pin registers into their
-skids. They are not on any setup-critical path. The pruned paths hold at 5 ps or more on the extracted
+skids (run 54). They are not on any setup-critical path. The pruned paths hold at 5 ps or more on the extracted
 wires, so many more of the top's hold paths now sit between 5 and 10 ps than at release 1.2.
 
 **Flat port reference.** The flat check (``make flat-timing``) links both levels' final netlists with each

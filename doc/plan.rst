@@ -526,6 +526,24 @@ The top's registers do not depend on ``ENTRIES``.
      - 171,181
      - 192,354
      - 16
+   * - ``dpc_part``, release 1.3, spares apart
+     - 3,943 + 32
+     - 17,512
+     - 18,963
+     - 21,723 + 320 (run 48)
+     - 2
+   * - ``thrasher_dpc`` own, release 1.3, spares apart
+     - 3,627 + 44
+     - 13,212
+     - 19,247
+     - 20,572 + 440 (run 53)
+     - none
+   * - block, release 1.3, spares apart
+     - 35,171 + 300
+     - 153,308
+     - 170,951
+     - 194,356 + 3,000
+     - 16
 
 Cells exclude taps, fill and macros. After routing the partition is about
 22,000 cells, as the requirements give. Until release 1.1 the top's own logic
@@ -539,7 +557,11 @@ did not change (Timing as built). Until run 8 the router also added about 9,200 
 against crosstalk on the nets over the partitions, which no limit asks for,
 and run 10 turned that off. The placed block, 186,947 cells, is the nearest of
 the trial sizes to the requirements' 190,000. After routing it is 215,352.
-Nothing was added or cut to reach a size.
+At release 1.3 the block has 194,356 routed cells and 3,000 spare cells: the
+partition carries 407 more cells than at release 1.2, most of them hold
+buffers from a repair that keeps the setup margin, and the top 1,254 fewer,
+after the pruning of its delay cells (Hold cells). Nothing was added or cut to
+reach a size.
 
 Rollback merge
 --------------
@@ -1138,17 +1160,17 @@ Timing as built
      - hold at FF
      - run
    * - partition, whole sign-off
-     - +15.3 ps
-     - +7.6 ps
-     - run 39 (+15.6 and +9.1 ps at release 1.1)
+     - +16.5 ps
+     - +6.6 ps
+     - run 49 (+15.3 and +7.6 ps at release 1.2, +15.6 and +9.1 ps at 1.1)
    * - top, whole sign-off on the partition's timing views
-     - +51.1 ps
-     - +10.1 ps
-     - run 40 (+53.1 and +9.1 ps)
+     - +77.2 ps
+     - +4.7 ps
+     - run 53 (+51.1 and +10.1 ps, +53.1 and +9.1 ps)
    * - flat timing over both levels (``make flat-timing``)
-     - +45.9 ps
-     - +4.9 ps
-     - run 38 (+27.5 and +5.1 ps)
+     - +45.0 ps
+     - +6.5 ps
+     - run 53 (+45.9 and +4.9 ps, +27.5 and +5.1 ps)
 
 The flat check links both levels' final netlists, each copy of the partition
 with its own parasitics, in every mode at SS and FF. It takes the port budgets
@@ -1158,7 +1180,12 @@ poll-port inputs that the top's sign-off held at +4.1 ps, and the ECO stage of
 the top (``make top-eco``) put a delay cell in front of each register input
 that the flat check holds under 5 ps (run 19). On the layout of release 1.2
 the flat check finds no register input under 5 ps (its worst hold, +4.9 ps, is
-a scan input), so the ECO list is empty (run 38).
+a scan input), so the ECO list is empty (run 38). On the pruned layout of
+release 1.3 the flat check listed one scan input, and the top's sign-off failed
+another by 1.2 ps that the flow's extraction held at +15 ps: the sign-off's
+extraction gave its capture branch 16 ps more delay. The ECO list now also takes
+the register inputs under 5 ps in the top sign-off's FF hold reports, seven pins
+in all (runs 50 to 53).
 
 Every slack on a path to or from an SRAM rests on its typical-only view with
 the 10% derate, so those figures are estimates.
@@ -1213,12 +1240,12 @@ every column.
      - release 1.1 (run 30)
      - release 1.2 (run 41)
      - release 1.2 pruned (run 47)
-     - release 1.3 (runs 51, 52)
+     - release 1.3 (run 54)
    * - chains ending at a merge register (data or scan input)
      - 2,972
      - 581
      - 26
-     - 22
+     - 23
    * - input ports into registers (``fill*``, ``inv*``, ``poll*``, resets)
      - 778
      - 963
@@ -1233,17 +1260,17 @@ every column.
      - 167
      - 174
      - 5
-     - 32
+     - 35
    * - other, most of them lane pin registers into their skids
      - 83
      - 127
      - 55
-     - 108
+     - 110
    * - all
      - 4,523
      - 2,641
      - 807
-     - 883
+     - 889
 
 The input ports keep most of their cells, two a chain, because their need is
 real. An input port's budget counts from the registers' mean clock arrival,
