@@ -3,6 +3,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/dpc_part.mk
+include flow/base.mk
 -include flow/thrasher_dpc.mk
 include flow/spare_trial.mk
 include tests/tests.mk
