@@ -97,7 +97,10 @@ for layer_index in layout.layer_indexes():
 if vias == 0:
     fail("the top has no vias above V1: the DEF's vias were not resolved")
 
-layout.write(out)
+# The stream's library and structure records carry no date, so that equal layouts give equal files.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 partitions = sum(1 for instance in top.each_inst() if instance.cell.name in block_names)
 print(f"stream_gds: {out} with top cell {top_name}, {len(list(top.each_child_cell()))} cell masters, "
       f"{partitions} partitions, {vias} via shapes outside the partitions")
