@@ -17,6 +17,7 @@ module dpc_bist_ctrl
   input  logic [PARTS-1:0] part_done,
   input  logic [PARTS-1:0] part_fail,
   output logic [2:0]       status,        // {fail, done, busy}
+  output logic             idle,          // the start check's condition, as registered here
   output logic [PARTS-1:0] fail_bits
 );
 
@@ -109,5 +110,6 @@ module dpc_bist_ctrl
   end
 
   assign status = {fail_flag, done_flag, bist_mode};
+  assign idle = all_idle;
 
 endmodule

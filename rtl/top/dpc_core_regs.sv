@@ -18,6 +18,7 @@ module dpc_core_regs
   input  logic                      bist_reply,
   input  logic                      bist_refused,
   input  logic [2:0]                bist_status,    // {fail, done, busy}
+  input  logic                      bist_idle,      // BIST_STATUS bit 3: the BIST start check's condition
   input  logic [PARTS-1:0]          bist_fail
 );
 
@@ -84,9 +85,9 @@ module dpc_core_regs
       case (req_addr)
         ADDR_PORT_EN0: read_data = port_en[31:0];
         ADDR_PORT_EN1: read_data = port_en[63:32];
-        ADDR_BIST_CTRL: read_data = 32'(bist_status);
+        ADDR_BIST_CTRL: read_data = 32'({bist_idle, bist_status});
         ADDR_BIST_STATUS: begin
-          read_data = 32'(bist_status);
+          read_data = 32'({bist_idle, bist_status});
           error = req_write;
         end
         ADDR_BIST_FAIL: begin

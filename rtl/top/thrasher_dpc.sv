@@ -103,6 +103,7 @@ module thrasher_dpc
   logic                                bist_reply;
   logic                                bist_refused;
   logic [2:0]                          bist_status;
+  logic                                bist_idle;
   logic [PARTS-1:0]                    bist_fail_bits;
   logic                                bist_hold;
   logic                                bist_mode;
@@ -260,6 +261,7 @@ module thrasher_dpc
     .bist_reply   (bist_reply),
     .bist_refused (bist_refused),
     .bist_status  (bist_status),
+    .bist_idle    (bist_idle),
     .bist_fail    (bist_fail_bits)
   );
 
@@ -280,6 +282,7 @@ module thrasher_dpc
     .part_done  (part_bist_done),
     .part_fail  (part_bist_fail),
     .status     (bist_status),
+    .idle       (bist_idle),
     .fail_bits  (bist_fail_bits)
   );
 
