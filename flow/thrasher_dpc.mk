@@ -10,6 +10,7 @@ TOP_PART_LEF ?= $(DPC_PART_VIEWS)/dpc_part.lef
 TOP_PART_LIB ?= $(DPC_PART_VIEWS)/dpc_part_SS.lib
 TOP_PART_FAST_LIB ?= $(DPC_PART_VIEWS)/dpc_part_FF.lib
 TOP_PART_GDS ?= $(DPC_PART_DIR)/final.gds
+TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
@@ -28,10 +29,11 @@ TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/t
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
 TOP_PRUNE_IN = $(TOP_COMMON) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
 TOP_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_prune.odb
-TOP_FINAL_IN = $(TOP_COMMON) flow/thrasher_dpc/final.tcl $(TOP_DIR)/5_eco.odb
+TOP_FUNC_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/func_eco.tcl $(TOP_PATCH) $(BASE_TOP)/5_eco.odb
+TOP_FINAL_IN = $(TOP_COMMON) flow/thrasher_dpc/final.tcl $(TOP_DIR)/6_func_eco.odb
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
 
-.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-final top-gds \
+.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-func-eco top-final top-gds \
 	top-picture top-inputs-changed
 top-inputs-changed:
 
@@ -49,6 +51,7 @@ $(eval $(call top_stamp,cts,$(TOP_CTS_IN)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_IN)))
 $(eval $(call top_stamp,prune,$(TOP_PRUNE_IN)))
 $(eval $(call top_stamp,eco,$(TOP_ECO_IN)))
+$(eval $(call top_stamp,func_eco,$(TOP_FUNC_ECO_IN)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_IN)))
 $(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
 
@@ -56,7 +59,7 @@ $(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
 define top_run
 	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) flow/thrasher_dpc/$(1).tcl > $(TOP_DIR)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) FLOW_BASE=$(BASE_TOP)/5_eco.odb FLOW_PATCH=$(TOP_PATCH) $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) flow/thrasher_dpc/$(1).tcl > $(TOP_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -96,6 +99,16 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sha256
 	$(call top_run,eco,5_eco)
 	@cat $(TOP_DIR)/reports/5_eco_summary.rpt
 
+# RELEASE 1.4
+# The released top is release 1.3's routed top with a change of function made in metal alone: the patch netlist
+# moves pins of the base's spare cells, and only the touched nets are routed again. Stages 1 to 5 above lay out the
+# current netlist afresh; that layout is not the release.
+$(BASE_TOP)/5_eco.odb: $(BASE_DIR)/check.txt ;
+
+$(TOP_DIR)/6_func_eco.odb: $(TOP_DIR)/stamps/func_eco.sha256
+	$(call top_run,func_eco,6_func_eco)
+	@cat $(TOP_DIR)/reports/6_func_eco_summary.rpt
+
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/stamps/final.sha256
 	$(call top_run,final,6_final)
 	@cat $(TOP_DIR)/reports/6_final_summary.rpt
@@ -122,6 +135,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-prune: $(TOP_DIR)/5_prune.odb
 top-eco: $(TOP_DIR)/5_eco.odb
+top-func-eco: $(TOP_DIR)/6_func_eco.odb
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 

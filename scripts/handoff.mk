@@ -20,7 +20,7 @@ handoff-inputs-changed:
 # hashed into the stamp with the scripts and views it is read with, so a view is written again when one of them
 # changes.
 TOP_VIEWS = $(addprefix $(TOP_VIEWS_DIR)/,thrasher_dpc.lef thrasher_dpc_SS.lib thrasher_dpc_FF.lib)
-TOP_VIEWS_IN = $(TOP_COMMON) flow/common/abstract.tcl flow/thrasher_dpc/views.tcl $(TOP_DIR)/5_eco.odb
+TOP_VIEWS_IN = $(TOP_COMMON) flow/common/abstract.tcl flow/thrasher_dpc/views.tcl $(TOP_DIR)/6_func_eco.odb
 
 $(TOP_VIEWS_DIR)/stamps/views.sha256: handoff-inputs-changed
 	@mkdir -p $(@D)

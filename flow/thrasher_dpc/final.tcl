@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 source flow/thrasher_dpc/settings.tcl
 
 set ::clock_tree_built 1
-load_top_stage_corners $results/5_eco.odb
+load_top_stage_corners $results/6_func_eco.odb
 file mkdir $reports
 set summary $reports/6_final_summary.rpt
 file delete $summary
