@@ -30,11 +30,11 @@ lib = { slow = "build/dpc_part/views/dpc_part_SS.lib", typical = "build/dpc_part
 
 # POWER
 # The partition's timing views carry no power, so each copy would draw nothing from the top's grid. Each
-# counts at the virus power of the partition's own sign-off (7.3844 mW in run 39, the whole sign-off on the
-# virus of the plan's section Power virus), so that the top's drop includes the current that passes through its
-# grid to the copies' via stacks. Both levels take the virus's window alone.
+# counts at the virus power of the partition's own sign-off, rounded up (7.418 mW in run 49, on the layout that
+# release 1.4 keeps unchanged), so that the top's drop includes the current that passes through its grid to the
+# copies' via stacks. Both levels take the virus's window alone.
 [power]
-macro_mw = { dpc_part = 7.38 }
+macro_mw = { dpc_part = 7.42 }
 from_ns = "virus_window_from_ns"
 to_ns = "virus_window_to_ns"
 
