@@ -38,6 +38,29 @@ def read_group(path):
     return roles, tie.group(1), net.group(1)
 
 
+# ECO PATCH
+def read_patch(path):
+    """(instance -> {pin: net}) of a patch netlist: every instance is a cell of the base, each pin moved onto its net"""
+    with opened(path) as handle:
+        text = re.sub(r"//[^\n]*", "", handle.read())
+    body = re.search(r"module\s+\w+\s*;(.*)endmodule", text, re.S)
+    if not body:
+        fail(f"{path}: no module")
+    cells = {}
+    for statement in re.sub(r"\bwire\s+[^;]+;", "", body.group(1)).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        match = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement)
+        if not match:
+            fail(f"{path}: unread statement: {statement}")
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^\s()]+)\s*\)", match.group(3)))
+        if not pins:
+            fail(f"{path}: {match.group(2)} lists no pin")
+        cells[match.group(2).lstrip("\\")] = {pin: net.lstrip("\\") for pin, net in pins.items()}
+    return cells
+
+
 def short(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
 
@@ -55,6 +78,12 @@ def check(args):
     cx = (design["x0"] + design["x1"]) / 2
     cy = (design["y0"] + design["y1"]) / 2
     failures = []
+
+    used = {}
+    if args.used:
+        used = {name: pins for name, pins in read_patch(args.used).items() if SPARE_NAME.match(name)}
+        if not used:
+            fail(f"{args.used} uses no spare cell")
 
     # groups by name
     groups = collections.defaultdict(dict)
@@ -104,6 +133,16 @@ def check(args):
     def is_output(instance, pin):
         return instance != "PIN" and pin in masters[design["masters"][index[norm(instance)]]][3]
 
+    # A spare that the ECO used is on the nets its patch names, and its group's checks leave it out.
+    for name, pins in sorted(used.items()):
+        if name not in index:
+            failures.append(f"{name} of the patch is not in {args.def_file}")
+            continue
+        for pin, net in sorted(pins.items()):
+            found = pin_net.get((name, pin))
+            if found != net:
+                failures.append(f"{name}/{pin} is on {found or 'no net'}, not on {net} as the patch says")
+
     for number, cells in sorted(groups.items()):
         tie_net = f"spare_g{number}{tie_suffix}"
         members = {names[i] for i in cells.values()}
@@ -126,7 +165,7 @@ def check(args):
                 elif is_output(instance, pin) and plain != (names[tie] if tie is not None else None):
                     failures.append(f"{tie_net} is driven by {plain}/{pin} besides its tie cell")
         for role, i in sorted(cells.items()):
-            if role == TIE_ROLE:
+            if role == TIE_ROLE or names[i] in used:
                 continue
             name = names[i]
             master = masters[design["masters"][i]]
@@ -184,6 +223,12 @@ def check(args):
     nearest = distance.min(axis=1)
     nearest_group = distance.argmin(axis=1)
     worst = int(nearest.argmax())
+    whole = [k for k, number in enumerate(group_numbers)
+             if not any(names[i] in used for i in groups[number].values())]
+    if not whole:
+        fail(f"{args.def_file}: the ECO used a cell of every spare group")
+    whole_nearest = distance[:, whole].min(axis=1)
+    whole_worst = int(whole_nearest.argmax())
     far = np.flatnonzero(nearest > args.limit)
     if len(far):
         first = far[np.argmax(nearest[far])]
@@ -226,9 +271,15 @@ def check(args):
               f"largest {nearest[worst]:.3f} um: {names[register_index[worst]]} to "
               f"spare_g{group_numbers[nearest_group[worst]]}",
               f"over_limit {len(far)}",
+              f"groups whole {len(whole)} of {len(group_numbers)}, largest over them {whole_nearest[whole_worst]:.3f} um: "
+              f"{names[register_index[whole_worst]]} to spare_g{group_numbers[whole[int(distance[whole_worst, whole].argmin())]]}, "
+              f"over_limit {int(np.count_nonzero(whole_nearest > args.limit))}",
               f"{'percentile':>10} {'um':>8}"]
     for percentile in PERCENTILES:
         lines.append(f"{percentile:>10} {np.percentile(nearest, percentile):>8.3f}")
+    lines += ["", "# USED BY ECO", f"patch {args.used or 'none'}"]
+    for name, pins in sorted(used.items()):
+        lines.append(f"{name} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
     lines += ["", "# CHECKS",
               "keep-out " + (f"({box[0]:.3f}, {box[1]:.3f})-({box[2]:.3f}, {box[3]:.3f}) um, {len(inside)} spare cells "
                              f"inside" if box else "none given")]
@@ -255,6 +306,7 @@ def main():
     parser.add_argument("--keepout-corner", type=float, metavar="SIZE",
                         help="a keep-out of SIZE um square at the die's north-east corner")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="an ECO's patch netlist, whose spare cells are taken as used")
     args = parser.parse_args()
     if args.keepout and args.keepout_corner is not None:
         parser.error("--keepout and --keepout-corner exclude each other")

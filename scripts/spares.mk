@@ -10,6 +10,8 @@ SPARE_KEEPOUT ?= 50
 SPARE_PART_DEF ?= $(DPC_PART_DIR)/final.def
 SPARE_TOP_DEF ?= $(TOP_DIR)/final.def
 SPARE_LEFS ?= $(TOP_FLOORPLAN_LEFS)
+# The top's ECO patch names the spare cells that it used; they are held to the patch, the rest to the plan.
+SPARE_TOP_USED ?= $(TOP_PATCH)
 
 # $(call spare_check,DEF,LEFS,REPORT,EXTRA_OPTIONS)
 spare_check = $(PYTHON) scripts/spare_check.py --def $(1) --lef $(2) --groups $(SPARE_GROUPS) --limit $(SPARE_LIMIT) \
@@ -26,7 +28,8 @@ spare-check:
 	$(call spare_check,$(SPARE_PART_DEF),$(SPARE_LEFS),$(SPARE_DIR)/dpc_part.txt) > $(SPARE_DIR)/dpc_part.log 2>&1; \
 	    status=$$?; tail -25 $(SPARE_DIR)/dpc_part.log; exit $$status
 	$(call spare_check,$(SPARE_TOP_DEF),$(SPARE_LEFS),$(SPARE_DIR)/thrasher_dpc.txt, \
-	    --keepout-corner $(SPARE_KEEPOUT)) > $(SPARE_DIR)/thrasher_dpc.log 2>&1; \
+	    --keepout-corner $(SPARE_KEEPOUT) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED))) \
+	    > $(SPARE_DIR)/thrasher_dpc.log 2>&1; \
 	    status=$$?; tail -25 $(SPARE_DIR)/thrasher_dpc.log; exit $$status
 	@$(call spare_report_whole,$(SPARE_DIR)/dpc_part.txt)
 	@$(call spare_report_whole,$(SPARE_DIR)/thrasher_dpc.txt)
@@ -41,13 +44,13 @@ spare-check:
 SPARE_CASES = tests/cases/spares
 SPARE_BAD = $(SPARE_DIR)/self_test
 spare_case = $(call spare_check,$(SPARE_CASES)/$(1).def,$(SPARE_CASES)/cells.lef,$(SPARE_BAD)/$(1).txt, \
-	--keepout-corner 20)
+	--keepout-corner 20 $(2))
 # $(call spare_fails,CASE,MESSAGE): the case must fail and say MESSAGE
 spare_fails = { ! $(call spare_case,$(1)) > $(SPARE_BAD)/$(1).log 2>&1 && grep -qF '$(2)' $(SPARE_BAD)/$(1).log \
 	&& echo "  $(1) failed as it should: $$(grep -F '$(2)' $(SPARE_BAD)/$(1).log | tail -1)"; } \
 	|| { echo "spare self-test $(1): no failure saying '$(2)'"; cat $(SPARE_BAD)/$(1).log; exit 1; }
 
-spare-check-self-test: scripts/spare_check.py
+spare-check-self-test: scripts/spare_check.py $(SPARE_CASES)/used.v $(SPARE_CASES)/used_wrong.v
 	@rm -rf $(SPARE_BAD)
 	@mkdir -p $(SPARE_BAD)
 	@$(call spare_case,good) > $(SPARE_BAD)/good.log 2>&1 || { cat $(SPARE_BAD)/good.log; exit 1; }
@@ -63,8 +66,16 @@ spare-check-self-test: scripts/spare_check.py
 	@$(call spare_fails,keepout,spare_g1_invb in the keep-out)
 	@$(call spare_fails,cut_short,cut_short.def:14: unparsed component line)
 	@$(call spare_fails,absent,absent.def is missing)
+	@$(call spare_case,logic_input,--used $(SPARE_CASES)/used.v) > $(SPARE_BAD)/used.log 2>&1 \
+	    && grep -qx "spare_g1_xnor2 A=n1" $(SPARE_BAD)/logic_input.txt \
+	    || { echo "spare self-test: a spare input that the ECO's patch names was not taken"; cat $(SPARE_BAD)/used.log; exit 1; }
+	@! $(call spare_case,logic_input,--used $(SPARE_CASES)/used_wrong.v) > $(SPARE_BAD)/used_wrong.log 2>&1 \
+	    && grep -qF "spare_g1_xnor2/A is on n1, not on n2 as the patch says" $(SPARE_BAD)/used_wrong.log \
+	    && echo "  used_wrong failed as it should" \
+	    || { echo "spare self-test: a patch that the layout does not hold passed"; cat $(SPARE_BAD)/used_wrong.log; exit 1; }
 	@! $(PYTHON) scripts/spare_room.py --def $(SPARE_CASES)/good.def > $(SPARE_BAD)/room.log 2>&1 \
 	    && grep -q "no routed M2 to M5 wire" $(SPARE_BAD)/room.log \
 	    || { echo "spare self-test: the room report took a level without wires"; exit 1; }
 	@echo "spare check self-test: the good level passed, all eight bad inputs failed with their messages," \
-	    "and the room report stopped on a level without wires"
+	    "an ECO's spare was taken as used, a patch that the layout does not hold failed, and the room report" \
+	    "stopped on a level without wires"
