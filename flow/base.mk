@@ -12,7 +12,7 @@ BASE_TOP = $(BASE_DIR)/build/thrasher_dpc
 BASE_PART = $(BASE_DIR)/build/dpc_part
 BASE_DEF_SUMS ?= runs/release_1.3_defs.sha256
 
-.PHONY: base base-flow base-sums base-inputs-changed
+.PHONY: base base-flow base-sums part-unchanged base-inputs-changed
 base-inputs-changed:
 
 # The exported tree is renewed only when the commit named differs from the one exported.
@@ -33,6 +33,11 @@ $(BASE_DIR)/check.txt: base-flow $(BASE_DEF_SUMS)
 	@cat $@
 
 base: $(BASE_DIR)/check.txt
+
+# Release 1.4 leaves the partition as it is: its final DEF must equal release 1.3's.
+part-unchanged: $(DPC_PART_DIR)/final.def $(BASE_DEF_SUMS)
+	grep ' dpc_part/final.def$$' $(BASE_DEF_SUMS) | sed 's| dpc_part/final.def$$| $(DPC_PART_DIR)/final.def|' \
+	    | sha256sum --strict -c -
 
 # The checksums file itself, from the build folder of a release run.
 BASE_SUMS_FROM ?=

@@ -109,6 +109,26 @@ $(TOP_DIR)/6_func_eco.odb: $(TOP_DIR)/stamps/func_eco.sha256
 	$(call top_run,func_eco,6_func_eco)
 	@cat $(TOP_DIR)/reports/6_func_eco_summary.rpt
 
+# The changed endpoint's setup and hold at SS and FF in every mode, on the base's and the patched database, each
+# extracted by the flow.
+TOP_ECO_PINS ?= u_core_regs.ack_rdata[3]$$_SDFFE_PP0P_/D
+TOP_ECO_MODES ?= func shift bist
+top-eco-timing: $(TOP_DIR)/6_func_eco.odb flow/thrasher_dpc/eco_timing.tcl
+	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@for mode in $(TOP_ECO_MODES); do for stage in before after; do \
+	    database=$$(if [ $$stage = before ]; then echo $(BASE_TOP)/5_eco.odb; else echo $(TOP_DIR)/6_func_eco.odb; fi); \
+	    $(TOP_ENV) SIGNOFF_MODE=$$mode FLOW_TIMING_DB=$$database FLOW_TIMING_PINS='$(TOP_ECO_PINS)' \
+	        FLOW_TIMING_REPORT=$(TOP_DIR)/reports/eco_timing_$${stage}_$$mode.rpt $(PNR) flow/thrasher_dpc/eco_timing.tcl \
+	        > $(TOP_DIR)/logs/eco_timing_$${stage}_$$mode.log 2>&1 \
+	        || { tail -20 $(TOP_DIR)/logs/eco_timing_$${stage}_$$mode.log; exit 1; }; \
+	    done; done
+	@for stage in before after; do for mode in $(TOP_ECO_MODES); do \
+	    grep " slack " $(TOP_DIR)/reports/eco_timing_$${stage}_$$mode.rpt | sed "s/^/$$stage /"; done; done \
+	    | tee $(TOP_DIR)/reports/eco_timing.rpt
+	@test $$(grep -c " slack " $(TOP_DIR)/reports/eco_timing.rpt) -eq $$((2 * 4 * $(words $(TOP_ECO_MODES)))) \
+	    || { echo "eco timing: a mode, corner or side is missing"; exit 1; }
+
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/stamps/final.sha256
 	$(call top_run,final,6_final)
 	@cat $(TOP_DIR)/reports/6_final_summary.rpt
@@ -136,6 +156,7 @@ top-route: $(TOP_DIR)/5_route.odb
 top-prune: $(TOP_DIR)/5_prune.odb
 top-eco: $(TOP_DIR)/5_eco.odb
 top-func-eco: $(TOP_DIR)/6_func_eco.odb
+.PHONY: top-eco-timing
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 

@@ -12,7 +12,42 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
-	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test
+	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test part-unchanged eco-endpoint
+
+# ECO ENDPOINT IN THE SIGN-OFF
+# The changed endpoint's setup and hold on a sign-off run's own layout, extraction and constraints, at SS and FF in
+# every mode, one session each. ECO_RUNS names the run folders, each with a tag: after is this build's sign-off.
+ECO_ENDPOINT_DIR ?= $(CHECKS_DIR)/eco_endpoint
+ECO_ENDPOINT_PINS ?= u_core_regs.ack_rdata[3]$$_SDFFE_PP0P_/D
+ECO_RUNS ?= after=$(BUILD)/signoff/thrasher_dpc
+ECO_ENDPOINT_ENV = ENDPOINT_KIT_LIBS=$(KIT_LIB_DIR) ENDPOINT_PINS='$(ECO_ENDPOINT_PINS)' \
+	ENDPOINT_EXTRA_LIBS="$(REGISTER_FILE_LIB) $(DPC_PART_VIEWS)/dpc_part_%CORNER%.lib"
+
+eco-endpoint: scripts/signoff_endpoint.tcl
+	@rm -rf $(ECO_ENDPOINT_DIR)
+	@mkdir -p $(ECO_ENDPOINT_DIR)
+	@for entry in $(ECO_RUNS); do tag=$${entry%%=*}; run=$${entry#*=}; \
+	    for mode in func shift bist; do for corner in SS FF; do \
+	        name=$(ECO_ENDPOINT_DIR)/$${tag}_$${mode}_$$corner; \
+	        ( $(ECO_ENDPOINT_ENV) ENDPOINT_RUN=$$run ENDPOINT_MODE=$$mode ENDPOINT_CORNER=$$corner \
+	            ENDPOINT_REPORT=$$name.rpt timeout 1200 openroad -no_splash -no_init -threads 1 -exit \
+	            scripts/signoff_endpoint.tcl > $$name.log 2>&1 || echo "$$name failed" >> $(ECO_ENDPOINT_DIR)/failed ) & \
+	    done; done; done; wait
+	@if [ -f $(ECO_ENDPOINT_DIR)/failed ]; then cat $(ECO_ENDPOINT_DIR)/failed; exit 1; fi
+	@for entry in $(ECO_RUNS); do tag=$${entry%%=*}; for mode in func shift bist; do for corner in SS FF; do \
+	    sed "s/^/$$tag /" $(ECO_ENDPOINT_DIR)/$${tag}_$${mode}_$$corner.rpt; done; done; done \
+	    | tee $(ECO_ENDPOINT_DIR)/endpoint.txt
+	@test $$(grep -c " slack " $(ECO_ENDPOINT_DIR)/endpoint.txt) -eq $$((12 * $(words $(ECO_RUNS)))) \
+	    || { echo "eco endpoint: a run, mode, corner or side is missing"; exit 1; }
+
+# A run folder without a layout must fail every session, and the table must not be written.
+eco-endpoint-self-test: scripts/signoff_endpoint.tcl
+	@! $(MAKE) --no-print-directory eco-endpoint ECO_RUNS=absent=$(CHECKS_DIR)/absent_run \
+	    ECO_ENDPOINT_DIR=$(CHECKS_DIR)/eco_endpoint_self_test > $(CHECKS_DIR)/eco_endpoint_self_test.log 2>&1 \
+	    && grep -q "absent_run/layout/final.odb is missing" $(CHECKS_DIR)/eco_endpoint_self_test/absent_func_SS.log \
+	    && test ! -f $(CHECKS_DIR)/eco_endpoint_self_test/endpoint.txt \
+	    && echo "eco endpoint self-test: a run folder without a layout failed in every session" \
+	    || { echo "eco endpoint self-test: a missing run passed"; cat $(CHECKS_DIR)/eco_endpoint_self_test.log; exit 1; }
 
 # FLAT TIMING
 # Both levels' final netlists linked into one design, each copy of the partition with its own SPEF, in one session per
