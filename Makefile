@@ -13,7 +13,7 @@ include scripts/ir.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 
-.PHONY: all ci signoff signoff-sources model bench doc-picture
+.PHONY: all ci signoff signoff-sources model bench doc-picture eco-picture
 
 all: dpc_part-place
 
@@ -33,6 +33,16 @@ doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl $(DPC_PART_DIR)/
 	    FLOW_PICTURE_LAYERS=cells FLOW_PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/dpc_part/picture.tcl > $(BUILD)/doc_picture_part.log 2>&1 \
 	    || { tail -20 $(BUILD)/doc_picture_part.log; exit 1; }
+
+# The release 1.4 ECO's corner of the top at 0.02 um a pixel: its six nets highlighted over the cells, without fill.
+ECO_PICTURE_NETS ?= _03613_ _10984_ _11158_ idle_data idle_hit spare_g6_low
+ECO_PICTURE_AREA ?= 2 131 14 145
+eco-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/eco_picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_NETS="$(ECO_PICTURE_NETS)" \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_FILE=doc/eco_idle.png \
+	    openroad -gui -no_init -exit flow/thrasher_dpc/eco_picture.tcl > $(BUILD)/eco_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco_picture.log; exit 1; }
+	@test -s doc/eco_idle.png
 
 # PROTOCOL MODELS (outside CI)
 model:
