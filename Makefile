@@ -12,6 +12,7 @@ include scripts/hold.mk
 include scripts/ir.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/eco.mk
 
 .PHONY: all ci signoff signoff-sources model bench doc-picture eco-picture
 

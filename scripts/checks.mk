@@ -12,7 +12,8 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
-	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test part-unchanged eco-endpoint
+	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test part-unchanged eco-endpoint \
+	eco-clip-drc
 
 # ECO ENDPOINT IN THE SIGN-OFF
 # The changed endpoint's setup and hold on a sign-off run's own layout, extraction and constraints, at SS and FF in
