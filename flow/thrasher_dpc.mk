@@ -14,9 +14,14 @@ TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
+# The clock nets' parasitics by the sign-off's method of extraction (flow/common/extract_spef.tcl): from this flow's
+# routed layout for pruning and the hold ECO, from the base's for release 1.4's stages.
+TOP_ROUTE_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_route.spef
+TOP_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_base.spef
+
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
 	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
-	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB)
+	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB) FLOW_CLOCK_SPEF=$(TOP_CLOCK_SPEF)
 TOP_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
 	$(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 
@@ -27,10 +32,10 @@ TOP_PLACE_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/place.tcl fl
 TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/thrasher_dpc/scan_reorder.tcl \
 	$(TOP_DIR)/3_place.odb
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
-TOP_PRUNE_IN = $(TOP_COMMON) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
-TOP_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_prune.odb
+TOP_PRUNE_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
+TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_prune.odb
 TOP_FUNC_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/func_eco.tcl $(TOP_PATCH) $(BASE_TOP)/5_eco.odb
-TOP_FINAL_IN = $(TOP_COMMON) flow/thrasher_dpc/final.tcl $(TOP_DIR)/6_func_eco.odb
+TOP_FINAL_IN = $(TOP_COMMON) $(TOP_CLOCK_SPEF) flow/thrasher_dpc/final.tcl $(TOP_DIR)/6_func_eco.odb
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
 
 .PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-func-eco top-final top-gds \
@@ -89,6 +94,23 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha256
 	$(call top_run,route,5_route)
 	@cat $(TOP_DIR)/reports/5_route_summary.rpt
 
+# $(call top_clock_spef,SPEF,ODB): OpenROAD extracts the ODB's DEF as the sign-off does, and the clock nets are kept.
+TOP_CLOCK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/$(REGISTER_FILE).lef $(TOP_PART_LEF)
+define top_clock_spef
+$(1): $(2) $(TOP_PART_LEF) flow/common/extract_spef.tcl scripts/hold_compare.py
+	@mkdir -p $(TOP_DIR)/logs
+	PLATFORM_DIR=$$(PLATFORM_DIR) EXTRACT_DEF=$(2:.odb=.def) EXTRACT_SPEF=$(1:.spef=_all.spef) \
+	    EXTRACT_LEFS="$$(TOP_CLOCK_LEFS)" $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/extract_spef.tcl \
+	    > $(1:.spef=.log) 2>&1 || { tail -20 $(1:.spef=.log); exit 1; }
+	$(PYTHON) scripts/hold_compare.py clock-spef --def $(2:.odb=.def) --spef $(1:.spef=_all.spef) --out $(1)
+endef
+$(eval $(call top_clock_spef,$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/5_route.odb))
+$(eval $(call top_clock_spef,$(TOP_CLOCK_SPEF),$(BASE_TOP)/5_eco.odb))
+$(TOP_DIR)/5_prune.odb $(TOP_DIR)/5_eco.odb: TOP_CLOCK_SPEF = $(TOP_ROUTE_CLOCK_SPEF)
+
 # Delay cells that hold keeps its margin without on the extracted wires come out of the routed database.
 $(TOP_DIR)/5_prune.odb: $(TOP_DIR)/stamps/prune.sha256
 	$(call top_run,prune,5_prune)
@@ -113,7 +135,7 @@ $(TOP_DIR)/6_func_eco.odb: $(TOP_DIR)/stamps/func_eco.sha256
 # extracted by the flow.
 TOP_ECO_PINS ?= u_core_regs.ack_rdata[3]$$_SDFFE_PP0P_/D
 TOP_ECO_MODES ?= func shift bist
-top-eco-timing: $(TOP_DIR)/6_func_eco.odb flow/thrasher_dpc/eco_timing.tcl
+top-eco-timing: $(TOP_DIR)/6_func_eco.odb flow/thrasher_dpc/eco_timing.tcl $(TOP_CLOCK_SPEF)
 	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@for mode in $(TOP_ECO_MODES); do for stage in before after; do \

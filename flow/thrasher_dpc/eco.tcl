@@ -50,7 +50,7 @@ check_supplies
 check_routed_rules $reports/5_eco_drc_final.rpt
 set router_markers [drt::detailed_route_num_drvs]
 set wiring_faults [wiring_fault_count]
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_top_for_timing $platform_dir/rcx_patterns.rules
 if {[llength $listed]} {
   report_checks -path_delay min -through [lindex $listed 0] -format full_clock_expanded -digits 1 \
     > $reports/5_eco_hold.rpt

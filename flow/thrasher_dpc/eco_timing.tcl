@@ -19,7 +19,7 @@ read_db $database
 unset -nocomplain ::case_free_ports
 read_constraints
 propagate_built_clocks
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_top_for_timing $platform_dir/rcx_patterns.rules
 
 set report [open $out w]
 puts $report "database $database"

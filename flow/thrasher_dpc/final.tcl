@@ -13,7 +13,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_top_for_timing $platform_dir/rcx_patterns.rules
 
 # CELLS
 set counts {}

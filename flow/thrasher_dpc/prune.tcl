@@ -11,7 +11,7 @@ set ends_report $reports/5_prune_ends.rpt
 file delete $summary $ends_report
 set rules $platform_dir/rcx_patterns.rules
 set started [clock seconds]
-extract_for_timing $rules
+extract_top_for_timing $rules
 
 proc delay_cells {} {
   return [get_cells -quiet -filter "ref_name =~ HB*xp67_*"]
@@ -261,7 +261,7 @@ while {1} {
   global_route -end_incremental
   detailed_route -output_drc $reports/5_prune_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
     -verbose 1
-  extract_for_timing $rules
+  extract_top_for_timing $rules
 
   set out [open $ends_report a]
   puts $out [format "attempt %d, %d cells removed, %d port buffers swapped\n%-48s %-5s %9s %9s" $attempt $removed \
@@ -334,7 +334,7 @@ check_supplies
 check_routed_rules $reports/5_prune_drc_final.rpt
 set router_markers [drt::detailed_route_num_drvs]
 set wiring_faults [wiring_fault_count]
-extract_for_timing $rules
+extract_top_for_timing $rules
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/5_prune_hold.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

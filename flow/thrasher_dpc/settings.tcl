@@ -126,6 +126,13 @@ set prune_port_buffer BUFx2_ASAP7_75t_L  ;# for a delay cell next to a port
 set eco_hold_pins flow/thrasher_dpc/eco_hold_pins.txt
 set eco_hold_cell HB2xp67_ASAP7_75t_L
 
+# CLOCK NETS ON THE SIGN-OFF'S EXTRACTION
+# The router's extraction reads long clock wires lighter than the sign-off's, by up to 16 ps of skew on one branch at FF
+# (run 54), so from pruning on the clock nets' parasitics come from flow/common/extract_spef.tcl on the routed layout,
+# read over the router's own after every extraction. Pruning and the ECOs leave the clock nets as routed; a stage that
+# changes one must extract its own layout again, and the annotation check below stops it otherwise.
+set clock_spef [flow_path FLOW_CLOCK_SPEF ""]
+
 # ROUTING AND FILL
 set top_routing_layer M7
 set global_route_adjustments {}    ;# layer and share of its capacity held back from the global router
@@ -157,6 +164,25 @@ proc load_top_stage_corners {odb} {
   free_static_registers
   set_flow_dont_use
   propagate_built_clocks
+}
+
+proc extract_top_for_timing {rules} {
+  global clock_spef
+  extract_for_timing $rules
+  if {$clock_spef eq "" || ![file exists $clock_spef]} {
+    error "FLOW_CLOCK_SPEF must name the clock nets' SPEF, not '$clock_spef'"
+  }
+  with_output_to_variable before {report_parasitic_annotation}
+  read_spef $clock_spef
+  with_output_to_variable after {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated} $before -> before_count]
+      || ![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $after -> after_count partial]} {
+    error "report_parasitic_annotation gave no counts"
+  }
+  if {$after_count > $before_count || $partial > 0} {
+    error "$clock_spef does not match this layout's clock nets: [expr {$after_count - $before_count}] more drivers\
+      without parasitics, $partial partly annotated"
+  }
 }
 
 proc free_static_registers {} {

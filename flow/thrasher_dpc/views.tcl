@@ -123,7 +123,7 @@ if {$view eq "LEF"} {
 
   # The view states scan enable's setup as well, which the chip times in shift.
   unset_path_exceptions -setup -from [get_ports $case_free_ports]
-  extract_for_timing $platform_dir/rcx_patterns.rules
+  extract_top_for_timing $platform_dir/rcx_patterns.rules
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 } else {
   error "FLOW_VIEW must be LEF, SS or FF, not $view"
