@@ -358,7 +358,7 @@ def main():
         for run in sorted(runs.values(), key=lambda run: run.name):
             out.write(f"{run.origin()}\n")
         for name, layout in judged:
-            out.write(f"sign-off {name} read {layout} as handed off\n")
+            out.write(f"sign-off {name} read {layout} as handed off, sha256 {sha256(layout)}\n")
         out.write("\nfile  bytes  sha256  made by, from\n")
         for dest, source, origin in sorted(entries):
             size = os.path.getsize(os.path.join(args.out, dest))
