@@ -258,3 +258,41 @@ says so.
        made again (Thrasher-DPC plan, section Hold cells).
      - the flow's own check at the end of the stage, flat timing in every
        mode (``make flat-timing``) and the top's sign-off
+   * - R20
+     - The router's extraction reads long clock wires on M6 and M7 lighter than
+       the sign-off's (``clknet_1_1__f__06077_``: 12.93 against 17.69 fF, Elmore
+       delay to its far load 9.93 against 19.78 ps), so the flow reads hold on
+       the registers behind them up to 16.6 ps better than the sign-off. Run 52
+       failed one scan input by 1.2 ps that the flow held at +15.3 ps, and on the
+       layout of run 54 the flow reads 50 top endpoints under 30 ps more than the
+       pruning stage's 7 ps better than the sign-off.
+     - high
+     - From pruning on, the top's stages read the clock nets' parasitics from an
+       OpenROAD extraction by the sign-off's method over the router's after
+       every extraction, and stop where a clock net no longer matches. On the
+       run 54 layout the near endpoints then read at most 3.45 ps better, so the
+       5 ps margin and 2 ps guard stay (Thrasher-DPC plan, section Extraction
+       against the sign-off). SS was not compared, and the flat check still
+       reads the router's SPEF.
+     - ``make hold-compare`` on a flow build and its sign-off output, with
+       ``make hold-compare-self-test``; the top's sign-off
+   * - R21
+     - The top's sign-off counted each partition copy at run 39's 7.38 mW, while
+       the partition's own sign-off gives 7.418 mW (run 49), and the README
+       gave 7.42 mW, so the tables disagreed on which figure they used.
+     - low
+     - ``macro_mw`` is the partition's virus power from its sign-off of the
+       layout that the release keeps, rounded up (7.42 mW), and each power
+       table names the figure and the run it used.
+     - the top's sign-off (power and ir) in the release run
+   * - R22
+     - A clean rebuild of release 1.3 gave its GDS files at the same size but
+       with other checksums than its manifest's, since the stream's library
+       and structure records carry the time of writing, and the manifest held
+       no checksum of the final DEFs, against which an ECO's base is checked.
+     - low
+     - Both levels stream without dates (two streams of one layout now have
+       one checksum), and the manifest lists both final DEFs with their
+       checksums; release 1.3's are in ``runs/release_1.3_defs.sha256``, which
+       ``make base`` checks.
+     - ``make base`` (run 55), the hand-off manifest of release 1.4

@@ -1015,6 +1015,73 @@ The spares are dont_touch in the flow, outside the scan chains and never reset, 
 checks and the scan description list them apart. Their power is leakage. The trial of such a change on
 both levels is recorded in ``runs/README.rst`` (section Spare trial).
 
+Changes in metal alone
+======================
+
+Release 1.4 is release 1.3's routed top with one change of function made on its spares, the ``idle`` bit of
+``BIST_STATUS`` (interface specification, section APB registers). The partition and every cell of the top
+stand as in release 1.3. The next change of this kind is made the same way.
+
+**Base.** ``make base`` exports the tree of the base's commit (``BASE_COMMIT``, release 1.3's
+``784d44e``) from git into ``build/base_1.3/src`` and runs its own flow there, with a build folder of its
+own. The base counts only when both final DEFs equal the checksums in ``runs/release_1.3_defs.sha256``,
+taken from the release run. ``make part-unchanged`` holds the partition's DEF of the current build to the
+same checksum.
+
+**Patch.** The change is a short gate-level netlist (``flow/thrasher_dpc/eco_idle.v``, one module). Every
+instance in it is a cell of the base, and each pin that it lists moves onto the net named; a net that the
+base lacks is created. It is written by hand from the two syntheses: the changed register's cone in the
+new synthesis against the base's netlist, mapped onto the spare cells nearest the register and its
+sources. Release 1.4's patch uses the NOR2 and the AO22 of group 6:
+
+.. code-block:: text
+
+   idle_hit  = NOR2(_03613_ (u_bist_ctrl.all_idle/QN), _10984_ (inverted select of 0x008 and 0x00C))
+   idle_data = AO22(_11158_ (the old data input), _11158_, idle_hit, idle_hit)
+   u_core_regs.ack_rdata[3]/D moves from _11158_ to idle_data
+
+**Stage.** ``6_func_eco`` (``flow/thrasher_dpc/func_eco.tcl``) reads the base's routed database, checks
+that every spare pin it moves is still on its group's tie net or open and that no output of a base cell
+moves, makes the connections, removes the wire of each net that lost a pin, and routes only the touched
+nets. A net that only gains a pin keeps its wire. The stage stops if a cell is added, removed, resized,
+moved or turned, or if the router leaves a marker or an open. The final stage, the views and the GDS follow
+from it; stages 1 to 5 of the top lay out the current netlist afresh and are not the release.
+
+**Checks.** The top's sign-off configuration holds the base's DEF in its ``[frozen]`` section with base
+layers, placement, clock tree, pins, pin order, outline and ports kept and every layer from V4 up
+unchanged, while ``equiv`` proves the patched netlist against a synthesis of the new RTL and ``rtl``
+against the RTL itself. ``scripts/def_wire_diff.py`` lists the changed nets and layers, ``make
+eco-clip-drc`` runs the kit's deck on a clip round them, ``make top-eco-timing`` and ``make eco-endpoint``
+time the changed endpoint in the flow and on the sign-off's own extraction, and ``make spare-check`` reads
+the patch to know which spares are taken.
+
+.. list-table:: The change of release 1.4
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - value
+   * - spare cells used
+     - ``spare_g6_nor2``, ``spare_g6_ao22``
+   * - nets routed again
+     - ``_03613_`` and ``_10984_`` (one pin more, wire kept), ``_11158_`` and ``spare_g6_low`` (a pin less),
+       ``idle_hit`` and ``idle_data`` (new)
+   * - layers changed
+     - M1, V1, M2, V2, M3, V3, M4
+   * - spares left
+     - 43 of 44 groups whole at the top, 8 cells left in group 6; all 32 in the partition
+
+**Spares left.** With group 6 taken, 10 of the top's registers lie more than 15 um from a whole group
+(17.6 um at most), though group 6 still holds its flop, AOI21, XNOR2, both NAND2 and both inverters. A
+change that needs an AO22 or a NOR2 near ``u_bist_ctrl`` and ``u_core_regs`` takes them from group 31 or 25
+(8 and 22 um from ``ack_rdata[3]``).
+
+**Layers.** Each changed layer is a mask. The router gave the fewest with the plain incremental route.
+Guides held to M2 and M3, a layer range for the touched nets and routing them first without timing each
+climbed to M5 or higher, and a lower top layer for the detailed router routes anew every net with wire above
+it. Near the register file's crossing logic M2 and M3 are full, so the branches of ``_03613_`` and
+``_11158_`` and the new ``idle_data`` take short runs on M4.
+
 Open items
 ==========
 

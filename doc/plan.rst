@@ -1019,6 +1019,19 @@ east strip 1.416 um over its minimum, so it now takes the partition's extra
 width and is 15.12 um wide. Pin edges, channels, keep-out, bumps and the grid
 design are unchanged.
 
+Release 1.4 used two spares of the top, ``spare_g6_nor2`` and
+``spare_g6_ao22``, for the ``idle`` bit of ``BIST_STATUS``: the NOR2 forms
+``all_idle`` and the BIST addresses' select from their inverted nets, and the
+AO22 ORs that into the data input of ``u_core_regs.ack_rdata[3]``. Group 6
+lies between ``u_bist_ctrl.all_idle`` and the register (8.5 and 8.3 um,
+Manhattan, from their centres). Group 31 is 7.9 um from the register but
+23.3 um from ``all_idle``, and its route moved seven other nets, a clock net
+among them. The
+partition's spares are all unused. At the top 43 of the 44 groups stay whole,
+and the largest distance from a register to a whole group is 17.6 um (10
+registers lie over 15 um from one); every register is still within 14.2 um of
+a group with spares left.
+
 Timing budgets
 ==============
 
@@ -1307,6 +1320,487 @@ pin is reached at about 250 ps at SS (165 ps at FF) and its own tree adds
 trunk of fewer levels or on M7 would shorten the unshared part by at most
 the trunk's share, about 100 ps at FF and 10 ps of OCV, against the 48 ps
 that the input ports need, so it was not tried.
+
+Extraction against the sign-off
+-------------------------------
+
+The flow times its stages from routing on with the router's own extraction,
+and the sign-off extracts the same layout with OpenROAD's extractor, the kit's
+rules file and the kit's via resistances. On run 52 the two disagreed by 16 ps
+on one scan input of the top (+15.3 ps in the flow, -1.2 ps at sign-off), and
+the ECO list of the sign-off's reports covered that pin but not the cause. We
+therefore compared the two at FF on every hold endpoint of both levels, on the
+layouts of run 54 (release 1.3).
+
+``make hold-compare`` does this for a flow build folder and the sign-off's
+output folder of the same layouts (``HOLD_COMPARE_FLOW``,
+``HOLD_COMPARE_SIGNOFF``). Each level is timed five ways on the same DEF,
+Liberty and constraints:
+
+* OpenROAD with the sign-off's settings (one mode a session, propagated
+  clocks, OCV, parasitics read before and after the constraints) and the
+  sign-off's SPEF, once per mode. This must equal the sign-off's own record
+  of every endpoint to 0.01 ps, or the target fails.
+* The same with the flow's SPEF, once per mode, which changes the extraction
+  alone.
+* The router with the flow's own stage loader, both corners in one session and
+  the mode selects freed, on its own extraction. These are the figures that
+  pruning and the ECOs act on.
+* The router with the flow's settings and the sign-off's SPEF, which changes
+  the timer and its settings alone.
+* The router with its own extraction and the sign-off's clock nets read over
+  it, which is the change we adopt below.
+
+The sign-off side reproduces exactly. Every endpoint agrees to 0.001 ps in
+every mode (top 9,708, 9,717 and 9,708 endpoints in func, shift and bist,
+worst 4.73 ps; partition 8,419, 8,436 and 8,426, worst 6.56 ps). The
+sign-off times with copies of the kit's sequential Liberty whose clock-gate
+arcs lack their ``when`` condition. With the kit's own files OpenROAD found
+only 4,753 of the top's 9,717 endpoints in shift, so the comparison takes the
+sign-off's copies. The router found all 9,717 with the kit's files (one run by
+hand, not part of the target).
+
+Distribution
+~~~~~~~~~~~~
+
+Each figure is the endpoint's slack less the sign-off's, taking for each
+endpoint its worst sign-off mode. Positive means that the timing reads hold
+better than the sign-off, which is the unsafe side. "Near" is the set of
+endpoints under 30 ps at sign-off (4,451 at the top, 4,123 in the partition).
+The flow's own session also times 3,650 endpoints at the top and 4,023 in the
+partition that no sign-off mode holds (mostly scan enable pins, which the
+freed selects leave timed); they are left out.
+
+.. list-table:: Hold slack less the sign-off's at FF, ps (run 54 layouts)
+   :header-rows: 1
+   :widths: 34 8 8 8 8 8 8 9 9
+
+   * - timing
+     - level
+     - set
+     - mean
+     - P1
+     - P50
+     - P99
+     - P99.9
+     - max
+   * - flow timing (router, own extraction and settings)
+     - top
+     - all
+     - -2.24
+     - -30.41
+     - +0.35
+     - +7.82
+     - +8.43
+     - +16.55
+   * - flow timing (router, own extraction and settings)
+     - top
+     - near
+     - +0.74
+     - -1.91
+     - +0.44
+     - +7.12
+     - +8.43
+     - +16.55
+   * - flow SPEF, sign-off settings (extraction alone)
+     - top
+     - near
+     - +0.84
+     - -0.85
+     - +0.46
+     - +7.26
+     - +8.47
+     - +16.61
+   * - router, flow settings, sign-off SPEF (timer alone)
+     - top
+     - near
+     - -0.16
+     - -1.63
+     - -0.00
+     - +0.05
+     - +1.21
+     - +1.23
+   * - router, own extraction, sign-off clock nets
+     - top
+     - near
+     - +0.30
+     - -1.32
+     - +0.38
+     - +1.38
+     - +1.91
+     - +3.45
+   * - flow timing (router, own extraction and settings)
+     - partition
+     - near
+     - +0.22
+     - -3.21
+     - +0.27
+     - +1.67
+     - +2.52
+     - +3.13
+   * - router, flow settings, sign-off SPEF (timer alone)
+     - partition
+     - near
+     - -0.17
+     - -4.05
+     - +0.00
+     - +0.04
+     - +0.06
+     - +0.08
+   * - router, own extraction, sign-off clock nets
+     - partition
+     - near
+     - +0.20
+     - -3.44
+     - +0.27
+     - +1.31
+     - +2.21
+     - +3.20
+
+.. list-table:: Near endpoints that read more than a margin better than the sign-off (run 54 layouts)
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - timing
+     - level
+     - over 2 ps
+     - over 5 ps
+     - over 7 ps
+     - over 10 ps
+     - margin for all (ps)
+   * - flow timing as released
+     - top
+     - 365
+     - 135
+     - 50
+     - 2
+     - 17.0
+   * - router, own extraction, sign-off clock nets
+     - top
+     - 4
+     - 0
+     - 0
+     - 0
+     - 3.5
+   * - flow timing as released
+     - partition
+     - 20
+     - 0
+     - 0
+     - 0
+     - 3.5
+   * - router, own extraction, sign-off clock nets
+     - partition
+     - 8
+     - 0
+     - 0
+     - 0
+     - 3.5
+
+At the top the flow's timing as released reads 50 near endpoints more than
+7 ps better than the sign-off, which is the pruning stage's 5 ps margin plus
+its 2 ps guard. The sign-off's worst endpoint of run 54,
+``u_credit_col.fill_credit[12]`` D at 4.73 ps, reads 13.36 ps in the flow.
+The partition's differences near the limit stay under 3.5 ps.
+
+Largest differences
+~~~~~~~~~~~~~~~~~~~
+
+The split follows the slack: data is the data arrival less the launch clock's
+early arrival at the start's clock pin (at an input port, the port's own
+arrival), clock is that launch arrival less the capture side's required time
+without the library's hold time (so it holds capture arrival, reconvergence
+credit and uncertainty), and check is the change of the library's hold time.
+The three add up to the difference.
+
+.. list-table:: Largest differences of the flow's timing at the top, FF, ps (run 54 layout)
+   :header-rows: 1
+   :widths: 38 7 8 8 8 8 8 7 8
+
+   * - endpoint
+     - mode
+     - sign-off
+     - flow
+     - difference
+     - clock
+     - data
+     - check
+     - extraction alone
+   * - ``u_fill_dist.g_skid[1].word[164]$_DFF_P_/SI``
+     - func
+     - 16.42
+     - 32.98
+     - +16.55
+     - +15.60
+     - +0.92
+     - +0.03
+     - +16.61
+   * - ``u_fill_dist.g_skid[1].word[164]$_DFF_P_/D``
+     - func
+     - 14.98
+     - 31.50
+     - +16.52
+     - +15.54
+     - +0.94
+     - +0.04
+     - +16.58
+   * - ``u_part6/inv_flow[7]``
+     - func
+     - 210.01
+     - 220.27
+     - +10.27
+     - -0.19
+     - +10.59
+     - -0.13
+     - +10.20
+   * - ``u_part6/inv_queue[2]``
+     - func
+     - 206.41
+     - 215.86
+     - +9.45
+     - -0.26
+     - +9.13
+     - +0.58
+     - +9.33
+   * - ``u_part7/inv_queue[2]``
+     - func
+     - 210.77
+     - 220.07
+     - +9.29
+     - +0.60
+     - +8.53
+     - +0.17
+     - +9.17
+   * - ``u_credit_col.fill_credit[8]$_SDFF_PP0_/D``
+     - func
+     - 25.38
+     - 34.15
+     - +8.77
+     - +7.91
+     - +0.89
+     - -0.02
+     - +8.77
+   * - ``u_credit_col.fill_credit[12]$_SDFF_PP0_/D``
+     - func
+     - 4.73
+     - 13.36
+     - +8.63
+     - +7.90
+     - +0.86
+     - -0.13
+     - +8.60
+   * - ``u_bist_ctrl.fail_seen[1]$_SDFF_PP0_/D``
+     - shift
+     - 37.87
+     - 46.46
+     - +8.59
+     - +6.74
+     - +1.96
+     - -0.11
+     - +8.48
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[144]$_DFF_P_/D``
+     - func
+     - 13.11
+     - 21.54
+     - +8.43
+     - +7.58
+     - +0.87
+     - -0.03
+     - +8.47
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[149]$_DFF_P_/D``
+     - func
+     - 37.04
+     - 45.47
+     - +8.43
+     - +7.60
+     - +0.86
+     - -0.03
+     - +8.46
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[139]$_DFF_P_/D``
+     - func
+     - 13.17
+     - 21.50
+     - +8.33
+     - +7.60
+     - +0.76
+     - -0.03
+     - +8.34
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[153]$_DFF_P_/D``
+     - func
+     - 20.73
+     - 29.06
+     - +8.33
+     - +7.60
+     - +0.80
+     - -0.06
+     - +8.38
+   * - ``u_credit_col.fill_credit[10]$_SDFF_PP0_/D``
+     - func
+     - 10.36
+     - 18.68
+     - +8.32
+     - +7.90
+     - +0.42
+     - -0.01
+     - +8.33
+   * - ``u_credit_col.fill_credit[11]$_SDFF_PP0_/D``
+     - func
+     - 13.50
+     - 21.79
+     - +8.29
+     - +7.73
+     - +0.57
+     - -0.01
+     - +8.25
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[110]$_DFF_P_/D``
+     - func
+     - 50.44
+     - 58.72
+     - +8.28
+     - +7.56
+     - +0.73
+     - -0.01
+     - +8.12
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[117]$_DFF_P_/D``
+     - func
+     - 34.14
+     - 42.42
+     - +8.28
+     - +7.62
+     - +0.65
+     - +0.01
+     - +8.30
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[80]$_DFF_P_/D``
+     - func
+     - 24.55
+     - 32.81
+     - +8.26
+     - +7.63
+     - +0.69
+     - -0.06
+     - +8.29
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[154]$_DFF_P_/D``
+     - func
+     - 21.88
+     - 30.13
+     - +8.25
+     - +7.60
+     - +0.72
+     - -0.06
+     - +8.29
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[121]$_DFF_P_/D``
+     - func
+     - 40.83
+     - 49.05
+     - +8.22
+     - +7.58
+     - +0.66
+     - -0.02
+     - +8.24
+   * - ``u_rb_merge.u_node1.g_skid.skid_data[118]$_DFF_P_/D``
+     - func
+     - 40.92
+     - 49.13
+     - +8.22
+     - +7.60
+     - +0.63
+     - -0.01
+     - +8.22
+
+The largest difference is the run 52 pin, which since run 53 carries an ECO
+delay cell. Apart from three partition inputs with over 200 ps of slack,
+where long data wires read lighter, every large difference is on the clock
+side, and the extraction alone gives the same figure to 0.2 ps. The others
+are the registers that ``u_part1`` launches into (its ``fill_credit``,
+``rb_data`` and ``bist_fail`` outputs), whose launch clock reads about 7.6 ps
+later in the flow.
+
+Cause
+~~~~~
+
+The cause is the capacitance of a few long clock wires, not resistance, vias
+or the timer.
+
+* Resistance agrees. On nets with nine tenths of their length on one layer
+  the two extractions give the same ohms per micron to 1.5% on every layer
+  (M6 13.96 against 13.88, M7 17.72 against 17.54 ohm/um, vias included), and
+  both give each V1 to V3 cut 17.2 ohm. ``extract_spef.tcl`` sets the cut
+  resistances from the kit's ``setRC.tcl``, because the kit's LEF gives every
+  cut layer zero.
+* Capacitance on ordinary nets differs by a few per cent either way: the
+  router reads 5% more on M2 to M5 and 7% less on M7 (medians).
+* Clock nets of 80 um and more on M6 and M7 read up to 37% more capacitance at
+  sign-off, as coupling. ``clknet_1_1__f__06077_``, which clocks
+  the skid words of lane 1, runs 114.8 um on M6 above long parallel M4 nets
+  (``net7379``, ``net7862``). The sign-off gives it 17.69 fF with 9.11 fF of
+  coupling, the router 12.93 fF with 2.07 fF, so the sign-off reads 7.0 fF more
+  coupling and 2.3 fF less to ground. The sign-off's extractor also
+  places 8.8 fF of that coupling at the far node of one 1,364 ohm segment,
+  where the router spreads its capacitance over 38 nodes. The Elmore delay to
+  the far leaf buffer is 19.78 ps against 9.93 ps at equal resistance (1,606
+  and 1,601 ohm). By hand, the lumping accounts for about 6 ps of that (1,364
+  ohm times half of 8.8 fF) and the extra capacitance for about 4 ps.
+  ``make hold-compare`` lists the 15 clock nets with the largest change
+  (``clknet_1_1_0__06081_`` 17.59 against 12.03 ps, ``clknet_9_0_0_core_clk``
+  12.86 against 9.85 ps).
+* The timer and its settings add little. With the sign-off's SPEF the router
+  reads near endpoints at most 1.23 ps better (top) and 0.08 ps (partition).
+  The top's APB and scan inputs, which read up to 1.27 ps better, owe it to
+  the port budgets' reference register. The flow reads the constraints before it extracts and
+  over both corners, so it picks ``u_core_regs.wmark[120]`` where the sign-off
+  picks ``u_fill_dist.pin_word[34]``. On output ports the router takes the
+  reference register's late arrival for the hold check where OpenROAD takes
+  the early one, so the flow reads them 35.5 ps worse, on the safe side.
+
+We tried the router's extraction options on the top without closing the gap.
+``-cc_model 10`` and ``-context_depth 5`` write the same SPEF as the flow's,
+``-context_depth 1`` and ``2`` change the count of couplings by 1.0% and 0.1%
+(not timed), and ``-max_res 100000`` lowers the largest difference only to
++14.7 ps.
+
+Decision
+~~~~~~~~
+
+We align the flow with the sign-off on the clock nets rather than widen the
+margins. A margin that covers every near endpoint of the released flow would
+be 17 ps, against 7 ps now, and it would buy delay cells on thousands of ends
+whose difference is under 1 ps.
+
+* ``flow/common/extract_spef.tcl`` extracts a routed DEF with OpenROAD, the
+  kit's rules file and the kit's via resistances. On both layouts of run 54 its
+  SPEF equals the sign-off's byte for byte apart from the date line (24 s for
+  the top).
+* ``scripts/hold_compare.py clock-spef`` keeps the nets that the DEF marks
+  ``USE CLOCK`` (346 at the top) and fails where one is missing.
+* From pruning on, every extraction of the top is followed by reading that
+  SPEF over the router's (``extract_top_for_timing`` in the top's settings).
+  Pruning and the ECOs leave the clock nets as routed. A stage that changes a
+  clock net stops, because a net whose sinks the SPEF does not hold is left
+  partly annotated, and the procedure fails on any such net (tested with one
+  sink renamed in the SPEF).
+
+With the change, the router's timing of the run 54 top reads near endpoints at
+most 3.45 ps better than the sign-off, four of them by more than 2 ps and none
+by more than 5 ps, and the run 52 pin reads 17.20 ps against the sign-off's
+16.42 ps. What remains is data-path wire, the same in kind as the partition's.
+The pruning margin (5 ps) and guard (2 ps) therefore stay. The 7 ps together
+cover the 3.5 ps that remains here, and the 5 ps still covers flat timing,
+which reads 4 ps less than the top alone (Hold cells).
+
+What this does not cover:
+
+* Only FF was compared. SS hold and setup were not.
+* The partition is not changed. Its differences near the limit stay under
+  3.5 ps (clock parts up to 2.9 ps), which its own 10 ps hold margin covers. The top's sign-off times the partition through its FF view, which the
+  router's extraction of the partition made, so the partition's internal
+  clock in the top's sign-off rests on the router's extraction.
+* The flat check and ``make hold-cells`` still read the flow's
+  ``final.spef``.
+* Data wires still read up to 10.6 ps lighter in the router, on partition
+  inputs with over 200 ps of slack.
+* The release 1.3 base is not rebuilt, so its own pruning ran on the old
+  extraction. Its 889 delay cells and the sign-off's pass of run 54 stand as
+  they are.
 
 Power
 =====
