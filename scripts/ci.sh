@@ -50,6 +50,7 @@ step spare_check_self_test make spare-check-self-test
 step eco_endpoint_self_test make eco-endpoint-self-test
 step eco_clip_drc_self_test make eco-clip-drc-self-test
 step hold_compare_self_test make hold-compare-self-test
+step clock_tree_compare_self_test make clock-tree-compare-self-test
 
 # PARTITION THROUGH PLACEMENT
 step part_place make dpc_part-place

@@ -79,3 +79,35 @@ spare-check-self-test: scripts/spare_check.py $(SPARE_CASES)/used.v $(SPARE_CASE
 	@echo "spare check self-test: the good level passed, all eight bad inputs failed with their messages," \
 	    "an ECO's spare was taken as used, a patch that the layout does not hold failed, and the room report" \
 	    "stopped on a level without wires"
+
+# CLOCK TREE COMPARE
+# Cases from tests/cases/clock_tree, a tiny level with a root buffer, two leaf buffers, a clock gate and one spare
+# flop: the good change clocks the spare flop from a leaf, and each bad one must fail with its own message.
+CLOCK_TREE_CASES = tests/cases/clock_tree
+CLOCK_TREE_BAD = $(SPARE_DIR)/clock_tree_self_test
+clock_tree_case = $(PYTHON) scripts/clock_tree_compare.py --start $(CLOCK_TREE_CASES)/start.def \
+	--final $(CLOCK_TREE_CASES)/$(1).def --sink spare_g0_flop/CLK --lef $(CLOCK_TREE_CASES)/cells.lef
+# $(call clock_tree_fails,CASE,MESSAGE): the case must fail and say MESSAGE
+clock_tree_fails = { ! $(call clock_tree_case,$(1)) > $(CLOCK_TREE_BAD)/$(1).log 2>&1 \
+	&& grep -qF '$(2)' $(CLOCK_TREE_BAD)/$(1).log \
+	&& echo "  $(1) failed as it should: $$(grep -F '$(2)' $(CLOCK_TREE_BAD)/$(1).log | tail -1)"; } \
+	|| { echo "clock tree self-test $(1): no failure saying '$(2)'"; cat $(CLOCK_TREE_BAD)/$(1).log; exit 1; }
+
+.PHONY: clock-tree-compare-self-test
+clock-tree-compare-self-test: scripts/clock_tree_compare.py
+	@rm -rf $(CLOCK_TREE_BAD)
+	@mkdir -p $(CLOCK_TREE_BAD)
+	@$(call clock_tree_case,good) > $(CLOCK_TREE_BAD)/good.log 2>&1 || { cat $(CLOCK_TREE_BAD)/good.log; exit 1; }
+	@grep -qx "grown clknet_leaf_0_core_clk: 3 to 4 pins" $(CLOCK_TREE_BAD)/good.log \
+	    && grep -qx "CLOCK TREE PASS" $(CLOCK_TREE_BAD)/good.log \
+	    || { echo "clock tree self-test: the good case lacks its grown net or verdict"; exit 1; }
+	@$(call clock_tree_fails,moved_buffer,clkbuf_leaf_0_core_clk changed: BUFx4_ASAP7_75t_L PLACED 3240 1080 N -> BUFx4_ASAP7_75t_L PLACED 3294)
+	@$(call clock_tree_fails,turned_buffer,clkbuf_leaf_1_core_clk changed: BUFx4_ASAP7_75t_L PLACED 3240 5400 FS -> BUFx4)
+	@$(call clock_tree_fails,resized_buffer,clkbuf_0_core_clk changed: BUFx4_ASAP7_75t_L PLACED 1080 1080 N -> BUFx6f)
+	@$(call clock_tree_fails,lost_sink,clock net clknet_leaf_0_core_clk lost r[1]/CLK)
+	@$(call clock_tree_fails,extra_sink,gained spare_g0_flop/CLK spare_g0_flop/SE$(comma) not spare_g0_flop/CLK alone)
+	@$(call clock_tree_fails,second_net,2 clock nets gained sinks: clknet_leaf_0_core_clk clknet_leaf_1_core_clk)
+	@$(call clock_tree_fails,no_sink,no clock net gained spare_g0_flop/CLK)
+	@$(call clock_tree_fails,cut_short,cut_short.def: COMPONENTS says 11$(comma) 10 read)
+	@$(call clock_tree_fails,absent,absent.def is missing)
+	@echo "clock tree self-test: the good change passed and all nine bad inputs failed with their messages"
