@@ -453,7 +453,8 @@ Every register is 32 bits wide at a word address. Bits not listed read 0.
      - 0
      - bit 0 busy (a run is in progress), bit 1 done (a run has finished
        since the core reset), bit 2 fail (the last finished run found an
-       error)
+       error), bit 3 idle (the block meets the start check's condition,
+       see Idle bit)
    * - 0x010
      - ``BIST_FAIL``
      - R
@@ -480,6 +481,9 @@ Access rules:
   with ``apb_pslverr`` = 1 and changes nothing, as is a write whose bits
   [3:0] hold a value above ``ENTRIES`` (11 to 15).
 * A write to ``BIST_STATUS`` or ``BIST_FAIL`` is refused and changes nothing.
+* ``BIST_STATUS`` bit 3 holds no stored value. It follows the block's
+  contents, and a read shows it as it was when the core took the read (see
+  Idle bit).
 * An access to any other address gets ``apb_pslverr`` = 1 and read data 0,
   and writes nothing.
 * Every register is held in ``core_clk`` flops and reached through a
@@ -513,6 +517,65 @@ to start.
 
 The SRAM contents after a run are zero. This has no effect, because nothing is
 staged.
+
+Idle bit
+--------
+
+``BIST_STATUS`` bit 3 shows the condition that the start check tests: no
+entry is staged or draining in any partition, no fill is in the block, no
+rollback word is inside and no invalidate is in flight. The BIST control
+registers this condition in every cycle, and a read returns the registered
+value in the cycle in which the core takes the read. A read of ``BIST_CTRL``
+returns the bit too. It is a hint for software. A fill or invalidate accepted
+after the read can still make a start refused, and polls during the hold can
+still let a start pass that the bit did not promise.
+
+The core takes a read at the third rising edge of ``core_clk`` after the
+rising edge of ``apb_clk`` that comes three ``apb_clk`` cycles before the one
+at which ``apb_pready`` rises. Where that ``apb_clk`` edge and a ``core_clk``
+edge fall within a flop's setup and hold window, the read can be taken one
+``core_clk`` edge later. For a read taken at the edge that ends cycle t, the bit
+is 0 while one of the following holds it, and 1 otherwise.
+
+.. list-table:: What holds the idle bit at 0
+   :header-rows: 1
+   :widths: 34 66
+
+   * - cause
+     - reads taken at the end of cycle t that show 0
+   * - a fill accepted in cycle c
+     - t = c+2, and t from c+4 until one of the next two rows ends it. In
+       t = c+3 the bit can read 1 when nothing else holds it, because the
+       fill is then between the fill distributor and its partition
+   * - its entry returned by a poll, in a response in cycle R
+     - t up to R
+   * - an invalidate accepted in cycle a, with ``inv_ready`` high again in
+       cycle L
+     - t from a+2 to L, for the invalidate and for every entry that it
+       matched and that no poll returned
+   * - a core reset, ``core_rst_n`` first sampled low in cycle r and first
+       sampled high again in cycle s
+     - t from r+4 to s+4
+
+Special cases:
+
+* During a BIST run the bit reads 1, because a run starts only on an idle
+  block and the fill and invalidate readies stay low. ``BIST_STATUS`` then
+  reads busy and idle together. Polls during the run do not change it.
+* During the hold of a start the bit follows the table. The hold keeps
+  ``inv_ready`` low, so for an invalidate that finishes during the hold, L is
+  the cycle in which ``inv_ready`` would have risen without it, never earlier
+  than a+13.
+* After a refused start nothing has changed, so the bit reads 0 unless polls
+  have since taken the last entries.
+* A core reset clears the bit to 0, but no read is taken from r+4 to s+4. A
+  read that waits through the reset is carried out after it (see Resets) and
+  reads 1, since the reset empties the block, unless a fill or invalidate has
+  been accepted since. A read that the core carried out before the reset
+  shows the block as it was then.
+* The APB reset does not touch the bit. While the APB side is in reset no
+  read completes, and a read cut by the reset is abandoned. The next read
+  shows the block as it is.
 
 Interface rules
 ===============
@@ -662,6 +725,12 @@ Requests that meet
        accepted during the hold
    * - BIST start during a run
      - Refused at once, without a hold
+   * - read of ``BIST_STATUS`` or ``BIST_CTRL`` and a fill or invalidate
+       in nearby cycles
+     - The read shows a fill or invalidate accepted two or more cycles
+       before the core takes the read, and not one accepted later. See Idle
+       bit for the cycles, and for the one cycle in which a fill can still
+       read as idle
    * - core reset during a BIST run or a drain
      - The run stops and ``BIST_STATUS`` is cleared. Staged, draining and
        in-flight entries are dropped with the rest of the core state
