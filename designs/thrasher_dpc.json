@@ -71,7 +71,8 @@
       "+test=credits",
       "+test=reset",
       "+test=mbist",
-      "+test=apb"
+      "+test=apb",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",

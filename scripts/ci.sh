@@ -35,6 +35,8 @@ signoff_step() {
 # FUNCTION
 signoff_step part_function signoff/dpc_part.toml --only lock,design,bench,mutants,coverage --out "$BUILD/ci/part_function"
 signoff_step top_function signoff/thrasher_dpc.toml --only lock,design,bench,mutants,coverage --out "$BUILD/ci/top_function"
+# faults of the BIST_STATUS idle bit, each a patch that the bench must catch
+signoff_step top_faults signoff/thrasher_dpc.toml --only faults -j 8 --out "$BUILD/ci/top_faults"
 # mutants drawn only from the rollback merge, the partition's own logic and its rollback FIFO
 signoff_step merge_mutants signoff/thrasher_dpc_merge.toml --only design,bench,mutants --out "$BUILD/ci/merge_mutants"
 # the BIST's stuck-cell run, outside the sign-off bench, and the same run on a BIST that never fails

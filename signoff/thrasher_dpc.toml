@@ -109,3 +109,51 @@ built = "build/thrasher_dpc/views/thrasher_dpc_SS.lib"
 [[rebuilt]]
 committed = "views/thrasher_dpc/thrasher_dpc_FF.lib"
 built = "build/thrasher_dpc/views/thrasher_dpc_FF.lib"
+
+# FAULTS
+# Each patch breaks the idle bit of BIST_STATUS in one way; the bench's idle run and its status reads in the
+# other runs must fail on every one.
+[[fault]]
+name = "idle_stuck_low"
+patch = "tests/cases/idle_faults/idle_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_stuck_high"
+patch = "tests/cases/idle_faults/idle_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_inverted"
+patch = "tests/cases/idle_faults/idle_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_status_only"
+patch = "tests/cases/idle_faults/idle_status_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_ctrl_only"
+patch = "tests/cases/idle_faults/idle_ctrl_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_on_fail"
+patch = "tests/cases/idle_faults/idle_on_fail.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_unregistered"
+patch = "tests/cases/idle_faults/idle_unregistered.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_late"
+patch = "tests/cases/idle_faults/idle_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "idle_from_hold"
+patch = "tests/cases/idle_faults/idle_from_hold.patch"
+fails = "bench"

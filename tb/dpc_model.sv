@@ -29,6 +29,15 @@ package dpc_model_pkg;
   localparam logic [11:0] ADDR_BIST_FAIL   = 12'h010;
   localparam logic [11:0] ADDR_WMARK       = 12'h100;
 
+  // BIST_STATUS IDLE BIT
+  localparam int IDLE_BIT     = 3;
+  localparam int IDLE_HISTORY = 8192;         // cycles of expected values kept for the reads
+  localparam int IDLE_EITHER  = 2;            // expected value where either reading is allowed
+  // Cycles after a fill, an invalidate or the end of a core reset before the bit shows it
+  localparam int IDLE_FILL_LAG  = 2;
+  localparam int IDLE_INV_LAG   = 2;
+  localparam int IDLE_RESET_LAG = 4;
+
   typedef struct {
     int unsigned        serial;
     int                 flow_slot;
@@ -175,6 +184,13 @@ package dpc_model_pkg;
     int          bist_certain_until;
     int          suspect_cycles [$];
     string       suspect_texts [$];
+    logic [1:0]  idle_history [IDLE_HISTORY];
+    int          fills_at [4];                // fills accepted in the last cycles, by cycle mod 4
+    int          idle_blind_until;
+    bit          idle_hold;                   // the bench's flag: a BIST start may hold the readies
+    int          idle_reads [2][2];           // [BIST_CTRL, BIST_STATUS][value read]
+    int          idle_checked;
+    int          idle_either;
 
     // STATISTICS
     int          fills_accepted;
@@ -223,6 +239,15 @@ package dpc_model_pkg;
       unknown = 0;
       bist_window = 0;
       core_in_reset = 1;
+      idle_blind_until = 0;
+      idle_hold = 0;
+      idle_checked = 0;
+      idle_either = 0;
+      for (int i = 0; i < IDLE_HISTORY; i++)
+        idle_history[i] = IDLE_EITHER;
+      for (int a = 0; a < 2; a++)
+        for (int v = 0; v < 2; v++)
+          idle_reads[a][v] = 0;
       init_flows();
       drop_contents();
       reset_registers();
@@ -329,6 +354,8 @@ package dpc_model_pkg;
         invs[i].closed = 1;
       open_inv = -1;
       rb_unreturned = 0;
+      for (int i = 0; i < 4; i++)
+        fills_at[i] = 0;
     endfunction
 
     function void reset_registers();
@@ -360,6 +387,7 @@ package dpc_model_pkg;
 
     function void core_reset_release();
       core_in_reset = 0;
+      idle_blind_until = cycle + IDLE_RESET_LAG;
       reset_registers();
       for (int p = 0; p < PORTS; p++)
         settle_at[p] = cycle + CONFIG_SETTLE;
@@ -426,6 +454,7 @@ package dpc_model_pkg;
       entry.inv = -1;
       entry.rollback_only = 0;
       lists[item.port].push_back(entry);
+      fills_at[cycle % 4]++;
       fills_accepted++;
     endfunction
 
@@ -875,9 +904,13 @@ package dpc_model_pkg;
           resolved = 1;
         end
         if (!resolved && read_value(req, expected)) begin
+          logic [31:0] judged;
+          judged = '1;
           if (map_error(req))
             expected = 0;
-          if (rdata != expected)
+          else if (idle_word(req))
+            judged[IDLE_BIT] = 1'b0;
+          if ((rdata & judged) != expected)
             fail($sformatf("APB read of %h gave %h, expected %h", req.addr, rdata, expected));
         end
       end
@@ -898,6 +931,63 @@ package dpc_model_pkg;
       end
     endfunction
 
+    // IDLE BIT
+    // The bit read at the edge that ends cycle t is the start check's condition of cycle t-1, kept
+    // here from the port events as 0, 1 or either, one cycle ahead.
+    function bit idle_word(apb_req_t req);
+      return !req.write && (req.addr[11:2] == ADDR_BIST_CTRL[11:2] || req.addr[11:2] == ADDR_BIST_STATUS[11:2]);
+    endfunction
+
+    function logic [1:0] idle_predict();
+      int next;
+      int old;
+      bit busy;
+      bit either;
+      next = cycle + 1;
+      if (core_in_reset || next <= idle_blind_until)
+        return IDLE_EITHER;
+
+      // entries, by the cycle of their fill
+      old = staged_total() - fills_at[cycle % 4] - fills_at[(cycle + 3) % 4] - fills_at[(cycle + 2) % 4];
+      busy = old > 0 || fills_at[(next + 4 - IDLE_FILL_LAG) % 4] > 0;
+      either = fills_at[(next + 3 - IDLE_FILL_LAG) % 4] > 0;
+
+      // an invalidate until inv_ready rises, which a BIST hold can delay
+      if (open_inv >= 0 && next - invs[open_inv].accept_cycle >= IDLE_INV_LAG) begin
+        if (idle_hold && cycle - invs[open_inv].accept_cycle >= INV_MIN_BUSY)
+          either = 1;
+        else
+          busy = 1;
+      end
+
+      if (busy)
+        return 2'd0;
+      return either ? IDLE_EITHER : 2'd1;
+    endfunction
+
+    // A read taken near an apb_clk edge that meets a core_clk edge may be one cycle later.
+    function void idle_check(apb_req_t req, logic [31:0] rdata, int taken, bit maybe_later);
+      logic [1:0] expected;
+      logic [1:0] later;
+      int where;
+      where = (req.addr[11:2] == ADDR_BIST_STATUS[11:2]) ? 1 : 0;
+      idle_reads[where][rdata[IDLE_BIT]]++;
+      if (taken > cycle || cycle - taken >= IDLE_HISTORY - 2) begin
+        fail($sformatf("APB read of %h taken in cycle %0d, outside the idle history", req.addr, taken));
+        return;
+      end
+      expected = idle_history[taken % IDLE_HISTORY];
+      later = idle_history[(taken + 1) % IDLE_HISTORY];
+      if (expected == IDLE_EITHER || (maybe_later && later != expected)) begin
+        idle_either++;
+        return;
+      end
+      idle_checked++;
+      if (rdata[IDLE_BIT] != expected[0])
+        fail($sformatf("APB read of %h taken in cycle %0d gave idle %0d, expected %0d", req.addr, taken,
+                       rdata[IDLE_BIT], expected[0]));
+    endfunction
+
     // CYCLE CHECKS
     function void tick();
       for (int p = 0; p < PORTS; p++) begin
@@ -916,6 +1006,8 @@ package dpc_model_pkg;
         fail($sformatf("invalidate %0d accepted in cycle %0d with %0d matched entries has not finished",
                        open_inv, invs[open_inv].accept_cycle, invs[open_inv].matched));
       end
+      idle_history[(cycle + 1) % IDLE_HISTORY] = idle_predict();
+      fills_at[(cycle + 1) % 4] = 0;
     endfunction
 
     function bit write_covers(apb_req_t req, int port);

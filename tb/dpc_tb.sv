@@ -282,6 +282,21 @@ module dpc_tb;
   bit            apb_started [APB_SLOTS];
   logic [31:0]   apb_result [APB_SLOTS];
   bit            apb_error [APB_SLOTS];
+  int            apb_taken [APB_SLOTS];       // core cycle in which the core took a status read
+
+  // CLOCK EDGES
+  // Rising edges of both clocks, kept to find the core cycle in which the core took a read.
+  localparam int CORE_EDGES = 64;
+  localparam realtime EDGE_TOLERANCE = 1.5ps;
+  realtime       core_rise_time [CORE_EDGES];
+  int            core_rise_cycle [CORE_EDGES];
+  int            core_rises;
+  realtime       apb_rise_time [4];
+  int            apb_rises;
+  realtime       apb_fall_time;
+  int            last_rsp_cycle;              // last response with an entry
+  int            inv_rise_cycle;
+  bit            last_inv_ready;
 
   // CLOCKS
   // The APB clock starts at an odd offset, so its edges walk slowly across the core cycle.
@@ -309,6 +324,17 @@ module dpc_tb;
       apb_clk = 0;
       #(5ns);
     end
+  end
+
+  always @(posedge core_clk) begin
+    core_rise_time[core_rises % CORE_EDGES] = $realtime;
+    core_rise_cycle[core_rises % CORE_EDGES] = cycle;
+    core_rises++;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_rise_time[apb_rises % 4] = $realtime;
+    apb_rises++;
   end
 
   // WATCHDOG
@@ -778,6 +804,11 @@ module dpc_tb;
       model.response(0, rsp0_empty, rsp0_data);
     if (rsp1_valid)
       model.response(1, rsp1_empty, rsp1_data);
+    if ((rsp0_valid && !rsp0_empty) || (rsp1_valid && !rsp1_empty))
+      last_rsp_cycle = cycle;
+    if (inv_ready && !last_inv_ready)
+      inv_rise_cycle = cycle;
+    last_inv_ready = inv_ready;
 
     // rollback
     if (rb_valid)
@@ -1001,6 +1032,7 @@ module dpc_tb;
     drive_rb_credit();
     activity_sample();
     trace_ports();
+    model.idle_hold = bist_active();
     model.tick();
   endtask
 
@@ -1035,8 +1067,36 @@ module dpc_tb;
     apb_end_core[slot] = cycle;
   endtask
 
+  // The core takes a read at the third core_clk rising edge after the apb_clk rising edge three
+  // cycles before the one that raised apb_pready. An edge that meets that apb_clk edge may or may
+  // not count, so the read may then be one cycle later.
+  task automatic read_taken(output int taken, output bit maybe_later);
+    realtime access;
+    int seen;
+    access = apb_rise_time[(apb_rises - 4) % 4];
+    taken = -1;
+    maybe_later = 0;
+    seen = 0;
+    for (int k = core_rises - CORE_EDGES; k < core_rises; k++) begin
+      realtime rise;
+      if (k < 0)
+        continue;
+      rise = core_rise_time[k % CORE_EDGES];
+      if (rise < access - EDGE_TOLERANCE)
+        continue;
+      if (rise <= access + EDGE_TOLERANCE)
+        maybe_later = 1;
+      seen++;
+      if (seen == 3) begin
+        taken = core_rise_cycle[k % CORE_EDGES];
+        return;
+      end
+    end
+  endtask
+
   task automatic apb_tick();
     bit ready;
+    apb_fall_time = $realtime;
     apb_cycle++;
 
     // reset of the APB domain, with the master reset alongside it
@@ -1103,6 +1163,13 @@ module dpc_tb;
         if (core_rst_n == 0 && cycle > core_reset_start + CORE_TO_APB_RESET)
           model.fail($sformatf("APB access to %h completed while the core is in reset", apb_cur.addr));
         model.apb_done(apb_cur, apb_prdata, apb_pslverr);
+        if (model.idle_word(apb_cur) && !apb_pslverr) begin
+          int taken;
+          bit maybe_later;
+          read_taken(taken, maybe_later);
+          apb_taken[apb_cur.id % APB_SLOTS] = taken;
+          model.idle_check(apb_cur, apb_prdata, taken, maybe_later);
+        end
         apb_finish_current(0, apb_prdata, apb_pslverr);
         apb_state = APB_ENDING;
         return;
@@ -1390,6 +1457,13 @@ module dpc_tb;
       $display("FIGURE inv_latency %0d", (model.max_inv_effect > 1) ? model.max_inv_effect : 1);
   endtask
 
+  task automatic print_idle_reads();
+    if (model.idle_checked + model.idle_either > 0)
+      $display("idle bit reads: BIST_CTRL %0d at 0 and %0d at 1, BIST_STATUS %0d at 0 and %0d at 1, %0d judged, %0d either",
+               model.idle_reads[0][0], model.idle_reads[0][1], model.idle_reads[1][0], model.idle_reads[1][1],
+               model.idle_checked, model.idle_either);
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
@@ -1409,6 +1483,7 @@ module dpc_tb;
     if (model.polls_accepted > 0)
       $display("shortest poll: %0d cycles", model.min_poll_latency);
     print_latency_figures();
+    print_idle_reads();
     finished = 1;
     model.silent = 1;
     if (model.errors == 0)
@@ -2719,8 +2794,8 @@ module dpc_tb;
     logic [31:0] data;
     bit err;
     apb_read(ADDR_BIST_STATUS, data, err);
-    expect_true(data == {29'b0, status} && !err,
-                $sformatf("BIST_STATUS %h during a run, expected %h", data, status));
+    expect_true({data[31:4], data[2:0]} == {28'b0, status} && !err,
+                $sformatf("BIST_STATUS %h during a run, expected %h beside the idle bit", data, status));
     apb_read(ADDR_BIST_FAIL, data, err);
     expect_true(data == {24'b0, fails} && !err,
                 $sformatf("BIST_FAIL %h during a run, expected %h", data, fails));
@@ -2768,6 +2843,246 @@ module dpc_tb;
     random_traffic();
     cycles(300);
     final_checks();
+  endtask
+
+  // TEST: IDLE BIT
+  localparam int EDGE_FILL     = 0;
+  localparam int EDGE_INV      = 1;
+  localparam int EDGE_INV_END  = 2;
+  localparam int EDGE_POLL_END = 3;
+  localparam int IDLE_PORT     = 13;          // filled and polled in the edge cases
+  localparam int IDLE_INV_FLOW = 2 * 30 + 1;  // never filled in this run
+
+  task automatic apb_wait_quiet(int gap = 60);
+    while ((apb_queue.size() != 0 || apb_state != APB_IDLE
+            || (apb_next_id > 0 && cycle - apb_end_core[(apb_next_id - 1) % APB_SLOTS] < gap)) && !finished)
+      step();
+  endtask
+
+  // A read posted in the core cycle after an apb_clk falling edge enters its setup phase at the next
+  // falling edge, and the APB side raises its request 2.5 apb_clk cycles after the first one. A phase
+  // in which that rising edge meets a core_clk edge is passed over.
+  task automatic idle_plan_read(logic [11:0] addr, output int id, output int taken);
+    realtime access;
+    realtime last;
+    realtime period;
+    int edges;
+    apb_wait_quiet();
+    id = -1;
+    taken = -1;
+    while (!finished) begin
+      realtime gap;
+      step();
+      if ($realtime - apb_fall_time <= EDGE_TOLERANCE || $realtime - apb_fall_time >= core_period_ns * 1ns)
+        continue;
+      access = apb_fall_time + 2.5 * (apb_rise_time[(apb_rises - 1) % 4] - apb_rise_time[(apb_rises - 2) % 4]);
+      last = core_rise_time[(core_rises - 1) % CORE_EDGES];
+      period = last - core_rise_time[(core_rises - 2) % CORE_EDGES];
+      edges = int'($floor((access - last) / period));
+      gap = access - (last + edges * period);
+      if (gap <= EDGE_TOLERANCE || period - gap <= EDGE_TOLERANCE)
+        continue;
+      taken = core_rise_cycle[(core_rises - 1) % CORE_EDGES] + edges + 3;
+      id = apb_post(addr, 0, 0, -1);
+      return;
+    end
+  endtask
+
+  // A read that the model must judge, with the value that this case gives
+  task automatic idle_expect(logic [11:0] addr, bit value, string where);
+    logic [31:0] data;
+    bit err;
+    int judged;
+    judged = model.idle_checked;
+    apb_read(addr, data, err);
+    expect_true(model.idle_checked == judged + 1, $sformatf("%s: read of %h not judged by the model", where, addr));
+    expect_true(data[IDLE_BIT] == value, $sformatf("%s: read of %h gave idle %0d, expected %0d", where, addr,
+                                                   data[IDLE_BIT], value));
+  endtask
+
+  // One read taken a chosen number of cycles from a fill, from the start or end of an invalidate, or
+  // from the response that takes the last entry, with the block otherwise empty.
+  task automatic idle_edge_case(int kind, int offset, logic [11:0] addr);
+    int id;
+    int taken;
+    int distance;
+    int expected;
+    string name;
+    logic [31:0] data;
+    if (kind == EDGE_POLL_END) begin
+      fill_now(0, IDLE_PORT, 2 * IDLE_PORT);
+      wait_directed();
+      cycles(12);
+    end
+    idle_plan_read(addr, id, taken);
+    case (kind)
+      EDGE_FILL:     fill_now(0, IDLE_PORT, 2 * IDLE_PORT, taken - offset);
+      EDGE_INV:      inv_now(IDLE_INV_FLOW, 1, taken - offset);
+      EDGE_INV_END:  inv_now(IDLE_INV_FLOW, 1, taken - offset - INV_MIN_BUSY - 1);
+      default:       poll_now(0, IDLE_PORT, taken - offset - POLL_FIRST);
+    endcase
+    apb_wait_done(id);
+    wait_directed();
+    data = apb_result[id % APB_SLOTS];
+    expect_true(apb_taken[id % APB_SLOTS] == taken,
+                $sformatf("read of %h planned for cycle %0d was taken in cycle %0d", addr, taken, apb_taken[id % APB_SLOTS]));
+
+    // the value from the cycles of the events themselves
+    case (kind)
+      EDGE_FILL: begin
+        name = "fill";
+        distance = taken - fill_accept_cycle[0];
+        expected = (distance <= 1) ? 1 : (distance == 3) ? IDLE_EITHER : 0;
+      end
+      EDGE_INV: begin
+        name = "invalidate";
+        distance = taken - inv_accept_cycle;
+        expected = (distance <= 1) ? 1 : 0;
+      end
+      EDGE_INV_END: begin
+        wait_open_inv_closed();
+        name = "inv_ready rise";
+        distance = taken - inv_rise_cycle;
+        expected = (distance >= 1) ? 1 : 0;
+      end
+      default: begin
+        wait_quiet();
+        name = "last response";
+        distance = taken - last_rsp_cycle;
+        expected = (distance >= 1) ? 1 : 0;
+      end
+    endcase
+    if (expected != IDLE_EITHER)
+      expect_true(data[IDLE_BIT] == expected[0],
+                  $sformatf("read of %h taken %0d cycles after the %s gave idle %0d, expected %0d", addr, distance,
+                            name, data[IDLE_BIT], expected));
+    if (distance != offset)
+      model.fail($sformatf("%s case: read taken %0d cycles after it, planned %0d", name, distance, offset));
+
+    // back to an empty block
+    wait_open_inv_closed();
+    drain();
+  endtask
+
+  task automatic test_idle();
+    int id;
+    int f;
+    logic [31:0] data;
+    bit err;
+
+    phase("empty block: the bit reads 1 at both addresses");
+    enable_all();
+    idle_expect(ADDR_BIST_STATUS, 1, "empty block");
+    idle_expect(ADDR_BIST_CTRL, 1, "empty block");
+
+    phase("entries staged: 0 until the last one is polled");
+    for (int i = 0; i < 6; i++)
+      fill_now(i % 2, 7 * i + 3, 2 * (7 * i + 3));
+    wait_directed();
+    cycles(10);
+    idle_expect(ADDR_BIST_STATUS, 0, "entries staged");
+    idle_expect(ADDR_BIST_CTRL, 0, "entries staged");
+    drain();
+    idle_expect(ADDR_BIST_CTRL, 1, "entries polled");
+
+    phase("a flow drains with the rollback credits withheld");
+    f = HOME_FLOWS + 30;
+    stage_draining_flow(f, 48, 3);
+    cycles(40);
+    expect_true(model.open_inv >= 0, "draining case: rollback finished early");
+    idle_expect(ADDR_BIST_STATUS, 0, "flow draining");
+    idle_expect(ADDR_BIST_CTRL, 0, "flow draining");
+    rb_mode = IMMEDIATE;
+    wait_open_inv_closed();
+    drain();
+    idle_expect(ADDR_BIST_STATUS, 1, "drain finished");
+
+    phase("reads taken cycle by cycle around a fill, an invalidate and the last response");
+    for (int offset = 0; offset <= 4; offset++)
+      for (int side = 0; side < 2; side++)
+        idle_edge_case(EDGE_FILL, offset, side ? ADDR_BIST_CTRL : ADDR_BIST_STATUS);
+    for (int offset = 0; offset <= 3; offset++)
+      for (int side = 0; side < 2; side++)
+        idle_edge_case(EDGE_INV, offset, side ? ADDR_BIST_STATUS : ADDR_BIST_CTRL);
+    for (int offset = -1; offset <= 2; offset++)
+      for (int side = 0; side < 2; side++) begin
+        idle_edge_case(EDGE_INV_END, offset, side ? ADDR_BIST_CTRL : ADDR_BIST_STATUS);
+        idle_edge_case(EDGE_POLL_END, offset, side ? ADDR_BIST_STATUS : ADDR_BIST_CTRL);
+      end
+
+    phase("during a BIST run the bit reads 1 beside busy");
+    bist_start(0);
+    apb_read(ADDR_BIST_STATUS, data, err);
+    expect_true(data[0] && data[IDLE_BIT], $sformatf("BIST_STATUS %h during a run, expected busy and idle", data));
+    apb_read(ADDR_BIST_CTRL, data, err);
+    expect_true(data[0] && data[IDLE_BIT], $sformatf("BIST_CTRL %h during a run, expected busy and idle", data));
+    bist_check_passed();
+    idle_expect(ADDR_BIST_STATUS, 1, "after a run");
+
+    phase("a refused start: 0 while entries stay, 1 once they are polled");
+    for (int i = 0; i < 3; i++)
+      fill_now(i % 2, 20 + 9 * i, 2 * (20 + 9 * i));
+    wait_directed();
+    cycles(6);
+    bist_start(1);
+    model.bist_known = 1;
+    idle_expect(ADDR_BIST_CTRL, 0, "after a refused start");
+    idle_expect(ADDR_BIST_STATUS, 0, "after a refused start");
+    drain();
+    idle_expect(ADDR_BIST_STATUS, 1, "refused start, entries polled");
+
+    phase("a core reset with entries staged and a read waiting, then the first read after it");
+    for (int i = 0; i < 4; i++)
+      fill_now(i % 2, 33 + i, 2 * (33 + i));
+    wait_directed();
+    cycles(6);
+    id = apb_post(ADDR_BIST_STATUS, 0, 0, -1);
+    apb_wait_started(id);
+    cycles(3);
+    core_reset(CORE_RESET_MIN);
+    apb_wait_done(id);
+    idle_expect(ADDR_BIST_CTRL, 1, "after a core reset");
+    idle_expect(ADDR_BIST_STATUS, 1, "after a core reset");
+    enable_all();
+
+    phase("an APB reset cuts a read; the next read shows the core as it is");
+    fill_now(0, 40, 80);
+    wait_directed();
+    id = apb_post(ADDR_BIST_STATUS, 0, 0, -1);
+    apb_wait_started(id);
+    cycles(12);
+    apb_reset();
+    cycles(20);
+    idle_expect(ADDR_BIST_STATUS, 0, "after an APB reset, entry staged");
+    drain();
+    idle_expect(ADDR_BIST_CTRL, 1, "after an APB reset, block empty");
+
+    phase("traffic with reads at both addresses, light enough for the block to empty now and then");
+    random_traffic();
+    for (int i = 0; i < 3000 && !finished; i++) begin
+      step();
+      if (apb_queue.size() == 0 && apb_state == APB_IDLE && model.rng.chance(10))
+        void'(apb_post(model.rng.chance(50) ? ADDR_BIST_CTRL : ADDR_BIST_STATUS, 0, 0, -1));
+      if (i == 700)
+        rb_mode = HOLD;
+      if (i == 800)
+        rb_mode = RANDOM;
+      if (i == 1000) begin
+        fill_percent = 4;
+        poll_percent = 30;
+        inv_percent = 2;
+      end
+    end
+    traffic_off();
+    rb_mode = IMMEDIATE;
+    apb_wait_quiet(0);
+    final_checks();
+    idle_expect(ADDR_BIST_STATUS, 1, "end of the run");
+
+    for (int where = 0; where < 2; where++)
+      for (int value = 0; value < 2; value++)
+        expect_true(model.idle_reads[where][value] > 0,
+                    $sformatf("no read of %s gave idle %0d", where ? "BIST_STATUS" : "BIST_CTRL", value));
   endtask
 
   // TEST: REGISTER MAP
@@ -2889,6 +3204,7 @@ module dpc_tb;
       apb_error[i] = 0;
       apb_start_core[i] = 0;
       apb_end_core[i] = 0;
+      apb_taken[i] = -1;
     end
     apb_psel = 0;
     apb_penable = 0;
@@ -2953,6 +3269,12 @@ module dpc_tb;
     apb_clear_due = 0;
     inv_late_reported = 0;
     inv_idle_reported = 0;
+    last_rsp_cycle = -1;
+    inv_rise_cycle = -1;
+    last_inv_ready = 0;
+    core_rises = 0;
+    apb_rises = 0;
+    apb_fall_time = 0;
 
     // power-on reset of both domains; nothing is judged before it has acted
     cycles(CORE_RESET_MIN + 8);
@@ -2976,6 +3298,7 @@ module dpc_tb;
       "mbist":      test_mbist();
       "mbist_fault": test_mbist_fault();
       "apb":        test_apb();
+      "idle":       test_idle();
       default:      model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -177,3 +177,35 @@ bist-fault-self-test: $(CELL_MODELS)
 	    echo "bist_fault_never_fails: the check passed on a bad input"; exit 1; fi; \
 	grep -q "^BENCH FAIL" $(DFT_DIR)/bist_fault_never_fails.log || { \
 	    echo "bist_fault_never_fails: the run failed before the check"; exit 1; }
+
+# IDLE BIT ON RELEASE 1.3
+# The bench's idle run on release 1.3's RTL, which has no idle bit, must fail with its own error lines. It is built
+# with the open simulator that the sign-off uses. Everything is compiled without optimization because the bench's
+# sequence is one 26 MB C++ file, which alone takes over 20 minutes at -O1.
+IDLE_OLD_COMMIT ?= 784d44e
+IDLE_OLD_DIR = $(BUILD)/idle_old_rtl
+IDLE_OLD_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/thrasher_dpc.json"))["files"]))')
+IDLE_OLD_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/thrasher_dpc.json"))["bench"]["files"]))')
+VERILATOR ?= verilator
+
+.PHONY: idle-bench-old-rtl
+
+idle-bench-old-rtl:
+	@rm -rf $(IDLE_OLD_DIR)
+	@mkdir -p $(IDLE_OLD_DIR)
+	git archive $(IDLE_OLD_COMMIT) rtl | tar -x -C $(IDLE_OLD_DIR)
+	@! cmp -s rtl/top/dpc_core_regs.sv $(IDLE_OLD_DIR)/rtl/top/dpc_core_regs.sv || { \
+	    echo "idle-bench-old-rtl: $(IDLE_OLD_COMMIT)'s RTL equals the current RTL"; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --Mdir $(IDLE_OLD_DIR)/obj --top-module dpc_tb -o bench --output-split-cfuncs 1000 -j 4 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	    $(addprefix $(IDLE_OLD_DIR)/,rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv $(IDLE_OLD_RTL)) \
+	    $(IDLE_OLD_BENCH) > $(IDLE_OLD_DIR)/build.log 2>&1 || { tail -20 $(IDLE_OLD_DIR)/build.log; exit 1; }
+	@$(IDLE_OLD_DIR)/obj/bench +test=idle +period_ns=1.111 > $(IDLE_OLD_DIR)/idle.log 2>&1; \
+	grep -m 6 "^ERROR" $(IDLE_OLD_DIR)/idle.log; grep "^idle bit reads" $(IDLE_OLD_DIR)/idle.log; \
+	echo "idle-bench-old-rtl: log $(IDLE_OLD_DIR)/idle.log"; \
+	if grep -q "^BENCH PASS" $(IDLE_OLD_DIR)/idle.log; then \
+	    echo "idle-bench-old-rtl: the bench passed on $(IDLE_OLD_COMMIT)'s RTL"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $(IDLE_OLD_DIR)/idle.log && grep -q "^ERROR.*gave idle 0, expected 1" $(IDLE_OLD_DIR)/idle.log || { \
+	    echo "idle-bench-old-rtl: the run failed before the idle checks"; exit 1; }; \
+	echo "idle-bench-old-rtl: the bench fails on $(IDLE_OLD_COMMIT)'s RTL, as it must"
