@@ -296,3 +296,72 @@ says so.
        checksums; release 1.3's are in ``runs/release_1.3_defs.sha256``, which
        ``make base`` checks.
      - ``make base`` (run 55), the hand-off manifest of release 1.4
+   * - R23
+     - Software starts memory BIST on a block that still holds entries, a
+       draining flow or an invalidate. The start holds ``fill0_ready``,
+       ``fill1_ready`` and ``inv_ready`` low for the 16-cycle settle and is
+       then refused, and nothing at the registers showed beforehand that it
+       would be.
+     - low
+     - ``BIST_STATUS`` bit 3, ``idle``, read-only, reads the start check's
+       condition as ``u_bist_ctrl`` registers it, in the cycle in which the
+       core takes the read. A read of ``BIST_CTRL`` returns it too. It is a
+       hint, since traffic after the read can still refuse a start
+       (Thrasher-DPC interface specification, section Idle bit, which gives
+       the cycles for fills, responses, invalidates and core resets). The
+       register is the one the check already uses, so no flop is added. In
+       the cycle c+3 after a fill accepted in cycle c into an otherwise empty
+       block the bit can read 1, because the fill is then in the partition's
+       input register, which neither the distributor's nor the partition's
+       idle flag covers yet. The start check is not affected, because it
+       samples after 16 cycles of hold.
+     - ``+test=idle`` (reads with entries staged, while a flow drains, on an
+       empty block, during a BIST run, after a refused start, after a core
+       reset and an APB reset, reads taken one cycle either side of each edge
+       in the table, and status reads in light traffic), the status reads of
+       every other run, which the model now judges, nine ``[[fault]]``
+       patches in ``tests/cases/idle_faults/`` (``signoff run
+       signoff/thrasher_dpc.toml --only faults``) and ``make
+       idle-bench-old-rtl``, which needs the bench to fail on release 1.3's
+       RTL. Against release 1.3 the testbench changed as follows:
+       ``tb/dpc_model.sv`` keeps an expected idle value per cycle from the
+       port events, judges bit 3 of every ``BIST_CTRL`` and ``BIST_STATUS``
+       read on its own and leaves it out of the old whole-word compare.
+       ``tb/dpc_tb.sv`` records the clock edges to find the cycle in which
+       the core took each read, adds the idle run, and its running-BIST read
+       in the stuck-cell run compares every bit but bit 3, which the model
+       judges. Nothing else was removed (``git diff 784d44e --stat -- tb/``:
+       2 files, 418 insertions, 3 deletions)
+   * - R24
+     - No spare flop has been clocked. The plan's rule for a fix that
+       uses one (its clock on the nearest leaf net, the tree not rebuilt)
+       was untried, so such a fix could find no room for the branch, a
+       hold miss at the new register or a shift of the leaf's other sinks
+       only after the base layers are frozen.
+     - medium
+     - A trial on a copy of release 1.4's patched top clocks the free
+       spare flop nearest a leaf net from that leaf, with its data from a
+       register on the same leaf, and routes only the three touched nets
+       on M1 to M4. The leaf's other sinks arrive 0.8 ps later at SS with
+       their spread unchanged, and the new register holds by 33.2 ps at
+       FF (runs README, section Spare flop trial).
+     - ``make spare-flop-trial`` with its clock tree compare (``make
+       spare-flop-tree``, self-test in CI), and the sign-off's frozen check
+       with ``base_layers``, placement, pins and outline kept
+       (``signoff/thrasher_dpc_flop_trial.toml``)
+   * - R25
+     - The ECO that carries R23 rests on release 1.3's layout, not on a new
+       layout of the new RTL, and a metal change on a frozen base can move
+       other nets, use more masks than it needs or break rules that the
+       sign-off's sampled drc does not see.
+     - medium
+     - The base is rebuilt from release 1.3's commit and held to its DEF
+       checksums; the patch is a gate-level netlist on spare group 6's NOR2
+       and AO22, and only its six nets are routed again, on M1 to M4 and V1
+       to V3 (the route of ten trials that moved no other net and climbed
+       least). Setup at ``ack_rdata[3]`` falls by 53 ps at SS in the flow,
+       within the crossing's 1 ns bound.
+     - the sign-off's frozen check with base layers kept and V4 up
+       unchanged, equiv against a synthesis of the new RTL, rtl, ``make
+       eco-clip-drc``, ``make part-unchanged``, ``make spare-check`` with
+       the patch, ``make top-eco-timing`` and ``make eco-endpoint``

@@ -383,7 +383,7 @@ intervenes, and a write is in force in the core when ``apb_pready`` rises for it
      - R
      - 0
      - bit 0 busy, bit 1 done (a run has finished since the core reset), bit 2 fail (the last finished run
-       found an error)
+       found an error), bit 3 idle (from release 1.4, see Idle bit of BIST_STATUS)
    * - 0x010
      - ``BIST_FAIL``
      - R
@@ -401,6 +401,52 @@ The following accesses end with ``apb_pslverr`` = 1 and change nothing:
 * a write to ``BIST_STATUS`` or ``BIST_FAIL``
 * any access to an unmapped address, which also reads 0
 * a refused BIST start (see below)
+
+Idle bit of BIST_STATUS
+-----------------------
+
+From release 1.4, bit 3 of ``BIST_STATUS`` (0x00C) reads 1 when the block would pass the BIST start
+check: no entry staged or draining in any partition, no fill or rollback word inside and no invalidate in
+flight. A read of ``BIST_CTRL`` (0x008) returns the same word, bit 3 included. Release 1.3 read 0 in this
+bit. Bits 0 to 2 and every other register are unchanged.
+
+.. list-table:: ``BIST_STATUS`` from release 1.4
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - busy
+     - a run is in progress
+   * - 1
+     - done
+     - a run has finished since the core reset
+   * - 2
+     - fail
+     - the last finished run found an error
+   * - 3
+     - idle
+     - the block meets the start check's condition in the cycle in which the core takes the read
+
+For software:
+
+* Code that compares the whole word must now mask bit 3. After a run on an idle block the word reads
+  0xA (done and idle), not 0x2, and 0x9 (busy and idle) while the run is in progress.
+* The bit is a hint. A fill or invalidate accepted in the cycle before the core takes the read, or later,
+  is not shown and still makes the start refused, and in the third cycle after a fill into an empty block
+  the bit can still read 1. A start is therefore certain only when the scheduler sends nothing from well
+  before the read until the start write completes. Right after a core reset, before any port is enabled,
+  the bit reads 1.
+* A fill reaches the bit two cycles after its acceptance, and the block reads idle again from the cycle
+  after the response that takes its last entry, or from the cycle after ``inv_ready`` rises at the end of
+  an invalidate (interface specification, section Idle bit).
+
+For integration, the bit adds no port, no register and no timing path beyond the read multiplexer of the
+register crossing. It is ``u_bist_ctrl.all_idle``, the register that the start check already samples,
+into bit 3 of ``u_core_regs.ack_rdata``. The crossing's exceptions and the scan chains are as in
+release 1.3.
 
 Memory BIST
 ===========
