@@ -93,8 +93,8 @@ thrasher_dpc,exceptions,7
 thrasher_dpc,hold_slack_ns,0.004735
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,74.0174
+thrasher_dpc,power_mw,74.3374
 thrasher_dpc,setup_slack_ns,0.077164
-thrasher_dpc,synth_cells,13212
+thrasher_dpc,synth_cells,13308
 thrasher_dpc,timed_endpoints,29133
-thrasher_dpc,wire_length_um,615274
+thrasher_dpc,wire_length_um,615302
