@@ -43,6 +43,7 @@ eco-endpoint: scripts/signoff_endpoint.tcl
 
 # A run folder without a layout must fail every session, and the table must not be written.
 eco-endpoint-self-test: scripts/signoff_endpoint.tcl
+	@mkdir -p $(CHECKS_DIR)
 	@! $(MAKE) --no-print-directory eco-endpoint ECO_RUNS=absent=$(CHECKS_DIR)/absent_run \
 	    ECO_ENDPOINT_DIR=$(CHECKS_DIR)/eco_endpoint_self_test > $(CHECKS_DIR)/eco_endpoint_self_test.log 2>&1 \
 	    && grep -q "absent_run/layout/final.odb is missing" $(CHECKS_DIR)/eco_endpoint_self_test/absent_func_SS.log \

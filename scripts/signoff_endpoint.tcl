@@ -15,6 +15,12 @@ set out [need ENDPOINT_REPORT]
 set kit [need ENDPOINT_KIT_LIBS]
 set extra [need ENDPOINT_EXTRA_LIBS]
 
+foreach file [list $run/layout/final.odb $run/parasitics/$corner.spef $run/timing/$mode/$corner/effective.sdc] {
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+}
+
 # LIBRARIES
 # The sign-off reads a corrected copy of the kit's sequential views, which its folder keeps.
 foreach flavour {RVT LVT SLVT} {
@@ -34,11 +40,6 @@ foreach lib $extra {
 }
 
 # DESIGN
-foreach file [list $run/layout/final.odb $run/parasitics/$corner.spef $run/timing/$mode/$corner/effective.sdc] {
-  if {![file exists $file]} {
-    error "$file is missing"
-  }
-}
 # The written constraints are in ns and fF, as the sign-off reads them; the kit's views are in ps.
 set_cmd_units -time ns -capacitance fF -resistance kohm
 read_db $run/layout/final.odb
