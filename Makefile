@@ -60,9 +60,12 @@ ci:
 # FEED POINTS
 # The partition's feed points are where the top's via stacks land on its M6 pins, the top's are its bumps. Both are
 # written by the flow and kept in signoff/, where the configurations include them.
-signoff-sources: top-stacks
+signoff-sources: $(BASE_DIR)/check.txt
+	@mkdir -p $(TOP_DIR)
+	$(PYTHON) scripts/check_stacks.py --def $(TOP_STAGES_DIR)/2_power.def --lef $(TOP_PART_LEF) \
+	    --sources $(TOP_DIR)/dpc_part_power_sources.toml
 	cp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
-	cp $(TOP_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
+	cp $(TOP_STAGES_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
 
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the

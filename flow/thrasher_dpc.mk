@@ -11,6 +11,9 @@ TOP_PART_LIB ?= $(DPC_PART_VIEWS)/dpc_part_SS.lib
 TOP_PART_FAST_LIB ?= $(DPC_PART_VIEWS)/dpc_part_FF.lib
 TOP_PART_GDS ?= $(DPC_PART_DIR)/final.gds
 TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
+# The released top's stages up to the routed database are the base's, so their reports (bumps, floorplan, scan
+# chains) and the power stage's feed points come from there.
+TOP_STAGES_DIR ?= $(BASE_TOP)
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 

@@ -224,9 +224,9 @@ power-units-self-test: scripts/power_compare.py
 TOP_FLOORPLAN_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(TOP_PART_LEF)
 
-TOP_FLOORPLAN_DEFS ?= $(TOP_DIR)/3_place.def $(TOP_DIR)/final.def
+TOP_FLOORPLAN_DEFS ?= $(TOP_STAGES_DIR)/3_place.def $(TOP_DIR)/final.def
 PART_FLOORPLAN_DEF ?= $(DPC_PART_DIR)/final.def
 
 top-floorplan-check: scripts/check_top_floorplan.py
 	$(PYTHON) scripts/check_top_floorplan.py --self-test --top-def $(TOP_FLOORPLAN_DEFS) \
-	    --part-def $(PART_FLOORPLAN_DEF) --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_DIR)/reports/bumps.txt
+	    --part-def $(PART_FLOORPLAN_DEF) --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_STAGES_DIR)/reports/bumps.txt
