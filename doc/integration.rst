@@ -655,6 +655,29 @@ All power figures rest on the register files' typical-only model, with each regi
 port starts full and fills, polls, invalidates and rollback all run (the plan, section Power virus). The
 former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with almost no rollback.
 
+.. list-table:: Power at virus activity, release 1.4 (release 1.3 in brackets)
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - figure
+     - value
+     - source
+   * - partition, register files included
+     - 7.418 mW (7.418 mW)
+     - sign-off power, run 60 (run 49)
+   * - each copy as counted in the top's power and IR
+     - 7.42 mW (7.38 mW)
+     - top sign-off configuration: run 49's 7.418 mW rounded up (run 39's 7.384 mW)
+   * - top with the eight copies at that figure
+     - 74.34 mW, 14.98 mW the top's own (74.02 and 14.98 mW)
+     - sign-off power, run 61 (run 53)
+   * - whole block, virus against sustained
+     - 79.68 mW against 70.95 mW, 1.123 (the same)
+     - ``make power-compare``, run 62 (run 54)
+   * - top's own cells, virus against sustained
+     - 16.44 mW against 9.26 mW, 1.776 (the same)
+     - ``make power-compare``, run 62 (run 54)
+
 .. list-table:: Power at virus activity, release 1.2 (release 1.1 in brackets)
    :header-rows: 1
    :widths: 44 20 36
