@@ -69,12 +69,13 @@ signoff-sources: $(BASE_DIR)/check.txt
 
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
-# project's own checks. Each step runs even when an earlier sign-off fails.
+# project's own checks. Each step runs even when an earlier sign-off fails. The top's layout comes from the
+# base, so its synthesis, which equiv and gatesim compare against, is made here.
 # SIGNOFF_JOBS pins the command's core count; SIGNOFF_FLAGS takes --record to write runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: dpc_part-final dpc_part-gds dpc_part-views top-gds handoff-views signoff-sources
+signoff: dpc_part-final dpc_part-gds dpc_part-views synth-thrasher_dpc top-gds handoff-views signoff-sources
 	-signoff run signoff/dpc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dpc_part
 	-signoff run signoff/thrasher_dpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/thrasher_dpc
 	$(MAKE) scan-check reset-check bist-fault own-checks
