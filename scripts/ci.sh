@@ -64,7 +64,9 @@ signoff_step part_early signoff/dpc_part.toml --early "$BUILD/dpc_part/5_place.d
 # The top is placed on the partition's views, which come from its routed database.
 step part_views make dpc_part-views
 step top_place make top-place
-step top_floorplan_check make top-floorplan-check TOP_FLOORPLAN_DEFS="$BUILD/thrasher_dpc/3_place.def" \
+# the top that CI places is a new layout of the current netlist, with its own stage reports
+step top_floorplan_check make top-floorplan-check TOP_STAGES_DIR="$BUILD/thrasher_dpc" \
+    TOP_FLOORPLAN_DEFS="$BUILD/thrasher_dpc/3_place.def" \
     PART_FLOORPLAN_DEF="$BUILD/dpc_part/5_place.def"
 signoff_step top_early signoff/thrasher_dpc.toml --early "$BUILD/thrasher_dpc/3_place.def" --out "$BUILD/ci/top_early"
 
