@@ -73,8 +73,8 @@ $(BUILD)/synth/$(1)/inputs.sha256: $(2) synth-inputs-changed
 	@sha256sum $(2) $$(wildcard $(3)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call synth_stamp,dpc_part,$(PART_RTL) sdc/dpc_part.sdc tools/synth.tcl $(REGISTER_FILE_LIB)))
-$(eval $(call synth_stamp,thrasher_dpc,$(TOP_RTL) sdc/thrasher_dpc.sdc tools/synth.tcl $(REGISTER_FILE_LIB),$(PART_SLOW_LIB)))
+$(eval $(call synth_stamp,dpc_part,$(PART_RTL) sdc/dpc_part.sdc $(GRADE_INPUTS) tools/synth.tcl $(REGISTER_FILE_LIB)))
+$(eval $(call synth_stamp,thrasher_dpc,$(TOP_RTL) sdc/thrasher_dpc.sdc $(GRADE_INPUTS) tools/synth.tcl $(REGISTER_FILE_LIB),$(PART_SLOW_LIB)))
 
 $(BUILD)/synth/dpc_part/dpc_part.v: $(BUILD)/synth/dpc_part/inputs.sha256
 	$(call synthesize,dpc_part,sdc/dpc_part.sdc,$(PART_RTL),$(REGISTER_FILE_LIB),,rst_n)
