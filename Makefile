@@ -1,4 +1,21 @@
-BUILD ?= build
+# SPEED GRADE
+# GRADE picks the grade of sdc/grades.tcl (900m, release 1.4's, or 1g). Each grade builds in a folder of its own, and
+# its sign-off names end in the grade for all but 900m.
+GRADE ?= 900m
+export DPC_GRADE := $(GRADE)
+GRADE_SUFFIX := $(if $(filter 900m,$(GRADE)),,_$(GRADE))
+GRADE_PERIOD_NS := $(shell tclsh sdc/grades.tcl $(GRADE) period_ns)
+GRADE_SRAM_MW := $(shell tclsh sdc/grades.tcl $(GRADE) sram_mw)
+$(if $(GRADE_PERIOD_NS),,$(error GRADE=$(GRADE) is not in sdc/grades.tcl))
+BUILD ?= $(if $(GRADE_SUFFIX),build/$(GRADE),build)
+PART_NAME := dpc_part$(GRADE_SUFFIX)
+TOP_NAME := thrasher_dpc$(GRADE_SUFFIX)
+SIGNOFF_BUILD := $(if $(GRADE_SUFFIX),-D build=$(BUILD))
+# The grade and its table are inputs of every synthesis and stage, through this file, rewritten only when the grade
+# changes.
+GRADE_STAMP := $(BUILD)/grade.txt
+$(shell mkdir -p $(BUILD) && { [ "$$(cat $(GRADE_STAMP) 2>/dev/null)" = "$(GRADE)" ] || echo $(GRADE) > $(GRADE_STAMP); })
+GRADE_INPUTS := sdc/grades.tcl $(GRADE_STAMP)
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -14,7 +31,7 @@ include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/eco.mk
 
-.PHONY: all ci signoff signoff-sources model bench doc-picture eco-picture
+.PHONY: all ci signoff signoff-sources model bench grades grades-check grades-check-self-test doc-picture eco-picture
 
 all: dpc_part-place
 
@@ -51,8 +68,26 @@ model:
 
 # CHECKS
 bench:
-	signoff run signoff/dpc_part.toml --only lock,design,bench --out $(BUILD)/ci/dpc_part_bench
-	signoff run signoff/thrasher_dpc.toml --only lock,design,bench --out $(BUILD)/ci/thrasher_dpc_bench
+	signoff run signoff/$(PART_NAME).toml --only lock,design,bench --out $(BUILD)/ci/$(PART_NAME)_bench
+	signoff run signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/ci/$(TOP_NAME)_bench
+
+# The files written from the grade table: the partition's port budgets for each grade, and the 1 GHz design
+# descriptions. grades-check fails where a committed one differs; its self-test feeds it a changed table.
+grades:
+	$(PYTHON) scripts/grades.py write
+
+grades-check:
+	$(PYTHON) scripts/grades.py check
+
+grades-check-self-test:
+	@mkdir -p $(BUILD)/grades_self_test
+	@sed 's/core_period 1000.0/core_period 999.0/' sdc/grades.tcl > $(BUILD)/grades_self_test/grades.tcl
+	@! $(PYTHON) scripts/grades.py check --grades $(BUILD)/grades_self_test/grades.tcl \
+	    > $(BUILD)/grades_self_test/check.log 2>&1 \
+	    && grep -q "GRADES FAIL: signoff/dpc_part_1g.ports.toml differs" $(BUILD)/grades_self_test/check.log \
+	    && grep -q "GRADES FAIL: designs/thrasher_dpc_1g.json differs" $(BUILD)/grades_self_test/check.log \
+	    && echo "grades self-test: a changed 1 GHz period failed the check" \
+	    || { echo "grades self-test: a changed table passed"; cat $(BUILD)/grades_self_test/check.log; exit 1; }
 
 ci:
 	bash scripts/ci.sh
@@ -76,6 +111,6 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: dpc_part-final dpc_part-gds dpc_part-views synth-thrasher_dpc top-gds handoff-views signoff-sources
-	-signoff run signoff/dpc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dpc_part
-	-signoff run signoff/thrasher_dpc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/thrasher_dpc
+	-signoff run signoff/$(PART_NAME).toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART_NAME)
+	-signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_NAME)
 	$(MAKE) scan-check reset-check bist-fault own-checks

@@ -12,7 +12,7 @@ DPC_PART_CPUS ?=
 
 DPC_PART_ENV = FLOW_NETLIST=$(DPC_PART_NETLIST) FLOW_SDC=$(DPC_PART_SDC) FLOW_MACRO_LIB=$(DPC_PART_MACRO_LIB) \
 	FLOW_RESULTS=$(DPC_PART_DIR) FLOW_THREADS=$(DPC_PART_THREADS)
-DPC_PART_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/dpc_part/settings.tcl $(DPC_PART_SDC) $(DPC_PART_MACRO_LIB)
+DPC_PART_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/dpc_part/settings.tcl $(DPC_PART_SDC) $(GRADE_INPUTS) $(DPC_PART_MACRO_LIB)
 
 DPC_PART_FLOORPLAN_IN = $(DPC_PART_COMMON) flow/dpc_part/floorplan.tcl flow/dpc_part/power_grid.tcl $(DPC_PART_NETLIST)
 DPC_PART_SCAN_SWAP_IN = $(DPC_PART_COMMON) flow/common/scan.tcl flow/dpc_part/scan_swap.tcl $(DPC_PART_DIR)/1_floorplan.odb

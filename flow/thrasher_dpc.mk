@@ -25,7 +25,7 @@ TOP_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_base.spef
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
 	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
 	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB) FLOW_CLOCK_SPEF=$(TOP_CLOCK_SPEF)
-TOP_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
+TOP_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(GRADE_INPUTS) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
 	$(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 
 TOP_FLOORPLAN_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/floorplan.tcl $(TOP_NETLIST)

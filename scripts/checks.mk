@@ -20,7 +20,7 @@ own-checks: flat-timing flat-timing-self-test power-activity-self-test power-uni
 # every mode, one session each. ECO_RUNS names the run folders, each with a tag: after is this build's sign-off.
 ECO_ENDPOINT_DIR ?= $(CHECKS_DIR)/eco_endpoint
 ECO_ENDPOINT_PINS ?= u_core_regs.ack_rdata[3]$$_SDFFE_PP0P_/D
-ECO_RUNS ?= after=$(BUILD)/signoff/thrasher_dpc
+ECO_RUNS ?= after=$(BUILD)/signoff/$(TOP_NAME)
 ECO_ENDPOINT_ENV = ENDPOINT_KIT_LIBS=$(KIT_LIB_DIR) ENDPOINT_PINS='$(ECO_ENDPOINT_PINS)' \
 	ENDPOINT_EXTRA_LIBS="$(REGISTER_FILE_LIB) $(DPC_PART_VIEWS)/dpc_part_%CORNER%.lib"
 
@@ -56,7 +56,7 @@ eco-endpoint-self-test: scripts/signoff_endpoint.tcl
 # mode and corner: setup and hold at SS, hold at FF.
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF bist_SS bist_FF
-FLAT_PART_REPORT ?= $(BUILD)/signoff/dpc_part/report.json
+FLAT_PART_REPORT ?= $(BUILD)/signoff/$(PART_NAME)/report.json
 FLAT_TOP_SUMMARY ?= $(BUILD)/thrasher_dpc/reports/6_final_summary.rpt
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(BUILD)/thrasher_dpc/final.v \
 	FLAT_PART_NETLIST=$(BUILD)/dpc_part/final.v FLAT_TOP_SPEF=$(BUILD)/thrasher_dpc/final.spef \
@@ -132,7 +132,7 @@ flat-timing-self-test: $(REGISTER_FILE_LIB)
 # a mix of the virus other than the bench's (the plan, Power virus).
 POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUNS = virus sustained
-POWER_MACRO_MW ?= 1.5
+POWER_MACRO_MW ?= $(GRADE_SRAM_MW)
 POWER_MIN_MATCHED ?= 0.95
 VERILATOR ?= verilator
 BENCH_FILES = $(TOP_RTL) $(sort $(wildcard rtl/models/*.sv)) tb/dpc_model.sv tb/dpc_tb.sv
@@ -148,10 +148,10 @@ window_figure = $$(sed -n 's/^FIGURE $(1)_window_$(2)_ns //p' $(POWER_DIR)/$(1).
 
 $(POWER_DIR)/%.activity: $(POWER_BENCH) scripts/power_compare.py
 	@mkdir -p $(POWER_DIR)
-	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 $(POWER_ARGS_$*) > $(POWER_DIR)/$*.sim.log 2>&1 \
+	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=$(GRADE_PERIOD_NS) $(POWER_ARGS_$*) > $(POWER_DIR)/$*.sim.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/$*.sim.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_DIR)/$*.sim.log
-	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=1.111 $(POWER_ARGS_$*) +activity=$(POWER_DIR)/$*.saif \
+	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=$(GRADE_PERIOD_NS) $(POWER_ARGS_$*) +activity=$(POWER_DIR)/$*.saif \
 	    > $(POWER_DIR)/$*.window.log 2>&1 || { tail -20 $(POWER_DIR)/$*.window.log; exit 1; }
 	grep -q "^activity recorded to" $(POWER_DIR)/$*.window.log
 	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@ \

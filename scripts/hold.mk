@@ -12,8 +12,8 @@ HOLD_BEFORE ?=
 HOLD_PART_CLOCK ?= $(TOP_DIR)/reports/6_final_partition_clock.rpt
 
 # The sign-off's parasitics of each corner where they exist, else the flow's own extraction
-HOLD_SPEF_FF ?= $(firstword $(wildcard $(BUILD)/signoff/thrasher_dpc/parasitics/FF.spef) $(TOP_DIR)/final.spef)
-HOLD_SPEF_SS ?= $(firstword $(wildcard $(BUILD)/signoff/thrasher_dpc/parasitics/SS.spef) $(TOP_DIR)/final.spef)
+HOLD_SPEF_FF ?= $(firstword $(wildcard $(BUILD)/signoff/$(TOP_NAME)/parasitics/FF.spef) $(TOP_DIR)/final.spef)
+HOLD_SPEF_SS ?= $(firstword $(wildcard $(BUILD)/signoff/$(TOP_NAME)/parasitics/SS.spef) $(TOP_DIR)/final.spef)
 HOLD_PART_LIB_FF ?= $(TOP_PART_FAST_LIB)
 HOLD_PART_LIB_SS ?= $(TOP_PART_LIB)
 

@@ -3,8 +3,8 @@
 # IR_TOP_DIR and IR_PART_DIR) and the routed DEFs: drop maps, unit maps, the virus power in a window by cell class and
 # unit, and the drop end to end in each partition copy against the limit. Each script has a self-test that feeds it
 # a bad input from tests/cases/ir/ and needs it to fail with its message.
-IR_TOP_DIR ?= $(BUILD)/signoff/thrasher_dpc
-IR_PART_DIR ?= $(BUILD)/signoff/dpc_part
+IR_TOP_DIR ?= $(BUILD)/signoff/$(TOP_NAME)
+IR_PART_DIR ?= $(BUILD)/signoff/$(PART_NAME)
 IR_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 IR_LEFS ?= $(wildcard $(IR_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(IR_LEF_DIR)/fakeregfile_*.lef) \
 	$(DPC_PART_DIR)/views/dpc_part.lef

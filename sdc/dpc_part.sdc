@@ -9,8 +9,10 @@ if {$mode ni {func shift bist}} {
     error "SIGNOFF_MODE must be func, shift or bist, not $mode"
 }
 
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+
 # CLOCKS
-set period [expr {$mode eq "shift" ? 10000.0 : 1111.0}]
+set period [expr {$mode eq "shift" ? 10000.0 : $grade_core_period}]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -63,53 +65,48 @@ if {$driver ne ""} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Each functional port is one end of a register-to-register path through a strip run of the top, which has 1076 ps after the
-# uncertainty. The delay at the pin is the top's share; the partition keeps 200 ps between a boundary register and its pin,
-# 150 ps for rb_req, whose loop through the poll router is the tightest, and 300 ps for the response, which starts at the
-# read-data register by the SRAM pins. In shift every port gets 40% of the period, and the scan ports get that share in every
-# mode. rb_data is the head of the rollback FIFO through its read multiplexer and gets 300 ps, as the response does.
-# rb_accept closes the loop through the merge node's order compare back to the FIFO's pointers, which leaves the top
-# 576 ps between the two.
+# Each functional port is one end of a register-to-register path through a strip run of the top, with the period less
+# the setup uncertainty to share. The delay at the pin is the top's part, and the grade's table gives the partition's own
+# (at 900 MHz 200 ps at most ports, 150 ps for rb_req, whose loop through the poll router is the tightest, and 300 ps for
+# the response and rb_data, which start at the read-data register by the SRAM and at the rollback FIFO's read
+# multiplexer). rb_accept closes the loop through the merge node's order compare back to the FIFO's pointers, so the top
+# has the period less both shares between rb_data and rb_accept. In shift every port gets 40% of the period, and the scan
+# ports get that share in every mode.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set scan_share [expr {0.40 * $period}]
-if {$mode eq "shift"} {
-    set boundary $scan_share
-    set request $scan_share
-    set response $scan_share
-} else {
-    set boundary 876
-    set request 926
-    set response 776
+set path_time [expr {$period - $grade_setup_uncertainty}]
+foreach {group share} [dict get $grade_table $grade part_share] {
+    set top_part($group) [expr {$mode eq "shift" ? $scan_share : $path_time - $share}]
 }
 
 # west: configuration, fill, invalidate, rollback, credits
 set west_inputs [get_ports {cfg_port_en* cfg_wmark* fill_valid fill_port* fill_tag* fill_data* fill_epoch
     inv_valid inv_flow* inv_queue* inv_prio* inv_epoch rb_accept}]
 set west_outputs [get_ports {fill_credit* rb_valid rb_done idle}]
-set_input_delay {*}$core -max $boundary $west_inputs
+set_input_delay {*}$core -max $top_part(west_inputs) $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max $boundary $west_outputs
+set_output_delay {*}$core -max $top_part(west_outputs) $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
-set_output_delay {*}$core -max $response [get_ports rb_data*]
+set_output_delay {*}$core -max $top_part(rb_data) [get_ports rb_data*]
 set_output_delay {*}$core -min 0 [get_ports rb_data*]
 
 # east: poll, rollback request and response
 set east_inputs [get_ports {poll_valid poll_port* poll_lane}]
 set response_outputs [get_ports {rsp_valid rsp_lane rsp_empty rsp_port* rsp_data*}]
-set_input_delay {*}$core -max $boundary $east_inputs
+set_input_delay {*}$core -max $top_part(east_inputs) $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max $request [get_ports rb_req]
+set_output_delay {*}$core -max $top_part(rb_req) [get_ports rb_req]
 set_output_delay {*}$core -min 0 [get_ports rb_req]
-set_output_delay {*}$core -max $response $response_outputs
+set_output_delay {*}$core -max $top_part(response) $response_outputs
 set_output_delay {*}$core -min 0 $response_outputs
 
 # south: reset and BIST
 set south_inputs [get_ports {rst_n bist_mode bist_start}]
 set south_outputs [get_ports {bist_done bist_fail}]
-set_input_delay {*}$core -max $boundary $south_inputs
+set_input_delay {*}$core -max $top_part(south) $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
-set_output_delay {*}$core -max $boundary $south_outputs
+set_output_delay {*}$core -max $top_part(south) $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
 # south: scan

@@ -9,8 +9,10 @@ if {$mode ni {func shift bist}} {
     error "SIGNOFF_MODE must be func, shift or bist, not $mode"
 }
 
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+
 # CLOCKS
-set core_period [expr {$mode eq "shift" ? 10000.0 : 1111.0}]
+set core_period [expr {$mode eq "shift" ? 10000.0 : $grade_core_period}]
 set apb_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
@@ -59,9 +61,13 @@ if {$mode in {func bist}} {
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Request, acknowledge and both resets cross through two-flop synchronizers, and the
 # address, write data, read data and error are held by their sending side while the handshake runs. Each crossing is bounded
-# to 1000 ps, under one core_clk period, so a held word has settled before the synchronized request or acknowledge lets the far
-# side load it. Hold has no meaning between unrelated edges, so it is cut while the bound stays.
+# to 1000 ps, no more than one core_clk period at either grade (1111 ps at 900 MHz, exactly one period at 1 GHz). The far side
+# loads a held word only on the synchronized request or acknowledge, at least one core_clk period after the word changed, so
+# the word has settled by then. Hold has no meaning between unrelated edges, so it is cut while the bound stays.
 set crossing 1000
+if {$crossing > $grade_core_period} {
+    error "the crossing bound of $crossing ps exceeds the core_clk period of grade $grade"
+}
 
 # request, address, write data and apb reset into core_clk
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -1,4 +1,4 @@
-include = ["signoff/dpc_part.limits.toml", "signoff/dpc_part.sources.toml"]
+include = ["signoff/dpc_part.limits.toml", "signoff/dpc_part.sources.toml", "signoff/dpc_part.ports.toml"]
 design = "designs/dpc_part.json"
 
 [files]
@@ -22,49 +22,21 @@ to_ns = "virus_window_to_ns"
 [[mode]]
 name = "func"
 sdc = ["sdc/dpc_part.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", DPC_GRADE = "900m" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/dpc_part.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", DPC_GRADE = "900m" }
 
 [[mode]]
 name = "bist"
 sdc = ["sdc/dpc_part.sdc"]
-vars = { SIGNOFF_MODE = "bist" }
+vars = { SIGNOFF_MODE = "bist", DPC_GRADE = "900m" }
 
 # PORT BUDGETS
-# Every partition port is register to register through a strip run at the top. The top keeps 876 ps of
-# the 1076 ps left after uncertainty and the partition 200 ps, except rb_req (150 ps inside) and the
-# response outputs (300 ps inside, from the read-data register at the SRAM).
-[[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-[[timing.port]]
-name = ["rb_req"]
-modes = ["func", "bist"]
-output_ns = [0.0, 0.926]
-
-[[timing.port]]
-name = ["rsp_*", "rb_data*"]
-modes = ["func", "bist"]
-output_ns = [0.0, 0.776]
-
-[[timing.port]]
-name = "*"
-modes = ["func", "bist"]
-input_ns = [0.0, 0.876]
-output_ns = [0.0, 0.876]
-
+# Every partition port is register to register through a strip run at the top. The split of each path between the levels
+# is the grade table's (sdc/grades.tcl); signoff/dpc_part.ports.toml is written from it.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"

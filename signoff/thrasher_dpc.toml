@@ -41,17 +41,17 @@ to_ns = "virus_window_to_ns"
 [[mode]]
 name = "func"
 sdc = ["sdc/thrasher_dpc.sdc"]
-vars = { SIGNOFF_MODE = "func" }
+vars = { SIGNOFF_MODE = "func", DPC_GRADE = "900m" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/thrasher_dpc.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", DPC_GRADE = "900m" }
 
 [[mode]]
 name = "bist"
 sdc = ["sdc/thrasher_dpc.sdc"]
-vars = { SIGNOFF_MODE = "bist" }
+vars = { SIGNOFF_MODE = "bist", DPC_GRADE = "900m" }
 
 # PORT BUDGETS
 # The scan ports are static outside shift; they keep the shift budget in the other modes.
