@@ -5,6 +5,7 @@ GRADE ?= 900m
 export DPC_GRADE := $(GRADE)
 GRADE_SUFFIX := $(if $(filter 900m,$(GRADE)),,_$(GRADE))
 GRADE_PERIOD_NS := $(shell tclsh sdc/grades.tcl $(GRADE) period_ns)
+GRADE_PERIOD_PS := $(shell tclsh sdc/grades.tcl $(GRADE) period_ps)
 GRADE_SRAM_MW := $(shell tclsh sdc/grades.tcl $(GRADE) sram_mw)
 $(if $(GRADE_PERIOD_NS),,$(error GRADE=$(GRADE) is not in sdc/grades.tcl))
 BUILD ?= $(if $(GRADE_SUFFIX),build/$(GRADE),build)

@@ -128,8 +128,8 @@ flat-timing-self-test: $(REGISTER_FILE_LIB)
 # window (the FIGURE lines <run>_window_from_ns and _to_ns), then again recording SAIF over the window alone.
 # Register names survive synthesis, so each register and register file output of the flat netlist takes its RTL
 # signal's activity, and the typical-corner report_power propagates it through the logic. The register files' timing
-# view has no power: each counts at the specification's 1.5 mW. POWER_ARGS_virus (or _sustained) adds plusargs, for
-# a mix of the virus other than the bench's (the plan, Power virus).
+# view has no power: each counts at the specification's figure for the grade (1.5 mW at 900 MHz, 1.67 at 1 GHz).
+# POWER_ARGS_virus (or _sustained) adds plusargs, for a mix of the virus other than the bench's (the plan, Power virus).
 POWER_DIR ?= $(CHECKS_DIR)/power
 POWER_RUNS = virus sustained
 POWER_MACRO_MW ?= $(GRADE_SRAM_MW)
@@ -154,7 +154,7 @@ $(POWER_DIR)/%.activity: $(POWER_BENCH) scripts/power_compare.py
 	$(CHECKS_TASKSET) $(POWER_BENCH) +test=$* +period_ns=$(GRADE_PERIOD_NS) $(POWER_ARGS_$*) +activity=$(POWER_DIR)/$*.saif \
 	    > $(POWER_DIR)/$*.window.log 2>&1 || { tail -20 $(POWER_DIR)/$*.window.log; exit 1; }
 	grep -q "^activity recorded to" $(POWER_DIR)/$*.window.log
-	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@ \
+	$(PYTHON) scripts/power_compare.py activity --saif $(POWER_DIR)/$*.saif --out $@ --period-ps $(GRADE_PERIOD_PS) \
 	    --from-ns "$(call window_figure,$*,from)" --to-ns "$(call window_figure,$*,to)"
 
 # The window's check fails on a recording that ends before the window's close and on a signal high for longer
