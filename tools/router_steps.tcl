@@ -59,3 +59,23 @@ proc close_trial {keep} {
     end_trial -undo
   }
 }
+
+# Clock arrival of the rising edge at a pin in one scene, midway between early and late, in the constraints' time unit.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $scene: [string trim $text]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of the registers that launch the paths into these pins.
+proc launching_registers {pins} {
+  set registers {}
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    if {[get_property $start is_register_clock]} {
+      lappend registers $start
+    }
+  }
+  return $registers
+}
