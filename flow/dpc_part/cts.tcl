@@ -214,9 +214,99 @@ set_wire_rc -clock -layer $clock_wire_layer
 propagate_built_clocks
 estimate_parasitics -placement
 
+# SRAM CLOCK LEAD
+# With sram_clock_lead set, each SRAM leaf buffer climbs the buffered trunk above its net, one level at a time, for
+# as long as the SRAM's lead at FF over the registers that feed its inputs stays under the bound. It stops below an
+# inverter, which would turn the SRAM's clock over. Hold repair has not run yet, so the lead replaces hold buffers on
+# the SRAM inputs instead of adding to them.
+proc sram_clock_leads {feeders} {
+  set leads {}
+  dict for {name registers} $feeders {
+    foreach scene {slow fast} {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [clock_arrival $register $scene]}]
+      }
+      set latest [tcl::mathfunc::max {*}[lmap pin [get_pins $name/*clk] {clock_arrival $pin $scene}]]
+      dict set leads $name $scene [expr {$sum / [llength $registers] - $latest}]
+    }
+  }
+  return $leads
+}
+
+proc check_sram_clock_leads {leads bounds stage} {
+  set lines {}
+  set outside 0
+  dict for {name corners} $leads {
+    foreach scene {slow fast} {
+      lassign [dict get $bounds $scene] low high
+      set lead [dict get $corners $scene]
+      set verdict within
+      if {$lead < $low || $lead > $high} {
+        set verdict outside
+        incr outside
+      }
+      lappend lines [format "%s: %s clock leads its registers by %.1f ps at %s, %s %s to %s" $stage $name $lead \
+        $scene $verdict $low $high]
+    }
+  }
+  puts [join $lines "\n"]
+  if {$outside > 0} {
+    error "SRAM clock lead outside sram_clock_lead at $outside corners $stage"
+  }
+  return $lines
+}
+
+set sram_leads {}
+if {$sram_clock_lead ne {}} {
+  set feeders {}
+  set sram_inputs {}
+  dict for {name iterms} $macro_pins {
+    set inputs {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend inputs "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    set registers [launching_registers [get_pins $inputs]]
+    if {[llength $registers] == 0} {
+      error "no register launches into $name"
+    }
+    dict set feeders $name $registers
+    lappend sram_inputs {*}$inputs
+  }
+
+  set fast_limit [lindex [dict get $sram_clock_lead fast] 1]
+  dict for {name iterms} $macro_pins {
+    set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    while {1} {
+      set below [$input getNet]
+      set driver [$below getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      $input disconnect
+      $input connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      if {[dict get [sram_clock_leads [dict create $name [dict get $feeders $name]]] $name fast] > $fast_limit} {
+        $input disconnect
+        $input connect $below
+        estimate_parasitics -placement
+        break
+      }
+    }
+    lappend sram_leads "$name clocked from [[$input getNet] getName]"
+  }
+  lappend sram_leads {*}[check_sram_clock_leads [sram_clock_leads $feeders] $sram_clock_lead "before repair"]
+}
+
 set clock_report $reports/6_cts_clock.rpt
 set report [open $clock_report w]
 puts $report [join $macro_leaves "\n"]
+if {[llength $sram_leads] > 0} {
+  puts $report [join $sram_leads "\n"]
+}
 if {$clock_buffer_spread ne "off"} {
   puts $report "clock buffers moved off rail ends: [llength $spread]"
   puts $report [join $spread "\n"]
@@ -242,6 +332,27 @@ check_constrained $reports/6_cts_unconstrained.rpt
 # TIMING AFTER THE TREE
 estimate_parasitics -placement
 report_clock_skew -digits 1 >> $clock_report
+
+# The lead must hold after repair, and hold repair must have met every SRAM input's hold at both corners.
+if {$sram_clock_lead ne {}} {
+  set lines [check_sram_clock_leads [sram_clock_leads $feeders] $sram_clock_lead "after repair"]
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -path_delay min -to [get_pins $sram_inputs] -scenes $scene -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no hold path into the SRAM inputs at $scene"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend lines [format "SRAM inputs: worst hold %.1f ps at %s" $slack $scene]
+    puts [lindex $lines end]
+    if {$slack < 0} {
+      error "SRAM input hold missed by [format %.1f [expr {-$slack}]] ps at $scene after repair"
+    }
+  }
+  set report [open $clock_report a]
+  puts $report [join $lines "\n"]
+  close $report
+}
+
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

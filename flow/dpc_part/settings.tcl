@@ -5,6 +5,13 @@ set sdc_file [flow_path FLOW_SDC sdc/dpc_part.sdc]
 set results [flow_path FLOW_RESULTS build/dpc_part]
 set reports $results/reports
 
+# SPEED GRADE
+# Settings that differ between the grades are looked up by the grade, so 900m keeps release 1.4's flow.
+set flow_grade [flow_path DPC_GRADE 900m]
+if {$flow_grade ni {900m 1g}} {
+  error "DPC_GRADE must be 900m or 1g, not $flow_grade"
+}
+
 # CONSTRAINTS
 # Scan enable stays free in the functional constraints, so shift paths are timed and repaired too. BIST select
 # is freed after the constraints are read, so that the BIST engine's paths into the SRAMs and the select itself
@@ -78,6 +85,13 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L  ;# drives the two 25 fF clock pins o
 set clock_buffer_spread off        ;# off, halo or all: clock buffers off the rail ends (runs 22, 23; see cts.tcl)
 set setup_margin 10                ;# ps, kept in hand by repairs after the tree
 set hold_margin 10                 ;# ps, for flat timing at the top, which reads hold a few ps worse
+
+# At 1g the SRAM clock leads the mean of the registers that feed the SRAM's inputs, within these bounds in ps. At FF
+# the 87 ps hold need of an SRAM input less its 45 ps natural delay caps the lead at 42 ps, past which it buys no hold
+# and only costs setup. At SS the lead is the setup price on every SRAM input, and it may not pass the 105 ps of the
+# two hold buffers that it saves. A lead under half of the cap at FF leaves hold buffers in. Empty (900m) keeps the
+# SRAMs on the leaf level of the registers around them.
+set sram_clock_lead [dict get {900m {} 1g {fast {21 42} slow {21 105}}} $flow_grade]
 
 # FILL
 # Plain fillers only: decap cells carry M1 that can break spacing to wires laid before them.
