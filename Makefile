@@ -31,6 +31,7 @@ include scripts/ir.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/eco.mk
+include scripts/grade.mk
 
 .PHONY: all ci signoff signoff-sources model bench grades grades-check grades-check-self-test doc-picture eco-picture
 

@@ -51,7 +51,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=sustained",
-      "+test=virus +period_ns=1.0",
+      "+test=virus",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order",

@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=sustained",
-      "+test=virus +period_ns=1.0",
+      "+test=virus",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=order",

@@ -58,9 +58,12 @@ FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF bist_SS bist_FF
 FLAT_PART_REPORT ?= $(BUILD)/signoff/$(PART_NAME)/report.json
 FLAT_TOP_SUMMARY ?= $(BUILD)/thrasher_dpc/reports/6_final_summary.rpt
+# FLAT_TOP_SPEF and FLAT_PART_SPEF may name the sign-off's SPEFs of one corner in place of the flow's.
+FLAT_TOP_SPEF ?= $(BUILD)/thrasher_dpc/final.spef
+FLAT_PART_SPEF ?= $(BUILD)/dpc_part/final.spef
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(BUILD)/thrasher_dpc/final.v \
-	FLAT_PART_NETLIST=$(BUILD)/dpc_part/final.v FLAT_TOP_SPEF=$(BUILD)/thrasher_dpc/final.spef \
-	FLAT_PART_SPEF=$(BUILD)/dpc_part/final.spef FLAT_MACRO_LIB=$(REGISTER_FILE_LIB) FLAT_SDC=$(TOP_SDC) \
+	FLAT_PART_NETLIST=$(BUILD)/dpc_part/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_MACRO_LIB=$(REGISTER_FILE_LIB) FLAT_SDC=$(TOP_SDC) \
 	FLAT_PART_INSTANCES="$(PART_INSTANCES)" FLAT_TRACE_PINS='$(FLAT_TRACE_PINS)'
 # The partition's own worst setup endpoint (a port path), worst register-to-register setup endpoint and worst hold
 # endpoint in its sign-off of run 11

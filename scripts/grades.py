@@ -60,9 +60,6 @@ def design_json(level, grade, grades_tcl):
         if clock["port"] == "core_clk":
             clock["period_ns"] = period_ns
             clock["target_ns"] = period_ns
-    # the power workload is named with its period
-    base["bench"]["plusargs"] = [f"{args} +period_ns={ns(period_ps)}" if args == "+test=virus" else args
-                                 for args in base["bench"]["plusargs"]]
     return base
 
 

@@ -5,8 +5,8 @@
 #
 # The partition's ports are each one end of a register-to-register path through a strip of the top, with the period
 # less the 35 ps setup uncertainty to share. part_share is the partition's own part of it, by port group; the top
-# keeps the rest as the delay at the partition's pin. The 900m shares are release 1.4's. The 1g shares are split from
-# 965 ps by the top's layout of release 1.4 (plan, Speed grade at 1 GHz).
+# keeps the rest as the delay at the partition's pin. The 900m shares are release 1.4's. The 1g shares split 965 ps by
+# each level's use on release 1.4's layouts timed at 1 GHz (plan, Speed grade at 1 GHz, Partition port budgets).
 set grade_table {
     900m {
         core_period 1111.0
@@ -16,7 +16,7 @@ set grade_table {
     1g {
         core_period 1000.0
         sram_mw 1.67
-        part_share {west_inputs 200 west_outputs 200 rb_data 300 east_inputs 200 rb_req 150 response 300 south 200}
+        part_share {west_inputs 190 west_outputs 225 rb_data 245 east_inputs 185 rb_req 250 response 195 south 220}
     }
 }
 
