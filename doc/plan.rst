@@ -1802,6 +1802,261 @@ What this does not cover:
   extraction. Its 889 delay cells and the sign-off's pass of run 54 stand as
   they are.
 
+Speed grade at 1 GHz
+====================
+
+The faster grade runs ``core_clk`` at 1.000 ns in ``func`` and ``bist`` with
+the same RTL, outline, pins and layout plan as release 1.4. Shift and
+``apb_clk`` stay at 10 ns, and uncertainty, corners, derates and the top's
+port budgets are unchanged. We timed release 1.4's routed layouts at the
+grade's constraints before planning any closure: both levels on the
+sign-off's extraction (run 64), and the flat design over both levels with the
+same SPEFs (run 65). ``make grade-paths`` lists every failing endpoint of
+these sessions by path class, and ``make grade-paths-self-test`` feeds its
+classifier reports that must fail.
+
+Partition port budgets
+----------------------
+
+Each partition port path has 1,000 - 35 = 965 ps. The partition's use of a
+port is its share less the partition's own slack at that port. The top's use
+at a copy's pin is what the flat path leaves after that port's use and the
+flat slack through the pin, taken over all eight copies. Both are measured at
+SS in ``func`` on release 1.4's layouts (runs 64 and 65).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - group
+     - partition use
+     - top use
+     - worst flat slack
+     - share
+     - partition margin
+     - top margin
+   * - ``west_inputs``
+     - 183.5 ps
+     - 794.2 ps
+     - -1.2 ps
+     - 190 ps
+     - 6.5 ps
+     - -19.2 ps
+   * - ``west_outputs``
+     - 139.2 ps
+     - 651.5 ps
+     - +206.2 ps
+     - 225 ps
+     - 85.8 ps
+     - 88.5 ps
+   * - ``rb_data``
+     - 240.7 ps
+     - 769.3 ps
+     - -37.8 ps
+     - 245 ps
+     - 4.3 ps
+     - -49.3 ps
+   * - ``east_inputs``
+     - 176.6 ps
+     - 820.6 ps
+     - -10.9 ps
+     - 185 ps
+     - 8.4 ps
+     - -40.6 ps
+   * - ``rb_req``
+     - 91.9 ps
+     - 554.4 ps
+     - +318.6 ps
+     - 250 ps
+     - 158.1 ps
+     - 160.6 ps
+   * - ``response``
+     - 188.3 ps
+     - 785.1 ps
+     - +64.6 ps
+     - 195 ps
+     - 6.7 ps
+     - -15.1 ps
+   * - ``south``
+     - 157.3 ps
+     - 680.3 ps
+     - +131.8 ps
+     - 220 ps
+     - 62.7 ps
+     - 64.7 ps
+
+Where the two uses leave room, the share splits it evenly, rounded to 5 ps.
+Where they do not, the partition keeps its use plus at least 4 ps, because
+its own sign-off judges the share and the top's does not: the top is timed
+through the partition's timing views, so only the flat check judges the
+top's part. A negative top margin therefore does not fail a pin by itself.
+The two worst uses of a group sit on different pins (at ``west_inputs`` the
+partition's on ``inv_valid``, the top's on ``u_part0/fill_data``), and the
+flat slack of the group is the figure that counts. A new split moves time
+between the levels and closes nothing by itself.
+
+The loops through both levels were timed flat (run 65).
+
+* ``rb_data`` to the merge node and ``rb_accept`` back to the FIFO's
+  pointers and count fits in one cycle with +105.7 ps at worst
+  (``u_part6``). The single ``rb_data`` path into a node's word register
+  fails (-37.8 ps, below).
+* ``rb_req`` is registered in the router (``rb_waited`` and ``ready``), so
+  the rollback turn takes two cycles. ``rb_req`` to the router has
+  +318.6 ps at worst. The router back to the partition's poll inputs has
+  -4.0 ps on ``poll_valid`` and -10.9 ps on ``poll_port`` of ``u_part7``, the
+  copy farthest along the east strip from the router's worst issue logic.
+
+Failing paths
+-------------
+
+No hold check fails at FF or SS at either level or flat, in any mode (worst
++6.6 ps in the partition, +4.7 ps at the top, +3.5 ps flat), and nothing fails
+in ``shift``. Setup fails at SS as follows (runs 64 and 65; the partition's
+figures are per copy, the flat ones over all eight).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - class
+     - mode
+     - endpoints
+     - worst
+     - TNS
+     - flat (endpoints, worst, TNS)
+   * - partition: SRAM read address (``raddr_in`` 0, 2, 3, 4 of both
+       SRAMs)
+     - ``func``
+     - 8
+     - -49.6 ps
+     - -182.4 ps
+     - 64, -50.5 ps, -1,532.6 ps
+   * - partition: rollback pick (``u_pick.pick_entry``, ``pick_seq``,
+       ``second_seq``)
+     - ``func``
+     - 17
+     - -41.6 ps
+     - -191.1 ps
+     - 160, -42.0 ps, -1,699.2 ps
+   * - top: ``rb_data`` into the merge node's word (``u_node3.out_data``)
+       and the skid enables
+     - both
+     - 18
+     - -28.1 ps
+     - -297.9 ps
+     - 21, -37.8 ps, -455.0 ps
+   * - top: poll router ``ready``
+     - both
+     - 1
+     - -33.8 ps
+     - -33.8 ps
+     - 1, -44.1 ps (``bist`` -53.3 ps)
+   * - flat: router to the partition's poll inputs (``u_read.poll_port_q``)
+     - both
+     - none
+     - 
+     - 
+     - 4, -10.9 ps, -30.7 ps
+   * - flat: ``scan_out[28]`` at 40% of the period
+     - both
+     - none
+     - 
+     - 
+     - 1, -10.6 ps
+   * - flat: fill input (``u_part0/u_fill.data_q[9]``)
+     - both
+     - none
+     - 
+     - 
+     - 1, -1.2 ps
+   * - top: the partition view's minimum period (1.066 ns)
+     - both
+     - 8 pins
+     - -66.2 ps
+     - 
+     - not timed flat
+
+The SRAM write address, write data and both enables, the invalidate search
+and the partition's outputs meet 1 GHz, and so do the fill inputs inside the
+partition. At the top the port paths, the crossing and the register read
+multiplexer meet it too. In ``bist`` the partition passes on its own
+(+16.5 ps), because the SRAM inputs then come from the BIST engine. The
+view's minimum period is the partition's internal worst path as the 900 MHz
+views record it, and it closes with the partition.
+
+Levers
+------
+
+The gains below are estimates from runs 64 and 65 and from the kit's
+Liberty, not from a layout that has them. Paths to the SRAMs rest on its
+typical-only view.
+
+* SRAM read address, surplus hold buffers. Every failing address path but
+  ``raddr_in[0]`` ends in hold buffers (99.8 ps at SS on ``raddr_in[3]``), and
+  at FF the same inputs hold with 34.9 to 43.5 ps. We timed every SRAM input
+  by hand on run 64's layout and extraction for this (outside the target). The SRAM inputs' FF hold slack runs from 19.8 to
+  109.7 ps (median 40.6 ps), far above the 5 ps margin and 2 ps guard. Taking
+  out the buffer delay above that margin, input by input, is worth about
+  62 ps on ``raddr_in[3]`` and leaves the class at -3.0 ps on ``raddr_in[0]``,
+  whose path has no hold buffer. That path needs sizing or SLVT. It removes
+  cells and saves a little power, but the count was not taken.
+* SRAM clock arrival. The SRAM clock can be made earlier than the mean of the
+  registers that feed its inputs. Each ps costs every SRAM input one ps of
+  setup and lowers its FF hold need by one ps, which frees about 1.7 ps of
+  hold buffer delay at SS (99.8 ps at SS against 59.1 ps at FF on
+  ``raddr_in[3]``). The lead is capped at 42 ps, the FF hold need of 87 ps
+  less the natural 45 ps, beyond which no buffer is left to take out. On
+  release 1.4's layout, after the surplus buffers are gone, a 20 ps lead adds
+  about 14 ps on ``raddr_in[3]`` and costs 20 ps on the inputs without hold
+  buffers (``raddr_in[0]`` and ``raddr_in[6]``), so we plan 10 to 20 ps, the
+  amount to be set by the grade's placement trial. The clock tree stage makes
+  it by moving each SRAM's leaf buffer up the buffered trunk before hold
+  repair, so that repair inserts fewer buffers, and it stops if the lead at
+  SS or FF leaves its bounds. The sign-off's FF hold at the SRAM inputs and
+  the flat check hold the result. The read data gains the same lead. It costs
+  no cells.
+* SLVT. Release 1.4's partition has 2,296 SLVT cells of 22,043 in its final
+  DEF (10.6% as the floorplan check counts it, run 62), the top 564 of 21,012
+  (2.7%). Up to
+  25% allows about 3,100 more in each partition. At SS an SLVT cell is 15 to
+  20% faster than its LVT version in the kit's Liberty (INVx1, NAND2xp5,
+  AO22x1, OA211x2) and leaks about ten times more (INVx1 at TT: 0.50 nW
+  against 5.06 nW). The worst pick path still has ten LVT cells with 390 ps
+  of delay, worth about 66 ps against its -41.6 ps. A few hundred swaps per
+  partition add well under 0.01 mW of leakage a copy, on the INVx1 figure.
+* Poll router ``ready``. The path carries two hold buffers (39 ps at SS) and
+  mostly LVT logic. Their hold need at FF was not measured. SLVT in the
+  router and removal of surplus buffers are the levers, and ``bist`` needs
+  53.3 ps flat. The poll pipeline already uses the whole 8-cycle latency, so
+  this path gets no register.
+* ``rb_data`` into the merge. The partition's read multiplexer uses 240.7 ps
+  and the top's strip and order compare the rest. SLVT on both sides and
+  placement of the node's word registers nearer the partition are the
+  levers, about 40 ps in all, an estimate that no run has shown.
+* The poll inputs of ``u_part7``, ``scan_out[28]`` and the one fill input
+  need sizing on their strips, 1 to 11 ps.
+
+The top's input pin registers are no setup lever (Hold cells), and the port
+split is none either.
+
+Whether 1 GHz closes
+--------------------
+
+On these estimates the grade closes without an RTL change: each failing
+class has a lever at least as large as its deficit. The margins are thin at
+the rollback pick (about 25 ps), the merge's ``rb_data`` path (about 0 ps)
+and the router's ``ready`` in ``bist``, and none of the levers has been tried
+on a layout. If they fall short, the shortfall by class is the finding. For
+the pick, the 28 sequence compares could be split over its two register
+stages. That delays the first rollback word by one cycle, whose effect on the
+drain's timing would need the pipeline model again.
+For ``rb_data``, the FIFO's head could be registered before the read
+multiplexer, which costs one cycle of rollback latency per word (the output
+register loaded on ``rb_accept`` missed at 900 MHz, Rollback merge). An RTL
+change breaks release 1.4's equivalence proof, so it would need the grade's
+own release.
+
 Power
 =====
 
