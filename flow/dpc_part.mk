@@ -138,4 +138,4 @@ dpc_part-picture: $(DPC_PART_DIR)/dpc_part_placed.png $(DPC_PART_DIR)/dpc_part_r
 dpc_part-check: $(DPC_PART_DIR)/5_place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --self-test \
 	    --floorplan $(DPC_PART_DIR)/1_floorplan.def --placed $(DPC_PART_DIR)/5_place.def \
-	    --settings flow/dpc_part/settings.tcl --limits signoff/dpc_part.limits.toml
+	    --settings flow/dpc_part/settings.tcl --limits signoff/$(PART_NAME).limits.toml
