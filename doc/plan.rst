@@ -2009,13 +2009,20 @@ typical-only view.
   less the natural 45 ps, beyond which no buffer is left to take out. On
   release 1.4's layout, after the surplus buffers are gone, a 20 ps lead adds
   about 14 ps on ``raddr_in[3]`` and costs 20 ps on the inputs without hold
-  buffers (``raddr_in[0]`` and ``raddr_in[6]``), so we plan 10 to 20 ps, the
-  amount to be set by the grade's placement trial. The clock tree stage makes
-  it by moving each SRAM's leaf buffer up the buffered trunk before hold
-  repair, so that repair inserts fewer buffers, and it stops if the lead at
-  SS or FF leaves its bounds. The sign-off's FF hold at the SRAM inputs and
-  the flat check hold the result. The read data gains the same lead. It costs
-  no cells.
+  buffers (``raddr_in[0]`` and ``raddr_in[6]``). A layout built at the grade
+  gets the lead before hold repair, so the lead keeps those buffers out
+  instead of following their removal, and we take it as far as the cap
+  allows. The clock tree stage moves each SRAM's leaf buffer up the buffered
+  trunk, one level at a time, while the lead at FF stays at or under 42 ps.
+  The stage fails if the lead lies outside 21 to 42 ps at FF or 21 to 105 ps
+  at SS, before or after repair, or if an SRAM input misses hold at SS or FF
+  after repair. The SS bound is the delay of the two hold buffers that the
+  lead saves, and below half the cap at FF hold buffers stay in. The
+  placement trial reached the top of the trunk with about 35 ps at FF and
+  61 ps at SS, so the setup paid at SS is about 1.7 times the hold gained at
+  FF (Placement trial). The sign-off's FF hold at the SRAM inputs and the
+  flat check hold the result. The read data gains the same lead. It costs no
+  cells.
 * SLVT. Release 1.4's partition has 2,296 SLVT cells of 22,043 in its final
   DEF (10.6% as the floorplan check counts it, run 62), the top 564 of 21,012
   (2.7%). Up to
@@ -2040,16 +2047,151 @@ typical-only view.
 The top's input pin registers are no setup lever (Hold cells), and the port
 split is none either.
 
+Placement trial
+---------------
+
+We took the partition at 1 GHz from synthesis through placement, the clock
+tree and its repair, with the final port split and the SRAM clock lead
+(``make dpc_part-cts GRADE=1g``), and timed the tree stage on the flow's
+placement estimate one mode at a time, at SS for setup and at FF for hold
+(run 66). Figures at the SRAM pins rest on its typical-only view and are
+estimates. The same build taken on through routing was timed only in the
+flow's own session, with the modes free, and no sign-off has been run on a
+layout built at 1 GHz.
+
+.. list-table:: Worst setup at SS by class, ``func``
+   :header-rows: 1
+   :widths: 28 22 28 22
+
+   * - class
+     - release 1.4 at 1 GHz (runs 64, 65)
+     - lever, estimated
+     - run 66
+   * - SRAM read address
+     - -49.6 ps
+     - surplus hold buffers about 62 ps, lead about 14 ps
+     - +14.5 ps
+   * - rollback pick
+     - -41.6 ps
+     - SLVT, about 66 ps
+     - +5.5 ps
+   * - invalidate search (tag state)
+     - met
+     -
+     - +139.5 ps
+   * - fill inputs
+     - +6.5 ps at the share
+     -
+     - +11.7 ps
+   * - invalidate inputs
+     - +6.5 ps at the share
+     -
+     - +14.1 ps
+   * - ``rb_accept``
+     - +6.5 ps at the share
+     -
+     - -6.2 ps (4 endpoints)
+   * - ``rb_data`` outputs
+     - +4.3 ps at the share
+     - SLVT and placement, about 40 ps over both levels
+     - -18.5 ps (138 of 158 bits, TNS -1,512 ps)
+   * - response outputs
+     - +6.7 ps at the share
+     -
+     - +12.8 ps
+   * - west outputs (``rb_valid``)
+     - +85.8 ps at the share
+     -
+     - +14.9 ps
+   * - ``rb_req``
+     - +158.1 ps at the share
+     -
+     - +113.0 ps
+
+A port row's figure for release 1.4 is the partition margin of its group
+(Partition port budgets), which is the slack that a layout as good as
+release 1.4's would show at the final share.
+
+.. list-table:: Tree stage of run 66 on the flow's estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - run 66
+   * - worst setup at SS, ``func`` / ``bist``
+     - -18.5 / -18.5 ps
+   * - worst hold at FF, ``func`` / ``bist``
+     - +10.0 / +10.0 ps
+   * - SRAM inputs, worst hold at FF / SS
+     - +31.4 / +97.6 ps
+   * - SRAM clock lead over its registers, SS / FF
+     - 60.6 / 35.1 ps (low), 61.7 / 36.6 ps (high)
+   * - cells, without taps and spares
+     - 21,128
+   * - hold buffers, all / on SRAM inputs
+     - 1,623 / 0
+   * - SLVT, cells / area
+     - 13.0% / 13.2%
+   * - design area, utilization
+     - 3,956 um2, 65%
+   * - after routing, flow's session: worst setup at SS, hold at FF
+     - -11.8 ps (TNS -508 ps), +3.8 ps
+
+The partition's own classes meet. The SRAM read address has +14.5 ps with
+no hold buffer on any SRAM input, and the rollback pick +5.5 ps, which is
+less than the 10 ps that the flow's repairs keep in hand. Repair got there
+with SLVT at 13.0% of the cells, about half of the cap. In ``bist`` the
+SRAM inputs, which come from the BIST engine, have +89.7 ps and the pick
++69.3 ps. The west outputs and ``rb_req`` lose most of their group margins
+but meet.
+
+The rollback port fails at both of its ends. The worst ten endpoints in both
+modes are ``rb_data`` bits, launched by the FIFO's read pointers. The
+partition uses 263.5 ps of its 245 ps ``rb_data`` share, against 240.7 ps on
+release 1.4's layout. Every cell on the worst path is already SLVT. The
+read pointers are placed 88 um from the west edge, and one OA22 of the
+multiplexer drives 59 um of the way to the pin (53 ps). The pointers' clock
+arrives at 186.0 ps at SS, 32.6 ps after the register to which the port
+budgets refer. ``rb_accept`` into the same read pointers misses by 6.2 ps, so a change of
+the pointers' clock only moves the deficit from one end to the other, and
+the partition is about 25 ps short over the two. After routing, ``rb_data``
+still misses by 11.8 ps.
+
+SRAM clock lead. The climb takes both SRAMs to the net below the root buffer
+of the tree, the top of the buffered trunk, before the FF lead reaches the
+42 ps cap. The same happened in a trial on release 1.4's shares (31.1 and
+33.5 ps at FF). At SS the tree gives about 1.7 times the FF lead, so each ps
+of lead at FF costs the SRAM inputs about 1.7 ps of setup, not one. In that
+trial the lead did not gain the estimated 60 ps on the select path, which
+read +39.1 ps with the lead and +47.3 ps without it. Instead the SRAM
+inputs' fan-in lost all 378 of its hold buffers, the partition 356 cells,
+and the SLVT share two points. A trial that stopped the climb at the first
+level where the SRAM inputs met hold before repair had 17.3 and 17.7 ps at
+FF. Repair then left 16 hold buffers on the SRAM inputs, the select path
+read +35.2 ps, and four invalidate inputs kept only 7.9 ps of hold at FF. We
+therefore keep the full climb within 21 to 42 ps at FF, as the flow does.
+The lead was not tried against no lead at the final split. The earlier
+trials are recorded with run 66.
+
 Whether 1 GHz closes
 --------------------
 
-On these estimates the grade closes without an RTL change: each failing
-class has a lever at least as large as its deficit. The margins are thin at
-the rollback pick (about 25 ps), the merge's ``rb_data`` path (about 0 ps)
-and the router's ``ready`` in ``bist``, and none of the levers has been tried
-on a layout. If they fall short, the shortfall by class is the finding. For
-the pick, the 28 sequence compares could be split over its two register
-stages. That delays the first rollback word by one cycle, whose effect on the
+On the estimates of runs 64 and 65 the grade closes without an RTL change:
+each failing class has a lever at least as large as its deficit. The
+placement trial (run 66) bears this out inside the partition, where the SRAM
+read address and the rollback pick meet on the flow's estimate after the
+clock tree, the pick by only 5.5 ps. It does not bear it out at the rollback
+port. With the final split the partition misses its ``rb_data`` share by
+18.5 ps after the tree and by 11.8 ps after routing, on a path that is
+already SLVT, and ``rb_accept`` misses by 6.2 ps. The top's side of
+``rb_data`` has no room at that split either (Partition port budgets). The
+class that decides is therefore ``rb_data``, and placement of the FIFO's
+read pointers and multiplexer nearer the west pins, with the node's word
+registers at the top, is the physical lever left to try. The router's
+``ready`` in ``bist`` is still untried, and no sign-off timing has been run
+on a layout built at 1 GHz. If the levers fall short, the shortfall by class
+is the finding. For the pick, the 28 sequence compares could be split over
+its two register stages. That delays the first rollback word by one cycle, whose effect on the
 drain's timing would need the pipeline model again.
 For ``rb_data``, the FIFO's head could be registered before the read
 multiplexer, which costs one cycle of rollback latency per word (the output
