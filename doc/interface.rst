@@ -22,6 +22,13 @@ Every port is synchronous to the rising edge of ``core_clk``, except the APB
 ports, which are synchronous to ``apb_clk``. Every output is driven from a
 register, and no output depends combinationally on an input.
 
+The block comes in two speed grades built from one RTL. ``core_clk`` runs at
+900 MHz (1.111 ns) in the first and at 1 GHz (1.000 ns) in the second, and
+``apb_clk`` runs at 100 MHz in both. A count of ``core_clk`` cycles in this
+document holds at both grades, except for the few figures that rest on the
+ratio of the two clocks. Those are given for each grade in Resets, section
+Crossing timing at each grade.
+
 * A valid/ready transfer happens at a rising edge at which both valid and
   ready are high. Readies are registered, so they never depend on the valid of
   the same cycle. A sender may raise or drop valid and change its payload in
@@ -95,7 +102,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - core clock, 900 MHz in operation
+     - core clock, 900 MHz or 1 GHz in operation by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -302,7 +309,8 @@ following values in the other cycles.
        values of the last completed access. A write returns in
        ``apb_prdata`` what a read of its address would have returned just
        before it. Both are 0 after an APB reset, and after a core reset once
-       it is seen in ``apb_clk``, until the next access completes
+       it is seen in ``apb_clk`` (see Crossing timing at each grade), until
+       the next access completes
 
 Normal operation
 ================
@@ -806,20 +814,76 @@ Minimum lengths
      - minimum low time
      - derivation
    * - ``core_rst_n``
-     - 40 ``core_clk`` cycles (44.4 ns)
+     - 4 ``apb_clk`` periods in whole ``core_clk`` cycles, plus 4
+       ``core_clk`` cycles (for each grade see Crossing timing at each grade)
      - The APB side sees the core reset through a 2-flop synchronizer in
-       ``apb_clk``. A pulse of 4 ``apb_clk`` periods (40 ns, 36 cycles)
-       contains 4 ``apb_clk`` edges whatever the phase. The first may be
-       metastable, so the APB side of the crossing and ``apb_pready`` still
-       get at least 3 cycles of reset. We add 4 cycles for the 3 pipeline
-       stages and the edge at which the flops reset, which gives 40. Every
-       handshake of the crossing is reset on both sides within this time
+       ``apb_clk``. A pulse of 4 ``apb_clk`` periods (40 ns) contains 4
+       ``apb_clk`` edges whatever the phase. The first may be metastable, so
+       the APB side of the crossing and ``apb_pready`` still get at least 3
+       cycles of reset. We add 4 ``core_clk`` cycles for the 3 pipeline stages
+       and the edge at which the flops reset. Every handshake of the crossing
+       is reset on both sides within this time
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles (40 ns)
      - The APB reset passes 2 stages in ``apb_clk``, and the APB logic needs
        one more edge in reset, which makes 3. The fourth cycle lets the
-       2-flop synchronizer into ``core_clk`` (2.2 ns) reset the core side of
-       the crossing before the APB side leaves reset
+       2-flop synchronizer into ``core_clk`` (2 ``core_clk`` cycles) reset
+       the core side of the crossing before the APB side leaves reset
+
+Crossing timing at each grade
+-----------------------------
+
+The register crossing and the two resets count time in both clocks. The table
+gives each such rule in the clock that sets it and its value at each grade.
+Time is counted from the edge at which ``core_rst_n`` is first sampled low
+(the edge that ends cycle r in Ports during a reset), or from the edges named
+in the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 21 21
+
+   * - figure
+     - rule
+     - 900 MHz (1.111 ns)
+     - 1 GHz (1.000 ns)
+   * - ``core_rst_n`` minimum
+     - 4 ``apb_clk`` periods (40 ns) in whole ``core_clk`` cycles, plus 4
+       ``core_clk`` cycles
+     - 36 + 4 = 40 cycles (44.4 ns)
+     - 40 + 4 = 44 cycles (44.0 ns)
+   * - ``apb_rst_n`` minimum
+     - 4 ``apb_clk`` cycles, the fourth of which must hold the 2
+       ``core_clk`` edges of the synchronizer into ``core_clk``
+     - 4 cycles (40 ns), 2.2 ns of synchronizer
+     - 4 cycles (40 ns), 2.0 ns of synchronizer
+   * - last ``apb_pready`` of an access that the core carried out before its
+       reset
+     - within 4 ``apb_clk`` cycles of the first low sample. The core reset
+       leaves its pipeline 2 ``core_clk`` cycles after that sample, and
+       ``apb_pready`` can rise at the third ``apb_clk`` edge after that at
+       the latest, which is less than 4 ``apb_clk`` cycles from the sample
+     - within 36 ``core_clk`` cycles
+     - within 40 ``core_clk`` cycles
+   * - ``apb_prdata`` and ``apb_pslverr`` cleared by a core reset
+     - at the fourth ``apb_clk`` rising edge after the core reset leaves its
+       pipeline at the latest, which is 2 ``core_clk`` cycles and 4
+       ``apb_clk`` periods after the first low sample
+     - by 38 ``core_clk`` cycles
+     - by 42 ``core_clk`` cycles
+   * - the core takes a read 3 ``apb_clk`` cycles before ``apb_pready``
+       rises (Idle bit)
+     - the core takes the access at the third ``core_clk`` edge after the
+       request's ``apb_clk`` edge, and its acknowledge must be in place for
+       the next ``apb_clk`` edge, so 4 ``core_clk`` periods must fit in one
+       ``apb_clk`` period
+     - 4.4 ns of 10 ns
+     - 4.0 ns of 10 ns
+
+The other figures of this specification are the same at both grades. The
+bound on an APB access in Latency and throughput counts ``apb_clk`` cycles,
+and the BIST hold and run and every other latency count ``core_clk`` cycles
+alone.
 
 Figures measured at the ports
 =============================

@@ -15,12 +15,12 @@ module dpc_tb;
   localparam int HOLD      = 2;
 
   // RESET LENGTHS
-  localparam int CORE_RESET_MIN = 40;
-  localparam int APB_RESET_MIN  = 4;
-  // core cycles for the core reset to pass its pipeline and the synchronizer into the APB clock
-  localparam int CORE_TO_APB_RESET = 32;
-  // core cycles after which the APB side has certainly seen the core reset (3 core stages, 3 apb_clk edges)
-  localparam int CORE_TO_APB_CLEAR = 36;
+  // The counts in core_clk cycles follow from both periods (set_reset_counts), so that one bench serves both grades.
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int  APB_RESET_MIN = 4;
+  int            core_reset_min;              // 4 apb_clk periods in core cycles, plus 4
+  int            core_to_apb_reset;           // last cycle in which an access may complete after a core reset starts
+  int            core_to_apb_clear;           // the APB side has certainly seen the core reset
 
   localparam logic [PORTS-1:0] ALL_PORTS = '1;
 
@@ -300,13 +300,12 @@ module dpc_tb;
 
   // CLOCKS
   // The APB clock starts at an odd offset, so its edges walk slowly across the core cycle.
+  // The period is read at time 0 in MAIN, before the first edge.
   initial begin
     real high_ns;
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 1.111;
-    high_ns = $itor($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
     core_clk = 0;
     #(0.25ns);
+    high_ns = $itor($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
     forever begin
       core_clk = 1;
       #(high_ns * 1ns);
@@ -320,9 +319,9 @@ module dpc_tb;
     #(3.37ns);
     forever begin
       apb_clk = 1;
-      #(5ns);
+      #(APB_PERIOD_NS / 2.0 * 1ns);
       apb_clk = 0;
-      #(5ns);
+      #(APB_PERIOD_NS / 2.0 * 1ns);
     end
   end
 
@@ -1136,7 +1135,7 @@ module dpc_tb;
     ready = apb_pready;
 
     // prdata and pslverr hold between accesses and clear with either reset
-    if (apb_clear_due && cycle >= core_reset_start + CORE_TO_APB_CLEAR) begin
+    if (apb_clear_due && cycle >= core_reset_start + core_to_apb_clear) begin
       apb_hold_data = 0;
       apb_hold_err = 0;
       apb_hold_known = 1;
@@ -1160,7 +1159,7 @@ module dpc_tb;
     end
     else if (apb_state == APB_ACCESS) begin
       if (ready) begin
-        if (core_rst_n == 0 && cycle > core_reset_start + CORE_TO_APB_RESET)
+        if (core_rst_n == 0 && cycle > core_reset_start + core_to_apb_reset)
           model.fail($sformatf("APB access to %h completed while the core is in reset", apb_cur.addr));
         model.apb_done(apb_cur, apb_prdata, apb_pslverr);
         if (model.idle_word(apb_cur) && !apb_pslverr) begin
@@ -1277,6 +1276,23 @@ module dpc_tb;
   endfunction
 
   // RESETS
+  // +period_ns=1.111 is 1/900 MHz cut to 1 ps, so a span is counted with 1% of a cycle in hand. Otherwise 40 ns
+  // would come to 37 cycles instead of 36.
+  function automatic int core_cycles(real span_ns);
+    return int'($ceil(span_ns / core_period_ns - 0.01));
+  endfunction
+
+  // The core reset minimum is the specification's rule, 4 apb_clk periods plus 4 cycles. The simulator has no
+  // metastable flop, so an access completes at the latest 2 apb_clk edges after the reset's 3 stages, and its
+  // prdata is cleared one edge later, within 4 apb_clk periods. The bound for the access allows 3 edges and 2 cycles.
+  function automatic void set_reset_counts();
+    core_reset_min = core_cycles(4.0 * APB_PERIOD_NS) + 4;
+    core_to_apb_reset = 3 + core_cycles(3.0 * APB_PERIOD_NS) + 2;
+    core_to_apb_clear = core_cycles(4.0 * APB_PERIOD_NS);
+    $display("core_clk %0.3f ns, apb_clk %0.3f ns: core reset %0d cycles, APB side in reset by cycle %0d, cleared by %0d",
+             core_period_ns, APB_PERIOD_NS, core_reset_min, core_to_apb_reset, core_to_apb_clear);
+  endfunction
+
   // The scheduler and the mesh stop share core_rst_n, so the bench drops its own state with it.
   task automatic core_reset(int length);
     core_rst_n = 0;
@@ -2381,14 +2397,14 @@ module dpc_tb;
     span = apb_end_core[id % APB_SLOTS] - apb_start_core[id % APB_SLOTS];
     $display("APB write crossing takes %0d core cycles", span);
     for (int offset = 0; offset <= span + 2 && !finished; offset++) begin
-      core_reset(CORE_RESET_MIN);
+      core_reset(core_reset_min);
       cycles(4);
       port = offset % 32;
       id = apb_post(ADDR_PORT_EN0, 1, 32'h1 << port, -1);
       apb_wait_started(id);
       while (cycle < apb_start_core[id % APB_SLOTS] + offset && !finished)
         step();
-      core_reset(CORE_RESET_MIN);
+      core_reset(core_reset_min);
       apb_wait_done(id);
       cycles(CONFIG_SETTLE + 14);
       model.check_credit_balance($sformatf("core reset at offset %0d of an APB write", offset));
@@ -2438,7 +2454,7 @@ module dpc_tb;
     wait_directed();
     cycles(delay);
     expect_true(model.open_inv >= 0, "deep drain finished before the reset");
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     traffic_off();
     enable_all();
     random_traffic();
@@ -2460,7 +2476,7 @@ module dpc_tb;
     cycles(120);
     id = apb_post(ADDR_PORT_EN1, 0, 0, -1);
     cycles(2);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     traffic_off();
     rb_mode = IMMEDIATE;
 
@@ -2517,7 +2533,7 @@ module dpc_tb;
     void'(apb_post(wmark_addr(3), 1, 2, -1));
     cycles(3);
     apb_reset_request = APB_RESET_MIN;
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     traffic_off();
     rb_mode = IMMEDIATE;
     id = apb_post(wmark_addr(4), 1, 6, -1);
@@ -2544,7 +2560,7 @@ module dpc_tb;
         apb_reset_request = APB_RESET_MIN;
       if (choice != 1) begin
         cycles(model.rng.below(20));
-        core_reset(CORE_RESET_MIN);
+        core_reset(core_reset_min);
       end
       else
         cycles(60);
@@ -2563,7 +2579,7 @@ module dpc_tb;
     traffic_off();
     while (apb_queue.size() != 0 || apb_state != APB_IDLE)
       step();
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     enable_all();
     reset_during_deep_drain(30);
     reset_during_deep_drain(95);
@@ -2585,7 +2601,7 @@ module dpc_tb;
       wait_directed();
       cycles(20);
       apb_reset_request = APB_RESET_MIN;
-      core_reset(CORE_RESET_MIN);
+      core_reset(core_reset_min);
     end
     enable_all();
     random_traffic();
@@ -2618,9 +2634,9 @@ module dpc_tb;
     model.check_credit_balance("after the BIST start behind an APB reset");
 
     phase("each cycle of the crossing");
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     reset_core_sweep();
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     enable_all();
     reset_apb_sweep();
 
@@ -2754,7 +2770,7 @@ module dpc_tb;
     phase("core reset during a run clears the status");
     bist_start(0);
     cycles(200);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     apb_check_read(ADDR_BIST_STATUS);
     apb_check_read(ADDR_BIST_FAIL);
     enable_all();
@@ -2831,7 +2847,7 @@ module dpc_tb;
     sram_faults.delete();
 
     phase("a core reset clears the failed result");
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     apb_check_read(ADDR_BIST_STATUS);
     apb_check_read(ADDR_BIST_FAIL);
 
@@ -3039,7 +3055,7 @@ module dpc_tb;
     id = apb_post(ADDR_BIST_STATUS, 0, 0, -1);
     apb_wait_started(id);
     cycles(3);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     apb_wait_done(id);
     idle_expect(ADDR_BIST_CTRL, 1, "after a core reset");
     idle_expect(ADDR_BIST_STATUS, 1, "after a core reset");
@@ -3176,6 +3192,9 @@ module dpc_tb;
     cycle_limit = 60000;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.111;
+    set_reset_counts();
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -3277,7 +3296,7 @@ module dpc_tb;
     apb_fall_time = 0;
 
     // power-on reset of both domains; nothing is judged before it has acted
-    cycles(CORE_RESET_MIN + 8);
+    cycles(core_reset_min + 8);
     core_rst_n = 1;
     core_reset_end = cycle;
     model.core_reset_release();

@@ -116,16 +116,25 @@ scan-check-self-test: $(CELL_MODELS)
 # From unknown values, both levels get their reset for the specification's minimum length with clocks running and
 # inputs idle. The benches list the outputs that must then be known. A spare flop is not reset and never clocks, so it
 # stays unknown; nothing reads its output, so no listed output depends on it.
+# The benches take the grade's core_clk period, and PERIOD_NS can name another.
+PERIOD_NS ?= $(GRADE_PERIOD_NS)
+RESET_PLUSARGS = $(DFT_DIR)/reset_period.plusargs
+
 reset-check: reset-check-dpc_part reset-check-thrasher_dpc
 
 reset-check-dpc_part: $(CELL_MODELS)
 	$(call need_files,$(PART_TEST_NETLIST))
-	$(call netlist_run,reset_dpc_part,dpc_part_reset_tb,$(PART_TEST_NETLIST) tests/reset/dpc_part_reset_tb.sv,,RESET)
+	@mkdir -p $(DFT_DIR)
+	@echo "+period_ns=$(PERIOD_NS)" > $(RESET_PLUSARGS)
+	$(call netlist_run,reset_dpc_part,dpc_part_reset_tb,$(PART_TEST_NETLIST) tests/reset/dpc_part_reset_tb.sv, \
+	    $(RESET_PLUSARGS),RESET)
 
 reset-check-thrasher_dpc: $(CELL_MODELS)
 	$(call need_files,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST))
+	@mkdir -p $(DFT_DIR)
+	@echo "+period_ns=$(PERIOD_NS)" > $(RESET_PLUSARGS)
 	$(call netlist_run,reset_thrasher_dpc,thrasher_dpc_reset_tb,$(PART_TEST_NETLIST) $(TOP_TEST_NETLIST) \
-	    tests/reset/thrasher_dpc_reset_tb.sv,,RESET)
+	    tests/reset/thrasher_dpc_reset_tb.sv,$(RESET_PLUSARGS),RESET)
 
 # Bad inputs: one control register at each level loses its reset. In the partition it is a bit of the rollback FIFO
 # count (idle and rb_valid follow it), at the top the invalidate busy flag (inv_ready follows it).
@@ -209,3 +218,57 @@ idle-bench-old-rtl:
 	grep -q "^BENCH FAIL" $(IDLE_OLD_DIR)/idle.log && grep -q "^ERROR.*gave idle 0, expected 1" $(IDLE_OLD_DIR)/idle.log || { \
 	    echo "idle-bench-old-rtl: the run failed before the idle checks"; exit 1; }; \
 	echo "idle-bench-old-rtl: the bench fails on $(IDLE_OLD_COMMIT)'s RTL, as it must"
+
+# RESET LENGTHS AT BOTH GRADES
+# The bench's runs that drive resets, at both core_clk periods, with a probe that measures every reset against the
+# specification's minimum from the periods that it measures. mbist_fault needs the stuck cells of dpc_sram_fault.sv.
+# The RTL is run with the register file and clock gate models alone, because the kit's cell models set a time
+# precision of 10 ps, which turns 1.111 ns into 1.110 ns.
+RESET_LENGTH_DIR = $(BUILD)/reset_length
+RESET_LENGTH_PERIODS ?= 1.111 1.0
+RESET_LENGTH_TESTS ?= reset idle mbist mbist_fault
+RESET_LENGTH_PROBE = tests/reset/reset_length_probe.sv
+RESET_LENGTH_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv
+RESET_LENGTH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/thrasher_dpc.json"))["files"]))')
+RESET_LENGTH_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/thrasher_dpc.json"))["bench"]["files"]))')
+
+.PHONY: reset-length bench-old-period
+
+reset-length:
+	@mkdir -p $(RESET_LENGTH_DIR)
+	@printf '%s\n' $(RESET_LENGTH_MODELS) $(RESET_LENGTH_RTL) $(RESET_LENGTH_BENCH) tb/dpc_sram_fault.sv \
+	    $(RESET_LENGTH_PROBE) > $(RESET_LENGTH_DIR)/sources.f
+	@status=0; for period in $(RESET_LENGTH_PERIODS); do for test in $(RESET_LENGTH_TESTS); do \
+	    run=$(RESET_LENGTH_DIR)/$${test}_$${period}; \
+	    printf '+test=%s\n+period_ns=%s\n' $$test $$period > $$run.plusargs; \
+	    $(call simulate,$(RESET_LENGTH_DIR)/sources.f $$run.plusargs,dpc_tb,$$run.log); code=$$?; \
+	    echo "$$test at $$period ns: exit $$code, $$(grep -h '^BENCH\|^RESET LENGTH' $$run.log | tr '\n' ' ')"; \
+	    grep -h "^reset lengths" $$run.log; \
+	    test $$code -eq 0 && grep -q "^BENCH PASS" $$run.log && grep -q "^RESET LENGTH PASS" $$run.log || status=1; \
+	done; done; \
+	echo "reset-length: logs in $(RESET_LENGTH_DIR)"; exit $$status
+
+# RESET LENGTHS OF RELEASE 1.4'S BENCH AT 1 GHZ
+# Release 1.4's bench fixed the core reset at 40 cycles, the minimum at 900 MHz. Its reset run at 1.0 ns must fail
+# the probe of reset-length with its own error lines, since the minimum there is 44 cycles.
+PERIOD_OLD_COMMIT ?= 88410b1
+PERIOD_OLD_DIR = $(BUILD)/bench_old_period
+
+bench-old-period:
+	@rm -rf $(PERIOD_OLD_DIR)
+	@mkdir -p $(PERIOD_OLD_DIR)
+	git archive $(PERIOD_OLD_COMMIT) tb | tar -x -C $(PERIOD_OLD_DIR)
+	@! cmp -s tb/dpc_tb.sv $(PERIOD_OLD_DIR)/tb/dpc_tb.sv || { \
+	    echo "bench-old-period: $(PERIOD_OLD_COMMIT)'s bench equals the current bench"; exit 1; }
+	@printf '%s\n' $(RESET_LENGTH_MODELS) $(RESET_LENGTH_RTL) $(addprefix $(PERIOD_OLD_DIR)/,$(RESET_LENGTH_BENCH)) \
+	    $(RESET_LENGTH_PROBE) > $(PERIOD_OLD_DIR)/sources.f
+	@printf '+test=reset\n+period_ns=1.0\n' > $(PERIOD_OLD_DIR)/reset.plusargs
+	@$(call simulate,$(PERIOD_OLD_DIR)/sources.f $(PERIOD_OLD_DIR)/reset.plusargs,dpc_tb,$(PERIOD_OLD_DIR)/reset.log); \
+	grep -m 3 "^ERROR core reset" $(PERIOD_OLD_DIR)/reset.log; grep -h "^reset lengths\|^BENCH" $(PERIOD_OLD_DIR)/reset.log; \
+	echo "bench-old-period: log $(PERIOD_OLD_DIR)/reset.log"; \
+	if grep -q "^RESET LENGTH PASS" $(PERIOD_OLD_DIR)/reset.log; then \
+	    echo "bench-old-period: $(PERIOD_OLD_COMMIT)'s bench kept the minimum at 1.0 ns"; exit 1; fi; \
+	grep -q "^RESET LENGTH FAIL" $(PERIOD_OLD_DIR)/reset.log \
+	    && grep -q "^ERROR core reset of 40 cycles .*below the minimum of 44" $(PERIOD_OLD_DIR)/reset.log || { \
+	    echo "bench-old-period: the run failed before the reset lengths were judged"; exit 1; }; \
+	echo "bench-old-period: $(PERIOD_OLD_COMMIT)'s bench resets the core for 40 cycles at 1.0 ns, below the minimum of 44, as it must"

@@ -4,8 +4,7 @@
 // control output may be unknown.
 module dpc_part_reset_tb;
 
-  localparam real CORE_PERIOD_NS = 1.111;
-  localparam int RESET_CYCLES = 40;
+  localparam real APB_PERIOD_NS = 10.0;      // sets the core reset minimum, though the partition has no apb_clk
   localparam int CHECK_CYCLES = 100;
 
   logic          core_clk;
@@ -70,16 +69,30 @@ module dpc_part_reset_tb;
   );
 
   // CLOCK AND RESET
+  // The grade's period comes from +period_ns, and the reset is the specification's minimum at that period: 4 apb_clk
+  // periods in whole core_clk cycles, plus 4. The period 1.111 ns is 1/900 MHz cut to 1 ps, so the count keeps 1% of
+  // a cycle in hand.
+  function automatic real core_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    return period;
+  endfunction
+
+  function automatic int reset_cycles();
+    return int'($ceil(4.0 * APB_PERIOD_NS / core_period_ns() - 0.01)) + 4;
+  endfunction
+
   initial begin
     core_clk = 1'b0;
     forever begin
-      #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+      #(core_period_ns() / 2.0) core_clk = ~core_clk;
     end
   end
 
   initial begin
     rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
+    repeat (reset_cycles()) @(posedge core_clk);
     @(negedge core_clk);
     rst_n = 1'b1;
   end
@@ -119,7 +132,8 @@ module dpc_part_reset_tb;
   initial begin
     checking = 1'b0;
     cycle = 0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
+    $display("core_clk %0.3f ns: reset of %0d cycles", core_period_ns(), reset_cycles());
+    repeat (reset_cycles()) @(posedge core_clk);
     checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
@@ -134,10 +148,10 @@ module dpc_part_reset_tb;
                  first_unknown[name]);
       end
       $fatal(1, "RESET FAIL: %0d control outputs unknown after a reset of %0d cycles", unknown_cycles.size(),
-             RESET_CYCLES);
+             reset_cycles());
     end
     $display("RESET PASS: every control output known in the %0d cycles after a reset of %0d cycles", cycle,
-             RESET_CYCLES);
+             reset_cycles());
     $finish;
   end
 

@@ -4,9 +4,7 @@
 // idle inputs, after which no control output may be unknown.
 module thrasher_dpc_reset_tb;
 
-  localparam real CORE_PERIOD_NS = 1.111;
   localparam real APB_PERIOD_NS = 10.0;
-  localparam int CORE_RESET_CYCLES = 40;
   localparam int APB_RESET_CYCLES = 4;
   localparam int CORE_CHECK_CYCLES = 200;
   localparam int APB_CHECK_CYCLES = 20;
@@ -90,11 +88,24 @@ module thrasher_dpc_reset_tb;
   );
 
   // CLOCKS AND RESETS
-  // Both resets start together at time 0 and each ends after its minimum number of rising edges.
+  // Both resets start together at time 0 and each ends after its minimum number of rising edges. The grade's period
+  // comes from +period_ns, and the core reset minimum is 4 apb_clk periods in whole core_clk cycles, plus 4. The
+  // period 1.111 ns is 1/900 MHz cut to 1 ps, so the count keeps 1% of a cycle in hand.
+  function automatic real core_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    return period;
+  endfunction
+
+  function automatic int core_reset_cycles();
+    return int'($ceil(4.0 * APB_PERIOD_NS / core_period_ns() - 0.01)) + 4;
+  endfunction
+
   initial begin
     core_clk = 1'b0;
     forever begin
-      #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+      #(core_period_ns() / 2.0) core_clk = ~core_clk;
     end
   end
 
@@ -107,7 +118,7 @@ module thrasher_dpc_reset_tb;
 
   initial begin
     core_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    repeat (core_reset_cycles()) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_checking = 1'b1;
@@ -168,6 +179,8 @@ module thrasher_dpc_reset_tb;
     apb_checking = 1'b0;
     core_cycle = 0;
     apb_cycle = 0;
+    $display("core_clk %0.3f ns, apb_clk %0.3f ns: core reset of %0d cycles, APB reset of %0d", core_period_ns(),
+             APB_PERIOD_NS, core_reset_cycles(), APB_RESET_CYCLES);
     wait (core_checking && apb_checking);
     wait (core_cycle > CORE_CHECK_CYCLES && apb_cycle > APB_CHECK_CYCLES);
 
