@@ -318,7 +318,8 @@ needs test control.
      - ``core_clk``
      - pin register, a register in the south strip, a register inside each partition. The top's own
        logic gets a reset delayed by the same three stages
-     - 40 ``core_clk`` cycles (44.4 ns)
+     - 4 ``apb_clk`` periods in whole ``core_clk`` cycles, plus 4: 40 cycles (44.4 ns) at 900 MHz, 44
+       (44.0 ns) for the 1 GHz grade
    * - ``apb_rst_n``
      - ``apb_clk``
      - two stages in ``apb_clk``
@@ -344,7 +345,7 @@ the interface specification (section Resets, Minimum lengths).
   and the core runs on.
 
 At power-up we expect both resets to be held low together, with both clocks running, for at least the
-core reset's 44.4 ns, and the ports to be enabled by APB writes afterwards.
+core reset's minimum (44.4 ns at 900 MHz), and the ports to be enabled by APB writes afterwards.
 
 APB registers
 =============
