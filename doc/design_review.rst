@@ -365,3 +365,128 @@ says so.
        unchanged, equiv against a synthesis of the new RTL, rtl, ``make
        eco-clip-drc``, ``make part-unchanged``, ``make spare-check`` with
        the patch, ``make top-eco-timing`` and ``make eco-endpoint``
+
+Review of the 1 GHz speed-grade plan
+------------------------------------
+
+Rows G1 to G5 are faults found in the plan for the 1 GHz grade (plan, section
+Speed grade at 1 GHz) before any work on it, by reading the plan, the grade's
+draft limits and the project as released at 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The partition's port budgets are fixed splits of 1,076 ps. Kept in
+       ps at 1 GHz, the top's 876 ps (926 for ``rb_req``, 776 for the
+       responses and ``rb_data``) would leave the partition 89, 39 and
+       189 ps of 965, less than a clock to output at the 39 ps port. A new
+       split only moves time between the levels, and the loops through
+       both levels lose their spare.
+     - high
+     - The split comes from the grade table (``sdc/grades.tcl``), which the
+       SDC and the generated budgets of the sign-off configuration
+       (``signoff/dpc_part_1g.ports.toml``) both read. The 1 GHz shares,
+       190 to 250 ps by group, follow each level's use of every port group
+       on release 1.4's layouts timed at 1 GHz, with the flat slack
+       deciding, and time moves only where one side has room. The loop from
+       ``rb_data`` through the merge node to ``rb_accept`` has +105.7 ps
+       flat. The return from the poll router to the poll inputs of
+       ``u_part7`` misses by 10.9 ps, a sizing fix on the east strip. The
+       split is no setup lever (plan, Partition port budgets). Built at
+       1 GHz with this split, the partition needs 263.5 ps at ``rb_data``,
+       18.5 ps over its share, where the top had none to give, so the
+       rollback port decides the grade (plan, Placement trial).
+     - runs 64 and 65 (``make grade-paths``, its budget table), the
+       grade's placement trial (run 66); both levels' sign-off and the
+       flat check at 1 GHz in every mode are the next job's
+   * - G2
+     - The power workload would run the virus at 900 MHz: the bench
+       defaults to 1.111 ns, the power check needs the SDC's period within
+       1%, and the project's own power and IR scripts fixed 1.111 ns and
+       1.5 mW a register file. Each copy would count about 7.4 mW instead of
+       about 8.2.
+     - high
+     - The grade's limits name the workload ``test=virus +period_ns=1.0``,
+       which the sign-off reads as the bench's run ``test=virus`` with that
+       plusarg, so the 1 GHz design descriptions keep the plain virus run.
+       The grade variable gives the power check's bench runs their period,
+       its SAIF window its period in ps and each register file its power
+       (1.67 mW at 1 GHz). The top's 1 GHz configuration counts each copy
+       at 8.25 mW, the partition's virus power at 1 GHz on release 1.4's
+       layout (8.2416 mW) rounded up.
+     - the grade's power and ir checks on release 1.4's layouts at 1 GHz
+       (run 64: partition 8.2416 mW and 0.411%, top 82.633 mW and
+       1.235%) and ``make ir-copies`` on those runs (16 of 16 rows, worst
+       ``u_part7`` VDD 2.057% at 1.25 times)
+   * - G3
+     - The reset minimum and the testbench assumed 9 core cycles per APB
+       cycle. The core reset minimum of 40 cycles is 4 APB periods at
+       900 MHz plus 4, and the bench fixed 40, 32 and 36 core cycles for
+       the reset and the crossing. At 1.0 ns release 1.4's bench still
+       passes on the RTL, but it resets the core for 40 cycles where the
+       rule gives 44, so it tests a reset that is too short.
+     - high
+     - The interface specification gives the minimum as 4 ``apb_clk``
+       periods in whole ``core_clk`` cycles plus 4 (40 at 900 MHz, 44 at
+       1 GHz), with a table of the crossings' figures at both grades. The
+       bench and the four-state reset benches derive their counts from the
+       two periods. At 1.111 ns every run's log equals release 1.4's but
+       for one line that prints the counts (``git diff 88410b1 --stat --
+       tb/``: 1 file, 46 insertions, 27 deletions). Mutants, faults and
+       coverage are unchanged (26 of 30 and 17 of 20 at the top, 30 of 30
+       and 18 of 20 in the partition, faults 9 of 9).
+     - ``make reset-length`` (the reset, idle, mbist and mbist_fault runs
+       at 1.111 and 1.0 ns, every reset measured, one at exactly the
+       minimum), ``make bench-old-period``, the bench check of all four
+       configurations, ``make reset-check PERIOD_NS=1.0``
+   * - G4
+     - The setup levers were miscounted. An earlier SRAM clock costs the
+       select path one ps of setup for each ps and saves about 1.75 ps of
+       buffer delay at SS, so with the FF hold need capping the lead near
+       42 ps it is worth less than the plan said, and the top's input pin
+       registers, whose 721 delay cells cover a period-independent hold
+       need on paths with about 520 ps to spare, are no setup lever.
+     - high
+     - Release 1.4's routed layouts were timed at 1 GHz before any closure
+       plan, and every failing endpoint sorted by class: the SRAM read
+       address (-49.6 ps), the rollback pick (-41.6 ps), ``rb_data`` into
+       the merge (-37.8 ps flat) and the poll router's ``ready`` (-44.1 ps
+       flat, -53.3 ps in ``bist``) fail; the rest meet. The plan now gives
+       each class its lever with an estimated gain: surplus hold buffers on
+       the SRAM inputs (FF hold slack 19.8 to 109.7 ps), the SRAM clock
+       lead within its cap, SLVT within 25% (10.6% in the partition, 2.7%
+       at the top) and sizing. The pin registers are dropped as a lever.
+       The grade's placement trial through the clock tree met every class
+       inside the partition on the flow's estimate, with the SRAM clock
+       35 to 37 ps ahead at FF and no hold buffer on an SRAM input, and
+       missed only at ``rb_data`` (-18.5 ps) and ``rb_accept`` (-6.2 ps).
+     - runs 64 and 65 (``make grade-paths``), the grade's placement trial
+       (run 66) with the flow's SRAM lead check
+   * - G5
+     - Configuration files alone do not give two grades from one commit:
+       the SDCs hard-coded 1111.0 ps and the design descriptions 1.111 ns,
+       and ``make signoff`` rebuilds the partition from the current flow
+       and holds it to release 1.3's checksum, so any edit for 1 GHz would
+       change release 1.4.
+     - high
+     - One variable, ``GRADE`` in make and ``DPC_GRADE`` in the SDCs, the
+       flow and the sign-off configurations' mode variables, picks the
+       grade from ``sdc/grades.tcl``, with release 1.4's values as the
+       default. Each grade builds in a folder of its own, and every
+       synthesis and stage hashes the table and the grade. The 1 GHz
+       design descriptions and both grades' partition budgets are written
+       from the table (``make grades``), and ``make grades-check`` fails on
+       a stale one (its self-test changes the table). At 900 MHz the
+       effective SDCs of both levels in every mode equal release 1.4's.
+     - the release run of the grade-ready commit (run 69): both
+       final DEFs and GDS files against the release 1.4 manifest and the
+       sign-off unchanged; run 67 (a rebuild of both levels at 900 MHz to
+       the manifest's DEF checksums); ``make grades-check`` and its
+       self-test in CI
