@@ -83,7 +83,7 @@ foreach {check path} {setup max hold min} {
   set total [total_negative_slack -$path]
   puts $summary [format "%s_wns_ps %.1f" $check $worst]
   puts $summary [format "%s_tns_ps %.1f" $check $total]
-  set endpoint [lindex [find_timing_paths -path_delay $path -group_path_count 1] 0]
+  set endpoint [lindex [find_timing_paths -path_delay $path -group_path_count 1 -sort_by_slack] 0]
   if {$endpoint ne ""} {
     puts $summary "${check}_endpoint [get_full_name [get_property $endpoint endpoint]]"
   }
