@@ -72,6 +72,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.62
 
+# At 1g the rollback FIFO's read side (read pointers, count and the multiplexer in front of rb_data[137:0]) is fenced
+# into a strip along the west pins, as {x0 y0 x1 y1} in um. It spans the core from its foot to the row above the
+# highest multiplexed pin (39.2 um), 3.456 um wide for about 70 um2 of cells at half fill, and starts 2.16 um inside
+# the core edge to leave that channel to the port buffers. Empty (900m) places the FIFO freely.
+set rb_read_region [dict get {900m {} 1g {3.24 1.08 6.696 40.5}} $flow_grade]
+
 # SPARES
 # A grid of groups over the core, counted into the outline; about 1.5% of the cells' area (Spare cells in the plan).
 set spare_columns 8
