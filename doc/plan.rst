@@ -2054,90 +2054,112 @@ We took the partition at 1 GHz from synthesis through placement, the clock
 tree and its repair, with the final port split and the SRAM clock lead
 (``make dpc_part-cts GRADE=1g``), and timed the tree stage on the flow's
 placement estimate one mode at a time, at SS for setup and at FF for hold
-(run 66). Figures at the SRAM pins rest on its typical-only view and are
-estimates. The same build taken on through routing was timed only in the
+(run 66). Run 70 repeats it with the rollback FIFO's read side fenced
+(below). Figures at the SRAM pins rest on its typical-only view and are
+estimates. Run 66's build taken on through routing was timed only in the
 flow's own session, with the modes free, and no sign-off has been run on a
 layout built at 1 GHz.
 
 .. list-table:: Worst setup at SS by class, ``func``
    :header-rows: 1
-   :widths: 28 22 28 22
+   :widths: 24 18 24 17 17
 
    * - class
      - release 1.4 at 1 GHz (runs 64, 65)
      - lever, estimated
      - run 66
+     - run 70, read side fenced
    * - SRAM read address
      - -49.6 ps
      - surplus hold buffers about 62 ps, lead about 14 ps
      - +14.5 ps
+     - +37.9 ps
    * - rollback pick
      - -41.6 ps
      - SLVT, about 66 ps
      - +5.5 ps
+     - +45.8 ps
    * - invalidate search (tag state)
      - met
      -
      - +139.5 ps
+     - +85.0 ps
    * - fill inputs
      - +6.5 ps at the share
      -
      - +11.7 ps
+     - +13.0 ps
    * - invalidate inputs
      - +6.5 ps at the share
      -
      - +14.1 ps
+     - +14.4 ps (hold at FF -11.0 ps, one endpoint)
    * - ``rb_accept``
      - +6.5 ps at the share
      -
      - -6.2 ps (4 endpoints)
+     - +19.2 ps
    * - ``rb_data`` outputs
      - +4.3 ps at the share
      - SLVT and placement, about 40 ps over both levels
      - -18.5 ps (138 of 158 bits, TNS -1,512 ps)
+     - +25.8 ps
    * - response outputs
      - +6.7 ps at the share
      -
      - +12.8 ps
+     - +23.5 ps
    * - west outputs (``rb_valid``)
      - +85.8 ps at the share
      -
      - +14.9 ps
+     - +35.1 ps
    * - ``rb_req``
      - +158.1 ps at the share
      -
      - +113.0 ps
+     - +54.6 ps
 
 A port row's figure for release 1.4 is the partition margin of its group
 (Partition port budgets), which is the slack that a layout as good as
 release 1.4's would show at the final share.
 
-.. list-table:: Tree stage of run 66 on the flow's estimate
+.. list-table:: Tree stage on the flow's estimate, runs 66 and 70
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 28 28
 
    * - figure
      - run 66
+     - run 70, read side fenced
    * - worst setup at SS, ``func`` / ``bist``
      - -18.5 / -18.5 ps
+     - +13.0 / +13.0 ps
    * - worst hold at FF, ``func`` / ``bist``
      - +10.0 / +10.0 ps
+     - -11.0 / -11.0 ps
    * - SRAM inputs, worst hold at FF / SS
      - +31.4 / +97.6 ps
+     - +32.6 / +109.4 ps
    * - SRAM clock lead over its registers, SS / FF
      - 60.6 / 35.1 ps (low), 61.7 / 36.6 ps (high)
+     - 61.4 / 35.1 ps (low), 62.5 / 36.2 ps (high)
    * - cells, without taps and spares
      - 21,128
+     - 21,077
    * - hold buffers, all / on SRAM inputs
      - 1,623 / 0
+     - 1,456 / 0
    * - SLVT, cells / area
      - 13.0% / 13.2%
+     - 12.5% / 10.0%
    * - design area, utilization
      - 3,956 um2, 65%
+     - 3,920 um2, 64%
    * - after routing, flow's session: worst setup at SS, hold at FF
      - -11.8 ps (TNS -508 ps), +3.8 ps
+     - not routed
 
-The partition's own classes meet. The SRAM read address has +14.5 ps with
+In run 66 the partition's own classes meet. The SRAM read address has +14.5 ps with
 no hold buffer on any SRAM input, and the rollback pick +5.5 ps, which is
 less than the 10 ps that the flow's repairs keep in hand. Repair got there
 with SLVT at 13.0% of the cells, about half of the cap. In ``bist`` the
@@ -2173,24 +2195,68 @@ therefore keep the full climb within 21 to 42 ps at FF, as the flow does.
 The lead was not tried against no lead at the final split. The earlier
 trials are recorded with run 66.
 
+Fenced read side (run 70). The second trial repeats run 66 from the same
+netlist with one change to the flow at 1g: before global placement the
+rollback FIFO's read side is fenced into a strip along the west pins. The
+read multiplexer's cells have no RTL names, so the global placement stage walks back from
+``rb_data[137:0]`` to the registers that launch into it and stops if any of
+them lies outside the FIFO's storage and read pointers. The walk finds 494
+cells, and with the two read pointers and the three count registers the
+fence holds 499 cells of 69.6 um2. The fence is sized as follows.
+
+* Height. The multiplexed bits have their pins between 1.8 and 39.2 um up the
+  west edge, most of them below 20 um. The fence runs from the foot of the
+  core (1.08 um) to the row boundary at 40.5 um.
+* Width. At 3.456 um (eight steps of the 0.432 um grid) the fence is 136 um2, so the cells
+  fill 51% of it, below the placement density of 0.62, which leaves room for
+  the upsizing that repair does later.
+* Place. The fence starts 2.16 um inside the core edge. The 365 port buffers
+  of the west edge (35 um2 in run 66, most within 1 um of the edge) and the
+  row ends keep that channel, because the fence is exclusive and repair
+  buffers join no group.
+
+With the fence every setup class meets in both modes, and the worst setup is
++13.0 ps on ``fill_valid``. ``rb_data`` has +25.8 ps, so the partition uses
+219.2 ps of its 245 ps share. Its worst path now starts at a storage register
+(``mem_data[0][20]``, 34 um from the edge) and not at a read pointer. The
+read pointers are placed 3.2 um from the core edge, their paths to
+``rb_data`` have +31.6 ps, and ``rb_accept`` has +40.7 ps into them and
++19.2 ps at its worst endpoint (``count[0]``). Their clock still arrives
+30.8 ps after the reference register at SS. We left it there, because an
+earlier clock would only move slack from ``rb_accept`` to pointer paths that
+are not the worst ``rb_data`` paths.
+
+The fence costs hold at one invalidate input. ``inv_valid`` into
+``inv_prio_q[0]`` misses hold by 11.0 ps at FF and by 9.3 ps at SS in both
+modes. Hold repair left the endpoint unrepaired because a buffer there would
+have taken setup that repair could not win back. Its register is placed at
+the west edge just above the fence (1.2, 40.8 um), and its clock arrives
+20.5 ps after the input's reference at FF. That the fence pushed it there is
+likely but was not shown. Other figures moved too, with the same netlist: the
+pick gained 40 ps, the select path 23 ps, and ``rb_req`` lost 58 ps of its
+margin. All of the placement changed, so one run cannot tell how much of
+this is due to the fence. Run 70 was not routed.
+
 Whether 1 GHz closes
 --------------------
 
 On the estimates of runs 64 and 65 the grade closes without an RTL change:
 each failing class has a lever at least as large as its deficit. The
-placement trial (run 66) bears this out inside the partition, where the SRAM
-read address and the rollback pick meet on the flow's estimate after the
-clock tree, the pick by only 5.5 ps. It does not bear it out at the rollback
-port. With the final split the partition misses its ``rb_data`` share by
-18.5 ps after the tree and by 11.8 ps after routing, on a path that is
-already SLVT, and ``rb_accept`` misses by 6.2 ps. The top's side of
-``rb_data`` has no room at that split either (Partition port budgets). The
-class that decides is therefore ``rb_data``, and placement of the FIFO's
-read pointers and multiplexer nearer the west pins, with the node's word
-registers at the top, is the physical lever left to try. The router's
-``ready`` in ``bist`` is still untried, and no sign-off timing has been run
-on a layout built at 1 GHz. If the levers fall short, the shortfall by class
-is the finding. For the pick, the 28 sequence compares could be split over
+placement trials bear this out inside the partition. In run 66 the SRAM read
+address and the rollback pick met on the flow's estimate after the clock
+tree, but the partition missed its ``rb_data`` share by 18.5 ps and
+``rb_accept`` by 6.2 ps. With the FIFO's read side fenced along the west pins
+(run 70), every setup class of the partition meets in both modes on the same
+estimate, ``rb_data`` by 25.8 ps and ``rb_accept`` by 19.2 ps. That run
+leaves one hold miss at FF on an invalidate input (-11.0 ps), and a fenced
+layout has been neither routed nor timed at sign-off. The partition's side of
+``rb_data`` therefore no longer decides. The top's side does: at the final
+split it has 49.3 ps too little on release 1.4's layouts (Partition port
+budgets). The partition's 25.8 ps in hand could pay part of that only through
+a new split, so SLVT and the placement of the node's word registers at the
+top remain the levers there. The router's ``ready`` in ``bist`` is still
+untried. If the levers fall short, the shortfall by class is the finding.
+For the pick, the 28 sequence compares could be split over
 its two register stages. That delays the first rollback word by one cycle, whose effect on the
 drain's timing would need the pipeline model again.
 For ``rb_data``, the FIFO's head could be registered before the read
