@@ -25,7 +25,7 @@ report = "$build/signoff/dpc_part_1g/report.json"
 
 # POWER
 # The partition's timing views carry no power, so each copy counts at the partition's virus power at this grade, rounded
-# up: ESTIMATE
+# up: 8.2416 mW on release 1.4's partition layout at 1 GHz (runs README, run 64).
 [power]
 macro_mw = { dpc_part = 8.25 }
 from_ns = "virus_window_from_ns"
