@@ -14,7 +14,10 @@ DPC_PART_ENV = FLOW_NETLIST=$(DPC_PART_NETLIST) FLOW_SDC=$(DPC_PART_SDC) FLOW_MA
 	FLOW_RESULTS=$(DPC_PART_DIR) FLOW_THREADS=$(DPC_PART_THREADS)
 DPC_PART_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/dpc_part/settings.tcl $(DPC_PART_SDC) $(GRADE_INPUTS) $(DPC_PART_MACRO_LIB)
 
-DPC_PART_FLOORPLAN_IN = $(DPC_PART_COMMON) flow/dpc_part/floorplan.tcl flow/dpc_part/power_grid.tcl $(DPC_PART_NETLIST)
+# A grade other than 900m takes its outline and pins from release 1.4's committed abstract.
+DPC_PART_DROP_IN = $(if $(GRADE_SUFFIX),views/dpc_part/dpc_part.lef)
+DPC_PART_FLOORPLAN_IN = $(DPC_PART_COMMON) flow/dpc_part/floorplan.tcl flow/dpc_part/power_grid.tcl $(DPC_PART_NETLIST) \
+	$(DPC_PART_DROP_IN)
 DPC_PART_SCAN_SWAP_IN = $(DPC_PART_COMMON) flow/common/scan.tcl flow/dpc_part/scan_swap.tcl $(DPC_PART_DIR)/1_floorplan.odb
 DPC_PART_SCAN_STITCH_IN = $(DPC_PART_COMMON) flow/common/scan.tcl flow/dpc_part/scan_stitch.tcl $(DPC_PART_DIR)/2_scan_swap.odb
 DPC_PART_GLOBAL_PLACE_IN = $(DPC_PART_COMMON) flow/dpc_part/global_place.tcl $(DPC_PART_DIR)/3_scan_stitch.odb

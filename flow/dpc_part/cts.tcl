@@ -276,27 +276,71 @@ if {$sram_clock_lead ne {}} {
     lappend sram_inputs {*}$inputs
   }
 
-  set fast_limit [lindex [dict get $sram_clock_lead fast] 1]
+  lassign [dict get $sram_clock_lead fast] fast_low fast_limit
+  # Each SRAM's step moves the other's lead a little, so a second pass starts every SRAM again from where it stands.
+  foreach pass {1 2} {
   dict for {name iterms} $macro_pins {
     set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
     set input [$buffer findITerm A]
+    set fast_lead [dict get [sram_clock_leads [dict create $name [dict get $feeders $name]]] $name fast]
+    puts [format "%s: lead at FF %.1f ps from %s" $name $fast_lead [[$input getNet] getName]]
     while {1} {
       set below [$input getNet]
       set driver [$below getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         break
       }
+      set above [[[$driver getInst] findITerm A] getNet]
       $input disconnect
-      $input connect [[[$driver getInst] findITerm A] getNet]
+      $input connect $above
       estimate_parasitics -placement
-      if {[dict get [sram_clock_leads [dict create $name [dict get $feeders $name]]] $name fast] > $fast_limit} {
-        $input disconnect
-        $input connect $below
-        estimate_parasitics -placement
-        break
+      set climbed [dict get [sram_clock_leads [dict create $name [dict get $feeders $name]]] $name fast]
+      puts [format "%s: lead at FF %.1f ps from %s" $name $climbed [$above getName]]
+      if {$climbed <= $fast_limit} {
+        set fast_lead $climbed
+        continue
       }
+      $input disconnect
+      $input connect $below
+      estimate_parasitics -placement
+      # HALF STEP
+      # A level of the trunk can be worth more than the window's width: where the last whole step leaves the lead
+      # under the window and the next overshoots it, the SRAM's buffer is fed from the level above through one more
+      # buffer of its own master, which gives back one buffer's delay of the overshoot.
+      if {$fast_lead < $fast_low && [$block findInst [$buffer getName]_step] eq "NULL"} {
+        set master [$buffer getMaster]
+        set step [odb::dbInst_create $block $master [$buffer getName]_step]
+        set step_net [odb::dbNet_create $block [$buffer getName]_step]
+        $step_net setSigType CLOCK
+        lassign [$buffer getLocation] x y
+        $step setLocation $x $y
+        $step setPlacementStatus PLACED
+        [$step findITerm A] connect $above
+        [$step findITerm Y] connect $step_net
+        $input disconnect
+        $input connect $step_net
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        set stepped [dict get [sram_clock_leads [dict create $name [dict get $feeders $name]]] $name fast]
+        puts [format "%s: lead at FF %.1f ps from %s through %s" $name $stepped [$above getName] [$step getName]]
+        if {$stepped >= $fast_low && $stepped <= $fast_limit} {
+          set fast_lead $stepped
+        } else {
+          $input disconnect
+          $input connect $below
+          odb::dbInst_destroy $step
+          odb::dbNet_destroy $step_net
+          detailed_placement
+          estimate_parasitics -placement
+        }
+      }
+      break
     }
-    lappend sram_leads "$name clocked from [[$input getNet] getName]"
+    if {$pass == 2} {
+      lappend sram_leads "$name clocked from [[$input getNet] getName]"
+    }
+  }
   }
   lappend sram_leads {*}[check_sram_clock_leads [sram_clock_leads $feeders] $sram_clock_lead "before repair"]
 }

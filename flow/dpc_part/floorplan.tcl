@@ -31,6 +31,53 @@ set core_height [expr {round(sqrt($core_area * $core_aspect) / $outline_step_y) 
 set core_width [expr {round($core_area / $core_height / $outline_step_x) * $outline_step_x}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# DROP-IN OUTLINE
+set drop_in_pins {}
+if {$drop_in_abstract ne ""} {
+  set channel [open $drop_in_abstract]
+  set abstract [read $channel]
+  close $channel
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $abstract -> die_width die_height]} {
+    error "$drop_in_abstract has no SIZE"
+  }
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set name ""
+  foreach line [split $abstract \n] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set name [lindex $words 1]
+        set layer ""
+        set rects {}
+        set supply 0
+      }
+      USE {
+        set supply [expr {[lindex $words 1] in {POWER GROUND}}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT - POLYGON {
+        lappend rects [list $layer {*}[lrange $words 1 end]]
+      }
+      END {
+        if {$name ne "" && [lindex $words 1] eq $name} {
+          if {!$supply} {
+            if {[llength $rects] != 1 || [llength [lindex $rects 0]] != 5} {
+              error "pin $name of $drop_in_abstract is not one rectangle on one layer"
+            }
+            dict set drop_in_pins $name [lindex $rects 0]
+          }
+          set name ""
+        }
+      }
+    }
+  }
+  puts [format "drop-in outline %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
+    [dict size $drop_in_pins] $drop_in_abstract]
+}
 puts [format "outline: cells %.1f um2 with %.1f um2 of spares, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $spare_area $sram_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
@@ -98,7 +145,28 @@ foreach port [get_ports *] {
     error "port $name needs exactly one side"
   }
 }
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south
+if {$drop_in_abstract eq ""} {
+  place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south
+} else {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $drop_in_pins $name]} {
+      error "port $name has no pin in $drop_in_abstract"
+    }
+    lassign [dict get $drop_in_pins $name] layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pin $name of $drop_in_abstract is on an unknown layer $layer_name"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $pin setPlacementStatus PLACED
+    dict unset drop_in_pins $name
+  }
+  if {[dict size $drop_in_pins] > 0} {
+    error "pins of $drop_in_abstract that the netlist lacks: [dict keys $drop_in_pins]"
+  }
+}
 
 # POWER GRID
 source flow/dpc_part/power_grid.tcl

@@ -21,6 +21,9 @@ set case_free_ports {bist_mode}
 
 # FLOORPLAN
 set core_utilization 53            ;# percent: synthesized cells and both SRAMs over the core
+# A grade other than 900m drops in for release 1.4's partition, so it takes the outline and every signal pin from
+# release 1.4's committed abstract instead of sizing and placing them from its own netlist.
+set drop_in_abstract [dict get {900m {} 1g views/dpc_part/dpc_part.lef} $flow_grade]
 set core_aspect 0.5                ;# core height over width
 set core_margin 1.08               ;# die edge to core on every side, um
 set outline_step_x 0.432           ;# core width on the site, M3 and M5 grid
@@ -73,10 +76,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set place_density 0.62
 
 # At 1g the rollback FIFO's read side (read pointers, count and the multiplexer in front of rb_data[137:0]) is fenced
-# into a strip along the west pins, as {x0 y0 x1 y1} in um. It spans the core from its foot to the row above the
-# highest multiplexed pin (39.2 um), 3.456 um wide for about 70 um2 of cells at half fill, and starts 2.16 um inside
-# the core edge to leave that channel to the port buffers. Empty (900m) places the FIFO freely.
-set rb_read_region [dict get {900m {} 1g {3.24 1.08 6.696 40.5}} $flow_grade]
+# into a strip along the west pins, as {x0 y0 x1 y1} in um, 3.456 um wide for about 70 um2 of cells at 60% fill,
+# starting 2.16 um inside the core edge to leave that channel to the port buffers. It spans the core from its foot
+# to 35.1 um, the last row below the invalidate pins (35.6 to 38.9 um): a strip up to the highest multiplexed pin
+# (39.2 um, run 70) pushed the invalidate registers above it onto a leaf of their own, whose late clock missed hold
+# at FF on inv_prio_q[0]. The multiplexed pins above the strip (15 of them) are reached over at most 4.4 um.
+# Empty (900m) places the FIFO freely.
+set rb_read_region [dict get {900m {} 1g {3.24 1.08 6.696 35.1}} $flow_grade]
 
 # SPARES
 # A grid of groups over the core, counted into the outline; about 1.5% of the cells' area (Spare cells in the plan).
