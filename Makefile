@@ -32,6 +32,8 @@ include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/eco.mk
 include scripts/grade.mk
+include scripts/abstract.mk
+include scripts/clock.mk
 
 .PHONY: all ci signoff signoff-sources model bench grades grades-check grades-check-self-test doc-picture eco-picture
 
@@ -97,17 +99,24 @@ ci:
 # FEED POINTS
 # The partition's feed points are where the top's via stacks land on its M6 pins, the top's are its bumps. Both are
 # written by the flow and kept in signoff/, where the configurations include them.
-signoff-sources: $(BASE_DIR)/check.txt
+# Every grade has release 1.4's bumps and grid, so a grade laid out afresh must write the same files: it compares
+# them and fails where they differ.
+signoff-sources: $(if $(TOP_FRESH),$(TOP_DIR)/2_power.odb,$(BASE_DIR)/check.txt)
 	@mkdir -p $(TOP_DIR)
 	$(PYTHON) scripts/check_stacks.py --def $(TOP_STAGES_DIR)/2_power.def --lef $(TOP_PART_LEF) \
 	    --sources $(TOP_DIR)/dpc_part_power_sources.toml
+ifeq ($(TOP_FRESH),)
 	cp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
 	cp $(TOP_STAGES_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
+else
+	cmp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
+	cmp $(TOP_STAGES_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
+endif
 
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
 # project's own checks. Each step runs even when an earlier sign-off fails. The top's layout comes from the
-# base, so its synthesis, which equiv and gatesim compare against, is made here.
+# base at 900m, so its synthesis, which equiv and gatesim compare against, is made here.
 # SIGNOFF_JOBS pins the command's core count; SIGNOFF_FLAGS takes --record to write runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=

@@ -11,20 +11,27 @@ TOP_PART_LIB ?= $(DPC_PART_VIEWS)/dpc_part_SS.lib
 TOP_PART_FAST_LIB ?= $(DPC_PART_VIEWS)/dpc_part_FF.lib
 TOP_PART_GDS ?= $(DPC_PART_DIR)/final.gds
 TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
-# The released top's stages up to the routed database are the base's, so their reports (bumps, floorplan, scan
-# chains) and the power stage's feed points come from there.
-TOP_STAGES_DIR ?= $(BASE_TOP)
+# At 900m the released top is release 1.4's: release 1.3's routed base with the functional ECO, so the stages up to
+# the routed database are the base's, and so are their reports (bumps, floorplan, scan chains) and the power stage's
+# feed points. Every other grade lays out the current netlist afresh in stages 1 to 5 below, around its own
+# partition's views, and its final stage and views start from its own hold ECO.
+TOP_FRESH := $(if $(GRADE_SUFFIX),1)
+TOP_STAGES_DIR ?= $(if $(TOP_FRESH),$(TOP_DIR),$(BASE_TOP))
+TOP_LAST_ODB ?= $(if $(TOP_FRESH),$(TOP_DIR)/5_eco.odb,$(TOP_DIR)/6_func_eco.odb)
+# Register inputs that the flat check lists for one delay cell each, one list a grade.
+TOP_ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins$(GRADE_SUFFIX).txt
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
 # The clock nets' parasitics by the sign-off's method of extraction (flow/common/extract_spef.tcl): from this flow's
-# routed layout for pruning and the hold ECO, from the base's for release 1.4's stages.
+# routed layout for pruning, the hold ECO and a fresh grade's final stage, from the base's for release 1.4's stages.
 TOP_ROUTE_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_route.spef
-TOP_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_base.spef
+TOP_CLOCK_SPEF ?= $(if $(TOP_FRESH),$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/clock_nets_base.spef)
 
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
 	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
-	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB) FLOW_CLOCK_SPEF=$(TOP_CLOCK_SPEF)
+	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB) FLOW_CLOCK_SPEF=$(TOP_CLOCK_SPEF) FLOW_TOP_LAST=$(TOP_LAST_ODB) \
+	FLOW_ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS)
 TOP_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(GRADE_INPUTS) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
 	$(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 
@@ -36,9 +43,9 @@ TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/t
 	$(TOP_DIR)/3_place.odb
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
 TOP_PRUNE_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
-TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl flow/thrasher_dpc/eco_hold_pins.txt $(TOP_DIR)/5_prune.odb
+TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl $(TOP_ECO_HOLD_PINS) $(TOP_DIR)/5_prune.odb
 TOP_FUNC_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/func_eco.tcl $(TOP_PATCH) $(BASE_TOP)/5_eco.odb
-TOP_FINAL_IN = $(TOP_COMMON) $(TOP_CLOCK_SPEF) flow/thrasher_dpc/final.tcl $(TOP_DIR)/6_func_eco.odb
+TOP_FINAL_IN = $(TOP_COMMON) $(TOP_CLOCK_SPEF) flow/thrasher_dpc/final.tcl $(TOP_LAST_ODB)
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
 
 .PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-func-eco top-final top-gds \
@@ -111,7 +118,7 @@ $(1): $(2) $(TOP_PART_LEF) flow/common/extract_spef.tcl scripts/hold_compare.py
 	$(PYTHON) scripts/hold_compare.py clock-spef --def $(2:.odb=.def) --spef $(1:.spef=_all.spef) --out $(1)
 endef
 $(eval $(call top_clock_spef,$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/5_route.odb))
-$(eval $(call top_clock_spef,$(TOP_CLOCK_SPEF),$(BASE_TOP)/5_eco.odb))
+$(if $(TOP_FRESH),,$(eval $(call top_clock_spef,$(TOP_CLOCK_SPEF),$(BASE_TOP)/5_eco.odb)))
 $(TOP_DIR)/5_prune.odb $(TOP_DIR)/5_eco.odb: TOP_CLOCK_SPEF = $(TOP_ROUTE_CLOCK_SPEF)
 
 # Delay cells that hold keeps its margin without on the extracted wires come out of the routed database.

@@ -10,10 +10,13 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 .PHONY: eco-hold-list eco-hold-list-self-test own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
 	power-units-self-test ir-copies top-floorplan-check
 
+# Release 1.4's ECO has checks of its own. A grade laid out afresh is held to release 1.4's partition abstract, and its
+# clock tree is measured at both levels.
+OWN_CHECKS_OF_GRADE = $(if $(TOP_FRESH),abstract-compare abstract-compare-self-test clock-balance clock-balance-self-test,part-unchanged \
+	eco-endpoint eco-clip-drc)
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
-	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test part-unchanged eco-endpoint \
-	eco-clip-drc
+	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test $(OWN_CHECKS_OF_GRADE)
 
 # ECO ENDPOINT IN THE SIGN-OFF
 # The changed endpoint's setup and hold on a sign-off run's own layout, extraction and constraints, at SS and FF in
@@ -88,7 +91,7 @@ flat-timing: $(REGISTER_FILE_LIB)
 # the flow's extraction, and the sign-off's own extraction can give a clock branch more delay (16 ps more skew on
 # one scan path in run 52), so ECO_SIGNOFF_REPORTS may add the register inputs under 5 ps in the top sign-off's FF hold
 # reports of every mode.
-ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins.txt
+ECO_HOLD_PINS ?= $(TOP_ECO_HOLD_PINS)
 ECO_FLAT_DIR ?= $(FLAT_DIR)
 ECO_SIGNOFF_REPORTS ?=
 

@@ -84,6 +84,7 @@ grade_lane() {
     step grades_check make grades-check
     step grades_check_self_test make grades-check-self-test
     step grade_paths_self_test make grade-paths-self-test
+    step abstract_compare_self_test make abstract-compare-self-test
     step reset_length make reset-length
     signoff_step part_1g_bench signoff/dpc_part_1g.toml --only lock,design,bench --out "$BUILD/ci/part_1g_bench"
     signoff_step top_1g_bench signoff/thrasher_dpc_1g.toml --only lock,design,bench --out "$BUILD/ci/top_1g_bench"

@@ -20,7 +20,7 @@ handoff-inputs-changed:
 # hashed into the stamp with the scripts and views it is read with, so a view is written again when one of them
 # changes.
 TOP_VIEWS = $(addprefix $(TOP_VIEWS_DIR)/,thrasher_dpc.lef thrasher_dpc_SS.lib thrasher_dpc_FF.lib)
-TOP_VIEWS_IN = $(TOP_COMMON) flow/common/abstract.tcl flow/thrasher_dpc/views.tcl $(TOP_DIR)/6_func_eco.odb
+TOP_VIEWS_IN = $(TOP_COMMON) flow/common/abstract.tcl flow/thrasher_dpc/views.tcl $(TOP_LAST_ODB)
 
 $(TOP_VIEWS_DIR)/stamps/views.sha256: handoff-inputs-changed
 	@mkdir -p $(@D)
@@ -49,10 +49,11 @@ handoff-views: $(TOP_VIEWS)
 # sign-off ([[rebuilt]]) holds them against the ones just built. make views-commit copies the built ones there.
 COMMITTED_VIEWS = views
 .PHONY: views-commit
+# Each grade's go in folders named like its configurations (views/dpc_part_1g for GRADE=1g).
 views-commit: $(TOP_VIEWS) dpc_part-views
-	@mkdir -p $(COMMITTED_VIEWS)/dpc_part $(COMMITTED_VIEWS)/thrasher_dpc
-	cp $(addprefix $(DPC_PART_VIEWS)/,dpc_part.lef dpc_part_SS.lib dpc_part_FF.lib) $(COMMITTED_VIEWS)/dpc_part/
-	cp $(TOP_VIEWS) $(COMMITTED_VIEWS)/thrasher_dpc/
+	@mkdir -p $(COMMITTED_VIEWS)/$(PART_NAME) $(COMMITTED_VIEWS)/$(TOP_NAME)
+	cp $(addprefix $(DPC_PART_VIEWS)/,dpc_part.lef dpc_part_SS.lib dpc_part_FF.lib) $(COMMITTED_VIEWS)/$(PART_NAME)/
+	cp $(TOP_VIEWS) $(COMMITTED_VIEWS)/$(TOP_NAME)/
 
 # SCAN DESCRIPTIONS
 # Chains are traced through the final netlists and held against the stitcher's reports. The top's own chains,

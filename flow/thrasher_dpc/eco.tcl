@@ -13,7 +13,7 @@ file delete $summary
 # Flat timing reads the port budgets from the mean clock arrival over both levels' registers, which lies earlier than
 # the top's own, so a few input paths that hold here miss there. Each listed register input gets one delay cell.
 set listed {}
-set channel [open $eco_hold_pins]
+set channel [open [flow_path FLOW_ECO_HOLD_PINS $eco_hold_pins]]
 foreach line [split [read $channel] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} {
