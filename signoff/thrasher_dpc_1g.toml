@@ -24,10 +24,10 @@ lib = { slow = "$build/dpc_part/views/dpc_part_SS.lib", typical = "$build/dpc_pa
 report = "$build/signoff/dpc_part_1g/report.json"
 
 # POWER
-# The partition's timing views carry no power, so each copy counts at the partition's virus power at this grade, rounded
-# up: 8.2416 mW on release 1.4's partition layout at 1 GHz (runs README, run 64).
+# The partition's timing views carry no power, so each copy counts at the grade partition's own virus power, rounded
+# up: 8.6261 mW in its sign-off at 1 GHz (runs README, run 75).
 [power]
-macro_mw = { dpc_part = 8.25 }
+macro_mw = { dpc_part = 8.63 }
 from_ns = "virus_window_from_ns"
 to_ns = "virus_window_to_ns"
 
