@@ -168,7 +168,7 @@ BIST_FAULT_BAD_RTL = $(DFT_DIR)/bad/dpc_mbist_never_fails.sv
 
 bist-fault: $(CELL_MODELS)
 	@mkdir -p $(DFT_DIR)
-	@echo "+test=mbist_fault" > $(DFT_DIR)/bist_fault.plusargs
+	@printf '%s\n' +test=mbist_fault +period_ns=$(PERIOD_NS) > $(DFT_DIR)/bist_fault.plusargs
 	$(call netlist_run,bist_fault,dpc_tb,$(BIST_FAULT_SOURCES),$(DFT_DIR)/bist_fault.plusargs,BENCH)
 
 bist-fault-self-test: $(CELL_MODELS)
