@@ -18,8 +18,10 @@ TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
 TOP_FRESH := $(if $(GRADE_SUFFIX),1)
 TOP_STAGES_DIR ?= $(if $(TOP_FRESH),$(TOP_DIR),$(BASE_TOP))
 TOP_LAST_ODB ?= $(if $(TOP_FRESH),$(TOP_DIR)/5_eco.odb,$(TOP_DIR)/6_func_eco.odb)
-# Register inputs that the flat check lists for one delay cell each, one list a grade.
+# Register inputs that the flat check lists for one delay cell each, one list a grade, and the pins whose paths the
+# ECO sizes up for setup, where a grade has such a list.
 TOP_ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins$(GRADE_SUFFIX).txt
+TOP_ECO_SETUP_PINS ?= $(wildcard flow/thrasher_dpc/eco_setup_pins$(GRADE_SUFFIX).txt)
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
@@ -31,7 +33,7 @@ TOP_CLOCK_SPEF ?= $(if $(TOP_FRESH),$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/clock_net
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
 	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
 	FLOW_PART_FAST_LIB=$(TOP_PART_FAST_LIB) FLOW_CLOCK_SPEF=$(TOP_CLOCK_SPEF) FLOW_TOP_LAST=$(TOP_LAST_ODB) \
-	FLOW_ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS)
+	FLOW_ECO_HOLD_PINS=$(TOP_ECO_HOLD_PINS) FLOW_ECO_SETUP_PINS=$(TOP_ECO_SETUP_PINS)
 TOP_COMMON = flow/common/setup.tcl flow/common/spares.tcl $(ROUTER_STEPS) flow/thrasher_dpc/settings.tcl $(TOP_SDC) $(GRADE_INPUTS) $(REGISTER_FILE_LIB) $(TOP_PART_LEF) \
 	$(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
 
@@ -43,7 +45,7 @@ TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/t
 	$(TOP_DIR)/3_place.odb
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
 TOP_PRUNE_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
-TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl $(TOP_ECO_HOLD_PINS) $(TOP_DIR)/5_prune.odb
+TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl $(TOP_ECO_HOLD_PINS) $(TOP_ECO_SETUP_PINS) $(TOP_DIR)/5_prune.odb
 TOP_FUNC_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/func_eco.tcl $(TOP_PATCH) $(BASE_TOP)/5_eco.odb
 TOP_FINAL_IN = $(TOP_COMMON) $(TOP_CLOCK_SPEF) flow/thrasher_dpc/final.tcl $(TOP_LAST_ODB)
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
