@@ -147,3 +147,53 @@ thrasher_dpc,setup_slack_ns,0.077164
 thrasher_dpc,synth_cells,13308
 thrasher_dpc,timed_endpoints,29133
 thrasher_dpc,wire_length_um,615302
+thrasher_dpc_1g,bench_inv_latency,1
+thrasher_dpc_1g,bench_poll_latency,6
+thrasher_dpc_1g,bench_rollback_rate,1
+thrasher_dpc_1g,bench_sustained_fill0_per_cycle,1
+thrasher_dpc_1g,bench_sustained_fill0_toggle,0.391
+thrasher_dpc_1g,bench_sustained_fill1_per_cycle,1
+thrasher_dpc_1g,bench_sustained_fill1_toggle,0.39
+thrasher_dpc_1g,bench_sustained_fill_rate,2
+thrasher_dpc_1g,bench_sustained_inv_per_cycle,0
+thrasher_dpc_1g,bench_sustained_matched_per_inv,0
+thrasher_dpc_1g,bench_sustained_part0_fill_per_cycle,0.25
+thrasher_dpc_1g,bench_sustained_part0_poll_per_cycle,0.25
+thrasher_dpc_1g,bench_sustained_poll0_per_cycle,1
+thrasher_dpc_1g,bench_sustained_poll1_per_cycle,1
+thrasher_dpc_1g,bench_sustained_rb_per_cycle,0
+thrasher_dpc_1g,bench_sustained_response_rate,2
+thrasher_dpc_1g,bench_sustained_rsp0_data_per_cycle,1
+thrasher_dpc_1g,bench_sustained_rsp1_data_per_cycle,1
+thrasher_dpc_1g,bench_sustained_staged_mean,330
+thrasher_dpc_1g,bench_sustained_window_from_ns,570.75
+thrasher_dpc_1g,bench_sustained_window_to_ns,1570.75
+thrasher_dpc_1g,bench_virus_fill0_per_cycle,1
+thrasher_dpc_1g,bench_virus_fill0_toggle,0.984
+thrasher_dpc_1g,bench_virus_fill1_per_cycle,1
+thrasher_dpc_1g,bench_virus_fill1_toggle,0.984
+thrasher_dpc_1g,bench_virus_inv_per_cycle,0.008
+thrasher_dpc_1g,bench_virus_matched_per_inv,90.2
+thrasher_dpc_1g,bench_virus_part0_fill_per_cycle,0.25
+thrasher_dpc_1g,bench_virus_part0_poll_per_cycle,0.233
+thrasher_dpc_1g,bench_virus_poll0_per_cycle,0.932
+thrasher_dpc_1g,bench_virus_poll1_per_cycle,0.932
+thrasher_dpc_1g,bench_virus_rb_per_cycle,0.875
+thrasher_dpc_1g,bench_virus_rsp0_data_per_cycle,0.965
+thrasher_dpc_1g,bench_virus_rsp1_data_per_cycle,0.895
+thrasher_dpc_1g,bench_virus_staged_mean,404.6
+thrasher_dpc_1g,bench_virus_window_from_ns,604.75
+thrasher_dpc_1g,bench_virus_window_to_ns,1204.75
+thrasher_dpc_1g,cell_area_um2,3006.8
+thrasher_dpc_1g,core_area_um2,82212.5
+thrasher_dpc_1g,die_area_um2,83756.9
+thrasher_dpc_1g,excepted_endpoints,2364
+thrasher_dpc_1g,exceptions,7
+thrasher_dpc_1g,hold_slack_ns,0.009097
+thrasher_dpc_1g,max_delays_ns,1
+thrasher_dpc_1g,period_ns,1
+thrasher_dpc_1g,power_mw,86.3029
+thrasher_dpc_1g,setup_slack_ns,0.012995
+thrasher_dpc_1g,synth_cells,13206
+thrasher_dpc_1g,timed_endpoints,29133
+thrasher_dpc_1g,wire_length_um,650384
