@@ -9,12 +9,14 @@ GRADE_LEVEL_SESSIONS ?= func_SS bist_SS shift_SS func_FF bist_FF shift_FF
 GRADE_FLAT_SESSIONS ?= func_SS bist_SS shift_SS func_FF bist_FF shift_FF
 GRADE_THROUGH ?= u_part*/rb_req u_part*/rb_accept u_part*/poll_valid u_part*/poll_lane
 GRADE_TIMEOUT ?= 1800
+# Setup endpoints under this slack (ps) are listed too; 0 lists the failing ones.
+GRADE_SETUP_LISTED ?= 0
 
 .PHONY: grade-paths grade-paths-self-test
 
 # $(call grade_level,part|top,RUN,MODE_CORNER,EXTRA_LIBRARIES)
 # OpenROAD reads the sign-off's database, which the router's own build does not, as for make eco-endpoint.
-grade_level = { session=$(3); GRADE_SOURCE=run GRADE_RUN=$(2) GRADE_MODE=$${session%_*} GRADE_CORNER=$${session\#*_} \
+grade_level = { session=$(3); GRADE_SETUP_LISTED=$(GRADE_SETUP_LISTED) GRADE_SOURCE=run GRADE_RUN=$(2) GRADE_MODE=$${session%_*} GRADE_CORNER=$${session\#*_} \
 	GRADE_KIT_LIBS=$(KIT_LIB_DIR) GRADE_EXTRA_LIBS="$(4)" GRADE_REPORT=$(GRADE_DIR)/$(1)_$${session}.txt \
 	$(CHECKS_TASKSET) timeout $(GRADE_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/grade_endpoints.tcl \
 	> $(GRADE_DIR)/$(1)_$${session}.log 2>&1 && grep -q "^GRADE ENDPOINTS DONE" $(GRADE_DIR)/$(1)_$${session}.log \
@@ -26,7 +28,7 @@ grade_flat = { session=$(1); corner=$${session\#*_}; PLATFORM_DIR=$(PLATFORM_DIR
 	FLAT_TOP_SPEF=$(GRADE_TOP_RUN)/parasitics/$$corner.spef FLAT_PART_SPEF=$(GRADE_PART_RUN)/parasitics/$$corner.spef \
 	FLAT_MACRO_LIB=$(REGISTER_FILE_LIB) FLAT_SDC=$(TOP_SDC) FLAT_PART_INSTANCES="$(PART_INSTANCES)" \
 	FLAT_TRACE_PINS= SIGNOFF_MODE=$${session%_*} FLAT_CORNER=$$corner FLAT_OUT=$(GRADE_DIR)/flat_check \
-	GRADE_SOURCE=flat GRADE_THROUGH='$(GRADE_THROUGH)' GRADE_REPORT=$(GRADE_DIR)/flat_$${session}.txt \
+	GRADE_SETUP_LISTED=$(GRADE_SETUP_LISTED) GRADE_SOURCE=flat GRADE_THROUGH='$(GRADE_THROUGH)' GRADE_REPORT=$(GRADE_DIR)/flat_$${session}.txt \
 	$(CHECKS_TASKSET) timeout $(GRADE_TIMEOUT) $(PNR) scripts/grade_endpoints.tcl > $(GRADE_DIR)/flat_$${session}.log 2>&1 \
 	&& grep -q "^GRADE ENDPOINTS DONE" $(GRADE_DIR)/flat_$${session}.log \
 	|| { echo "grade paths: flat $${session} failed"; tail -5 $(GRADE_DIR)/flat_$${session}.log; exit 1; }; }

@@ -82,11 +82,19 @@ proc levels {path} {
   return [join $crossed >]
 }
 
+# GRADE_SETUP_LISTED (ps) lists the setup endpoints under that slack as well, so that a layout that meets can be
+# classed by its worst paths.
+set listed_below(setup) 0.0
+set listed_below(hold) 0.0
+if {[info exists ::env(GRADE_SETUP_LISTED)] && $::env(GRADE_SETUP_LISTED) ne ""} {
+  set listed_below(setup) $::env(GRADE_SETUP_LISTED)
+}
 foreach {check side} {setup max hold min} {
   set listed 0
-  foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+      -slack_max $listed_below($check)] {
     set slack [get_property $path slack]
-    if {![string is double -strict $slack] || $slack >= 0} {
+    if {![string is double -strict $slack] || $slack >= $listed_below($check)} {
       continue
     }
     puts $report [format "%s %s %.2f %s %s" $check [get_full_name [get_property $path endpoint]] $slack \
