@@ -133,6 +133,24 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sha256
 	$(call top_run,eco,5_eco)
 	@cat $(TOP_DIR)/reports/5_eco_summary.rpt
 
+# The setup ECO's check on the routed database, run in a folder of its own: a pin that the top lacks, and a sign-off
+# slack that the stage cannot win back, must each stop it with its own message.
+ECO_SETUP_BAD = $(BUILD)/eco_setup_self_test
+.PHONY: eco-setup-self-test
+eco-setup-self-test: $(TOP_DIR)/5_prune.odb $(TOP_ROUTE_CLOCK_SPEF)
+	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
+	@rm -rf $(ECO_SETUP_BAD)
+	@for case in absent:"names no single pin and slack" short:"ECO setup pins left under 5 ps"; do \
+	    name=$${case%%:*}; message=$${case#*:}; mkdir -p $(ECO_SETUP_BAD)/$$name; \
+	    cp $(TOP_DIR)/5_prune.odb $(ECO_SETUP_BAD)/$$name/; \
+	    if $(TOP_ENV) FLOW_RESULTS=$(ECO_SETUP_BAD)/$$name FLOW_ECO_SETUP_PINS=tests/cases/eco/setup_$$name.txt \
+	        $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) flow/thrasher_dpc/eco.tcl > $(ECO_SETUP_BAD)/$$name.log 2>&1; then \
+	        echo "eco setup self-test: setup_$$name.txt passed"; exit 1; fi; \
+	    grep -q "$$message" $(ECO_SETUP_BAD)/$$name.log \
+	        || { echo "eco setup self-test: setup_$$name.txt failed otherwise"; tail -5 $(ECO_SETUP_BAD)/$$name.log; exit 1; }; \
+	    echo "eco setup self-test: setup_$$name.txt stopped the stage: $$message"; \
+	done
+
 # RELEASE 1.4
 # The released top is release 1.3's routed top with a change of function made in metal alone: the patch netlist
 # moves pins of the base's spare cells, and only the touched nets are routed again. Stages 1 to 5 above lay out the

@@ -10,9 +10,10 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 .PHONY: eco-hold-list eco-hold-list-self-test own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
 	power-units-self-test ir-copies top-floorplan-check
 
-# Release 1.4's ECO has checks of its own. A grade laid out afresh is held to release 1.4's partition abstract, and its
-# clock tree is measured at both levels.
-OWN_CHECKS_OF_GRADE = $(if $(TOP_FRESH),abstract-compare abstract-compare-self-test clock-balance clock-balance-self-test,part-unchanged \
+# Release 1.4's ECO has checks of its own. A grade laid out afresh is held to release 1.4's partition abstract, its
+# clock tree is measured at both levels, and its setup ECO is fed bad lists.
+OWN_CHECKS_OF_GRADE = $(if $(TOP_FRESH),abstract-compare abstract-compare-self-test clock-balance clock-balance-self-test \
+	eco-setup-self-test,part-unchanged \
 	eco-endpoint eco-clip-drc)
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
