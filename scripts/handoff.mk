@@ -66,8 +66,10 @@ HANDOFF_PART_CHAINS ?= $(DPC_PART_DIR)/reports/scan_chains.txt
 HANDOFF_TOP_CHAINS ?= $(TOP_STAGES_DIR)/reports/scan_chains.txt
 HANDOFF_TOP_REORDER ?= $(TOP_STAGES_DIR)/reports/4_cts_scan_chains.txt
 
+# $(call signoff_name,LEVEL): the level's sign-off configuration at this grade (dpc_part_1g at 1g)
+signoff_name = $(1)$(GRADE_SUFFIX)
 # $(call mode_sdc,LEVEL,MODE): the sign-off's written constraints of one mode, at the slow corner
-mode_sdc = $(HANDOFF_SIGNOFF_DIR)/$(1)/timing/$(2)/SS/effective.sdc
+mode_sdc = $(HANDOFF_SIGNOFF_DIR)/$(call signoff_name,$(1))/timing/$(2)/SS/effective.sdc
 # $(call scan_modes,LEVEL): the modes other than shift, for the description's list of held ports and registers
 scan_modes = $(foreach mode,$(filter-out shift,$(HANDOFF_MODES)),--mode-sdc $(mode)=$(call mode_sdc,$(1),$(mode)))
 
@@ -80,9 +82,11 @@ scan_modes = $(foreach mode,$(filter-out shift,$(HANDOFF_MODES)),--mode-sdc $(mo
 handoff_level = --copy $(1)/$(1).gds=$(2)/final.gds --copy $(1)/$(1).v=$(2)/final.v \
 	--copy $(1)/$(1).lef=$(3)/$(1).lef --copy $(1)/$(1)_SS.lib=$(3)/$(1)_SS.lib \
 	--copy $(1)/$(1)_FF.lib=$(3)/$(1)_FF.lib \
-	$(foreach corner,$(HANDOFF_CORNERS),--from-signoff $(1)/$(1)_$(corner).spef=$(1):parasitics/$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),--from-signoff $(1)/$(1).$(mode).sdc=$(1):timing/$(mode)/SS/effective.sdc) \
-	--written $(1)/$(1).scan.txt=scripts/scan_description.py --judged $(1)=$(2)/final.def \
+	$(foreach corner,$(HANDOFF_CORNERS),--from-signoff \
+	    $(1)/$(1)_$(corner).spef=$(call signoff_name,$(1)):parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),--from-signoff \
+	    $(1)/$(1).$(mode).sdc=$(call signoff_name,$(1)):timing/$(mode)/SS/effective.sdc) \
+	--written $(1)/$(1).scan.txt=scripts/scan_description.py --judged $(call signoff_name,$(1))=$(2)/final.def \
 	--stamp $(2)/final.gds=$(2)/stamps/gds.sha256 --stamp $(2)/final.v=$(2)/stamps/final.sha256 \
 	--stamp $(3)/$(1).lef=$(4) --stamp $(3)/$(1)_SS.lib=$(4) --stamp $(3)/$(1)_FF.lib=$(4)
 
