@@ -46,12 +46,12 @@ $(BUILD)/kit/fakeregfile_%.lib: scripts/lib_zero_power.py
 
 # README PICTURES
 # The committed pictures are drawn from the routed top at 1 um a pixel and from the routed partition, its cells,
-# register files and straps without the signal wiring, at 0.2 um a pixel.
+# register files and straps without the signal wiring, at 0.2 um a pixel. A grade's pictures end in its suffix.
 doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl $(DPC_PART_DIR)/final.def flow/dpc_part/picture.tcl
-	$(TOP_PICTURE_ENV) PICTURE_STAGE=final PICTURE_LAYERS=routed PICTURE_RESOLUTION=1.0 PICTURE_FILE=doc/layout.png \
+	$(TOP_PICTURE_ENV) PICTURE_STAGE=final PICTURE_LAYERS=routed PICTURE_RESOLUTION=1.0 PICTURE_FILE=doc/layout$(GRADE_SUFFIX).png \
 	    openroad -no_init -exit flow/thrasher_dpc/picture.tcl > $(BUILD)/doc_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/doc_picture.log; exit 1; }
-	FLOW_RESULTS=$(DPC_PART_DIR) FLOW_PICTURE_DEF=$(DPC_PART_DIR)/final.def FLOW_PICTURE=doc/dpc_part.png \
+	FLOW_RESULTS=$(DPC_PART_DIR) FLOW_PICTURE_DEF=$(DPC_PART_DIR)/final.def FLOW_PICTURE=doc/dpc_part$(GRADE_SUFFIX).png \
 	    FLOW_PICTURE_LAYERS=cells FLOW_PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/dpc_part/picture.tcl > $(BUILD)/doc_picture_part.log 2>&1 \
 	    || { tail -20 $(BUILD)/doc_picture_part.log; exit 1; }

@@ -44,14 +44,14 @@ ir-places:
 	    --floorplan $(IR_FLOORPLAN) --copies dpc_part --fuse-band $(IR_FUSE_BAND)
 
 ir-maps:
-	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VSS,$(IR_DOC)/ir_top_VSS.png,--bumps $(IR_BUMPS))
-	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VDD,$(IR_DOC)/ir_top_VDD.png,--bumps $(IR_BUMPS))
-	$(call ir_map,$(DPC_PART_DIR)/final.def,$(IR_PART_DIR),VDD,$(IR_DOC)/ir_part_VDD.png)
-	$(call ir_map,$(DPC_PART_DIR)/final.def,$(IR_PART_DIR),VSS,$(IR_DOC)/ir_part_VSS.png)
+	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VSS,$(IR_DOC)/ir_top_VSS$(GRADE_SUFFIX).png,--bumps $(IR_BUMPS))
+	$(call ir_map,$(TOP_DIR)/final.def,$(IR_TOP_DIR),VDD,$(IR_DOC)/ir_top_VDD$(GRADE_SUFFIX).png,--bumps $(IR_BUMPS))
+	$(call ir_map,$(DPC_PART_DIR)/final.def,$(IR_PART_DIR),VDD,$(IR_DOC)/ir_part_VDD$(GRADE_SUFFIX).png)
+	$(call ir_map,$(DPC_PART_DIR)/final.def,$(IR_PART_DIR),VSS,$(IR_DOC)/ir_part_VSS$(GRADE_SUFFIX).png)
 
 unit-maps:
-	$(PYTHON) scripts/ir_map.py --by unit --def $(TOP_DIR)/final.def --lef $(IR_LEFS) --out $(IR_DOC)/units_top.png
-	$(PYTHON) scripts/ir_map.py --by unit --def $(DPC_PART_DIR)/final.def --lef $(IR_LEFS) --out $(IR_DOC)/units_part.png
+	$(PYTHON) scripts/ir_map.py --by unit --def $(TOP_DIR)/final.def --lef $(IR_LEFS) --out $(IR_DOC)/units_top$(GRADE_SUFFIX).png
+	$(PYTHON) scripts/ir_map.py --by unit --def $(DPC_PART_DIR)/final.def --lef $(IR_LEFS) --out $(IR_DOC)/units_part$(GRADE_SUFFIX).png
 
 ir-load:
 	$(PYTHON) scripts/ir_load.py --def $(TOP_DIR)/final.def --lef $(IR_LEFS) --ir-dir $(IR_TOP_DIR) \
