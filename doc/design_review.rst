@@ -490,3 +490,62 @@ draft limits and the project as released at 1.4.
        sign-off unchanged; run 67 (a rebuild of both levels at 900 MHz to
        the manifest's DEF checksums); ``make grades-check`` and its
        self-test in CI
+
+Review of the 1 GHz grade's layouts
+-----------------------------------
+
+Rows G6 to G11 are faults that the grade's first layouts and sign-off runs found (runs 72 to 87).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G6
+     - The grade's partition is no drop-in: the floorplan sized the core from the grade's own netlist, which
+       is larger at 1 GHz, and placed the pins from it. The routed partition was 0.432 um wider than release
+       1.4's, and 546 of its 552 pins had moved.
+     - high
+     - A grade other than 900m takes the outline and every signal pin from release 1.4's committed abstract.
+       ``make abstract-compare`` holds the grade's abstract to release 1.4's: outline, each pin's direction,
+       use and shapes, and the obstructions.
+     - ``make abstract-compare`` (ABSTRACT PASS, 552 pins and 75 obstruction shapes, run 72) and its
+       self-test of nine bad copies in CI
+   * - G7
+     - The SRAM clock lead moves a whole trunk level at a time, and a level can be worth more than the
+       window of 21 to 42 ps at FF: the lead went from 19.8 to 43.5 ps in one step, and the tree stage
+       stopped.
+     - medium
+     - Where the last whole level leaves the lead under the window, the SRAM's buffer is fed from the next
+       level through one more buffer of its own master, in two passes over both SRAMs, since one SRAM's
+       step moves the other's lead.
+     - the tree stage's lead check before and after repair (39.9 and 38.7 ps at FF, run 72) and the
+       sign-off's hold at the SRAM inputs (run 78)
+   * - G8
+     - The rollback fence of run 70 covered the rows of the invalidate pins, which pushed the invalidate
+       registers above it onto a late leaf of their own: hold -11.0 ps at FF on ``inv_prio_q[0]``.
+     - medium
+     - The fence ends at 35.1 um, the last row under the invalidate pins.
+     - the partition's sign-off (hold +3.7 ps at FF, no invalidate register among the worst, run 78)
+   * - G9
+     - The router's extraction reads the top's long repeated wires lighter than the sign-off's: the flow gave
+       ``scan_in[31]`` into ``u_part7`` +26.8 ps and the sign-off -4.6 ps, at 40% of the 1 ns period.
+     - high
+     - A setup ECO on the routed top takes pins with their sign-off slack, sizes every inverter and buffer
+       of each one's worst path up one drive in SLVT, and stops unless the pin reaches 5 ps.
+     - the top's sign-off (+13.0 ps, run 83) and ``make eco-setup-self-test`` (run 87)
+   * - G10
+     - The pruning stage required each corner's slack after pruning to be no lower than before wherever it
+       lay under the margin, so a 0.1 ps change from rerouting stopped it.
+     - low
+     - An end under the margin may lose 0.5 ps to the reroute round it.
+     - the top's pruning stage (run 74) and the sign-off (run 83)
+   * - G11
+     - ``make bist-fault`` ran the stuck-cell BIST bench at the bench's default period at every grade.
+     - medium
+     - It passes the grade's ``+period_ns`` as the reset benches do.
+     - ``make bist-fault GRADE=1g`` (BENCH PASS at 1.0 ns, run 79)

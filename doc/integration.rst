@@ -975,6 +975,66 @@ Hold at FF stays under the 10 ps margin that we wanted to keep, in the partition
 No limit is missed by it. Each slack on a path to or from a register file rests on its typical-only view
 and is an estimate.
 
+The 1 GHz grade
+===============
+
+The 1 GHz grade (release 1.5, sign-off configurations ``dpc_part_1g`` and ``thrasher_dpc_1g``) is the same RTL,
+outline, pins and bumps as release 1.4, laid out again at a ``core_clk`` period of 1.000 ns in ``func`` and
+``bist``. It drops in for release 1.4: the partition's abstract equals release 1.4's (outline, every pin and the
+obstructions, ``make abstract-compare``), and the die (146.88 x 570.24 um), the copies' positions, the strips,
+channels, fuse keep-out, bumps, port pins and the M8 and M9 grid are unchanged. The grade's views are in
+``views/dpc_part_1g`` and ``views/thrasher_dpc_1g``, and ``make handoff GRADE=1g`` writes its hand-off folder
+(``build/1g/handoff``) with the same files as release 1.4's.
+
+What differs for integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 900 MHz (release 1.4)
+     - 1 GHz (release 1.5)
+   * - ``core_clk`` period in ``func`` and ``bist``
+     - 1.111 ns
+     - 1.000 ns
+   * - scan port budget in ``func`` and ``bist`` (40% of the period)
+     - 444 ps
+     - 400 ps
+   * - virus power of a partition copy (its sign-off)
+     - 7.418 mW (run 49)
+     - 8.626 mW (run 78)
+   * - virus power of the block, copies counted at that figure rounded up
+     - 74.34 mW (run 61)
+     - 86.30 mW (run 83)
+   * - partition clock tree in its SS / FF views, latest sink (max clock-tree path, rising, 20 ps at the
+       clock pin)
+     - 181.0 / 107.8 ps
+     - 170.5 / 106.5 ps
+   * - the same, earliest sink (min clock-tree path)
+     - 135.1 / 82.3 ps
+     - 85.6 / 54.0 ps, the register files
+   * - ``core_rst_n`` minimum
+     - 40 ``core_clk`` cycles
+     - 44 ``core_clk`` cycles
+   * - last ``apb_pready`` of an access carried out before a core reset
+     - within 36 ``core_clk`` cycles
+     - within 40 ``core_clk`` cycles
+   * - ``apb_prdata`` and ``apb_pslverr`` cleared by a core reset
+     - by 38 ``core_clk`` cycles
+     - by 42 ``core_clk`` cycles
+
+The crossing figures and their rules are in the interface specification (section Crossing timing at each
+grade). The partition's register files are clocked about 40 ps ahead of its registers at FF in the grade (the
+plan, section Speed grade at 1 GHz), which the views' min clock-tree path carries, so a top that uses the views
+sees it. The top's clock pin latency to its registers and to each copy, and each copy's insertion delay, are
+measured by ``make clock-balance`` on the final netlists and parasitics (runs README, run 86).
+
+What stays the same: ``apb_clk`` (10 ns) and the ``shift`` mode, the top's port budgets in ps, the supply
+(0.7 V) and bump map, the 34 scan chains and their order, the register map, every latency in cycles and the
+memory BIST. The end-to-end IR drop at 1.25 times the virus power is at most 2.585% (``u_part7`` VDD) against
+3% (``make ir-copies``, run 86). The top has 3,080 delay cells at 1 GHz against 889 in release 1.4.
+
 Hand-off
 ========
 

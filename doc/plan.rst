@@ -2265,6 +2265,89 @@ register loaded on ``rb_accept`` missed at 900 MHz, Rollback merge). An RTL
 change breaks release 1.4's equivalence proof, so it would need the grade's
 own release.
 
+The grade's layouts (below) closed every class without an RTL change and
+without a new split, so neither change was made.
+
+The grade's layouts
+-------------------
+
+Both levels were laid out at 1 GHz from the current RTL (runs 72 to 83) and
+signed off (runs 78 and 83). The partition is run 70's arrangement with
+three changes. It takes release 1.4's outline and pins from the committed
+abstract, because its own netlist gave a core 0.432 um wider and moved 546
+pins. The rollback fence ends at 35.1 um, below the invalidate pins, which
+removes the hold miss on ``inv_prio_q[0]``. The SRAM clock's climb takes a
+half step through one more buffer where a whole trunk level would leave the
+window of 21 to 42 ps at FF. The top is a fresh layout of the current
+synthesis (not release 1.3's base with the ECO) on release 1.4's floorplan,
+around the grade's partition views. Repair at 1 GHz, which may take SLVT,
+closed its classes. One scan input path needed a setup ECO because the
+sign-off's extraction read its long repeated wire 30 ps slower than the
+flow's. The port split stayed as in Partition port budgets.
+
+Worst setup at SS by class, ``func`` (``bist`` where it differs). The
+release 1.4 column is the flat check on its sign-off SPEFs at 1 GHz (run 65);
+the grade's are the level's sign-off and the flat check on the grade's
+sign-off SPEFs (``make grade-paths GRADE_SETUP_LISTED=50``, run 88).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - class
+     - release 1.4 at 1 GHz, flat
+     - grade, level's sign-off
+     - grade, flat
+   * - SRAM read address
+     - -50.5 ps
+     - above +50 ps
+     - above +50 ps
+   * - rollback pick
+     - -42.0 ps
+     - above +50 ps
+     - +33.7 ps (a scan input from the top)
+   * - ``rb_data`` into the merge node
+     - -37.8 ps
+     - +17.9 ps at the top, +48.9 ps at the partition's pins
+     - +19.3 ps
+   * - poll router ``ready``
+     - -44.1 ps (``bist`` -53.3 ps)
+     - +39.8 ps
+     - +47.8 ps (the same in ``bist``)
+   * - router to ``u_part7``'s poll inputs
+     - -10.9 ps
+     - +12.5 ps at the partition's pins
+     - +15.6 ps
+   * - ``scan_out[28]``
+     - -10.6 ps
+     - met
+     - +37.0 ps (worst scan output ``scan_out[30]``, +12.5 ps)
+   * - fill inputs
+     - -1.2 ps
+     - +17.8 ps at the partition's pins
+     - +30.0 ps
+   * - scan inputs into the partitions
+     - met
+     - +13.0 ps after the setup ECO (-4.6 ps before)
+     - met
+
+Hold is met everywhere: at FF +3.7 ps in the partition, +9.1 ps at the top
+and +3.2 ps flat in ``func`` and ``shift`` (+1.3 ps in ``bist``, on the
+router's ``ready``), at SS +13.6, +23.2 and +13.8 ps. Every port group has
+positive flat slack at the 1 GHz split: ``rb_data`` +19.3 ps, the poll inputs
++15.6 ps, the fill and invalidate inputs +30.0 ps, the responses +193.3 ps.
+The loops through both levels fit. ``rb_data`` to the merge node and
+``rb_accept`` back have +136.9 ps at worst, ``rb_req`` into the router
++325.7 ps, and the router's return to the poll inputs +28.6 ps
+(``u_part5``).
+
+The cost is cells and power. The partition's SLVT share rose to 23.5%
+(10.6% in release 1.4), within the 25% cap by 1.5 points, and a copy draws
+8.626 mW under the virus at 1 GHz against 8.242 mW for release 1.4's layout
+at the same period. The top keeps 3,080 delay cells (889 in release 1.4).
+The SRAM paths rest on the register file's typical-only view and are
+estimates.
+
 Power
 =====
 
