@@ -461,8 +461,9 @@ and reports. The sequence is:
 #. Hold. ``fill0_ready``, ``fill1_ready`` and ``inv_ready`` go low for 16 cycles, so that accepted fills
    reach their partitions and issued reads finish. Polls, responses and rollback words go on.
 #. Check. The start is accepted only when no entry is staged or draining in any partition, no fill or
-   rollback word is inside and no invalidate is in flight. Otherwise the write ends with
-   ``apb_pslverr`` = 1 and nothing else changes.
+   rollback word is inside and no invalidate is in flight. The check sees the block as a read of the idle
+   bit taken at the end of the hold's fifteenth cycle would (interface specification, section Idle bit).
+   Otherwise the write ends with ``apb_pslverr`` = 1 and nothing else changes.
 #. Run. The write ends with ``apb_pslverr`` = 0 and ``BIST_STATUS`` reads busy. Fill and invalidate
    readies stay low, polls are answered empty and no credit is sent. A second start during a run is
    refused at once.
@@ -470,7 +471,7 @@ and reports. The sequence is:
    and credits resume.
 
 The fill and invalidate readies are back within 1,340 ``core_clk`` cycles of the start of the hold
-(about 1.5 us). Software should poll ``BIST_STATUS`` until bit 1 is set and then read bit 2 and
+(about 1.5 us). Software should poll ``BIST_STATUS`` until bit 0 is clear and then read bit 2 and
 ``BIST_FAIL``. The result stays until the next run finishes and is cleared by a core reset, which also
 stops a run in progress. The simplest way to get an accepted start is right after a core reset, before
 any port is enabled or any invalidate is sent, since the block is then idle. The register files hold

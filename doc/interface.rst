@@ -371,7 +371,7 @@ not yet appeared on ``rb_data``.
 * No credit for p is seen while the port is disabled, in the BIST run or in
   reset.
 * When the block is quiet, S(p) equals ``WMARK[p]`` for every enabled port
-  whose S(p) was not above it. Quiet means that for the last 8 cycles no fill,
+  whose S(p) was not above it. Quiet means that for the last 12 cycles no fill,
   poll, response or rollback word was seen, ``inv_ready`` was high and no
   write to these registers was in progress.
 
@@ -511,7 +511,9 @@ to start.
    words go on as usual.
 #. Check. The start is accepted when no entry is staged or draining in any
    partition, no fill is in the block, no rollback word is inside and no
-   invalidate is in flight. Otherwise it is refused.
+   invalidate is in flight. Otherwise it is refused. The check sees the block
+   as a read of the idle bit taken at the end of the hold's fifteenth cycle
+   would (section Idle bit).
 #. Refused. The readies return to their rules and the write completes with
    ``apb_pslverr`` = 1. Nothing else changes.
 #. Run. The write completes with ``apb_pslverr`` = 0 and ``BIST_STATUS`` reads
@@ -720,13 +722,13 @@ Requests that meet
    * - BIST start with entries staged
      - Refused, unless polls during the hold take every staged entry
    * - BIST start with entries draining
-     - Refused. The descriptors stay in the SRAMs and the drain continues when
+     - Refused if they still drain at the check. The descriptors stay in the SRAMs and the drain continues when
        rollback credits return
    * - BIST start with fills in flight
      - A fill accepted before the hold is written during the hold, so the
        start is refused unless a poll during the hold takes that entry
    * - BIST start with an invalidate in flight
-     - Refused
+     - Refused if it is still in flight at the check
    * - BIST start on an idle block
      - Accepted. An idle block here means that every entry ever filled has
        been returned at the ports, no invalidate is in flight and no poll is
@@ -785,8 +787,9 @@ No port accepts a transfer while the logic behind it is in reset.
   ``fill0_ready``, ``fill1_ready``, ``inv_ready``, ``poll0_ready`` and
   ``poll1_ready`` are low, ``fill_credit`` is 0, and ``rb_valid``,
   ``rsp0_valid`` and ``rsp1_valid`` are 0. Transfers accepted in cycles r to
-  r+3 are dropped with the rest of the state, and ``rb_credit`` is ignored
-  until the core leaves reset with its 8 rollback credits.
+  r+3 are dropped with the rest of the state. ``rb_credit`` is ignored
+  through cycle s+2 and counts from cycle s+3, when the core leaves reset
+  with its 8 rollback credits.
 * If ``core_rst_n`` is first sampled high again at the edge that ends cycle s,
   the core leaves reset at the edge that ends cycle s+3. The readies stay low
   through cycle s+3 and follow their rules from cycle s+4, so a transfer can be
