@@ -2409,6 +2409,24 @@ module dpc_tb;
       cycles(CONFIG_SETTLE + 14);
       model.check_credit_balance($sformatf("core reset at offset %0d of an APB write", offset));
     end
+
+    // A refused write cut at each cycle ends with PSLVERR 1 and the watermark's value, 10 before the reset
+    // and after it, whether the core carried it out before its reset or again after it.
+    for (int offset = 0; offset <= span + 2 && !finished; offset++) begin
+      core_reset(core_reset_min);
+      cycles(4);
+      port = offset % PORTS;
+      id = apb_post(wmark_addr(port), 1, 32'h0000_000C, 1);
+      apb_wait_started(id);
+      while (cycle < apb_start_core[id % APB_SLOTS] + offset && !finished)
+        step();
+      core_reset(core_reset_min);
+      apb_wait_done(id);
+      expect_true(apb_result[id % APB_SLOTS] == 32'h0000_000A,
+                  $sformatf("refused watermark write cut by a core reset at offset %0d returned %h, expected 0000000a",
+                            offset, apb_result[id % APB_SLOTS]));
+      cycles(CONFIG_SETTLE + 14);
+    end
   endtask
 
   // APB reset at each APB cycle of a write, then a read in the first APB cycle after it.

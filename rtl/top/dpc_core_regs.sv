@@ -128,16 +128,12 @@ module dpc_core_regs
     if (!side_rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
-      ack_err <= 1'b0;
-      ack_rdata <= '0;
       bist_request <= 1'b0;
     end else begin
       bist_request <= 1'b0;
       case (state)
         IDLE: begin
           if (req_sync) begin
-            ack_rdata <= read_data;
-            ack_err <= error;
             if (bist_write) begin
               bist_request <= 1'b1;
               state <= BIST_WAIT;
@@ -149,7 +145,6 @@ module dpc_core_regs
         end
         BIST_WAIT: begin
           if (bist_reply) begin
-            ack_err <= bist_refused;
             ack <= 1'b1;
             state <= DONE;
           end
@@ -161,6 +156,18 @@ module dpc_core_regs
           end
         end
       endcase
+    end
+  end
+
+  // REPLY
+  // Outside the reset: a reset drops ack, but the APB side can still take the reply for two more apb_clk edges, so
+  // the word must hold until a new access or BIST reply loads it.
+  always_ff @(posedge core_clk) begin
+    if (side_rst_n && access) begin
+      ack_rdata <= read_data;
+      ack_err <= error;
+    end else if (side_rst_n && (state == BIST_WAIT) && bist_reply) begin
+      ack_err <= bist_refused;
     end
   end
 
