@@ -21,7 +21,6 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/dpc_part.mk
-include flow/base.mk
 -include flow/thrasher_dpc.mk
 include flow/spare_trial.mk
 include tests/tests.mk
@@ -35,7 +34,7 @@ include scripts/grade.mk
 include scripts/abstract.mk
 include scripts/clock.mk
 
-.PHONY: all ci signoff signoff-sources model bench grades grades-check grades-check-self-test doc-picture eco-picture
+.PHONY: all ci signoff signoff-sources model bench grades grades-check grades-check-self-test doc-picture
 
 all: dpc_part-place
 
@@ -55,16 +54,6 @@ doc-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/picture.tcl $(DPC_PART_DIR)/
 	    FLOW_PICTURE_LAYERS=cells FLOW_PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/dpc_part/picture.tcl > $(BUILD)/doc_picture_part.log 2>&1 \
 	    || { tail -20 $(BUILD)/doc_picture_part.log; exit 1; }
-
-# The release 1.4 ECO's corner of the top at 0.02 um a pixel: its six nets highlighted over the cells, without fill.
-ECO_PICTURE_NETS ?= _03613_ _10984_ _11158_ idle_data idle_hit spare_g6_low
-ECO_PICTURE_AREA ?= 2 131 14 145
-eco-picture: $(TOP_DIR)/final.def flow/thrasher_dpc/eco_picture.tcl
-	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_NETS="$(ECO_PICTURE_NETS)" \
-	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_FILE=doc/eco_idle.png \
-	    openroad -gui -no_init -exit flow/thrasher_dpc/eco_picture.tcl > $(BUILD)/eco_picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/eco_picture.log; exit 1; }
-	@test -s doc/eco_idle.png
 
 # PROTOCOL MODELS (outside CI)
 model:
@@ -99,24 +88,17 @@ ci:
 # FEED POINTS
 # The partition's feed points are where the top's via stacks land on its M6 pins, the top's are its bumps. Both are
 # written by the flow and kept in signoff/, where the configurations include them.
-# Every grade has release 1.4's bumps and grid, so a grade laid out afresh must write the same files: it compares
-# them and fails where they differ.
-signoff-sources: $(if $(TOP_FRESH),$(TOP_DIR)/2_power.odb,$(BASE_DIR)/check.txt)
-	@mkdir -p $(TOP_DIR)
-	$(PYTHON) scripts/check_stacks.py --def $(TOP_STAGES_DIR)/2_power.def --lef $(TOP_PART_LEF) \
+# Every grade keeps release 1.4's bumps and grid, so the power stage must write the files committed here: it
+# compares them and fails where they differ.
+signoff-sources: $(TOP_DIR)/2_power.odb
+	$(PYTHON) scripts/check_stacks.py --def $(TOP_DIR)/2_power.def --lef $(TOP_PART_LEF) \
 	    --sources $(TOP_DIR)/dpc_part_power_sources.toml
-ifeq ($(TOP_FRESH),)
-	cp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
-	cp $(TOP_STAGES_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
-else
 	cmp $(TOP_DIR)/dpc_part_power_sources.toml signoff/dpc_part.sources.toml
-	cmp $(TOP_STAGES_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
-endif
+	cmp $(TOP_DIR)/power_sources.toml signoff/thrasher_dpc.sources.toml
 
 # WHOLE SIGN-OFF
 # Both levels from the netlist to GDS, the sign-off command at each level (one at a time), then the
-# project's own checks. Each step runs even when an earlier sign-off fails. The top's layout comes from the
-# base at 900m, so its synthesis, which equiv and gatesim compare against, is made here.
+# project's own checks. Each step runs even when an earlier sign-off fails.
 # SIGNOFF_JOBS pins the command's core count; SIGNOFF_FLAGS takes --record to write runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=

@@ -68,13 +68,13 @@ spare-trial-thrasher_dpc: $(SPARE_TRIAL_TOP)/final.gds
 spare-trial: spare-trial-dpc_part spare-trial-thrasher_dpc
 
 # SPARE FLOP TRIAL
-# On a copy of the patched top (SPARE_FLOP_TRIAL_IN) one spare flop is clocked from its nearest leaf net of the tree
+# On a copy of the routed top (SPARE_FLOP_TRIAL_IN) one spare flop is clocked from its nearest leaf net of the tree
 # and takes its data from a register on that leaf, and only the leaf, the data net and the group's tie net are routed
 # again. The trial's DEF, netlist, database and GDS go to SPARE_FLOP_TRIAL_DIR, with timing on extracted wires before
 # and after the change in every mode, the clock tree of the start and trial DEFs, and the kit's rule deck on a clip
 # round the change beside the same clip of the start. signoff/thrasher_dpc_flop_trial.toml judges the trial's DEF.
 SPARE_FLOP_TRIAL_DIR ?= $(BUILD)/spare_flop_trial
-SPARE_FLOP_TRIAL_IN ?= $(TOP_DIR)/6_func_eco.odb
+SPARE_FLOP_TRIAL_IN ?= $(TOP_LAST_ODB)
 SPARE_FLOP_TRIAL_START ?= $(TOP_DIR)/final.def
 SPARE_FLOP_TRIAL_START_GDS ?= $(TOP_DIR)/final.gds
 SPARE_FLOP_MODES ?= func shift bist

@@ -10,14 +10,9 @@ TOP_PART_LEF ?= $(DPC_PART_VIEWS)/dpc_part.lef
 TOP_PART_LIB ?= $(DPC_PART_VIEWS)/dpc_part_SS.lib
 TOP_PART_FAST_LIB ?= $(DPC_PART_VIEWS)/dpc_part_FF.lib
 TOP_PART_GDS ?= $(DPC_PART_DIR)/final.gds
-TOP_PATCH ?= flow/thrasher_dpc/eco_idle.v
-# At 900m the released top is release 1.4's: release 1.3's routed base with the functional ECO, so the stages up to
-# the routed database are the base's, and so are their reports (bumps, floorplan, scan chains) and the power stage's
-# feed points. Every other grade lays out the current netlist afresh in stages 1 to 5 below, around its own
-# partition's views, and its final stage and views start from its own hold ECO.
-TOP_FRESH := $(if $(GRADE_SUFFIX),1)
-TOP_STAGES_DIR ?= $(if $(TOP_FRESH),$(TOP_DIR),$(BASE_TOP))
-TOP_LAST_ODB ?= $(if $(TOP_FRESH),$(TOP_DIR)/5_eco.odb,$(TOP_DIR)/6_func_eco.odb)
+# Each grade lays out the current netlist in stages 1 to 5 around its own partition's views, and its final stage and
+# views start from its own ECO.
+TOP_LAST_ODB ?= $(TOP_DIR)/5_eco.odb
 # Register inputs that the flat check lists for one delay cell each, one list a grade, and the pins whose paths the
 # ECO sizes up for setup, where a grade has such a list.
 TOP_ECO_HOLD_PINS ?= flow/thrasher_dpc/eco_hold_pins$(GRADE_SUFFIX).txt
@@ -25,10 +20,10 @@ TOP_ECO_SETUP_PINS ?= $(wildcard flow/thrasher_dpc/eco_setup_pins$(GRADE_SUFFIX)
 TOP_THREADS ?= $(TOOL_THREADS)
 TOP_CPUS ?=
 
-# The clock nets' parasitics by the sign-off's method of extraction (flow/common/extract_spef.tcl): from this flow's
-# routed layout for pruning, the hold ECO and a fresh grade's final stage, from the base's for release 1.4's stages.
+# The clock nets' parasitics by the sign-off's method of extraction (flow/common/extract_spef.tcl), from the routed
+# layout, for pruning, the ECO and the final stage.
 TOP_ROUTE_CLOCK_SPEF ?= $(TOP_DIR)/clock_nets_route.spef
-TOP_CLOCK_SPEF ?= $(if $(TOP_FRESH),$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/clock_nets_base.spef)
+TOP_CLOCK_SPEF ?= $(TOP_ROUTE_CLOCK_SPEF)
 
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIB=$(REGISTER_FILE_LIB) FLOW_RESULTS=$(TOP_DIR) \
 	FLOW_THREADS=$(TOP_THREADS) FLOW_PART_LEF=$(TOP_PART_LEF) FLOW_PART_LIB=$(TOP_PART_LIB) \
@@ -46,11 +41,10 @@ TOP_CTS_IN = $(TOP_COMMON) flow/common/scan.tcl flow/thrasher_dpc/cts.tcl flow/t
 TOP_ROUTE_IN = $(TOP_COMMON) flow/thrasher_dpc/route.tcl $(TOP_DIR)/4_cts.odb
 TOP_PRUNE_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/prune.tcl $(TOP_DIR)/5_route.odb
 TOP_ECO_IN = $(TOP_COMMON) $(TOP_ROUTE_CLOCK_SPEF) flow/thrasher_dpc/eco.tcl $(TOP_ECO_HOLD_PINS) $(TOP_ECO_SETUP_PINS) $(TOP_DIR)/5_prune.odb
-TOP_FUNC_ECO_IN = $(TOP_COMMON) flow/thrasher_dpc/func_eco.tcl $(TOP_PATCH) $(BASE_TOP)/5_eco.odb
 TOP_FINAL_IN = $(TOP_COMMON) $(TOP_CLOCK_SPEF) flow/thrasher_dpc/final.tcl $(TOP_LAST_ODB)
 TOP_GDS_IN = flow/thrasher_dpc/stream_gds.py $(TOP_DIR)/final.def $(TOP_PART_LEF) $(TOP_PART_GDS)
 
-.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-func-eco top-final top-gds \
+.PHONY: top-views top-floorplan top-power top-stacks top-place top-cts top-route top-prune top-eco top-final top-gds \
 	top-picture top-inputs-changed
 top-inputs-changed:
 
@@ -68,7 +62,6 @@ $(eval $(call top_stamp,cts,$(TOP_CTS_IN)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_IN)))
 $(eval $(call top_stamp,prune,$(TOP_PRUNE_IN)))
 $(eval $(call top_stamp,eco,$(TOP_ECO_IN)))
-$(eval $(call top_stamp,func_eco,$(TOP_FUNC_ECO_IN)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_IN)))
 $(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
 
@@ -76,7 +69,7 @@ $(eval $(call top_stamp,gds,$(TOP_GDS_IN)))
 define top_run
 	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) FLOW_BASE=$(BASE_TOP)/5_eco.odb FLOW_PATCH=$(TOP_PATCH) $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) flow/thrasher_dpc/$(1).tcl > $(TOP_DIR)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) flow/thrasher_dpc/$(1).tcl > $(TOP_DIR)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -120,8 +113,6 @@ $(1): $(2) $(TOP_PART_LEF) flow/common/extract_spef.tcl scripts/hold_compare.py
 	$(PYTHON) scripts/hold_compare.py clock-spef --def $(2:.odb=.def) --spef $(1:.spef=_all.spef) --out $(1)
 endef
 $(eval $(call top_clock_spef,$(TOP_ROUTE_CLOCK_SPEF),$(TOP_DIR)/5_route.odb))
-$(if $(TOP_FRESH),,$(eval $(call top_clock_spef,$(TOP_CLOCK_SPEF),$(BASE_TOP)/5_eco.odb)))
-$(TOP_DIR)/5_prune.odb $(TOP_DIR)/5_eco.odb: TOP_CLOCK_SPEF = $(TOP_ROUTE_CLOCK_SPEF)
 
 # Delay cells that hold keeps its margin without on the extracted wires come out of the routed database.
 $(TOP_DIR)/5_prune.odb: $(TOP_DIR)/stamps/prune.sha256
@@ -151,36 +142,6 @@ eco-setup-self-test: $(TOP_DIR)/5_prune.odb $(TOP_ROUTE_CLOCK_SPEF)
 	    echo "eco setup self-test: setup_$$name.txt stopped the stage: $$message"; \
 	done
 
-# RELEASE 1.4
-# The released top is release 1.3's routed top with a change of function made in metal alone: the patch netlist
-# moves pins of the base's spare cells, and only the touched nets are routed again. Stages 1 to 5 above lay out the
-# current netlist afresh; that layout is not the release.
-$(BASE_TOP)/5_eco.odb: $(BASE_DIR)/check.txt ;
-
-$(TOP_DIR)/6_func_eco.odb: $(TOP_DIR)/stamps/func_eco.sha256
-	$(call top_run,func_eco,6_func_eco)
-	@cat $(TOP_DIR)/reports/6_func_eco_summary.rpt
-
-# The changed endpoint's setup and hold at SS and FF in every mode, on the base's and the patched database, each
-# extracted by the flow.
-TOP_ECO_PINS ?= u_core_regs.ack_rdata[3]$$_SDFFE_PP0P_/D
-TOP_ECO_MODES ?= func shift bist
-top-eco-timing: $(TOP_DIR)/6_func_eco.odb flow/thrasher_dpc/eco_timing.tcl $(TOP_CLOCK_SPEF)
-	$(if $(PNR),,$(error PNR, the router's command for a script, is not set))
-	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@for mode in $(TOP_ECO_MODES); do for stage in before after; do \
-	    database=$$(if [ $$stage = before ]; then echo $(BASE_TOP)/5_eco.odb; else echo $(TOP_DIR)/6_func_eco.odb; fi); \
-	    $(TOP_ENV) SIGNOFF_MODE=$$mode FLOW_TIMING_DB=$$database FLOW_TIMING_PINS='$(TOP_ECO_PINS)' \
-	        FLOW_TIMING_REPORT=$(TOP_DIR)/reports/eco_timing_$${stage}_$$mode.rpt $(PNR) flow/thrasher_dpc/eco_timing.tcl \
-	        > $(TOP_DIR)/logs/eco_timing_$${stage}_$$mode.log 2>&1 \
-	        || { tail -20 $(TOP_DIR)/logs/eco_timing_$${stage}_$$mode.log; exit 1; }; \
-	    done; done
-	@for stage in before after; do for mode in $(TOP_ECO_MODES); do \
-	    grep " slack " $(TOP_DIR)/reports/eco_timing_$${stage}_$$mode.rpt | sed "s/^/$$stage /"; done; done \
-	    | tee $(TOP_DIR)/reports/eco_timing.rpt
-	@test $$(grep -c " slack " $(TOP_DIR)/reports/eco_timing.rpt) -eq $$((2 * 4 * $(words $(TOP_ECO_MODES)))) \
-	    || { echo "eco timing: a mode, corner or side is missing"; exit 1; }
-
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/stamps/final.sha256
 	$(call top_run,final,6_final)
 	@cat $(TOP_DIR)/reports/6_final_summary.rpt
@@ -207,8 +168,6 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-prune: $(TOP_DIR)/5_prune.odb
 top-eco: $(TOP_DIR)/5_eco.odb
-top-func-eco: $(TOP_DIR)/6_func_eco.odb
-.PHONY: top-eco-timing
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 

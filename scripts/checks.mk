@@ -10,14 +10,21 @@ PART_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part
 .PHONY: eco-hold-list eco-hold-list-self-test own-checks flat-timing flat-timing-self-test power-compare power-activity-self-test \
 	power-units-self-test ir-copies top-floorplan-check
 
-# Release 1.4's ECO has checks of its own. A grade laid out afresh is held to release 1.4's partition abstract, its
-# clock tree is measured at both levels, and its setup ECO is fed bad lists.
-OWN_CHECKS_OF_GRADE = $(if $(TOP_FRESH),abstract-compare abstract-compare-self-test clock-balance clock-balance-self-test \
-	eco-setup-self-test,part-unchanged \
-	eco-endpoint eco-clip-drc)
+# Each grade's partition is held to release 1.4's abstract, and at 900m to its final DEF; the clock tree is
+# measured at both levels, and the setup ECO is fed bad lists.
+OWN_CHECKS_OF_GRADE = abstract-compare abstract-compare-self-test clock-balance clock-balance-self-test \
+	eco-setup-self-test $(if $(GRADE_SUFFIX),,part-unchanged)
 own-checks: flat-timing flat-timing-self-test power-activity-self-test power-units-self-test power-compare ir-copies \
 	hold-cells hold-cells-self-test hold-timing-self-test \
 	ir-scripts-self-test top-floorplan-check spare-check spare-check-self-test $(OWN_CHECKS_OF_GRADE)
+
+# PARTITION UNCHANGED
+# The 900 MHz partition is release 1.3's: its final DEF must equal the checksum that release 1.3's release run took.
+PART_DEF_SUMS ?= runs/release_1.3_defs.sha256
+.PHONY: part-unchanged
+part-unchanged: $(DPC_PART_DIR)/final.def $(PART_DEF_SUMS)
+	grep ' dpc_part/final.def$$' $(PART_DEF_SUMS) | sed 's| dpc_part/final.def$$| $(DPC_PART_DIR)/final.def|' \
+	    | sha256sum --strict -c -
 
 # ECO ENDPOINT IN THE SIGN-OFF
 # The changed endpoint's setup and hold on a sign-off run's own layout, extraction and constraints, at SS and FF in
@@ -231,9 +238,9 @@ power-units-self-test: scripts/power_compare.py
 TOP_FLOORPLAN_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(TOP_PART_LEF)
 
-TOP_FLOORPLAN_DEFS ?= $(TOP_STAGES_DIR)/3_place.def $(TOP_DIR)/final.def
+TOP_FLOORPLAN_DEFS ?= $(TOP_DIR)/3_place.def $(TOP_DIR)/final.def
 PART_FLOORPLAN_DEF ?= $(DPC_PART_DIR)/final.def
 
 top-floorplan-check: scripts/check_top_floorplan.py
 	$(PYTHON) scripts/check_top_floorplan.py --self-test --top-def $(TOP_FLOORPLAN_DEFS) \
-	    --part-def $(PART_FLOORPLAN_DEF) --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_STAGES_DIR)/reports/bumps.txt
+	    --part-def $(PART_FLOORPLAN_DEF) --lef $(TOP_FLOORPLAN_LEFS) --bumps $(TOP_DIR)/reports/bumps.txt

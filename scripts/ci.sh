@@ -57,8 +57,7 @@ layout_lane() {
     # The top is placed on the partition's views, which come from its routed database.
     step part_views make dpc_part-views
     step top_place make top-place
-    # the top that CI places is a new layout of the current netlist, with its own stage reports
-    step top_floorplan_check make top-floorplan-check TOP_STAGES_DIR="$BUILD/thrasher_dpc" \
+    step top_floorplan_check make top-floorplan-check \
         TOP_FLOORPLAN_DEFS="$BUILD/thrasher_dpc/3_place.def" \
         PART_FLOORPLAN_DEF="$BUILD/dpc_part/5_place.def"
     signoff_step top_early signoff/thrasher_dpc.toml --early "$BUILD/thrasher_dpc/3_place.def" --out "$BUILD/ci/top_early"
@@ -73,8 +72,6 @@ layout_lane() {
     step eco_hold_list_self_test make eco-hold-list-self-test
     step handoff_self_test make handoff-self-test
     step spare_check_self_test make spare-check-self-test
-    step eco_endpoint_self_test make eco-endpoint-self-test
-    step eco_clip_drc_self_test make eco-clip-drc-self-test
     step hold_compare_self_test make hold-compare-self-test
     step clock_tree_compare_self_test make clock-tree-compare-self-test
 }

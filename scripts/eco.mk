@@ -4,8 +4,10 @@
 # marker of the patched clip must be in the base clip at the same place. Markers count within ECO_CLIP_MARGIN of
 # the changed nets; the clip holds ECO_CLIP_HALO more, so that its cut edges give no marker that counts.
 ECO_CLIP_DIR ?= $(CHECKS_DIR)/eco_clip
-ECO_BASE_DEF ?= $(BASE_TOP)/final.def
-ECO_BASE_GDS ?= $(BASE_TOP)/final.gds
+# The layout before the change has no default: release 1.4's base is built at 6dc7ad3, and the spare flop trial names
+# its start.
+ECO_BASE_DEF ?=
+ECO_BASE_GDS ?=
 ECO_PATCHED_DEF ?= $(TOP_DIR)/final.def
 ECO_PATCHED_GDS ?= $(TOP_DIR)/final.gds
 ECO_CLIP_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
@@ -20,6 +22,7 @@ eco_clip = $(PYTHON) scripts/clip_drc.py --base-def $(2) --patched-def $(3) --ba
 .PHONY: eco-clip-drc eco-clip-drc-self-test
 
 eco-clip-drc:
+	$(if $(ECO_BASE_DEF),,$(error ECO_BASE_DEF, the DEF before the change, is not set))
 	@mkdir -p $(ECO_CLIP_DIR)
 	@rm -f $(ECO_CLIP_DIR)/markers.txt
 	$(CHECKS_TASKSET) $(call eco_clip,$(ECO_CLIP_DIR),$(ECO_BASE_DEF),$(ECO_PATCHED_DEF),$(ECO_BASE_GDS), \

@@ -63,8 +63,8 @@ views-commit: $(TOP_VIEWS) dpc_part-views
 HANDOFF_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(REGISTER_FILE).lef)
 HANDOFF_PART_CHAINS ?= $(DPC_PART_DIR)/reports/scan_chains.txt
-HANDOFF_TOP_CHAINS ?= $(TOP_STAGES_DIR)/reports/scan_chains.txt
-HANDOFF_TOP_REORDER ?= $(TOP_STAGES_DIR)/reports/4_cts_scan_chains.txt
+HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/reports/scan_chains.txt
+HANDOFF_TOP_REORDER ?= $(TOP_DIR)/reports/4_cts_scan_chains.txt
 
 # $(call signoff_name,LEVEL): the level's sign-off configuration at this grade (dpc_part_1g at 1g)
 signoff_name = $(1)$(GRADE_SUFFIX)
@@ -106,8 +106,8 @@ handoff: $(TOP_VIEWS) handoff-self-test
 	    --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
 	    $(call handoff_level,thrasher_dpc,$(TOP_DIR),$(TOP_VIEWS_DIR),$(TOP_VIEWS_DIR)/stamps/views.sha256) \
 	    $(call handoff_level,dpc_part,$(DPC_PART_DIR),$(DPC_PART_VIEWS),$(DPC_PART_DIR)/stamps/views.sha256) \
-	    --copy thrasher_dpc/thrasher_dpc.bumps.txt=$(TOP_STAGES_DIR)/reports/bumps.txt \
-	    --stamp $(TOP_STAGES_DIR)/reports/bumps.txt=$(TOP_STAGES_DIR)/stamps/power.sha256 \
+	    --copy thrasher_dpc/thrasher_dpc.bumps.txt=$(TOP_DIR)/reports/bumps.txt \
+	    --stamp $(TOP_DIR)/reports/bumps.txt=$(TOP_DIR)/stamps/power.sha256 \
 	    --copy thrasher_dpc/thrasher_dpc.sources.toml=signoff/thrasher_dpc.sources.toml \
 	    --copy dpc_part/dpc_part.sources.toml=signoff/dpc_part.sources.toml
 

@@ -95,8 +95,7 @@ HOLD_COMPARE_DIR ?= $(CHECKS_DIR)/hold_compare
 HOLD_COMPARE_LEVELS ?= thrasher_dpc dpc_part
 HOLD_COMPARE_MODES ?= func shift bist
 HOLD_COMPARE_NEAR ?= 30
-HOLD_COMPARE_TOP_ODB ?= $(firstword $(wildcard $(HOLD_COMPARE_FLOW)/thrasher_dpc/6_func_eco.odb) \
-	$(HOLD_COMPARE_FLOW)/thrasher_dpc/5_eco.odb)
+HOLD_COMPARE_TOP_ODB ?= $(HOLD_COMPARE_FLOW)/thrasher_dpc/5_eco.odb
 HOLD_COMPARE_PART_ODB ?= $(HOLD_COMPARE_FLOW)/dpc_part/7_route.odb
 HOLD_COMPARE_STA ?= openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit
 HOLD_COMPARE_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

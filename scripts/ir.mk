@@ -8,8 +8,8 @@ IR_PART_DIR ?= $(BUILD)/signoff/$(PART_NAME)
 IR_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 IR_LEFS ?= $(wildcard $(IR_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(IR_LEF_DIR)/fakeregfile_*.lef) \
 	$(DPC_PART_DIR)/views/dpc_part.lef
-IR_BUMPS ?= $(TOP_STAGES_DIR)/reports/bumps.txt
-IR_FLOORPLAN ?= $(TOP_STAGES_DIR)/reports/floorplan.txt
+IR_BUMPS ?= $(TOP_DIR)/reports/bumps.txt
+IR_FLOORPLAN ?= $(TOP_DIR)/reports/floorplan.txt
 IR_WORST ?= 10
 IR_WINDOW ?= 0 240 25.92 280
 IR_LOAD_RAIL ?= VSS

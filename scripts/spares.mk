@@ -10,9 +10,9 @@ SPARE_KEEPOUT ?= 50
 SPARE_PART_DEF ?= $(DPC_PART_DIR)/final.def
 SPARE_TOP_DEF ?= $(TOP_DIR)/final.def
 SPARE_LEFS ?= $(TOP_FLOORPLAN_LEFS)
-# Release 1.4's ECO patch names the spare cells that it used; they are held to the patch, the rest to the plan. A
-# grade laid out afresh has used none.
-SPARE_TOP_USED ?= $(if $(TOP_FRESH),,$(TOP_PATCH))
+# An ECO patch names the spare cells that it uses; they are held to the patch, the rest to the plan. No layout has
+# used any.
+SPARE_TOP_USED ?=
 
 # $(call spare_check,DEF,LEFS,REPORT,EXTRA_OPTIONS)
 spare_check = $(PYTHON) scripts/spare_check.py --def $(1) --lef $(2) --groups $(SPARE_GROUPS) --limit $(SPARE_LIMIT) \

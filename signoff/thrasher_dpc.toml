@@ -6,17 +6,6 @@ synth = "build/synth/thrasher_dpc/thrasher_dpc.v"
 def = "build/thrasher_dpc/final.def"
 gds = "build/thrasher_dpc/final.gds"
 
-# FROZEN BASE
-# Release 1.4 is release 1.3's routed top with one change of function in metal alone (BIST_STATUS bit 3): the patch
-# moves pins of spare group 6's NOR2 and AO22 and one register's data input, and only the six touched nets are
-# routed again. The base is release 1.3's final DEF, rebuilt from its commit and checked against its checksum.
-# Logic and netlist are not kept, since the function changes; equiv and rtl judge it.
-[frozen]
-start = "build/base_1.3/build/thrasher_dpc/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only functional ECO on the spares of the frozen release 1.3 top: no cell is added, removed, moved or resized, fill and the clock tree are unchanged, and the six rerouted nets change M1 to M4 and V1 to V3 alone, so every layer from V4 up is kept"
-
 [[macro]]
 name = "fakeregfile_128x64"
 lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }

@@ -7,7 +7,7 @@ DFT_DIR ?= $(BUILD)/dft
 PART_TEST_NETLIST ?= $(firstword $(wildcard $(BUILD)/dpc_part/final.v) $(BUILD)/dpc_part/5_place.v)
 TOP_TEST_NETLIST ?= $(firstword $(wildcard $(BUILD)/thrasher_dpc/final.v) $(BUILD)/thrasher_dpc/3_place.v)
 PART_CHAIN_REPORT ?= $(BUILD)/dpc_part/reports/scan_chains.txt
-TOP_CHAIN_REPORT ?= $(TOP_STAGES_DIR)/reports/scan_chains.txt
+TOP_CHAIN_REPORT ?= $(TOP_DIR)/reports/scan_chains.txt
 
 # $(call need_files,FILES): stops when one of them is missing
 need_files = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing)))

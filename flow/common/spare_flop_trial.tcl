@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 source flow/thrasher_dpc/settings.tcl
 
 set trial [flow_path FLOW_TRIAL build/spare_flop_trial]
-set trial_input [flow_path FLOW_TRIAL_INPUT build/thrasher_dpc/6_func_eco.odb]
+set trial_input [flow_path FLOW_TRIAL_INPUT build/thrasher_dpc/5_eco.odb]
 set trial_reports $trial/reports
 file mkdir $trial_reports
 set summary $trial_reports/summary.rpt

@@ -2,8 +2,8 @@ source flow/common/setup.tcl
 source flow/thrasher_dpc/settings.tcl
 
 set ::clock_tree_built 1
-# The last routed stage: release 1.4's functional ECO at 900m, the hold ECO of a grade laid out afresh.
-load_top_stage_corners [flow_path FLOW_TOP_LAST $results/6_func_eco.odb]
+# The last routed stage: the ECO on the routed database.
+load_top_stage_corners [flow_path FLOW_TOP_LAST $results/5_eco.odb]
 file mkdir $reports
 set summary $reports/6_final_summary.rpt
 file delete $summary

@@ -11,7 +11,7 @@ set ::env(PORT_DRIVER) ""
 set ::clock_tree_built 1
 
 if {$view eq "LEF"} {
-  read_db [flow_path FLOW_TOP_LAST $results/6_func_eco.odb]
+  read_db [flow_path FLOW_TOP_LAST $results/5_eco.odb]
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set m9 [[ord::get_db_tech] findLayer M9]
@@ -115,7 +115,7 @@ if {$view eq "LEF"} {
   set_thread_count $flow_threads
   read_kit_libs $view
   read_liberty $part_view
-  read_db [flow_path FLOW_TOP_LAST $results/6_func_eco.odb]
+  read_db [flow_path FLOW_TOP_LAST $results/5_eco.odb]
   read_constraints
   free_static_registers
   set_flow_dont_use
