@@ -134,19 +134,19 @@ thrasher_dpc,bench_virus_rsp1_data_per_cycle,0.895
 thrasher_dpc,bench_virus_staged_mean,404.6
 thrasher_dpc,bench_virus_window_from_ns,646.297
 thrasher_dpc,bench_virus_window_to_ns,1312.9
-thrasher_dpc,cell_area_um2,2861.65
+thrasher_dpc,cell_area_um2,2874.13
 thrasher_dpc,core_area_um2,82212.5
 thrasher_dpc,die_area_um2,83756.9
 thrasher_dpc,excepted_endpoints,2364
 thrasher_dpc,exceptions,7
-thrasher_dpc,hold_slack_ns,0.004735
+thrasher_dpc,hold_slack_ns,0.006988
 thrasher_dpc,max_delays_ns,1
 thrasher_dpc,period_ns,1.111
-thrasher_dpc,power_mw,74.3374
-thrasher_dpc,setup_slack_ns,0.077164
-thrasher_dpc,synth_cells,13308
+thrasher_dpc,power_mw,74.2932
+thrasher_dpc,setup_slack_ns,0.051469
+thrasher_dpc,synth_cells,13238
 thrasher_dpc,timed_endpoints,29133
-thrasher_dpc,wire_length_um,615302
+thrasher_dpc,wire_length_um,609288
 thrasher_dpc_1g,bench_inv_latency,1
 thrasher_dpc_1g,bench_poll_latency,6
 thrasher_dpc_1g,bench_rollback_rate,1
@@ -184,16 +184,16 @@ thrasher_dpc_1g,bench_virus_rsp1_data_per_cycle,0.895
 thrasher_dpc_1g,bench_virus_staged_mean,404.6
 thrasher_dpc_1g,bench_virus_window_from_ns,604.75
 thrasher_dpc_1g,bench_virus_window_to_ns,1204.75
-thrasher_dpc_1g,cell_area_um2,3006.8
+thrasher_dpc_1g,cell_area_um2,2894.42
 thrasher_dpc_1g,core_area_um2,82212.5
 thrasher_dpc_1g,die_area_um2,83756.9
 thrasher_dpc_1g,excepted_endpoints,2364
 thrasher_dpc_1g,exceptions,7
-thrasher_dpc_1g,hold_slack_ns,0.009097
+thrasher_dpc_1g,hold_slack_ns,0.006605
 thrasher_dpc_1g,max_delays_ns,1
 thrasher_dpc_1g,period_ns,1
-thrasher_dpc_1g,power_mw,86.3029
-thrasher_dpc_1g,setup_slack_ns,0.012995
-thrasher_dpc_1g,synth_cells,13206
+thrasher_dpc_1g,power_mw,85.8857
+thrasher_dpc_1g,setup_slack_ns,0.013995
+thrasher_dpc_1g,synth_cells,13185
 thrasher_dpc_1g,timed_endpoints,29133
-thrasher_dpc_1g,wire_length_um,650384
+thrasher_dpc_1g,wire_length_um,621052
