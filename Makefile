@@ -1,5 +1,5 @@
 # SPEED GRADE
-# GRADE picks the grade of sdc/grades.tcl (900m, release 1.4's, or 1g). Each grade builds in a folder of its own, and
+# GRADE picks the grade of sdc/grades.tcl (900m or 1g). Each grade builds in a folder of its own, and
 # its sign-off names end in the grade for all but 900m.
 GRADE ?= 900m
 export DPC_GRADE := $(GRADE)
