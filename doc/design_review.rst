@@ -549,3 +549,32 @@ Rows G6 to G11 are faults that the grade's first layouts and sign-off runs found
      - medium
      - It passes the grade's ``+period_ns`` as the reset benches do.
      - ``make bist-fault GRADE=1g`` (BENCH PASS at 1.0 ns, run 79)
+
+Register crossing reply
+-----------------------
+
+Row G12 is a fault of the register crossing that a locked testbench run found at both grades (run 92).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G12
+     - ``WMARK[p]`` holds 3. A read of it, or a write of 0x0000000C, has its setup phase in core cycle c, and
+       ``core_rst_n`` is first sampled low 26 to 42 cycles later (29 to 47 at 1 GHz), so that
+       ``apb_pready`` rises 0.4 to 2.2 ``apb_clk`` cycles after that edge. The access ends with
+       ``apb_prdata`` 0 and ``apb_pslverr`` 0 in 17 of 20 positions (19 of 22 at 1 GHz): the core reset
+       cleared ``ack_rdata`` and ``ack_err`` while the APB side, not yet reset, still took them with the
+       synchronized acknowledge.
+     - high
+     - ``ack_rdata`` and ``ack_err`` leave the reset and load only when the core takes an access or the
+       BIST control replies, so they hold until the APB side has taken them or has been reset. The
+       request's held words were already outside every reset. Both tops are laid out again from the RTL.
+     - ``+test=reset`` of the locked testbench, which cuts a refused watermark write at each core cycle of
+       the crossing (BENCH FAIL before, BENCH PASS after at 1.111 and 1.0 ns, run 92), and the sign-off's
+       crossings check at both grades (runs 94 and 96)

@@ -327,7 +327,9 @@ needs test control.
 
 Each reset is also synchronized into the other domain by a two-flop synchronizer (``dpc_sync``), to clear
 that side of the register crossing. The APB side of the crossing is reset by the APB reset or the
-synchronized core reset, and the core side by the core reset or the synchronized APB reset. The
+synchronized core reset, and the core side by the core reset or the synchronized APB reset. The words
+that cross (the request's address, data and direction, and the reply's read data and error) are in
+neither reset, so a reset on one side cannot change a word that the other side may still take. The
 registers themselves are reset by the core reset only. The minimum lengths and their derivation are in
 the interface specification (section Resets, Minimum lengths).
 
@@ -657,7 +659,7 @@ All power figures rest on the register files' typical-only model, with each regi
 port starts full and fills, polls, invalidates and rollback all run (the plan, section Power virus). The
 former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with almost no rollback.
 
-.. list-table:: Power at virus activity, release 1.4 (release 1.3 in brackets)
+.. list-table:: Power at virus activity at 900 MHz, release 1.6 (release 1.4 in brackets)
    :header-rows: 1
    :widths: 44 20 36
 
@@ -666,19 +668,19 @@ former virus of release 1.0 ran over 1,000 cycles of a nearly empty block with a
      - source
    * - partition, register files included
      - 7.418 mW (7.418 mW)
-     - sign-off power, run 60 (run 49)
+     - sign-off power, run 94 (run 60)
    * - each copy as counted in the top's power and IR
-     - 7.42 mW (7.38 mW)
-     - top sign-off configuration: run 49's 7.418 mW rounded up (run 39's 7.384 mW)
+     - 7.42 mW (7.42 mW)
+     - top sign-off configuration: run 49's 7.418 mW rounded up
    * - top with the eight copies at that figure
-     - 74.34 mW, 14.98 mW the top's own (74.02 and 14.98 mW)
-     - sign-off power, run 61 (run 53)
+     - 74.29 mW, 14.93 mW the top's own (74.34 and 14.98 mW)
+     - sign-off power, run 94 (run 61)
    * - whole block, virus against sustained
-     - 79.68 mW against 70.95 mW, 1.123 (the same)
-     - ``make power-compare``, run 62 (run 54)
+     - 79.65 mW against 70.79 mW, 1.125 (79.68 against 70.95 mW)
+     - ``make power-compare``, run 97 (run 62)
    * - top's own cells, virus against sustained
-     - 16.44 mW against 9.26 mW, 1.776 (the same)
-     - ``make power-compare``, run 62 (run 54)
+     - 16.44 mW against 9.20 mW, 1.788 (16.44 against 9.26 mW)
+     - ``make power-compare``, run 97 (run 62)
 
 .. list-table:: Power at virus activity, release 1.2 (release 1.1 in brackets)
    :header-rows: 1
@@ -979,13 +981,13 @@ and is an estimate.
 The 1 GHz grade
 ===============
 
-The 1 GHz grade (release 1.5, sign-off configurations ``dpc_part_1g`` and ``thrasher_dpc_1g``) is the same RTL,
-outline, pins and bumps as release 1.4, laid out again at a ``core_clk`` period of 1.000 ns in ``func`` and
-``bist``. It drops in for release 1.4: the partition's abstract equals release 1.4's (outline, every pin and the
+The 1 GHz grade (sign-off configurations ``dpc_part_1g`` and ``thrasher_dpc_1g``) is the same RTL, outline,
+pins and bumps as the 900 MHz grade, laid out at a ``core_clk`` period of 1.000 ns in ``func`` and ``bist``.
+It drops in for the 900 MHz grade: the partition's abstract equals release 1.4's (outline, every pin and the
 obstructions, ``make abstract-compare``), and the die (146.88 x 570.24 um), the copies' positions, the strips,
 channels, fuse keep-out, bumps, port pins and the M8 and M9 grid are unchanged. The grade's views are in
 ``views/dpc_part_1g`` and ``views/thrasher_dpc_1g``, and ``make handoff GRADE=1g`` writes its hand-off folder
-(``build/1g/handoff``) with the same files as release 1.4's.
+(``build/1g/handoff``) with the same files as the 900 MHz grade's.
 
 What differs for integration:
 
@@ -994,8 +996,8 @@ What differs for integration:
    :widths: 40 30 30
 
    * - figure
-     - 900 MHz (release 1.4)
-     - 1 GHz (release 1.5)
+     - 900 MHz (release 1.6)
+     - 1 GHz (release 1.6)
    * - ``core_clk`` period in ``func`` and ``bist``
      - 1.111 ns
      - 1.000 ns
@@ -1006,8 +1008,8 @@ What differs for integration:
      - 7.418 mW (run 49)
      - 8.626 mW (run 78)
    * - virus power of the block, copies counted at that figure rounded up
-     - 74.34 mW (run 61)
-     - 86.30 mW (run 83)
+     - 74.29 mW (run 94)
+     - 85.89 mW (run 96)
    * - partition clock tree in its SS / FF views, latest sink (max clock-tree path, rising, 20 ps at the
        clock pin)
      - 181.0 / 107.8 ps
@@ -1029,12 +1031,12 @@ The crossing figures and their rules are in the interface specification (section
 grade). The partition's register files are clocked about 40 ps ahead of its registers at FF in the grade (the
 plan, section Speed grade at 1 GHz), which the views' min clock-tree path carries, so a top that uses the views
 sees it. The top's clock pin latency to its registers and to each copy, and each copy's insertion delay, are
-measured by ``make clock-balance`` on the final netlists and parasitics (runs README, run 86).
+measured by ``make clock-balance`` on the final netlists and parasitics (runs README, run 97).
 
 What stays the same: ``apb_clk`` (10 ns) and the ``shift`` mode, the top's port budgets in ps, the supply
 (0.7 V) and bump map, the 34 scan chains and their order, the register map, every latency in cycles and the
-memory BIST. The end-to-end IR drop at 1.25 times the virus power is at most 2.585% (``u_part7`` VDD) against
-3% (``make ir-copies``, run 86). The top has 3,080 delay cells at 1 GHz against 889 in release 1.4.
+memory BIST. The end-to-end IR drop at 1.25 times the virus power is at most 2.583% (``u_part7`` VDD) against
+3% (``make ir-copies``, run 97). The top has 790 delay cells at 1 GHz against 971 at 900 MHz.
 
 Hand-off
 ========
@@ -1082,7 +1084,7 @@ each view (outline, pin count, supply pins, number of arcs and range of clock to
 file that differs from the one its sign-off read, an abstract without supply pins, a fast view that is
 not faster than the slow one and a feed point under no bump.
 
-The top's views are written from the database after the ECO, so they hold its 11 delay cells. The
+The top's views are written from the database after the ECO, so they hold its 7 delay cells at 900 MHz. The
 abstracts and the SS and FF views of both levels are also committed in ``views/``, where each level's
 sign-off holds them against the ones it builds. The hand-off of release 1.1 was made from a clean
 checkout in run 30, and its manifest is ``runs/release_1.1_manifest.txt`` (release 1.0: run 24,
@@ -1128,9 +1130,10 @@ cells). Each group holds ten cells, named ``spare_g<N>_<role>``.
      - L drives the group's net ``spare_g<N>_low``
 
 The partition has 32 groups on an 8 x 4 grid over its core (38.3 um2, 1.1% of its routed cell area), and
-its copies share them, so one partition fix serves all eight. The top has 44 groups over its own
-registers (52.6 um2, 1.8%), most in the west strip, none in the fuse bank's keep-out. Every register lies
-within 15 um of a group (13.5 um at most in the partition, 14.2 um at the top, ``make spare-check``).
+its copies share them, so one partition fix serves all eight. The top has 45 groups over its own
+registers at 900 MHz (53.8 um2, 1.9%) and 51 at 1 GHz (61.0 um2, 2.1%), most in the west strip, none in the
+fuse bank's keep-out. Every register lies within 15 um of a group (13.6 um at most in the partition, 14.2 um
+at the top, ``make spare-check``, run 97).
 
 A fix uses a spare in metal:
 
@@ -1149,69 +1152,31 @@ both levels is recorded in ``runs/README.rst`` (section Spare trial).
 Changes in metal alone
 ======================
 
-Release 1.4 is release 1.3's routed top with one change of function made on its spares, the ``idle`` bit of
-``BIST_STATUS`` (interface specification, section APB registers). The partition and every cell of the top
-stand as in release 1.3. The next change of this kind is made the same way.
+A change of function can be made on a routed top's spares, as release 1.4 made the ``idle`` bit of
+``BIST_STATUS`` (interface specification, section APB registers) on release 1.3's routed top. Release 1.6
+lays the top out afresh from the RTL, so no spare is taken. Release 1.4's stage, patch and checks stay in the
+tree outside the build and CI, and run at commit ``6dc7ad3``. A later change of this kind on release 1.6's top
+is made the same way:
 
-**Base.** ``make base`` exports the tree of the base's commit (``BASE_COMMIT``, release 1.3's
-``784d44e``) from git into ``build/base_1.3/src`` and runs its own flow there, with a build folder of its
-own. The base counts only when both final DEFs equal the checksums in ``runs/release_1.3_defs.sha256``,
-taken from the release run. ``make part-unchanged`` holds the partition's DEF of the current build to the
-same checksum.
+* **Base.** The released commit's tree is exported from git and its own flow runs with a build folder of its
+  own (``flow/base.mk``). The base counts only when both final DEFs equal the release run's checksums.
+* **Patch.** The change is a short gate-level netlist (release 1.4's is ``flow/thrasher_dpc/eco_idle.v``).
+  Every instance in it is a cell of the base, and each pin that it lists moves onto the net named; a net that
+  the base lacks is created. It is written by hand from the changed register's cone in the new synthesis,
+  mapped onto the spare cells nearest the register and its sources. The RTL change goes in ``eco/`` as a
+  patch that make applies to a copy of the RTL, so that the base's RTL and scripts stay as they are.
+* **Stage.** ``flow/thrasher_dpc/func_eco.tcl`` reads the base's routed database, checks that every spare pin
+  it moves is still on its group's tie net or open and that no output of a base cell moves, makes the
+  connections, removes the wire of each net that lost a pin, and routes only the touched nets. It stops if a
+  cell is added, removed, resized, moved or turned, or if the router leaves a marker or an open.
+* **Checks.** The ECO's own sign-off configuration holds the base's DEF in its ``[frozen]`` table, with base
+  layers, placement, clock tree, pins and outline kept, while ``equiv`` proves the patched netlist against a
+  synthesis of the new RTL. ``make eco-clip-drc`` runs the kit's deck on a clip round the changed nets, and
+  ``make spare-check`` reads the patch to know which spares are taken.
 
-**Patch.** The change is a short gate-level netlist (``flow/thrasher_dpc/eco_idle.v``, one module). Every
-instance in it is a cell of the base, and each pin that it lists moves onto the net named; a net that the
-base lacks is created. It is written by hand from the two syntheses: the changed register's cone in the
-new synthesis against the base's netlist, mapped onto the spare cells nearest the register and its
-sources. Release 1.4's patch uses the NOR2 and the AO22 of group 6:
-
-.. code-block:: text
-
-   idle_hit  = NOR2(_03613_ (u_bist_ctrl.all_idle/QN), _10984_ (inverted select of 0x008 and 0x00C))
-   idle_data = AO22(_11158_ (the old data input), _11158_, idle_hit, idle_hit)
-   u_core_regs.ack_rdata[3]/D moves from _11158_ to idle_data
-
-**Stage.** ``6_func_eco`` (``flow/thrasher_dpc/func_eco.tcl``) reads the base's routed database, checks
-that every spare pin it moves is still on its group's tie net or open and that no output of a base cell
-moves, makes the connections, removes the wire of each net that lost a pin, and routes only the touched
-nets. A net that only gains a pin keeps its wire. The stage stops if a cell is added, removed, resized,
-moved or turned, or if the router leaves a marker or an open. The final stage, the views and the GDS follow
-from it; stages 1 to 5 of the top lay out the current netlist afresh and are not the release.
-
-**Checks.** The top's sign-off configuration holds the base's DEF in its ``[frozen]`` section with base
-layers, placement, clock tree, pins, pin order, outline and ports kept and every layer from V4 up
-unchanged, while ``equiv`` proves the patched netlist against a synthesis of the new RTL and ``rtl``
-against the RTL itself. ``scripts/def_wire_diff.py`` lists the changed nets and layers, ``make
-eco-clip-drc`` runs the kit's deck on a clip round them, ``make top-eco-timing`` and ``make eco-endpoint``
-time the changed endpoint in the flow and on the sign-off's own extraction, and ``make spare-check`` reads
-the patch to know which spares are taken.
-
-.. list-table:: The change of release 1.4
-   :header-rows: 1
-   :widths: 34 66
-
-   * - item
-     - value
-   * - spare cells used
-     - ``spare_g6_nor2``, ``spare_g6_ao22``
-   * - nets routed again
-     - ``_03613_`` and ``_10984_`` (one pin more, wire kept), ``_11158_`` and ``spare_g6_low`` (a pin less),
-       ``idle_hit`` and ``idle_data`` (new)
-   * - layers changed
-     - M1, V1, M2, V2, M3, V3, M4
-   * - spares left
-     - 43 of 44 groups whole at the top, 8 cells left in group 6; all 32 in the partition
-
-**Spares left.** With group 6 taken, 10 of the top's registers lie more than 15 um from a whole group
-(17.6 um at most), though group 6 still holds its flop, AOI21, XNOR2, both NAND2 and both inverters. A
-change that needs an AO22 or a NOR2 near ``u_bist_ctrl`` and ``u_core_regs`` takes them from group 31 or 25
-(8 and 22 um from ``ack_rdata[3]``).
-
-**Layers.** Each changed layer is a mask. The router gave the fewest with the plain incremental route.
-Guides held to M2 and M3, a layer range for the touched nets and routing them first without timing each
-climbed to M5 or higher, and a lower top layer for the detailed router routes anew every net with wire above
-it. Near the register file's crossing logic M2 and M3 are full, so the branches of ``_03613_`` and
-``_11158_`` and the new ``idle_data`` take short runs on M4.
+Each changed layer is a mask. For release 1.4's six nets the plain incremental route gave the fewest
+(M1 to M4 and V1 to V3). Guides held to M2 and M3, a layer range for the touched nets and routing them
+first without timing each climbed to M5 or higher.
 
 Open items
 ==========

@@ -403,7 +403,10 @@ Crossings:
   the APB reset into ``core_clk``, each by ``dpc_sync``. The APB side of the
   crossing is reset by either its own reset or the synchronized core reset,
   and the core side by either the core reset or the synchronized APB reset.
-  The registers are reset by the core reset only.
+  The held words are in neither reset, so that a reset on one side cannot
+  change a word that the other side may still take: the core's reply loads
+  only when the core takes an access or the BIST control replies. The
+  registers are reset by the core reset only.
 
 The interface specification (section Resets) gives what each reset alone
 does and both minimum lengths with their derivation. Resets are synchronous,
@@ -975,7 +978,8 @@ that every check and script can tell them from the design's cells.
   must leave the group room on rows, off the partitions and out of the fuse
   bank's keep-out. This puts most groups in the west strip, where the fill,
   invalidate, rollback and credit logic is: 44 groups, 52.6 um2, 1.84% of
-  the top's routed cell area (run 51).
+  the top's routed cell area (run 51). Release 1.6's tops have 45 groups
+  (900 MHz) and 51 (1 GHz), 53.8 and 61.0 um2.
 * The plan's bound is 15 um from every register to its nearest group, at
   both levels, on the final layout. ``make spare-check`` measures it from the
   final DEFs, with the groups' contents, ties and the keep-out.
@@ -1019,18 +1023,11 @@ east strip 1.416 um over its minimum, so it now takes the partition's extra
 width and is 15.12 um wide. Pin edges, channels, keep-out, bumps and the grid
 design are unchanged.
 
-Release 1.4 used two spares of the top, ``spare_g6_nor2`` and
-``spare_g6_ao22``, for the ``idle`` bit of ``BIST_STATUS``: the NOR2 forms
-``all_idle`` and the BIST addresses' select from their inverted nets, and the
-AO22 ORs that into the data input of ``u_core_regs.ack_rdata[3]``. Group 6
-lies between ``u_bist_ctrl.all_idle`` and the register (8.5 and 8.3 um,
-Manhattan, from their centres). Group 31 is 7.9 um from the register but
-23.3 um from ``all_idle``, and its route moved seven other nets, a clock net
-among them. The
-partition's spares are all unused. At the top 43 of the 44 groups stay whole,
-and the largest distance from a register to a whole group is 17.6 um (10
-registers lie over 15 um from one); every register is still within 14.2 um of
-a group with spares left.
+Release 1.4 used two spares of release 1.3's top, ``spare_g6_nor2`` and
+``spare_g6_ao22``, for the ``idle`` bit of ``BIST_STATUS``. Release 1.6 lays
+the top out afresh, so no spare of either level is in use. Every group is
+whole, and every register lies within 14.2 um of one at both grades (``make
+spare-check``, run 97).
 
 Timing budgets
 ==============
@@ -2278,17 +2275,19 @@ abstract, because its own netlist gave a core 0.432 um wider and moved 546
 pins. The rollback fence ends at 35.1 um, below the invalidate pins, which
 removes the hold miss on ``inv_prio_q[0]``. The SRAM clock's climb takes a
 half step through one more buffer where a whole trunk level would leave the
-window of 21 to 42 ps at FF. The top is a fresh layout of the current
-synthesis (not release 1.3's base with the ECO) on release 1.4's floorplan,
-around the grade's partition views. Repair at 1 GHz, which may take SLVT,
-closed its classes. One scan input path needed a setup ECO because the
-sign-off's extraction read its long repeated wire 30 ps slower than the
-flow's. The port split stayed as in Partition port budgets.
+window of 21 to 42 ps at FF. The top is a layout of the current synthesis
+on release 1.4's floorplan, around the grade's partition views, laid out
+again in release 1.6 with the register crossing's mend (runs 93 to 96).
+Repair at 1 GHz, which may take SLVT, closed its classes. One scan input path
+needed a setup ECO because the sign-off's extraction read its long repeated
+wire about 30 ps slower than the flow's. The port split stayed as in
+Partition port budgets.
 
 Worst setup at SS by class, ``func`` (``bist`` where it differs). The
 release 1.4 column is the flat check on its sign-off SPEFs at 1 GHz (run 65);
 the grade's are the level's sign-off and the flat check on the grade's
-sign-off SPEFs (``make grade-paths GRADE_SETUP_LISTED=50``, run 88).
+sign-off SPEFs (``make grade-paths GRADE_SETUP_LISTED=50``, run 97, on the
+layouts of release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -2305,46 +2304,45 @@ sign-off SPEFs (``make grade-paths GRADE_SETUP_LISTED=50``, run 88).
    * - rollback pick
      - -42.0 ps
      - above +50 ps
-     - +33.7 ps (a scan input from the top)
+     - +42.5 ps (a scan input from the top)
    * - ``rb_data`` into the merge node
      - -37.8 ps
-     - +17.9 ps at the top, +48.9 ps at the partition's pins
-     - +19.3 ps
+     - +39.5 ps at the top, +48.9 ps at the partition's pins
+     - +32.3 ps
    * - poll router ``ready``
      - -44.1 ps (``bist`` -53.3 ps)
-     - +39.8 ps
-     - +47.8 ps (the same in ``bist``)
+     - +32.2 ps
+     - +45.3 ps (``bist`` +39.4 ps)
    * - router to ``u_part7``'s poll inputs
      - -10.9 ps
      - +12.5 ps at the partition's pins
-     - +15.6 ps
+     - +50.1 ps
    * - ``scan_out[28]``
      - -10.6 ps
      - met
-     - +37.0 ps (worst scan output ``scan_out[30]``, +12.5 ps)
+     - +40.9 ps (worst scan output ``scan_out[30]``, +18.0 ps)
    * - fill inputs
      - -1.2 ps
      - +17.8 ps at the partition's pins
-     - +30.0 ps
+     - +26.1 ps (a scan input into ``u_part7``)
    * - scan inputs into the partitions
      - met
-     - +13.0 ps after the setup ECO (-4.6 ps before)
+     - +14.0 ps after the setup ECO (+3.0 ps before)
      - met
 
-Hold is met everywhere: at FF +3.7 ps in the partition, +9.1 ps at the top
-and +3.2 ps flat in ``func`` and ``shift`` (+1.3 ps in ``bist``, on the
-router's ``ready``), at SS +13.6, +23.2 and +13.8 ps. Every port group has
-positive flat slack at the 1 GHz split: ``rb_data`` +19.3 ps, the poll inputs
-+15.6 ps, the fill and invalidate inputs +30.0 ps, the responses +193.3 ps.
-The loops through both levels fit. ``rb_data`` to the merge node and
-``rb_accept`` back have +136.9 ps at worst, ``rb_req`` into the router
-+325.7 ps, and the router's return to the poll inputs +28.6 ps
-(``u_part5``).
+Hold is met everywhere: at FF +3.7 ps in the partition, +6.6 ps at the top
+and +4.8 ps flat in every mode, at SS +13.6, +21.8 and +13.8 ps. Every port
+group has positive flat slack at the 1 GHz split: ``rb_data`` +32.3 ps, the
+poll inputs +50.1 ps, the fill and invalidate inputs +30.8 ps, the responses
++147.9 ps. The loops through both levels fit. ``rb_data`` to the merge node
+and ``rb_accept`` back have +134.0 ps at worst, ``rb_req`` into the router
++314.5 ps, and the router's return to the poll inputs +50.1 ps
+(``u_part7``).
 
 The cost is cells and power. The partition's SLVT share rose to 23.5%
 (10.6% in release 1.4), within the 25% cap by 1.5 points, and a copy draws
 8.626 mW under the virus at 1 GHz against 8.242 mW for release 1.4's layout
-at the same period. The top keeps 3,080 delay cells (889 in release 1.4).
+at the same period. The top keeps 790 delay cells (971 at 900 MHz).
 The SRAM paths rest on the register file's typical-only view and are
 estimates.
 
